@@ -37,6 +37,8 @@ package pcu_pkg;
   localparam int TILE_QUEUE_DEPTH = 8;
   localparam int TILE_QUEUE_SKID  = 3;    // queue_full below this many free entries
   localparam int PORT_BUF_DEPTH   = 3;
+  localparam int MASK_FIFO_DEPTH  = 12;
+  localparam int MASK_FIFO_SKID   = 4;    // mask FIFO full below this many free entries
 
   // Projected Gaussian, from the projection unit to the sequencer
   typedef struct packed {
