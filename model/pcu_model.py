@@ -289,6 +289,8 @@ def screen_tiles(config):
 def screen_box(xlo, xhi, ylo, yhi, config):
     """Clamped tile box (tx0, tx1, ty0, ty1), or None for a screen cull."""
     columns, rows = screen_tiles(config)
+    if columns == 0 or rows == 0:
+        return None
     fx0 = floor_scaled(xlo, -4)
     fx1 = floor_scaled(xhi, -4)
     fy0 = floor_scaled(ylo, -4)
