@@ -1,0 +1,69 @@
+// ============================================================================
+// pcu_cfg_apply.sv : configuration transfer, core side
+// ============================================================================
+
+module pcu_cfg_apply
+  import pcu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // Four-phase handshake with the register port
+  input  logic req_async,
+  input  cfg_t transfer,
+  output logic ack,
+  output logic want,
+
+  // Projection unit
+  input  logic project_busy,
+  input  logic queue_empty,
+  input  logic gin_ready,
+  output logic hold,
+  output cfg_t cfg
+);
+
+  logic req_sync;
+  logic apply;
+
+  pcu_sync u_req_sync (
+    .clk (clk),
+    .d   (req_async),
+    .q   (req_sync)
+  );
+
+  assign hold = want | (req_sync & ~ack);
+
+  // gin_ready must already be low, so that no Gaussian is taken at the edge
+  // that changes the configuration.
+  assign apply = rst_n & req_sync & ~ack & ~project_busy & queue_empty & ~gin_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack  <= 1'b0;
+      want <= 1'b1;
+    end else begin
+      if (apply) begin
+        ack  <= 1'b1;
+        want <= 1'b0;
+      end else if (!req_sync) begin
+        ack <= 1'b0;
+      end
+    end
+  end
+
+  // Active configuration, loaded from X while X is held
+  logic config_clk;
+
+  pcu_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (apply),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    cfg <= transfer;
+  end
+
+endmodule

@@ -1,0 +1,2116 @@
+// ============================================================================
+// pcu_tb.sv : self-checking top-level testbench for pcu_top
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module pcu_tb;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [15:0] ADDR_ID          = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS      = 16'h0004;
+  localparam logic [15:0] ADDR_COMMIT      = 16'h0008;
+  localparam logic [15:0] ADDR_FX          = 16'h0010;
+  localparam logic [15:0] ADDR_NEAR        = 16'h0020;
+  localparam logic [15:0] ADDR_SCREEN      = 16'h0024;
+  localparam logic [15:0] ADDR_RANGE_CULLS = 16'h0028;
+
+  localparam logic [31:0] ID_VALUE    = 32'h5043_5501;
+  localparam logic [31:0] SCREEN_MASK = 32'h1FFF_1FFF;
+
+  // FX, FY, CX, CY, NEAR and SCREEN sit at 0x10 + 4 * i
+  localparam int CONFIG_WORDS = 6;
+
+  // ==========================================================================
+  // Limits and encodings
+  // ==========================================================================
+
+  localparam int CASES             = 9;
+  localparam int CASE_WORKLOAD     = 0;
+  localparam int CASE_RANDOM       = 1;
+  localparam int CASE_EXTREMES     = 2;
+  localparam int CASE_CAMERA_A     = 3;
+  localparam int CASE_CAMERA_B     = 4;
+  localparam int CASE_BIGBOX       = 5;
+  localparam int CASE_BACKPRESSURE = 6;
+  localparam int CASE_SCREEN4096   = 7;
+  localparam int CASE_SCREEN_CLAMP = 8;
+
+  localparam int MAX_GAUSSIANS = 16384;
+  localparam int MAX_KEYS      = 1 << 19;
+  localparam int MAX_WRITES    = 64;
+  localparam int MAX_SLOTS     = 4096;
+
+  localparam int EXPECT_EXACT  = 0;
+  localparam int EXPECT_EITHER = 1;
+  localparam int EXPECT_SUBSET = 2;
+
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CFG_RESET_CYCLES  = 8;
+
+  // edges after a reset input falls during which a port may still complete a transfer
+  localparam int RESET_EDGES = 3;
+
+  localparam int REG_TIMEOUT   = 20000;
+  localparam int RANGE_SETTLE  = 40;
+  localparam int DRAIN_QUIET   = 100;
+  localparam int ACCEPT_QUIET  = 200;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic         clk;
+  logic         cfg_clk;
+  logic         rst_n;
+  logic         cfg_rst_n;
+  logic         gin_valid;
+  logic         gin_ready;
+  logic [319:0] gin_data;
+  logic         reg_req;
+  logic         reg_we;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [3:0]   key_valid;
+  logic [3:0]   key_ready;
+  logic [255:0] key_data;
+  logic         color_in_valid;
+  logic [255:0] color_in_data;
+  logic         color_out_valid;
+  logic [255:0] color_out_data;
+  logic         scan_en;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+
+  pcu_top dut (
+    .clk             (clk),
+    .cfg_clk         (cfg_clk),
+    .rst_n           (rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .gin_valid       (gin_valid),
+    .gin_ready       (gin_ready),
+    .gin_data        (gin_data),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .key_valid       (key_valid),
+    .key_ready       (key_ready),
+    .key_data        (key_data),
+    .color_in_valid  (color_in_valid),
+    .color_in_data   (color_in_data),
+    .color_out_valid (color_out_valid),
+    .color_out_data  (color_out_data),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Color bus and port checkers
+  // ==========================================================================
+
+  logic   color_sparse;
+  longint color_words;
+  logic   armed_core;
+  logic   armed_cfg;
+
+  pcu_tb_color color (
+    .clk             (clk),
+    .sparse          (color_sparse),
+    .drive           (clk_drive),
+    .color_in_valid  (color_in_valid),
+    .color_in_data   (color_in_data),
+    .color_out_valid (color_out_valid),
+    .color_out_data  (color_out_data),
+    .color_words     (color_words)
+  );
+
+  pcu_tb_ports ports (
+    .clk        (clk),
+    .cfg_clk    (cfg_clk),
+    .rst_n      (rst_n),
+    .cfg_rst_n  (cfg_rst_n),
+    .armed_core (armed_core),
+    .armed_cfg  (armed_cfg),
+    .gin_valid  (gin_valid),
+    .gin_ready  (gin_ready),
+    .key_valid  (key_valid),
+    .key_ready  (key_ready),
+    .key_data   (key_data),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_out   (scan_out)
+  );
+
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  // run settings
+  string  test_name;
+  int     seed;
+  real    clk_period;
+  real    cfg_period;
+  real    clk_drive;
+  real    cfg_drive;
+  longint watchdog_cycles;
+  int     errors;
+
+  // cycle counts
+  longint cycle;
+  longint cfg_cycle;
+  int     cfg_high_edges;
+
+  // test vectors
+  logic [319:0] gin_mem       [MAX_GAUSSIANS];
+  logic [31:0]  count_mem     [MAX_GAUSSIANS];
+  logic [63:0]  key_mem       [MAX_KEYS];
+  int           expect_first  [MAX_GAUSSIANS];
+  int           gaussian_case [MAX_GAUSSIANS];
+  int           case_header      [CASES];
+  int           case_loaded      [CASES];
+  int           case_first       [CASES];
+  int           case_gaussians   [CASES];
+  int           case_keys        [CASES];
+  int           case_writes      [CASES];
+  longint       case_range_culls [CASES];
+  logic [31:0]  case_config      [CASES][CONFIG_WORDS];
+  int           gaussians_loaded;
+  int           keys_loaded;
+
+  // scoreboard
+  int          slot_gaussian     [MAX_SLOTS];
+  int          slot_other        [MAX_SLOTS];
+  int          slot_mode         [MAX_SLOTS];
+  longint      slot_accept_cycle [MAX_SLOTS];
+  realtime     slot_accept_time  [MAX_SLOTS];
+  int          slot_order        [MAX_SLOTS];
+  logic [1:0]  slot_match        [MAX_SLOTS];
+  logic [63:0] slot_keys         [MAX_SLOTS][$];
+  int          slot_by_index     [int];
+  int          slots;
+  int          accepted;
+  longint      accepted_total;
+  longint      keys_received;
+  longint      bank_keys [4];
+  longint      first_accept_cycle;
+  longint      last_accept_cycle;
+  longint      last_key_cycle;
+
+  // Gaussian input and key ports
+  int     offer_queue [$];
+  int     gin_current;
+  int     gin_gap;
+  int     gin_gap_max;
+  int     gin_gap_zero;
+  bit     gin_random;
+  bit     gin_withdraw;
+  bit     gin_idle_random;
+  bit     ready_random;
+  int     ready_percent [4];
+  bit     key_monitor_on;
+  bit     traffic_done;
+
+  // register port
+  bit          reg_random;
+  realtime     reg_free_time;
+  realtime     last_ack_time;
+  int          reg_latency;
+  logic [31:0] shadow_model [CONFIG_WORDS];
+  int          active_case;
+  int          reset_case;
+
+  // resets
+  longint  core_reset_cycle;
+  realtime cfg_release_time;
+  int      resets_done;
+
+  // Gaussians picked for reset scenarios
+  int usable_b [$];
+  int usable_r [$];
+  int rotate;
+  int zero_key [$];
+
+  // commit times of the camera run
+  realtime switch_ack  [2];
+  realtime switch_idle [2];
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 1.0;
+    end
+    if (!$value$plusargs("cfg_period_ns=%f", cfg_period)) begin
+      cfg_period = 5.0;
+    end
+    clk_drive = 0.1 * clk_period;
+    cfg_drive = 0.2 * cfg_period;
+    clk     = 1'b0;
+    cfg_clk = 1'b0;
+    fork
+      forever begin
+        #(clk_period / 2.0);
+        clk = ~clk;
+      end
+      begin
+        // keeps cfg_clk edges clear of clk edges
+        #(0.23 * clk_period);
+        forever begin
+          #(cfg_period / 2.0);
+          cfg_clk = ~cfg_clk;
+        end
+      end
+    join
+  end
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    if (errors <= 40) begin
+      $display("ERROR %s cycle %0d (%0t): %s", test_name, cycle, $realtime, message);
+    end
+  endtask
+
+  // Ends the run at the end of this time step; the caller goes no further.
+  task automatic fatal(input string message);
+    fail(message);
+    $display("BENCH FAIL");
+    $finish;
+    forever #1000;
+  endtask
+
+  task automatic note(input string message);
+    $display("note %s cycle %0d: %s", test_name, cycle, message);
+  endtask
+
+  // ==========================================================================
+  // Test vectors
+  // ==========================================================================
+
+  function automatic string case_name(input int c);
+    case (c)
+      CASE_WORKLOAD:     return "workload";
+      CASE_RANDOM:       return "random";
+      CASE_EXTREMES:     return "extremes";
+      CASE_CAMERA_A:     return "camera_a";
+      CASE_CAMERA_B:     return "camera_b";
+      CASE_BIGBOX:       return "bigbox";
+      CASE_BACKPRESSURE: return "backpressure";
+      CASE_SCREEN4096:   return "screen4096";
+      CASE_SCREEN_CLAMP: return "screen_clamp";
+      default:           return "unknown";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reset_value(input int i);
+    case (i)
+      0:       return 32'h4448_0000;
+      1:       return 32'h4448_0000;
+      2:       return 32'h4470_0000;
+      3:       return 32'h4407_0000;
+      4:       return 32'h3E4C_CCCD;
+      default: return 32'h0438_0780;
+    endcase
+  endfunction
+
+  function automatic bit same_config(input int c1, input int c2);
+    for (int i = 0; i < CONFIG_WORDS; i++) begin
+      if (case_config[c1][i] != case_config[c2][i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit reset_config(input int c);
+    for (int i = 0; i < CONFIG_WORDS; i++) begin
+      if (case_config[c][i] != reset_value(i)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int count_of(input int g);
+    return g < 0 ? 0 : int'(count_mem[g]);
+  endfunction
+
+  function automatic int index_of(input int g);
+    return int'(gin_mem[g][319:296]);
+  endfunction
+
+  // Summary and register writes of one case
+  task automatic load_header(input int c);
+    logic [31:0] summary [4];
+    logic [47:0] writes [MAX_WRITES];
+    string       prefix;
+    int          offset;
+
+    if (case_header[c] != 0) begin
+      return;
+    end
+    prefix = {"tests/cases/", case_name(c)};
+    foreach (summary[i]) begin
+      summary[i] = '1;
+    end
+    $readmemh({prefix, "_sum.hex"}, summary);
+    if (summary[0] === '1 || summary[1] === '1 || summary[2] === '1 || summary[3] === '1) begin
+      fatal($sformatf("cannot read %s_sum.hex", prefix));
+    end
+    case_writes[c]      = int'(summary[0]);
+    case_gaussians[c]   = int'(summary[1]);
+    case_keys[c]        = int'(summary[2]);
+    case_range_culls[c] = longint'(summary[3]);
+    if (case_writes[c] > MAX_WRITES) begin
+      fatal($sformatf("case %s has %0d register writes, the bench holds %0d", case_name(c), case_writes[c], MAX_WRITES));
+    end
+
+    for (int i = 0; i < CONFIG_WORDS; i++) begin
+      case_config[c][i] = reset_value(i);
+    end
+    if (case_writes[c] > 0) begin
+      foreach (writes[i]) begin
+        writes[i] = '1;
+      end
+      $readmemh({prefix, "_cfg.hex"}, writes);
+      if (writes[case_writes[c] - 1] === '1) begin
+        fatal($sformatf("cannot read %0d words from %s_cfg.hex", case_writes[c], prefix));
+      end
+      for (int w = 0; w < case_writes[c]; w++) begin
+        offset = int'(writes[w][47:34]) - int'(ADDR_FX[15:2]);
+        if (offset < 0 || offset >= CONFIG_WORDS) begin
+          fatal($sformatf("case %s writes address %04h, which holds no configuration", case_name(c), writes[w][47:32]));
+        end else if (offset == CONFIG_WORDS - 1) begin
+          case_config[c][offset] = writes[w][31:0] & SCREEN_MASK;
+        end else begin
+          case_config[c][offset] = writes[w][31:0];
+        end
+      end
+    end
+    case_header[c] = 1;
+  endtask
+
+  // Gaussians, counts and expected keys of one case
+  task automatic load_case(input int c);
+    string       prefix;
+    int          first;
+    int          key_first;
+    int          total;
+    int          index;
+    int          previous_index;
+    int          listed;
+    int          g;
+    int          position [int];
+    int          length [int];
+    int          seen [int];
+    logic [63:0] previous;
+
+    load_header(c);
+    if (case_loaded[c] != 0) begin
+      return;
+    end
+    prefix    = {"tests/cases/", case_name(c)};
+    first     = gaussians_loaded;
+    key_first = keys_loaded;
+    if (first + case_gaussians[c] + 1 > MAX_GAUSSIANS || key_first + case_keys[c] + 1 > MAX_KEYS) begin
+      fatal($sformatf("case %s does not fit the bench's vector memories", case_name(c)));
+    end
+
+    for (int i = first; i <= first + case_gaussians[c]; i++) begin
+      gin_mem[i]   = '1;
+      count_mem[i] = '1;
+    end
+    for (int k = key_first; k <= key_first + case_keys[c]; k++) begin
+      key_mem[k] = '1;
+    end
+    if (case_gaussians[c] > 0) begin
+      $readmemh({prefix, "_gin.hex"}, gin_mem, first);
+      $readmemh({prefix, "_count.hex"}, count_mem, first);
+      if (gin_mem[first + case_gaussians[c] - 1] === '1 || count_mem[first + case_gaussians[c] - 1] === '1) begin
+        fatal($sformatf("%s_gin.hex or _count.hex holds fewer than %0d words", prefix, case_gaussians[c]));
+      end
+      if (gin_mem[first + case_gaussians[c]] !== '1 || count_mem[first + case_gaussians[c]] !== '1) begin
+        fatal($sformatf("%s_gin.hex or _count.hex holds more than %0d words", prefix, case_gaussians[c]));
+      end
+    end
+    if (case_keys[c] > 0) begin
+      $readmemh({prefix, "_keys.hex"}, key_mem, key_first);
+      if (key_mem[key_first + case_keys[c] - 1] === '1 || key_mem[key_first + case_keys[c]] !== '1) begin
+        fatal($sformatf("%s_keys.hex does not hold %0d keys", prefix, case_keys[c]));
+      end
+    end
+
+    // keys grouped by index and strictly ascending within it
+    previous_index = -1;
+    for (int k = key_first; k < key_first + case_keys[c]; k++) begin
+      index = int'(key_mem[k][23:0]);
+      if (k > key_first) begin
+        previous = key_mem[k - 1];
+        if ({key_mem[k][23:0], key_mem[k][63:24]} <= {previous[23:0], previous[63:24]}) begin
+          fatal($sformatf("%s_keys.hex is out of order or repeats a key at line %0d", prefix, k - key_first + 1));
+        end
+      end
+      if (index != previous_index) begin
+        position[index] = k;
+        length[index]   = 0;
+      end
+      length[index]  = length[index] + 1;
+      previous_index = index;
+    end
+
+    // each Gaussian's keys agree with its count
+    total = 0;
+    for (int i = 0; i < case_gaussians[c]; i++) begin
+      g     = first + i;
+      index = index_of(g);
+      if (seen.exists(index)) begin
+        fatal($sformatf("case %s uses index %06h twice", case_name(c), index));
+      end
+      seen[index]      = 1;
+      gaussian_case[g] = c;
+      expect_first[g]  = position.exists(index) ? position[index] : key_first;
+      listed           = length.exists(index) ? length[index] : 0;
+      if (listed != int'(count_mem[g])) begin
+        fatal($sformatf("case %s Gaussian %0d: %0d keys listed, the count file says %0d", case_name(c), i, listed, count_mem[g]));
+      end
+      total = total + listed;
+    end
+    if (total != case_keys[c]) begin
+      fatal($sformatf("case %s: the counts add up to %0d keys, the key file holds %0d", case_name(c), total, case_keys[c]));
+    end
+
+    case_first[c]    = first;
+    gaussians_loaded = first + case_gaussians[c];
+    keys_loaded      = key_first + case_keys[c];
+    case_loaded[c]   = 1;
+    $display("case %s: %0d Gaussians, %0d keys, %0d register writes, %0d range culls", case_name(c),
+             case_gaussians[c], case_keys[c], case_writes[c], case_range_culls[c]);
+  endtask
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  task automatic clear_segment();
+    for (int s = 0; s < slots; s++) begin
+      slot_keys[s].delete();
+    end
+    slot_by_index.delete();
+    offer_queue.delete();
+    slots              = 0;
+    accepted           = 0;
+    first_accept_cycle = -1;
+    last_accept_cycle  = -1;
+  endtask
+
+  task automatic add_offer(input int g, input int other, input int mode);
+    int s;
+    int index;
+    index = index_of(g);
+    if (slots >= MAX_SLOTS) begin
+      fatal("more Gaussians in one segment than the bench holds");
+    end
+    if (slot_by_index.exists(index)) begin
+      fatal($sformatf("the bench offered index %06h twice in one segment", index));
+    end
+    s                    = slots;
+    slots                = slots + 1;
+    slot_gaussian[s]     = g;
+    slot_other[s]        = other;
+    slot_mode[s]         = mode;
+    slot_accept_cycle[s] = -1;
+    slot_accept_time[s]  = 0;
+    slot_order[s]        = -1;
+    slot_match[s]        = 2'b00;
+    slot_keys[s].delete();
+    slot_by_index[index] = s;
+    offer_queue.push_back(s);
+  endtask
+
+  task automatic offer_range(input int c, input int first, input int count, input int other_case, input int mode);
+    for (int i = first; i < first + count; i++) begin
+      add_offer(case_first[c] + i, other_case >= 0 ? case_first[other_case] + i : -1, mode);
+    end
+  endtask
+
+  task automatic record_accept(input int s);
+    slot_accept_cycle[s] = cycle;
+    slot_accept_time[s]  = $realtime;
+    slot_order[s]        = accepted;
+    accepted             = accepted + 1;
+    accepted_total       = accepted_total + 1;
+    if (first_accept_cycle < 0) begin
+      first_accept_cycle = cycle;
+    end
+    last_accept_cycle = cycle;
+  endtask
+
+  task automatic receive_key(input logic [63:0] key, input int bank);
+    int s;
+    int index;
+    index           = int'(key[23:0]);
+    keys_received   = keys_received + 1;
+    bank_keys[bank] = bank_keys[bank] + 1;
+    last_key_cycle  = cycle;
+    if (!slot_by_index.exists(index)) begin
+      fail($sformatf("key %016h on port %0d carries index %06h, which belongs to no Gaussian in flight", key, bank, key[23:0]));
+      return;
+    end
+    s = slot_by_index[index];
+    if (slot_accept_cycle[s] < 0 || slot_accept_cycle[s] >= cycle) begin
+      fail($sformatf("key %016h on port %0d arrived before its Gaussian was accepted", key, bank));
+    end else if (core_reset_cycle >= 0 && slot_accept_cycle[s] < core_reset_cycle + RESET_EDGES
+                 && cycle >= core_reset_cycle + RESET_EDGES) begin
+      fail($sformatf("key %016h on port %0d belongs to a Gaussian accepted at cycle %0d, before the core reset at cycle %0d",
+                     key, bank, slot_accept_cycle[s], core_reset_cycle));
+    end
+    slot_keys[s].push_back(key);
+  endtask
+
+  function automatic bit slot_settled(input int s);
+    int n;
+    n = slot_keys[s].size();
+    if (slot_accept_cycle[s] < 0) begin
+      return 1'b0;
+    end
+    case (slot_mode[s])
+      EXPECT_EXACT:  return n >= count_of(slot_gaussian[s]);
+      EXPECT_EITHER: return n >= count_of(slot_gaussian[s]) || n >= count_of(slot_other[s]);
+      default:       return 1'b1;
+    endcase
+  endfunction
+
+  // Multiset difference of a slot's sorted keys and a Gaussian's expected keys
+  task automatic diff_keys(input int s, input int g, input bit report, output int missing, output int extra);
+    int          i;
+    int          j;
+    int          expected;
+    int          received;
+    logic [63:0] want;
+    logic [63:0] got;
+    i        = 0;
+    j        = 0;
+    missing  = 0;
+    extra    = 0;
+    expected = count_of(g);
+    received = slot_keys[s].size();
+    while (i < expected || j < received) begin
+      want = (i < expected) ? key_mem[expect_first[g] + i] : '1;
+      got  = (j < received) ? slot_keys[s][j] : '1;
+      if (j >= received || (i < expected && want < got)) begin
+        missing = missing + 1;
+        if (report && missing <= 4) begin
+          $display("    missing    %016h (row %0d column %0d)", want, want[63:56], want[55:48]);
+        end
+        i = i + 1;
+      end else if (i >= expected || got < want) begin
+        extra = extra + 1;
+        if (report && extra <= 4) begin
+          $display("    unexpected %016h (row %0d column %0d)", got, got[63:56], got[55:48]);
+        end
+        j = j + 1;
+      end else begin
+        i = i + 1;
+        j = j + 1;
+      end
+    end
+  endtask
+
+  function automatic string slot_label(input int s);
+    int g;
+    g = slot_gaussian[s];
+    return $sformatf("case %s Gaussian %0d (index %06h, accepted at cycle %0d)", case_name(gaussian_case[g]),
+                     g - case_first[gaussian_case[g]], index_of(g), slot_accept_cycle[s]);
+  endfunction
+
+  task automatic report_slot(input int s, input int g, input string what);
+    int missing;
+    int extra;
+    fail($sformatf("%s: %s expects %0d keys under the %s configuration, received %0d", what, slot_label(s),
+                   count_of(g), case_name(gaussian_case[g]), slot_keys[s].size()));
+    if (errors <= 40) begin
+      diff_keys(s, g, 1'b1, missing, extra);
+      $display("    %0d missing, %0d unexpected or duplicated", missing, extra);
+    end
+  endtask
+
+  task automatic check_segment(input string label);
+    int missing;
+    int extra;
+    int missing_other;
+    int extra_other;
+    int whole;
+    int cut;
+    whole = 0;
+    cut   = 0;
+    for (int s = 0; s < slots; s++) begin
+      if (slot_accept_cycle[s] < 0) begin
+        continue;
+      end
+      slot_keys[s].sort();
+      diff_keys(s, slot_gaussian[s], 1'b0, missing, extra);
+      slot_match[s][0] = (missing == 0 && extra == 0);
+      if (slot_other[s] >= 0) begin
+        diff_keys(s, slot_other[s], 1'b0, missing_other, extra_other);
+        slot_match[s][1] = (missing_other == 0 && extra_other == 0);
+      end
+      case (slot_mode[s])
+        EXPECT_EXACT: begin
+          if (!slot_match[s][0]) begin
+            report_slot(s, slot_gaussian[s], label);
+          end
+        end
+        EXPECT_EITHER: begin
+          if (slot_match[s] == 2'b00) begin
+            report_slot(s, slot_gaussian[s], {label, ", matches neither configuration"});
+            report_slot(s, slot_other[s], {label, ", matches neither configuration"});
+          end
+        end
+        default: begin
+          if (extra != 0) begin
+            report_slot(s, slot_gaussian[s], {label, ", cut by a core reset, has keys beyond the expected ones"});
+          end
+        end
+      endcase
+      if (slot_mode[s] == EXPECT_SUBSET) begin
+        cut = cut + 1;
+      end else begin
+        whole = whole + 1;
+      end
+    end
+    $display("checked %s: %0d Gaussians whole, %0d cut by a reset, %0d keys so far", label, whole, cut, keys_received);
+  endtask
+
+  // Slots that may match either configuration, the primary one being the
+  // newer: in acceptance order none may match only the older one after one
+  // has matched only the newer one, or after STATUS showed the transfer done.
+  task automatic check_one_switch(input string label, input realtime idle_time);
+    int first_new;
+    int s;
+    first_new = -1;
+    for (int k = 0; k < accepted; k++) begin
+      s = -1;
+      for (int i = 0; i < slots; i++) begin
+        if (slot_order[i] == k) begin
+          s = i;
+        end
+      end
+      if (s < 0 || slot_mode[s] != EXPECT_EITHER) begin
+        continue;
+      end
+      if (slot_match[s] == 2'b01 && first_new < 0) begin
+        first_new = s;
+      end
+      if (slot_match[s] == 2'b10 && first_new >= 0) begin
+        fail($sformatf("%s: %s used %s after %s had used %s", label, slot_label(s), case_name(gaussian_case[slot_other[s]]),
+                       slot_label(first_new), case_name(gaussian_case[slot_gaussian[first_new]])));
+      end
+      if (slot_match[s] == 2'b10 && slot_accept_time[s] > idle_time) begin
+        fail($sformatf("%s: %s used %s although STATUS had shown the last transfer finished", label, slot_label(s),
+                       case_name(gaussian_case[slot_other[s]])));
+      end
+    end
+  endtask
+
+  // Gaussians accepted before a core reset took effect may lose keys
+  task automatic mark_cut();
+    for (int s = 0; s < slots; s++) begin
+      if (slot_accept_cycle[s] >= 0 && slot_accept_cycle[s] < core_reset_cycle + RESET_EDGES) begin
+        slot_mode[s] = EXPECT_SUBSET;
+      end
+    end
+  endtask
+
+  function automatic int count_whole();
+    int n;
+    n = 0;
+    for (int s = 0; s < slots; s++) begin
+      if (slot_accept_cycle[s] >= 0 && slot_mode[s] != EXPECT_SUBSET) begin
+        n = n + 1;
+      end
+    end
+    return n;
+  endfunction
+
+  // ==========================================================================
+  // Gaussian input, key ports and cycle count
+  // ==========================================================================
+
+  function automatic logic [319:0] random_gin();
+    logic [319:0] word;
+    for (int i = 0; i < 10; i++) begin
+      word[32*i +: 32] = $urandom;
+    end
+    return word;
+  endfunction
+
+  function automatic int next_gap();
+    if (gin_gap_max == 0 || $urandom_range(99, 0) < gin_gap_zero) begin
+      return 0;
+    end
+    return $urandom_range(gin_gap_max, 1);
+  endfunction
+
+  always @(posedge clk) begin : cycle_loop
+    logic [3:0] next_ready;
+
+    if (cycle >= watchdog_cycles) begin
+      $display("ERROR %s watchdog: %0d clk cycles passed", test_name, cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // Gaussian input
+    if (gin_random) begin
+      gin_current = -1;
+      gin_valid  <= #(clk_drive) ($urandom_range(1, 0) == 1);
+      gin_data   <= #(clk_drive) random_gin();
+    end else begin
+      if (gin_valid && gin_ready && gin_current >= 0) begin
+        record_accept(gin_current);
+        gin_current = -1;
+        gin_gap     = next_gap();
+      end
+      if (gin_withdraw) begin
+        gin_current  = -1;
+        gin_withdraw = 1'b0;
+      end
+      if (gin_current < 0) begin
+        if (gin_gap > 0) begin
+          gin_gap = gin_gap - 1;
+        end else if (offer_queue.size() > 0) begin
+          gin_current = offer_queue.pop_front();
+        end
+      end
+      if (gin_current >= 0) begin
+        gin_valid <= #(clk_drive) 1'b1;
+        gin_data  <= #(clk_drive) gin_mem[slot_gaussian[gin_current]];
+      end else begin
+        gin_valid <= #(clk_drive) 1'b0;
+        if (gin_idle_random) begin
+          gin_data <= #(clk_drive) random_gin();
+        end
+      end
+    end
+
+    // key ports
+    if (key_monitor_on) begin
+      for (int b = 0; b < 4; b++) begin
+        if (key_valid[b] && key_ready[b]) begin
+          receive_key(key_data[64*b +: 64], b);
+        end
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (ready_random) begin
+        next_ready[b] = ($urandom_range(1, 0) == 1);
+      end else begin
+        next_ready[b] = ($urandom_range(99, 0) < ready_percent[b]);
+      end
+    end
+    key_ready <= #(clk_drive) next_ready;
+
+    cycle <= cycle + 1;
+  end
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  always @(posedge cfg_clk) begin : cfg_loop
+    cfg_cycle      <= cfg_cycle + 1;
+    cfg_high_edges <= cfg_rst_n ? cfg_high_edges + 1 : 0;
+  end
+
+  // Random register inputs. The flag is read at the drive time, so a reset
+  // released between an edge and the drive keeps its first access.
+  initial begin : cfg_random_loop
+    forever begin
+      @(posedge cfg_clk);
+      #(cfg_drive);
+      if (reg_random) begin
+        reg_req   = ($urandom_range(1, 0) == 1);
+        reg_we    = ($urandom_range(1, 0) == 1);
+        reg_addr  = ($urandom_range(1, 0) == 1) ? 16'($urandom_range(47, 0)) : 16'($urandom);
+        reg_wdata = $urandom;
+      end
+    end
+  end
+
+  // One access. Requests are driven cfg_drive after an edge, so that no
+  // edge sees them change. One raised now is sampled by the next edge, which
+  // is how the first access after a reset is made.
+  task automatic reg_access(input logic we, input logic [15:0] addr, input logic [31:0] wdata,
+                            input bit now, output logic [31:0] rdata);
+    int latency;
+    bit timed;
+    bit commit;
+    if (!now && $realtime != reg_free_time) begin
+      @(posedge cfg_clk);
+      #(cfg_drive);
+    end
+    timed     = cfg_rst_n && cfg_high_edges >= 3;
+    commit    = we && addr[15:2] == ADDR_COMMIT[15:2];
+    reg_req   = 1'b1;
+    reg_we    = we;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    latency   = 0;
+    do begin
+      @(posedge cfg_clk);
+      latency = latency + 1;
+    end while (!reg_ack && latency < REG_TIMEOUT);
+    rdata = reg_rdata;
+    if (!reg_ack) begin
+      fatal($sformatf("no reg_ack within %0d cfg_clk cycles for the %s at %04h", REG_TIMEOUT, we ? "write" : "read", addr));
+    end
+    if (timed && !commit && latency != 2) begin
+      fail($sformatf("%s at %04h acknowledged %0d cycles after reg_req was sampled, expected 1",
+                     we ? "write" : "read", addr, latency - 1));
+    end
+    if (!timed && !commit && latency > 8) begin
+      fail($sformatf("%s at %04h after a reset acknowledged only after %0d cycles", we ? "write" : "read", addr, latency - 1));
+    end
+    last_ack_time = $realtime;
+    reg_latency   = latency;
+    #(cfg_drive);
+    reg_req       = 1'b0;
+    reg_we        = 1'($urandom_range(1, 0));
+    reg_addr      = 16'($urandom);
+    reg_wdata     = $urandom;
+    reg_free_time = $realtime;
+
+    // shadow model
+    if (we) begin
+      for (int i = 0; i < CONFIG_WORDS; i++) begin
+        if (addr[15:2] == 14'(ADDR_FX[15:2] + i)) begin
+          shadow_model[i] = (i == CONFIG_WORDS - 1) ? (wdata & SCREEN_MASK) : wdata;
+        end
+      end
+    end
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, 1'b0, unused);
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, 32'h0, 1'b0, data);
+  endtask
+
+  function automatic logic [31:0] expected_read(input logic [15:0] addr);
+    if (addr[15:2] == ADDR_ID[15:2]) begin
+      return ID_VALUE;
+    end
+    for (int i = 0; i < CONFIG_WORDS; i++) begin
+      if (addr[15:2] == 14'(ADDR_FX[15:2] + i)) begin
+        return shadow_model[i];
+      end
+    end
+    return 32'h0;
+  endfunction
+
+  task automatic read_check(input logic [15:0] addr, input bit now, input string what);
+    logic [31:0] value;
+    reg_access(1'b0, addr, 32'h0, now, value);
+    if (value != expected_read(addr)) begin
+      fail($sformatf("%s: read at %04h returned %08h, expected %08h", what, addr, value, expected_read(addr)));
+    end
+  endtask
+
+  task automatic read_shadow(input string what);
+    for (int i = 0; i < CONFIG_WORDS; i++) begin
+      read_check(16'(ADDR_FX + 4 * i), 1'b0, what);
+    end
+  endtask
+
+  task automatic reset_shadow_model();
+    for (int i = 0; i < CONFIG_WORDS; i++) begin
+      shadow_model[i] = reset_value(i);
+    end
+  endtask
+
+  // Shadow writes that bring the registers to a case's configuration
+  task automatic write_config(input int c);
+    for (int i = 0; i < CONFIG_WORDS; i++) begin
+      if (shadow_model[i] != case_config[c][i]) begin
+        reg_write(16'(ADDR_FX + 4 * i), case_config[c][i]);
+      end
+    end
+  endtask
+
+  task automatic commit(input bit check_busy, output realtime ack_time);
+    logic [31:0] status;
+    reg_write(ADDR_COMMIT, $urandom);
+    ack_time = last_ack_time;
+    if (check_busy) begin
+      reg_read(ADDR_STATUS, status);
+      if (!status[0]) begin
+        fail("STATUS reads idle in the access right after a COMMIT was acknowledged");
+      end
+    end
+  endtask
+
+  task automatic wait_idle(output realtime idle_time);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls = polls + 1;
+    end while (status[0] && polls < 4000);
+    if (status[0]) begin
+      fatal("STATUS never returned to idle: the configuration transfer hangs");
+    end
+    idle_time = last_ack_time;
+  endtask
+
+  task automatic configure(input int c);
+    realtime ack_time;
+    realtime idle_time;
+    write_config(c);
+    commit(1'b1, ack_time);
+    wait_idle(idle_time);
+    active_case = c;
+  endtask
+
+  task automatic check_range_culls(input longint expected, input string what);
+    logic [31:0] value;
+    repeat (RANGE_SETTLE) @(posedge cfg_clk);
+    reg_read(ADDR_RANGE_CULLS, value);
+    if (value != 32'(expected)) begin
+      fail($sformatf("%s: RANGE_CULLS reads %0d, expected %0d", what, value, expected));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Both lengths are exactly the minimum, eight periods of the domain's clock.
+  // They are asserted between edges, so the next edge is the first to see them.
+  task automatic pulse_core_reset();
+    rst_n            = 1'b0;
+    armed_core       = 1'b1;
+    core_reset_cycle = cycle;
+    #(CORE_RESET_CYCLES * clk_period + 0.01);
+    rst_n       = 1'b1;
+    resets_done = resets_done + 1;
+  endtask
+
+  task automatic pulse_cfg_reset();
+    cfg_rst_n  = 1'b0;
+    armed_cfg  = 1'b1;
+    reg_random = 1'b1;
+    reset_shadow_model();
+    #(CFG_RESET_CYCLES * cfg_period + 0.01);
+    reg_random       = 1'b0;
+    reg_req          = 1'b0;
+    cfg_rst_n        = 1'b1;
+    cfg_release_time = $realtime;
+    resets_done      = resets_done + 1;
+  endtask
+
+  task automatic to_clk_phase(input real fraction);
+    @(posedge clk);
+    #(fraction * clk_period);
+  endtask
+
+  task automatic to_cfg_phase(input real fraction);
+    @(posedge cfg_clk);
+    #(fraction * cfg_period);
+  endtask
+
+  // Random inputs, then both resets at their minimum length. The first
+  // register access is raised in the first cfg_clk cycle after the reset, and
+  // Gaussians offered beforehand wait at gin from inside the core reset.
+  task automatic start_run();
+    gin_random   = 1'b1;
+    reg_random   = 1'b1;
+    ready_random = 1'b1;
+    repeat (16) @(posedge clk);
+    to_clk_phase(0.3);
+    fork
+      pulse_core_reset();
+      begin
+        pulse_cfg_reset();
+        read_check(ADDR_ID, 1'b1, "first access after the initial reset");
+      end
+      begin
+        repeat (RESET_EDGES + 2) @(posedge clk);
+        gin_random     = 1'b0;
+        ready_random   = 1'b0;
+        key_monitor_on = 1'b1;
+      end
+    join
+  endtask
+
+  // ==========================================================================
+  // Traffic helpers
+  // ==========================================================================
+
+  task automatic wait_accepted(input int count, input longint timeout);
+    longint start;
+    start = cycle;
+    while (accepted < count) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fatal($sformatf("only %0d of %0d Gaussians accepted within %0d cycles", accepted, count, timeout));
+      end
+    end
+  endtask
+
+  task automatic wait_offers_taken(input longint timeout);
+    longint start;
+    start = cycle;
+    while (offer_queue.size() != 0 || gin_current >= 0) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fatal($sformatf("gin_ready stayed low: %0d Gaussians still offered after %0d cycles", offer_queue.size() + 1, timeout));
+      end
+    end
+  endtask
+
+  function automatic bit all_settled();
+    for (int s = 0; s < slots; s++) begin
+      if (slot_accept_cycle[s] >= 0 && !slot_settled(s)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Waits for every expected key, then for a quiet spell that would show
+  // extra or duplicated keys.
+  task automatic drain(input longint timeout);
+    longint start;
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      if (offer_queue.size() == 0 && gin_current < 0 && all_settled()
+          && cycle - last_key_cycle >= DRAIN_QUIET && cycle - last_accept_cycle >= ACCEPT_QUIET) begin
+        break;
+      end
+      if (cycle - start > timeout) begin
+        for (int s = 0; s < slots; s++) begin
+          if (slot_accept_cycle[s] >= 0 && !slot_settled(s)) begin
+            fail($sformatf("drain: %s has %0d of %0d keys after %0d cycles", slot_label(s),
+                           slot_keys[s].size(), count_of(slot_gaussian[s]), timeout));
+          end
+        end
+        if (offer_queue.size() != 0 || gin_current >= 0) begin
+          fail($sformatf("drain: %0d Gaussians never accepted", offer_queue.size() + (gin_current >= 0 ? 1 : 0)));
+        end
+        fatal("drain timed out");
+      end
+    end
+  endtask
+
+  task automatic set_ready(input int percent);
+    for (int b = 0; b < 4; b++) begin
+      ready_percent[b] = percent;
+    end
+  endtask
+
+  // Random back-pressure per bank until traffic_done
+  task automatic vary_ready(input int hold_limit);
+    int hold;
+    while (!traffic_done) begin
+      for (int b = 0; b < 4; b++) begin
+        case ($urandom_range(5, 0))
+          0:       ready_percent[b] = 100;
+          1:       ready_percent[b] = 90;
+          2:       ready_percent[b] = 60;
+          3:       ready_percent[b] = 30;
+          4:       ready_percent[b] = 10;
+          default: ready_percent[b] = 0;
+        endcase
+      end
+      hold = $urandom_range(hold_limit, 20);
+      for (int i = 0; i < hold && !traffic_done; i++) begin
+        @(posedge clk);
+      end
+    end
+    set_ready(100);
+  endtask
+
+  // Offers traffic and drains it, with random back-pressure while it runs
+  task automatic run_traffic(input bit vary, input int hold_limit, input longint timeout);
+    traffic_done = 1'b0;
+    fork
+      begin
+        if (vary) begin
+          vary_ready(hold_limit);
+        end
+      end
+      begin
+        wait_offers_taken(timeout);
+        drain(timeout);
+        traffic_done = 1'b1;
+      end
+    join
+  endtask
+
+  // ==========================================================================
+  // Gaussians for the reset scenarios
+  // ==========================================================================
+
+  function automatic bit keys_differ(input int g_one, input int g_two);
+    if (count_of(g_one) != count_of(g_two)) begin
+      return 1'b1;
+    end
+    for (int k = 0; k < count_of(g_one); k++) begin
+      if (key_mem[expect_first[g_one] + k] != key_mem[expect_first[g_two] + k]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_camera_pair();
+    load_case(CASE_CAMERA_A);
+    load_case(CASE_CAMERA_B);
+    if (case_gaussians[CASE_CAMERA_A] != case_gaussians[CASE_CAMERA_B]) begin
+      fatal("camera_a and camera_b hold different numbers of Gaussians");
+    end
+    for (int i = 0; i < case_gaussians[CASE_CAMERA_A]; i++) begin
+      if (gin_mem[case_first[CASE_CAMERA_A] + i] != gin_mem[case_first[CASE_CAMERA_B] + i]) begin
+        fatal($sformatf("camera_a and camera_b differ in Gaussian %0d", i));
+      end
+    end
+    if (same_config(CASE_CAMERA_A, CASE_CAMERA_B)) begin
+      fatal("camera_a and camera_b use the same configuration");
+    end
+  endtask
+
+  // The case that runs under the reset configuration
+  task automatic find_reset_case();
+    int order [5];
+    order      = '{CASE_CAMERA_A, CASE_RANDOM, CASE_WORKLOAD, CASE_BIGBOX, CASE_BACKPRESSURE};
+    reset_case = -1;
+    foreach (order[i]) begin
+      load_header(order[i]);
+      if (reset_case < 0 && reset_config(order[i])) begin
+        reset_case = order[i];
+      end
+    end
+    if (reset_case < 0) begin
+      fatal("no case runs under the reset configuration, so the configuration after a cfg reset cannot be checked");
+    end
+    load_case(reset_case);
+    if (same_config(reset_case, CASE_CAMERA_B)) begin
+      fatal("camera_b runs under the reset configuration, so the outcome of a reset cannot be told apart");
+    end
+  endtask
+
+  // The Gaussians of camera_a must run under the reset configuration, so
+  // that each also has camera_b's keys to match.
+  task automatic need_camera_reset_case();
+    if (reset_case != CASE_CAMERA_A) begin
+      fatal("camera_a does not run under the reset configuration, so a Gaussian that may meet either camera cannot be checked");
+    end
+  endtask
+
+  // Camera_b Gaussians with keys that camera_a would change, and
+  // reset-configuration Gaussians with keys. Having keys, none is range-culled.
+  task automatic find_usable(input bit with_reset_case);
+    usable_b.delete();
+    usable_r.delete();
+    for (int i = 0; i < case_gaussians[CASE_CAMERA_B]; i++) begin
+      if (count_of(case_first[CASE_CAMERA_B] + i) > 0
+          && keys_differ(case_first[CASE_CAMERA_A] + i, case_first[CASE_CAMERA_B] + i)) begin
+        usable_b.push_back(i);
+      end
+    end
+    if (with_reset_case) begin
+      for (int i = 0; i < case_gaussians[reset_case]; i++) begin
+        if (count_of(case_first[reset_case] + i) > 0) begin
+          if (reset_case != CASE_CAMERA_A || keys_differ(case_first[CASE_CAMERA_A] + i, case_first[CASE_CAMERA_B] + i)) begin
+            usable_r.push_back(i);
+          end
+        end
+      end
+    end
+    if (usable_b.size() < 8 || (with_reset_case && usable_r.size() < 8)) begin
+      fatal($sformatf("too few Gaussians tell the configurations apart: %0d of camera_b, %0d of %s",
+                      usable_b.size(), usable_r.size(), with_reset_case ? case_name(reset_case) : "none"));
+    end
+    $display("reset scenarios use %0d camera_b Gaussians and %0d reset-configuration Gaussians", usable_b.size(), usable_r.size());
+  endtask
+
+  // Offers the next usable Gaussians of a case, skipping indices in flight.
+  // With another case given, a Gaussian may match that case's keys instead.
+  task automatic offer_next(input int c, input int count, input int mode, input int other_case);
+    int n;
+    int tries;
+    int position;
+    int g;
+    n     = (c == CASE_CAMERA_B) ? usable_b.size() : usable_r.size();
+    tries = 0;
+    while (count > 0 && tries < 4 * n) begin
+      position = (c == CASE_CAMERA_B) ? usable_b[rotate % n] : usable_r[rotate % n];
+      g        = case_first[c] + position;
+      rotate   = rotate + 1;
+      tries    = tries + 1;
+      if (!slot_by_index.exists(index_of(g))) begin
+        add_offer(g, other_case >= 0 ? case_first[other_case] + position : -1, mode);
+        count = count - 1;
+      end
+    end
+    if (count > 0) begin
+      fatal("ran out of usable Gaussians for a reset scenario");
+    end
+  endtask
+
+  // Zero-key Gaussians of the extremes case hold all its range culls, so
+  // offering them raises RANGE_CULLS by the case's count with no key at all.
+  task automatic load_zero_key();
+    load_case(CASE_EXTREMES);
+    zero_key.delete();
+    for (int i = 0; i < case_gaussians[CASE_EXTREMES]; i++) begin
+      if (count_mem[case_first[CASE_EXTREMES] + i] == 0) begin
+        zero_key.push_back(i);
+      end
+    end
+    if (case_range_culls[CASE_EXTREMES] == 0 || zero_key.size() < 4) begin
+      fatal("the extremes case holds no range cull, so RANGE_CULLS cannot be checked across resets");
+    end
+  endtask
+
+  task automatic offer_zero_key();
+    foreach (zero_key[i]) begin
+      add_offer(case_first[CASE_EXTREMES] + zero_key[i], -1, EXPECT_EXACT);
+    end
+  endtask
+
+  task automatic range_culls_before_reset();
+    configure(CASE_EXTREMES);
+    set_ready(100);
+    offer_zero_key();
+    run_traffic(1'b0, 0, 64'd100000);
+    check_segment("range-culled Gaussians");
+    clear_segment();
+    check_range_culls(case_range_culls[CASE_EXTREMES], "RANGE_CULLS before the reset");
+  endtask
+
+  // ==========================================================================
+  // Runs over one case
+  // ==========================================================================
+
+  // The cases run one after another. A first case under the reset
+  // configuration is offered from inside the initial reset.
+  task automatic run_cases(input int list [$], input bit vary, input int hold_limit);
+    realtime start_time;
+    real     interval;
+    longint  range_culls;
+    int      c;
+    foreach (list[i]) begin
+      load_case(list[i]);
+    end
+    if (reset_config(list[0])) begin
+      offer_range(list[0], 0, case_gaussians[list[0]], -1, EXPECT_EXACT);
+      start_run();
+    end else begin
+      start_run();
+    end
+    range_culls = 0;
+    foreach (list[i]) begin
+      c = list[i];
+      if (i > 0 || !reset_config(c)) begin
+        configure(c);
+        offer_range(c, 0, case_gaussians[c], -1, EXPECT_EXACT);
+      end
+      start_time = $realtime;
+      run_traffic(vary, hold_limit, 64'd600000);
+      check_segment(case_name(c));
+
+      if (c == CASE_WORKLOAD) begin
+        if (accepted < 2) begin
+          fatal("the workload accepted fewer than two Gaussians");
+        end
+        interval = real'(last_accept_cycle - first_accept_cycle) / real'(accepted - 1);
+        $display("workload: %0d Gaussians accepted from cycle %0d to %0d, %0d keys",
+                 accepted, first_accept_cycle, last_accept_cycle, keys_received);
+        $display("FIGURE workload_start_ns %0.1f", start_time);
+        $display("FIGURE workload_end_ns %0.1f", $realtime);
+        $display("FIGURE gaussian_interval_cycles %0.3f", interval);
+      end
+      range_culls = range_culls + case_range_culls[c];
+      check_range_culls(range_culls, {case_name(c), " range culls"});
+      clear_segment();
+    end
+  endtask
+
+  // ==========================================================================
+  // One bank held, then every bank held until the input stops
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    int     c;
+    int     third;
+    longint still;
+    int     held_count;
+    c = CASE_BACKPRESSURE;
+    load_case(c);
+    start_run();
+    configure(c);
+    third = case_gaussians[c] / 3;
+    if (third < 2) begin
+      fatal("the backpressure case is too small to fill the queues");
+    end
+
+    // port 0 held
+    set_ready(100);
+    ready_percent[0] = 0;
+    offer_range(c, 0, case_gaussians[c], -1, EXPECT_EXACT);
+    wait_accepted(third, 64'd200000);
+    if (bank_keys[1] + bank_keys[2] + bank_keys[3] == 0) begin
+      fail("no key reached ports 1 to 3 while only port 0 was held");
+    end
+    if (key_valid[0] != 1'b1) begin
+      fail("port 0 holds no key after being held not ready");
+    end
+
+    // every port held until the stall reaches the input and stays there
+    set_ready(0);
+    still  = 0;
+    held_count = accepted;
+    for (int i = 0; i < 5000 && still < 300; i++) begin
+      @(posedge clk);
+      if (accepted != held_count) begin
+        still  = 0;
+        held_count = accepted;
+      end else begin
+        still = still + 1;
+      end
+    end
+    if (still < 300) begin
+      fail("gin kept accepting Gaussians with every key port held not ready");
+    end
+    if (key_valid != 4'b1111) begin
+      fail($sformatf("key_valid is %b with every port held for %0d cycles, expected a key in every port buffer", key_valid, still));
+    end
+    if (offer_queue.size() == 0) begin
+      fail("the backpressure case ran out before the stall reached the input");
+    end
+    $display("backpressure: input stopped at %0d of %0d Gaussians, %0d keys delivered", accepted, case_gaussians[c], keys_received);
+
+    // release
+    run_traffic(1'b1, 150, 64'd400000);
+    check_segment("backpressure");
+    check_range_culls(case_range_culls[c], "backpressure range culls");
+  endtask
+
+  // ==========================================================================
+  // Configuration commits during traffic
+  // ==========================================================================
+
+  // Before the first COMMIT is acknowledged camera_a applies, between STATUS
+  // reading idle and the next COMMIT camera_b, and after the second transfer
+  // camera_a again. Within each transfer the switch happens once, in input order.
+  task automatic check_switches();
+    int      by_order [$];
+    int      only_a;
+    int      only_b;
+    int      both;
+    int      switched [2];
+    int      telling [5];
+    int      region;
+    int      s;
+    bit      is_a;
+    realtime t;
+
+    only_a   = 0;
+    only_b   = 0;
+    both     = 0;
+    switched = '{-1, -1};
+    telling  = '{0, 0, 0, 0, 0};
+    for (int k = 0; k < accepted; k++) begin
+      by_order.push_back(-1);
+    end
+    for (int i = 0; i < slots; i++) begin
+      if (slot_order[i] >= 0) begin
+        by_order[slot_order[i]] = i;
+      end
+    end
+
+    foreach (by_order[k]) begin
+      s = by_order[k];
+      case (slot_match[s])
+        2'b01:   only_a = only_a + 1;
+        2'b10:   only_b = only_b + 1;
+        2'b11:   both   = both + 1;
+        default: ;
+      endcase
+      if (slot_match[s] != 2'b01 && slot_match[s] != 2'b10) begin
+        continue;
+      end
+      is_a = (slot_match[s] == 2'b01);
+      t    = slot_accept_time[s];
+      if (t < switch_ack[0]) begin
+        region = 0;
+      end else if (t < switch_idle[0]) begin
+        region = 1;
+      end else if (t < switch_ack[1]) begin
+        region = 2;
+      end else if (t < switch_idle[1]) begin
+        region = 3;
+      end else begin
+        region = 4;
+      end
+      telling[region] = telling[region] + 1;
+      case (region)
+        0: begin
+          if (!is_a) begin
+            fail($sformatf("%s used camera_b before the COMMIT of camera_b was acknowledged", slot_label(s)));
+          end
+        end
+        1: begin
+          if (is_a && switched[0] >= 0) begin
+            fail($sformatf("%s used camera_a after %s had used camera_b", slot_label(s), slot_label(switched[0])));
+          end
+          if (!is_a && switched[0] < 0) begin
+            switched[0] = s;
+          end
+        end
+        2: begin
+          if (is_a) begin
+            fail($sformatf("%s used camera_a although STATUS had shown the transfer of camera_b finished", slot_label(s)));
+          end
+        end
+        3: begin
+          if (!is_a && switched[1] >= 0) begin
+            fail($sformatf("%s used camera_b after %s had used camera_a again", slot_label(s), slot_label(switched[1])));
+          end
+          if (is_a && switched[1] < 0) begin
+            switched[1] = s;
+          end
+        end
+        default: begin
+          if (!is_a) begin
+            fail($sformatf("%s used camera_b although STATUS had shown the transfer back to camera_a finished", slot_label(s)));
+          end
+        end
+      endcase
+    end
+
+    $display("camera: %0d Gaussians matched only camera_a, %0d only camera_b, %0d both", only_a, only_b, both);
+    $display("camera: telling Gaussians per phase %0d | %0d | %0d | %0d | %0d",
+             telling[0], telling[1], telling[2], telling[3], telling[4]);
+    if (telling[0] == 0 || telling[2] == 0 || telling[4] == 0) begin
+      fail("the commits did not fall inside traffic that tells the two configurations apart");
+    end
+  endtask
+
+  task automatic run_camera();
+    int n;
+    int third;
+    int target;
+
+    check_camera_pair();
+    n     = case_gaussians[CASE_CAMERA_A];
+    third = n / 3;
+    if (third < 8) begin
+      fatal("the camera cases are too small for two commits during traffic");
+    end
+    set_ready(90);
+    gin_gap_max  = 3;
+    gin_gap_zero = 70;
+    offer_range(CASE_CAMERA_A, 0, n, CASE_CAMERA_B, EXPECT_EITHER);
+    if (reset_config(CASE_CAMERA_A)) begin
+      // the first Gaussian waits at gin from inside the initial reset
+      start_run();
+    end else begin
+      offer_queue.delete();
+      start_run();
+      configure(CASE_CAMERA_A);
+      for (int s = 0; s < slots; s++) begin
+        offer_queue.push_back(s);
+      end
+    end
+
+    // the other camera written a register at a time during traffic, then committed
+    for (int w = 0; w < 2; w++) begin
+      target = (w == 0) ? CASE_CAMERA_B : CASE_CAMERA_A;
+      wait_accepted(third * w + third / 2, 64'd100000);
+      for (int i = 0; i < CONFIG_WORDS; i++) begin
+        if (shadow_model[i] != case_config[target][i]) begin
+          reg_write(16'(ADDR_FX + 4 * i), case_config[target][i]);
+          repeat ($urandom_range(6, 1)) @(posedge cfg_clk);
+        end
+      end
+      wait_accepted(third * (w + 1), 64'd100000);
+      commit(1'b1, switch_ack[w]);
+      wait_idle(switch_idle[w]);
+      active_case = target;
+    end
+
+    run_traffic(1'b0, 0, 64'd200000);
+    check_segment("camera");
+    check_switches();
+    if (case_range_culls[CASE_CAMERA_A] == case_range_culls[CASE_CAMERA_B]) begin
+      check_range_culls(case_range_culls[CASE_CAMERA_A], "camera range culls");
+    end else begin
+      note("the cameras differ in range culls, so RANGE_CULLS is not checked in this run");
+    end
+  endtask
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  task automatic run_registers();
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [15:0] unmapped [12];
+    realtime     ack_time;
+    realtime     idle_time;
+    int          choice;
+    bit          after_commit;
+
+    unmapped = '{16'h000C, 16'h002C, 16'h0030, 16'h003C, 16'h0040, 16'h0100,
+                 16'h1000, 16'h1010, 16'h4024, 16'h8000, 16'h8010, 16'hFFFC};
+    start_run();
+    wait_idle(idle_time);
+
+    // identifier and reset values, with the two low address bits ignored
+    read_check(ADDR_ID, 1'b0, "ID");
+    read_check(ADDR_ID | 16'h3, 1'b0, "ID with the low address bits set");
+    read_shadow("reset value");
+    for (int i = 0; i < CONFIG_WORDS; i++) begin
+      read_check(16'(ADDR_FX + 4 * i + i % 4), 1'b0, "reset value with the low address bits set");
+    end
+    read_check(ADDR_COMMIT, 1'b0, "COMMIT read");
+    read_check(ADDR_RANGE_CULLS, 1'b0, "RANGE_CULLS after reset");
+    reg_read(ADDR_STATUS, value);
+    if (value[0]) begin
+      fail("STATUS shows a transfer in progress with the port idle");
+    end
+
+    // unmapped addresses read 0 and ignore writes, read-only registers ignore writes
+    foreach (unmapped[i]) begin
+      read_check(unmapped[i], 1'b0, "unmapped read");
+      reg_write(unmapped[i], $urandom);
+      read_check(unmapped[i], 1'b0, "unmapped read after a write");
+    end
+    reg_write(ADDR_ID, $urandom);
+    reg_write(ADDR_STATUS, $urandom);
+    reg_write(ADDR_RANGE_CULLS, $urandom);
+    read_check(ADDR_ID, 1'b0, "ID after a write");
+    read_check(ADDR_RANGE_CULLS, 1'b0, "RANGE_CULLS after a write");
+    read_shadow("shadow after writes elsewhere");
+
+    // SCREEN keeps only its width and height bits
+    reg_write(ADDR_SCREEN, 32'hFFFF_FFFF);
+    read_check(ADDR_SCREEN, 1'b0, "SCREEN unused bits");
+
+    // back-to-back COMMITs: the second waits for the first transfer
+    commit(1'b0, ack_time);
+    reg_write(ADDR_COMMIT, $urandom);
+    if (reg_latency <= 2) begin
+      fail("a COMMIT was acknowledged while the previous transfer was still running");
+    end
+    reg_read(ADDR_STATUS, value);
+    if (!value[0]) begin
+      fail("STATUS reads idle right after the second COMMIT was acknowledged");
+    end
+    wait_idle(idle_time);
+
+    // random accesses against the register model
+    after_commit = 1'b0;
+    for (int n = 0; n < 300; n++) begin
+      choice = $urandom_range(9, 0);
+      if (choice < 5) begin
+        addr = 16'(ADDR_FX + 4 * $urandom_range(CONFIG_WORDS - 1, 0)) | 16'($urandom_range(3, 0));
+      end else if (choice < 7) begin
+        addr = 16'(4 * $urandom_range(11, 0));
+      end else if (choice < 8) begin
+        addr = unmapped[$urandom_range(11, 0)];
+      end else begin
+        addr = 16'($urandom);
+      end
+      data = $urandom;
+      if ($urandom_range(1, 0) == 1) begin
+        reg_write(addr, data);
+        after_commit = (addr[15:2] == ADDR_COMMIT[15:2]);
+      end else if (addr[15:2] == ADDR_STATUS[15:2]) begin
+        reg_read(addr, value);
+        if (after_commit && !value[0]) begin
+          fail("STATUS reads idle right after a COMMIT was acknowledged");
+        end
+        after_commit = 1'b0;
+      end else begin
+        read_check(addr, 1'b0, "random access");
+        after_commit = 1'b0;
+      end
+    end
+    wait_idle(idle_time);
+    read_shadow("shadow after random accesses");
+  endtask
+
+  // ==========================================================================
+  // Resets in mid-traffic
+  // ==========================================================================
+
+  task automatic run_reset_core();
+    realtime idle_time;
+
+    check_camera_pair();
+    find_usable(1'b0);
+    load_zero_key();
+    start_run();
+
+    // RANGE_CULLS returns to 0, with range-culled Gaussians in flight
+    range_culls_before_reset();
+    offer_zero_key();
+    wait_accepted(3, 64'd10000);
+    repeat (6) @(posedge clk);
+    to_clk_phase(0.3);
+    fork
+      pulse_core_reset();
+      begin
+        read_check(ADDR_FX, 1'b1, "register read during a core reset");
+      end
+      begin
+        repeat (RESET_EDGES + 1) @(posedge clk);
+        offer_queue.delete();
+        gin_withdraw = 1'b1;
+      end
+    join
+    mark_cut();
+    wait_idle(idle_time);
+    check_range_culls(0, "RANGE_CULLS after a core reset");
+    run_traffic(1'b0, 0, 64'd20000);
+    check_segment("core reset, range culls in flight");
+    clear_segment();
+
+    // camera_b committed, camera_a left uncommitted in the shadow
+    for (int scenario = 0; scenario < 5; scenario++) begin
+      configure(CASE_CAMERA_B);
+      write_config(CASE_CAMERA_A);
+      set_ready(scenario == 2 ? 40 : 90);
+      offer_next(CASE_CAMERA_B, 12, EXPECT_EXACT, -1);
+      wait_accepted(2 + scenario % 3, 64'd10000);
+      repeat ($urandom_range(25, 0)) @(posedge clk);
+      to_clk_phase(0.1 + 0.2 * scenario);
+      pulse_core_reset();
+
+      // first cycle after the reset: the held Gaussian and a register read
+      read_check(ADDR_FX, 1'b1, "first register access after a core reset");
+      mark_cut();
+      run_traffic(1'b0, 0, 64'd50000);
+      check_segment($sformatf("core reset %0d", scenario));
+      if (count_whole() == 0) begin
+        fail("no Gaussian was accepted after the core reset");
+      end
+      clear_segment();
+      read_shadow("uncommitted shadow after a core reset");
+      wait_idle(idle_time);
+    end
+  endtask
+
+  task automatic run_reset_cfg();
+    realtime     idle_time;
+    realtime     ack_time;
+    logic [31:0] value;
+
+    check_camera_pair();
+    load_zero_key();
+    find_reset_case();
+    find_usable(1'b1);
+    start_run();
+    range_culls_before_reset();
+
+    for (int scenario = 0; scenario < 4; scenario++) begin
+      configure(CASE_CAMERA_B);
+      set_ready(scenario == 1 ? 50 : 100);
+      offer_next(CASE_CAMERA_B, 14, EXPECT_EXACT, -1);
+      wait_accepted(3, 64'd10000);
+      repeat ($urandom_range(20, 0)) @(posedge clk);
+      to_cfg_phase(0.1 + 0.2 * scenario);
+      fork
+        pulse_cfg_reset();
+        begin
+          // Offers stop early in the reset, so every camera_b Gaussian is
+          // taken before the reset-value transfer can reach the core.
+          repeat (5) @(posedge clk);
+          offer_queue.delete();
+          set_ready(100);
+        end
+      join
+
+      // first cycle after the reset
+      case (scenario)
+        0: read_check(ADDR_FX, 1'b1, "first access after a cfg reset");
+        1: begin
+          reg_access(1'b1, ADDR_NEAR, 32'h3F00_0000, 1'b1, value);
+          read_check(ADDR_NEAR, 1'b0, "write in the first cycle after a cfg reset");
+        end
+        2: read_check(ADDR_ID, 1'b1, "first access after a cfg reset");
+        default: reg_access(1'b0, ADDR_STATUS, 32'h0, 1'b1, value);
+      endcase
+      wait_idle(idle_time);
+
+      // The write raced the reset-value transfer, which takes the shadow as
+      // it stands when the transfer starts, so the reset values are committed.
+      if (scenario == 1) begin
+        write_config(reset_case);
+        commit(1'b1, ack_time);
+        wait_idle(idle_time);
+      end
+      read_shadow("shadow after a cfg reset");
+      check_range_culls(case_range_culls[CASE_EXTREMES], "RANGE_CULLS after a cfg reset");
+      for (int s = 0; s < slots; s++) begin
+        if (slot_accept_cycle[s] >= 0 && slot_accept_time[s] > cfg_release_time) begin
+          fail($sformatf("%s was taken only after the cfg reset ended, so its configuration is unknown", slot_label(s)));
+        end
+      end
+
+      // reset values apply in the core
+      offer_next(reset_case, 4, EXPECT_EXACT, -1);
+      run_traffic(1'b0, 0, 64'd50000);
+      check_segment($sformatf("cfg reset %0d", scenario));
+      clear_segment();
+      active_case = reset_case;
+    end
+  endtask
+
+  task automatic run_reset_both();
+    realtime idle_time;
+
+    check_camera_pair();
+    load_zero_key();
+    find_reset_case();
+    need_camera_reset_case();
+    find_usable(1'b1);
+    start_run();
+    range_culls_before_reset();
+
+    for (int scenario = 0; scenario < 4; scenario++) begin
+      configure(CASE_CAMERA_B);
+      set_ready(scenario == 3 ? 30 : 90);
+      offer_next(CASE_CAMERA_B, 12, EXPECT_EXACT, -1);
+      wait_accepted(3, 64'd10000);
+      repeat ($urandom_range(20, 0)) @(posedge clk);
+      to_cfg_phase(0.1 + 0.15 * scenario);
+      fork
+        begin
+          // the core reset starts with, after, or ends after the cfg reset
+          case (scenario)
+            1:       #(3.3 * clk_period);
+            3:       #((CFG_RESET_CYCLES - 1) * cfg_period + 0.4 * clk_period);
+            default: ;
+          endcase
+          pulse_core_reset();
+        end
+        begin
+          if (scenario == 2) begin
+            #(0.9 * cfg_period);
+          end
+          pulse_cfg_reset();
+          read_check(ADDR_FX, 1'b1, "first access after both resets");
+        end
+        begin
+          // reset-configuration Gaussians wait at gin for the core to leave reset
+          wait (rst_n == 1'b0);
+          repeat (RESET_EDGES + 1) @(posedge clk);
+          offer_queue.delete();
+          gin_withdraw = 1'b1;
+          @(posedge clk);
+          offer_next(reset_case, 5, EXPECT_EITHER, CASE_CAMERA_B);
+        end
+      join
+      mark_cut();
+      wait_idle(idle_time);
+      read_shadow("shadow after both resets");
+      offer_next(reset_case, 3, EXPECT_EXACT, -1);
+      run_traffic(1'b0, 0, 64'd50000);
+      check_range_culls(0, "RANGE_CULLS after both resets");
+      check_segment($sformatf("both resets %0d", scenario));
+      check_one_switch($sformatf("both resets %0d", scenario), idle_time);
+      if (count_whole() == 0) begin
+        fail("no Gaussian was accepted after both resets");
+      end
+      clear_segment();
+      active_case = reset_case;
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets swept over the cycles of one configuration transfer
+  // ==========================================================================
+
+  localparam int SWEEP_CORE = 0;
+  localparam int SWEEP_CFG  = 1;
+  localparam int SWEEP_BOTH = 2;
+
+  // A transfer from the reset configuration to camera_b with one Gaussian in
+  // flight, and a reset asserted a given time after the COMMIT's acknowledge
+  // rises. A core reset alone leaves camera_b, the last one committed; any
+  // cfg reset leaves the reset values. After both resets the core may first
+  // apply camera_b, still requested until the cfg side's reset takes effect,
+  // so the Gaussian waiting at gin may use either.
+  task automatic sweep_point(input int kind, input real delay_ns, input string label);
+    realtime     idle_time;
+    logic [31:0] unused;
+
+    if (active_case != reset_case) begin
+      configure(reset_case);
+    end
+    write_config(CASE_CAMERA_B);
+    set_ready(100);
+    offer_next(reset_case, 1, EXPECT_EXACT, -1);
+    wait_accepted(1, 64'd10000);
+
+    fork
+      reg_access(1'b1, ADDR_COMMIT, $urandom, 1'b0, unused);
+      begin
+        @(posedge reg_ack);
+        #(delay_ns);
+        if (kind == SWEEP_CORE) begin
+          pulse_core_reset();
+        end else if (kind == SWEEP_CFG) begin
+          pulse_cfg_reset();
+        end else begin
+          fork
+            pulse_core_reset();
+            pulse_cfg_reset();
+          join
+        end
+      end
+      begin
+        if (kind != SWEEP_CFG) begin
+          wait (rst_n == 1'b0);
+          repeat (RESET_EDGES + 1) @(posedge clk);
+          if (kind == SWEEP_CORE) begin
+            offer_next(CASE_CAMERA_B, 1, EXPECT_EXACT, -1);
+          end else begin
+            offer_next(reset_case, 1, EXPECT_EITHER, CASE_CAMERA_B);
+          end
+        end
+      end
+    join
+
+    read_check(ADDR_FX, 1'b1, {label, ", first access after the reset"});
+    if (kind != SWEEP_CFG) begin
+      mark_cut();
+    end
+    wait_idle(idle_time);
+    read_shadow({label, ", shadow"});
+    if (kind != SWEEP_CORE) begin
+      offer_next(reset_case, 1, EXPECT_EXACT, -1);
+    end
+    run_traffic(1'b0, 0, 64'd50000);
+    check_segment(label);
+    check_one_switch(label, idle_time);
+    if (count_whole() == 0) begin
+      fail($sformatf("%s: no Gaussian was accepted after the reset", label));
+    end
+    clear_segment();
+    active_case = (kind == SWEEP_CORE) ? CASE_CAMERA_B : reset_case;
+  endtask
+
+  task automatic run_reset_sweep();
+    realtime     idle_time;
+    realtime     start_time;
+    int          length;
+    logic [31:0] unused;
+
+    check_camera_pair();
+    find_reset_case();
+    need_camera_reset_case();
+    find_usable(1'b1);
+    start_run();
+    wait_idle(idle_time);
+    active_case = reset_case;
+
+    // one transfer without a reset, for its length
+    write_config(CASE_CAMERA_B);
+    set_ready(100);
+    offer_next(reset_case, 1, EXPECT_EXACT, -1);
+    wait_accepted(1, 64'd10000);
+    fork
+      reg_access(1'b1, ADDR_COMMIT, $urandom, 1'b0, unused);
+      begin
+        @(posedge reg_ack);
+        start_time = $realtime;
+      end
+    join
+    wait_idle(idle_time);
+    active_case = CASE_CAMERA_B;
+    length = int'((idle_time - start_time) / cfg_period) + 2;
+    offer_next(CASE_CAMERA_B, 1, EXPECT_EXACT, -1);
+    run_traffic(1'b0, 0, 64'd20000);
+    check_segment("sweep reference transfer");
+    clear_segment();
+    $display("sweep: one transfer with a Gaussian in flight takes about %0d cfg_clk cycles", length - 2);
+
+    for (int k = 0; k <= length; k++) begin
+      sweep_point(SWEEP_CFG, k * cfg_period + 0.3 * cfg_period, $sformatf("cfg reset at transfer cycle %0d", k));
+    end
+    for (int k = 0; k <= length; k++) begin
+      sweep_point(SWEEP_BOTH, k * cfg_period + 0.6 * cfg_period, $sformatf("both resets at transfer cycle %0d", k));
+    end
+    for (int k = 0; k <= length * 5; k++) begin
+      sweep_point(SWEEP_CORE, k * clk_period + 0.3 * clk_period, $sformatf("core reset at transfer clk cycle %0d", k));
+    end
+  endtask
+
+  // ==========================================================================
+  // Main program
+  // ==========================================================================
+
+  initial begin : main_program
+    errors             = 0;
+    cycle              = 0;
+    cfg_cycle          = 0;
+    cfg_high_edges     = 0;
+    watchdog_cycles    = 2000000;
+    gin_current        = -1;
+    gin_gap            = 0;
+    gin_gap_max        = 0;
+    gin_gap_zero       = 100;
+    gin_random         = 1'b1;
+    gin_withdraw       = 1'b0;
+    gin_idle_random    = 1'b1;
+    ready_random       = 1'b1;
+    key_monitor_on     = 1'b0;
+    traffic_done       = 1'b0;
+    reg_random         = 1'b1;
+    reg_free_time      = -1.0;
+    last_ack_time      = 0;
+    reg_latency        = 0;
+    slots              = 0;
+    accepted           = 0;
+    accepted_total     = 0;
+    keys_received      = 0;
+    first_accept_cycle = -1;
+    last_accept_cycle  = -1;
+    last_key_cycle     = 0;
+    core_reset_cycle   = -1;
+    cfg_release_time   = 0;
+    resets_done        = 0;
+    gaussians_loaded   = 0;
+    keys_loaded        = 0;
+    active_case        = -1;
+    reset_case         = -1;
+    rotate             = 0;
+    armed_core         = 1'b0;
+    armed_cfg          = 1'b0;
+    color_sparse       = 1'b0;
+    switch_ack         = '{0.0, 0.0};
+    switch_idle        = '{0.0, 0.0};
+    foreach (bank_keys[b]) begin
+      bank_keys[b] = 0;
+    end
+    set_ready(100);
+    for (int c = 0; c < CASES; c++) begin
+      case_header[c] = 0;
+      case_loaded[c] = 0;
+    end
+    reset_shadow_model();
+
+    rst_n     = 1'b1;
+    cfg_rst_n = 1'b1;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    gin_valid = 1'b0;
+    gin_data  = '0;
+    key_ready = '0;
+    reg_req   = 1'b0;
+    reg_we    = 1'b0;
+    reg_addr  = '0;
+    reg_wdata = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    #0.01;
+    $display("run %s seed %0d, clk %0.3f ns, cfg_clk %0.3f ns", test_name, seed, clk_period, cfg_period);
+
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 200000;
+        color_sparse    = 1'b1;
+        gin_idle_random = 1'b0;
+        run_cases('{CASE_WORKLOAD}, 1'b0, 0);
+      end
+      "random": begin
+        watchdog_cycles = 400000;
+        gin_gap_max     = 12;
+        gin_gap_zero    = 50;
+        run_cases('{CASE_RANDOM}, 1'b1, 300);
+      end
+      "extremes": begin
+        watchdog_cycles = 1000000;
+        run_cases('{CASE_EXTREMES, CASE_SCREEN4096, CASE_SCREEN_CLAMP}, 1'b0, 0);
+      end
+      "bigbox": begin
+        watchdog_cycles = 400000;
+        run_cases('{CASE_BIGBOX}, 1'b1, 120);
+      end
+      "backpressure": begin
+        watchdog_cycles = 400000;
+        run_backpressure();
+      end
+      "camera": begin
+        watchdog_cycles = 400000;
+        run_camera();
+      end
+      "registers": begin
+        watchdog_cycles = 200000;
+        run_registers();
+      end
+      "reset_core": begin
+        watchdog_cycles = 400000;
+        run_reset_core();
+      end
+      "reset_cfg": begin
+        watchdog_cycles = 400000;
+        run_reset_cfg();
+      end
+      "reset_both": begin
+        watchdog_cycles = 400000;
+        run_reset_both();
+      end
+      "reset_sweep": begin
+        watchdog_cycles = 1000000;
+        run_reset_sweep();
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+
+    $display("%s: %0d clk cycles, %0d Gaussians accepted, %0d keys received, %0d color words, %0d resets",
+             test_name, cycle, accepted_total, keys_received, color_words, resets_done);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
