@@ -86,27 +86,25 @@ module pcu_fp24_sqrt (
   assign x3_plus1_up   = root_x3_plus1[16:0] + 17'd1;
   assign x3_plus1_down = ~(~root_x3_plus1[16:0] + 17'd1);
 
-  // The three compares are ordered (a larger digit passing implies every
-  // smaller one passes), so a one-hot select replaces the priority chain
-  logic take_three;
-  logic take_two;
-  logic take_one;
-  logic take_zero;
-
-  assign take_three = ~less_three[24];
-  assign take_two   = less_three[24] & ~less_two[24];
-  assign take_one   = less_two[24] & ~less_one[24];
-  assign take_zero  = less_one[24];
-
-  assign digit          = {take_three | take_two, take_three | take_one};
-  assign next_remainder = ({20{take_three}} & less_three[19:0])
-                        | ({20{take_two}} & less_two[19:0])
-                        | ({20{take_one}} & less_one[19:0])
-                        | ({20{take_zero}} & scaled[19:0]);
-  assign next_x3_plus1  = ({19{take_three}} & {x3_plus1_up, 2'b10})
-                        | ({19{take_two}} & {root_x3_plus1[16:0], 2'b11})
-                        | ({19{take_one}} & {root_x3_plus1[16:0], 2'b00})
-                        | ({19{take_zero}} & {x3_plus1_down, 2'b01});
+  always_comb begin
+    if (!less_three[24]) begin
+      digit          = 2'd3;
+      next_remainder = less_three[19:0];
+      next_x3_plus1  = {x3_plus1_up, 2'b10};
+    end else if (!less_two[24]) begin
+      digit          = 2'd2;
+      next_remainder = less_two[19:0];
+      next_x3_plus1  = {root_x3_plus1[16:0], 2'b11};
+    end else if (!less_one[24]) begin
+      digit          = 2'd1;
+      next_remainder = less_one[19:0];
+      next_x3_plus1  = {root_x3_plus1[16:0], 2'b00};
+    end else begin
+      digit          = 2'd0;
+      next_remainder = scaled[19:0];
+      next_x3_plus1  = {x3_plus1_down, 2'b01};
+    end
+  end
 
   // Load: radicand is the significand shifted so that its top pair is 1..3;
   // the first root bit is 1.
