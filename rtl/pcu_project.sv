@@ -57,13 +57,16 @@ module pcu_project (
 
   // A Gaussian enters only on a beat boundary, so two Gaussians in flight are
   // always a multiple of 10 cycles apart and never use a unit in the same
-  // cycle. Window k holds the Gaussian at phases 10k to 10k+9.
+  // cycle. Window k holds the Gaussian at phases 10k to 10k+9. While no
+  // Gaussian is in flight the beat waits at its boundary, so that the first
+  // Gaussian of a stream enters as soon as its reciprocal is ready.
   logic [3:0]            beat;
   logic [WINDOWS-1:0]    window_valid;
   logic [LAST_PHASE:0]   phase;
   logic                  freeze;
   logic                  run;
   logic                  entry;
+  logic                  beat_wait;
 
   assign freeze = stall | (phase[LAST_PHASE] & out_valid & ~out_ready);
   assign run    = ~freeze;
@@ -72,11 +75,13 @@ module pcu_project (
     assign phase[p] = window_valid[p / 10] & (beat == 4'(p % 10));
   end
 
+  assign beat_wait = (beat == 4'd9) & (window_valid == '0) & ~entry;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat         <= 4'd0;
       window_valid <= '0;
-    end else if (run) begin
+    end else if (run && !beat_wait) begin
       beat <= (beat == 4'd9) ? 4'd0 : beat + 4'd1;
       if (beat == 4'd9) begin
         window_valid <= {window_valid[WINDOWS-2:0], entry};
