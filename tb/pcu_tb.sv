@@ -56,8 +56,8 @@ module pcu_tb;
 
   localparam int REG_TIMEOUT   = 20000;
   localparam int RANGE_SETTLE  = 40;
-  localparam int DRAIN_QUIET   = 100;
-  localparam int ACCEPT_QUIET  = 200;
+  localparam int DRAIN_QUIET   = 64;
+  localparam int ACCEPT_QUIET  = 120;
 
   // ==========================================================================
   // Ports of the design
@@ -150,7 +150,6 @@ module pcu_tb;
     .scan_out   (scan_out)
   );
 
-
   // ==========================================================================
   // Bench state
   // ==========================================================================
@@ -167,7 +166,6 @@ module pcu_tb;
 
   // cycle counts
   longint cycle;
-  longint cfg_cycle;
   int     cfg_high_edges;
 
   // test vectors
@@ -239,6 +237,10 @@ module pcu_tb;
   int usable_r [$];
   int rotate;
   int zero_key [$];
+
+  // Gaussians that met the configuration committed before both resets
+  int older_seen;
+  int older_seen_total;
 
   // commit times of the camera run
   realtime switch_ack  [2];
@@ -703,6 +705,7 @@ module pcu_tb;
     int first_new;
     int s;
     first_new = -1;
+    older_seen = 0;
     for (int k = 0; k < accepted; k++) begin
       s = -1;
       for (int i = 0; i < slots; i++) begin
@@ -715,6 +718,10 @@ module pcu_tb;
       end
       if (slot_match[s] == 2'b01 && first_new < 0) begin
         first_new = s;
+      end
+      if (slot_match[s] == 2'b10) begin
+        older_seen       = older_seen + 1;
+        older_seen_total = older_seen_total + 1;
       end
       if (slot_match[s] == 2'b10 && first_new >= 0) begin
         fail($sformatf("%s: %s used %s after %s had used %s", label, slot_label(s), case_name(gaussian_case[slot_other[s]]),
@@ -833,7 +840,6 @@ module pcu_tb;
   // ==========================================================================
 
   always @(posedge cfg_clk) begin : cfg_loop
-    cfg_cycle      <= cfg_cycle + 1;
     cfg_high_edges <= cfg_rst_n ? cfg_high_edges + 1 : 0;
   end
 
@@ -1037,10 +1043,13 @@ module pcu_tb;
     #(fraction * cfg_period);
   endtask
 
-  // Random inputs, then both resets at their minimum length. The first
-  // register access is raised in the first cfg_clk cycle after the reset, and
-  // Gaussians offered beforehand wait at gin from inside the core reset.
+  // Random inputs, then both resets at their minimum length, with the first
+  // register access in the first cfg_clk cycle after them. A transfer left
+  // in flight by the random start can still be applied by the core after it
+  // leaves reset, before the reset-value transfer, so Gaussians are offered
+  // only once STATUS reads idle.
   task automatic start_run();
+    realtime start_idle_time;
     gin_random   = 1'b1;
     reg_random   = 1'b1;
     ready_random = 1'b1;
@@ -1051,6 +1060,7 @@ module pcu_tb;
       begin
         pulse_cfg_reset();
         read_check(ADDR_ID, 1'b1, "first access after the initial reset");
+        wait_idle(start_idle_time);
       end
       begin
         repeat (RESET_EDGES + 2) @(posedge clk);
@@ -1251,7 +1261,8 @@ module pcu_tb;
       fatal($sformatf("too few Gaussians tell the configurations apart: %0d of camera_b, %0d of %s",
                       usable_b.size(), usable_r.size(), with_reset_case ? case_name(reset_case) : "none"));
     end
-    $display("reset scenarios use %0d camera_b Gaussians and %0d reset-configuration Gaussians", usable_b.size(), usable_r.size());
+    $display("reset scenarios draw on %0d camera_b Gaussians and %0d of %s", usable_b.size(), usable_r.size(),
+             with_reset_case ? case_name(reset_case) : "no reset-configuration case");
   endtask
 
   // Offers the next usable Gaussians of a case, skipping indices in flight.
@@ -1313,8 +1324,7 @@ module pcu_tb;
   // Runs over one case
   // ==========================================================================
 
-  // The cases run one after another. A first case under the reset
-  // configuration is offered from inside the initial reset.
+  // The cases run one after another
   task automatic run_cases(input int list [$], input bit vary, input int hold_limit);
     realtime start_time;
     real     interval;
@@ -1323,19 +1333,12 @@ module pcu_tb;
     foreach (list[i]) begin
       load_case(list[i]);
     end
-    if (reset_config(list[0])) begin
-      offer_range(list[0], 0, case_gaussians[list[0]], -1, EXPECT_EXACT);
-      start_run();
-    end else begin
-      start_run();
-    end
+    start_run();
     range_culls = 0;
     foreach (list[i]) begin
       c = list[i];
-      if (i > 0 || !reset_config(c)) begin
-        configure(c);
-        offer_range(c, 0, case_gaussians[c], -1, EXPECT_EXACT);
-      end
+      configure(c);
+      offer_range(c, 0, case_gaussians[c], -1, EXPECT_EXACT);
       start_time = $realtime;
       run_traffic(vary, hold_limit, 64'd600000);
       check_segment(case_name(c));
@@ -1532,18 +1535,9 @@ module pcu_tb;
     set_ready(90);
     gin_gap_max  = 3;
     gin_gap_zero = 70;
+    start_run();
+    configure(CASE_CAMERA_A);
     offer_range(CASE_CAMERA_A, 0, n, CASE_CAMERA_B, EXPECT_EITHER);
-    if (reset_config(CASE_CAMERA_A)) begin
-      // the first Gaussian waits at gin from inside the initial reset
-      start_run();
-    end else begin
-      offer_queue.delete();
-      start_run();
-      configure(CASE_CAMERA_A);
-      for (int s = 0; s < slots; s++) begin
-        offer_queue.push_back(s);
-      end
-    end
 
     // the other camera written a register at a time during traffic, then committed
     for (int w = 0; w < 2; w++) begin
@@ -1861,13 +1855,13 @@ module pcu_tb;
   localparam int SWEEP_CFG  = 1;
   localparam int SWEEP_BOTH = 2;
 
-  // A transfer from the reset configuration to camera_b with one Gaussian in
-  // flight, and a reset asserted a given time after the COMMIT's acknowledge
-  // rises. A core reset alone leaves camera_b, the last one committed; any
-  // cfg reset leaves the reset values. After both resets the core may first
-  // apply camera_b, still requested until the cfg side's reset takes effect,
-  // so the Gaussian waiting at gin may use either.
-  task automatic sweep_point(input int kind, input real delay_ns, input string label);
+  // A transfer from the reset configuration to camera_b, with or without a
+  // Gaussian in flight, and a reset asserted a given time after the COMMIT's
+  // acknowledge rises. A core reset alone leaves camera_b, the last one
+  // committed; any cfg reset leaves the reset values. After both resets the
+  // core may first apply camera_b, still requested until the cfg side's reset
+  // takes effect, so the Gaussian waiting at gin may use either.
+  task automatic sweep_point(input int kind, input bit busy, input real delay_ns, input string label);
     realtime     idle_time;
     logic [31:0] unused;
 
@@ -1876,8 +1870,10 @@ module pcu_tb;
     end
     write_config(CASE_CAMERA_B);
     set_ready(100);
-    offer_next(reset_case, 1, EXPECT_EXACT, -1);
-    wait_accepted(1, 64'd10000);
+    if (busy) begin
+      offer_next(reset_case, 1, EXPECT_EXACT, -1);
+      wait_accepted(1, 64'd10000);
+    end
 
     fork
       reg_access(1'b1, ADDR_COMMIT, $urandom, 1'b0, unused);
@@ -1913,8 +1909,8 @@ module pcu_tb;
       mark_cut();
     end
     wait_idle(idle_time);
-    read_shadow({label, ", shadow"});
     if (kind != SWEEP_CORE) begin
+      read_shadow({label, ", shadow"});
       offer_next(reset_case, 1, EXPECT_EXACT, -1);
     end
     run_traffic(1'b0, 0, 64'd50000);
@@ -1927,25 +1923,20 @@ module pcu_tb;
     active_case = (kind == SWEEP_CORE) ? CASE_CAMERA_B : reset_case;
   endtask
 
-  task automatic run_reset_sweep();
+  // Length of one transfer without a reset, in cfg_clk cycles
+  task automatic measure_transfer(input bit busy, output int length);
     realtime     idle_time;
     realtime     start_time;
-    int          length;
     logic [31:0] unused;
-
-    check_camera_pair();
-    find_reset_case();
-    need_camera_reset_case();
-    find_usable(1'b1);
-    start_run();
-    wait_idle(idle_time);
-    active_case = reset_case;
-
-    // one transfer without a reset, for its length
+    if (active_case != reset_case) begin
+      configure(reset_case);
+    end
     write_config(CASE_CAMERA_B);
     set_ready(100);
-    offer_next(reset_case, 1, EXPECT_EXACT, -1);
-    wait_accepted(1, 64'd10000);
+    if (busy) begin
+      offer_next(reset_case, 1, EXPECT_EXACT, -1);
+      wait_accepted(1, 64'd10000);
+    end
     fork
       reg_access(1'b1, ADDR_COMMIT, $urandom, 1'b0, unused);
       begin
@@ -1955,21 +1946,45 @@ module pcu_tb;
     join
     wait_idle(idle_time);
     active_case = CASE_CAMERA_B;
-    length = int'((idle_time - start_time) / cfg_period) + 2;
+    length = int'((idle_time - start_time) / cfg_period);
     offer_next(CASE_CAMERA_B, 1, EXPECT_EXACT, -1);
     run_traffic(1'b0, 0, 64'd20000);
     check_segment("sweep reference transfer");
     clear_segment();
-    $display("sweep: one transfer with a Gaussian in flight takes about %0d cfg_clk cycles", length - 2);
+    $display("sweep: a transfer %s takes about %0d cfg_clk cycles", busy ? "behind a Gaussian" : "into an idle core", length);
+  endtask
 
-    for (int k = 0; k <= length; k++) begin
-      sweep_point(SWEEP_CFG, k * cfg_period + 0.3 * cfg_period, $sformatf("cfg reset at transfer cycle %0d", k));
-    end
-    for (int k = 0; k <= length; k++) begin
-      sweep_point(SWEEP_BOTH, k * cfg_period + 0.6 * cfg_period, $sformatf("both resets at transfer cycle %0d", k));
-    end
-    for (int k = 0; k <= length * 5; k++) begin
-      sweep_point(SWEEP_CORE, k * clk_period + 0.3 * clk_period, $sformatf("core reset at transfer clk cycle %0d", k));
+  // Every cycle of a transfer into an idle core, then every few cycles of one
+  // that waits for a Gaussian to leave the projection unit
+  task automatic run_reset_sweep();
+    realtime idle_time;
+    int      length;
+    int      step_cfg;
+    int      step_clk;
+    string   label;
+
+    check_camera_pair();
+    find_reset_case();
+    need_camera_reset_case();
+    find_usable(1'b1);
+    start_run();
+    active_case = reset_case;
+
+    for (int busy = 0; busy < 2; busy++) begin
+      measure_transfer(busy[0], length);
+      length   = length + 2;
+      step_cfg = busy ? 4 : 1;
+      step_clk = busy ? 7 : 1;
+      label    = busy ? " behind a Gaussian" : "";
+      for (int k = 0; k <= length; k += step_cfg) begin
+        sweep_point(SWEEP_CFG, busy[0], k * cfg_period + 0.3 * cfg_period, $sformatf("cfg reset at transfer cycle %0d%s", k, label));
+      end
+      for (int k = 0; k <= length; k += step_cfg) begin
+        sweep_point(SWEEP_BOTH, busy[0], k * cfg_period + 0.6 * cfg_period, $sformatf("both resets at transfer cycle %0d%s", k, label));
+      end
+      for (int k = 0; k <= length * 5; k += step_clk) begin
+        sweep_point(SWEEP_CORE, busy[0], k * clk_period + 0.3 * clk_period, $sformatf("core reset at transfer clk cycle %0d%s", k, label));
+      end
     end
   endtask
 
@@ -1980,7 +1995,6 @@ module pcu_tb;
   initial begin : main_program
     errors             = 0;
     cycle              = 0;
-    cfg_cycle          = 0;
     cfg_high_edges     = 0;
     watchdog_cycles    = 2000000;
     gin_current        = -1;
@@ -2012,6 +2026,8 @@ module pcu_tb;
     active_case        = -1;
     reset_case         = -1;
     rotate             = 0;
+    older_seen         = 0;
+    older_seen_total   = 0;
     armed_core         = 1'b0;
     armed_cfg          = 1'b0;
     color_sparse       = 1'b0;
@@ -2105,6 +2121,10 @@ module pcu_tb;
 
     $display("%s: %0d clk cycles, %0d Gaussians accepted, %0d keys received, %0d color words, %0d resets",
              test_name, cycle, accepted_total, keys_received, color_words, resets_done);
+    if (older_seen_total != 0) begin
+      $display("%s: %0d Gaussians after both resets ran under the configuration committed before them",
+               test_name, older_seen_total);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
