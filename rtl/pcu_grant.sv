@@ -99,6 +99,7 @@ module pcu_grant (
   logic [4:0] local_rank [0:3][0:15];
   logic [4:0] window_total [0:3];
   logic [4:0] base [0:3];
+  logic [4:0] total_01;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -122,10 +123,11 @@ module pcu_grant (
     end
   end
 
-  assign base[0] = '0;
-  assign base[1] = window_total[0];
-  assign base[2] = count_add(window_total[0], window_total[1]);
-  assign base[3] = count_add(base[2], window_total[2]);
+  assign total_01 = count_add(window_total[0], window_total[1]);
+  assign base[0]  = '0;
+  assign base[1]  = window_total[0];
+  assign base[2]  = total_01;
+  assign base[3]  = count_add(total_01, window_total[2]);
 
   // Rank of each tile at its eligible window
   logic [4:0]      tile_rank [0:15];
@@ -180,7 +182,7 @@ module pcu_grant (
 
   // The leading k candidates are emptied by this grant when every bit in
   // them is eligible and their bits fit in the credits.
-  logic [3:0] clean;
+  logic [3:1] clean;
   logic [3:0] fits;
 
   function automatic logic within_credit(input logic [4:0] total, input logic [4:0] available);
@@ -192,10 +194,8 @@ module pcu_grant (
     return result;
   endfunction
 
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      clean[w] = ~|(candidate[w] & older[w]);
-    end
+  for (genvar w = 1; w < 4; w++) begin : g_clean
+    assign clean[w] = ~|(candidate[w] & older[w]);
   end
 
   assign fits[0] = within_credit(base[1], credits);

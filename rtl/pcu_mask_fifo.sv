@@ -127,15 +127,53 @@ module pcu_mask_fifo (
   // Occupancy
   // --------------------------------------------------------------------------
 
-  logic [2:0] retire_count;
-  logic [3:0] total_next;
-  logic [3:0] back_count_next;
-  logic [2:0] moved;
+  // The next state is computed for every retire count and push from the
+  // registers alone. The late retire and hit flags only select among them.
+  logic [3:0] valid_variant [0:4][0:1];
+  logic [3:0] back_count_variant [0:4][0:1];
+  logic [2:0] back_read_variant [0:4][0:1];
+  logic       full_variant [0:4][0:1];
 
-  assign retire_count    = 3'(retire[0]) + 3'(retire[1]) + 3'(retire[2]) + 3'(retire[3]);
-  assign total_next      = total - 4'(retire_count) + 4'(push);
-  assign back_count_next = (total_next > 4'd4) ? total_next - 4'd4 : 4'd0;
-  assign moved           = 3'(back_count - back_count_next + 4'(push && total >= 4'd4));
+  always_comb begin
+    for (int k = 0; k <= 4; k++) begin
+      for (int pushed = 0; pushed <= 1; pushed++) begin
+        int after;
+        int back_before;
+        int back_after;
+        after       = int'(total) - k + pushed;
+        back_before = int'(back_count);
+        back_after  = (after > 4) ? after - 4 : 0;
+        for (int i = 0; i < 4; i++) begin
+          valid_variant[k][pushed][i] = after > i;
+        end
+        back_count_variant[k][pushed] = 4'(back_after);
+        back_read_variant[k][pushed]  = back_read + 3'(back_before + ((pushed == 1 && total >= 4'd4) ? 1 : 0) - back_after);
+        full_variant[k][pushed]       = after > DEPTH - FREE_LIMIT;
+      end
+    end
+  end
+
+  logic [3:0] candidate_valid_next;
+  logic [3:0] back_count_next;
+  logic [2:0] back_read_next;
+  logic       full_next;
+
+  always_comb begin
+    candidate_valid_next = '0;
+    back_count_next      = '0;
+    back_read_next       = '0;
+    full_next            = 1'b0;
+    for (int k = 0; k <= 4; k++) begin
+      for (int pushed = 0; pushed <= 1; pushed++) begin
+        if (retired[k] && push == 1'(pushed)) begin
+          candidate_valid_next = candidate_valid_next | valid_variant[k][pushed];
+          back_count_next      = back_count_next | back_count_variant[k][pushed];
+          back_read_next       = back_read_next | back_read_variant[k][pushed];
+          full_next            = full_next | full_variant[k][pushed];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,15 +183,13 @@ module pcu_mask_fifo (
       back_write      <= '0;
       full            <= 1'b0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        candidate_valid[i] <= total_next > 4'(i);
-      end
-      back_count <= back_count_next;
-      back_read  <= back_read + moved;
+      candidate_valid <= candidate_valid_next;
+      back_count      <= back_count_next;
+      back_read       <= back_read_next;
       if (push && total >= 4'd4) begin
         back_write <= back_write + 3'd1;
       end
-      full <= total_next > 4'(DEPTH - FREE_LIMIT);
+      full <= full_next;
     end
   end
 

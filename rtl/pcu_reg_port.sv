@@ -82,30 +82,46 @@ module pcu_reg_port
     );
   end
 
+  logic [31:0] shadow_fx;
+  logic [31:0] shadow_fy;
+  logic [31:0] shadow_cx;
+  logic [31:0] shadow_cy;
+  logic [31:0] shadow_near;
+  logic [12:0] shadow_width;
+  logic [12:0] shadow_height;
+
   always_ff @(posedge shadow_clk[0]) begin
-    shadow.fx <= rst_n ? reg_wdata : RESET_FX;
+    shadow_fx <= rst_n ? reg_wdata : RESET_FX;
   end
 
   always_ff @(posedge shadow_clk[1]) begin
-    shadow.fy <= rst_n ? reg_wdata : RESET_FY;
+    shadow_fy <= rst_n ? reg_wdata : RESET_FY;
   end
 
   always_ff @(posedge shadow_clk[2]) begin
-    shadow.cx <= rst_n ? reg_wdata : RESET_CX;
+    shadow_cx <= rst_n ? reg_wdata : RESET_CX;
   end
 
   always_ff @(posedge shadow_clk[3]) begin
-    shadow.cy <= rst_n ? reg_wdata : RESET_CY;
+    shadow_cy <= rst_n ? reg_wdata : RESET_CY;
   end
 
   always_ff @(posedge shadow_clk[4]) begin
-    shadow.near <= rst_n ? reg_wdata : RESET_NEAR;
+    shadow_near <= rst_n ? reg_wdata : RESET_NEAR;
   end
 
   always_ff @(posedge shadow_clk[5]) begin
-    shadow.width  <= rst_n ? reg_wdata[12:0] : RESET_WIDTH;
-    shadow.height <= rst_n ? reg_wdata[28:16] : RESET_HEIGHT;
+    shadow_width  <= rst_n ? reg_wdata[12:0] : RESET_WIDTH;
+    shadow_height <= rst_n ? reg_wdata[28:16] : RESET_HEIGHT;
   end
+
+  assign shadow.fx     = shadow_fx;
+  assign shadow.fy     = shadow_fy;
+  assign shadow.cx     = shadow_cx;
+  assign shadow.cy     = shadow_cy;
+  assign shadow.near   = shadow_near;
+  assign shadow.width  = shadow_width;
+  assign shadow.height = shadow_height;
 
   // --------------------------------------------------------------------------
   // Read data

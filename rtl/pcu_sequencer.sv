@@ -93,19 +93,19 @@ module pcu_sequencer
   logic [BC_W-1:0] word;
 
   always_comb begin
-    word                                   = '0;
-    word[BC_WX_LO    +: 8]                 = origin_x;
-    word[BC_WY_LO    +: 8]                 = origin_y;
-    word[BC_MASK_LO  +: 16]                = mask;
-    word[BC_MX_LO    +: MEAN_W]            = head.mx;
-    word[BC_MY_LO    +: MEAN_W]            = head.my;
-    word[BC_A_LO     +: CONIC_W]           = head.a;
-    word[BC_B_LO     +: CONIC_W]           = head.b;
-    word[BC_C_LO     +: CONIC_W]           = head.c;
-    word[BC_T_LO     +: CUT_W]             = head.t;
-    word[BC_SH_LO    +: SH_W]              = head.sh;
-    word[BC_DEPTH_LO +: FP24_W]            = head.depth;
-    word[BC_INDEX_LO +: INDEX_W]           = head.index;
+    word                            = '0;
+    word[BC_WX_LO    +: 8]          = origin_x;
+    word[BC_WY_LO    +: 8]          = origin_y;
+    word[BC_MASK_LO  +: 16]         = mask;
+    word[BC_MX_LO    +: MEAN_W]     = head.mx;
+    word[BC_MY_LO    +: MEAN_W]     = head.my;
+    word[BC_A_LO     +: CONIC_W]    = head.a;
+    word[BC_B_LO     +: CONIC_W]    = head.b;
+    word[BC_C_LO     +: CONIC_W]    = head.c;
+    word[BC_T_LO     +: CUT_W]      = head.t;
+    word[BC_SH_LO    +: SH_W]       = head.sh;
+    word[BC_DEPTH_LO +: FP24_W]     = head.depth;
+    word[BC_INDEX_LO +: INDEX_W]    = head.index;
   end
 
   always_ff @(posedge run_clk) begin
