@@ -1,0 +1,20 @@
+# ============================================================================
+# pdn.tcl : culling tile power grid, rails to M5 straps
+# ============================================================================
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps
+# The M5 straps run the full height of the tile and are its supply pins. The
+# top's M6 straps cross them and drop vias wherever they meet.
+define_pdn_grid -name tile -voltage_domains CORE -pins M5
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}

@@ -1,0 +1,100 @@
+# ============================================================================
+# config.mk : top-level settings for OpenROAD-flow-scripts
+# ============================================================================
+
+export PCU_ROOT        ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export PLATFORM         = asap7
+export DESIGN_NAME      = pcu_top
+export DESIGN_NICKNAME  = pcu_top
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+PCU_TOP_JSON := $(PCU_ROOT)/design.json
+ifneq ($(wildcard $(PCU_TOP_JSON)),)
+PCU_TOP_FILES = $(addprefix $(PCU_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PCU_TOP_JSON)))
+else
+PCU_TOP_FILES = $(PCU_ROOT)/rtl/pcu_pkg.sv $(filter-out $(PCU_ROOT)/rtl/pcu_pkg.sv,$(wildcard $(PCU_ROOT)/rtl/*.sv))
+endif
+
+# The tile's own sources stay out: synthesis takes pcu_tile from its Liberty
+# view as a black box.
+export VERILOG_FILES = $(filter-out $(PCU_ROOT)/rtl/pcu_tile%.sv,$(PCU_TOP_FILES))
+
+# The flow times scan_en as a free input, so the shift paths get hold repair
+export SDC_FILE      = $(PCU_ROOT)/constraints/pcu_top.func.sdc
+export PCU_SDC       = $(SDC_FILE)
+export PCU_SCAN_FREE = 1
+
+export LAYER_PARASITICS_FILE = $(PCU_ROOT)/flow/pcu_top/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Libraries, corners and the tile
+# ----------------------------------------------------------------------------
+# The tile is a hard macro here, with the views that make tile-views writes.
+# Its slow view joins LIB_FILES directly: as one of ADDITIONAL_LIBS it would
+# be passed to slang as a black-boxed module, which then fails on the tile
+# instances in the generate loop.
+export PCU_TILE_RESULTS ?= $(WORK_HOME)/results/$(PLATFORM)/pcu_tile/base
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PCU_TILE_RESULTS)/pcu_tile.lef
+export LIB_FILES      += $(PCU_TILE_RESULTS)/pcu_tile_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PCU_TILE_RESULTS)/pcu_tile_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PCU_TILE_RESULTS)/pcu_tile_fast.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# As for the tile: ABC's area script maps for delay at 1 GHz, no stock adder
+# map, and LVT and RVT only, leaving SLVT to timing repair.
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE         =
+do-yosys do-yosys-canonicalize: override DONT_USE_CELLS += *_ASAP7_75t_SL
+
+# The opacity cutoff table is a 256 x 23 ROM, which maps to logic
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# East strip and band widths in um, in whole steps of the 0.432 um site grid
+# and the 2.16 um row grid. The west strip is sized from the netlist.
+export PCU_EAST_STRIP      = 21.6
+export PCU_BAND            = 12.96
+export PRE_FLOORPLAN_TCL   = $(PCU_ROOT)/flow/pcu_top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PCU_ROOT)/flow/pcu_top/array.tcl
+export PDN_TCL             = $(PCU_ROOT)/flow/pcu_top/pdn.tcl
+
+# Rows stop 1.08 um short of each tile, which keeps cells off the tiles'
+# edge pins
+export MACRO_ROWS_HALO_X     = 1.08
+export MACRO_ROWS_HALO_Y     = 1.08
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H           = M4 M6
+export IO_PLACER_V           = M5 M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PCU_ROOT)/flow/pcu_top/place.tcl
+export PRE_IO_PLACEMENT_TCL          = $(PCU_ROOT)/flow/pcu_top/pins.tcl
+# The top's cells cover about an eighth of the area outside the tiles. A
+# high target density keeps each unit compact next to its pins instead of
+# spread through the channels.
+export PLACE_DENSITY                 = 0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PCU_ROOT)/flow/pcu_top/cts.tcl
+export HOLD_SLACK_MARGIN      = 10

@@ -1,0 +1,122 @@
+# ============================================================================
+# flow.mk : place-and-route targets on OpenROAD-flow-scripts
+# ============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_WORK  := $(abspath $(BUILD)/flow)
+FLOW_CORES ?= 4
+
+# DFFHQx4 has no scan twin. The platform overwrites its own list unless it
+# comes from the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+       FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+       DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+TILE_FLOW    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pcu_tile/config.mk
+TOP_FLOW     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pcu_top/config.mk
+TILE_RESULTS = $(FLOW_WORK)/results/asap7/pcu_tile/base
+TOP_RESULTS  = $(FLOW_WORK)/results/asap7/pcu_top/base
+
+# Stage that the tile's views come from (4_cts or 6_final). Views of 3_place
+# would carry the unbuffered clock net, about 270 fF and 2 ns of clock path.
+TILE_VIEW_SOURCE ?= 4_cts
+
+.PHONY: flow-place tile-views tile-report top-report check-floorplan tile-check top-check tile-image top-image \
+        flow-early tile-early top-early
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# Any stage of OpenROAD-flow-scripts, for example tile-synth, tile-floorplan,
+# tile-place, tile-cts, top-place or top-clean_place. Each stage starts from
+# the saved database of the one before.
+tile-%:
+	$(TILE_FLOW) $*
+
+top-%: $(TILE_RESULTS)/pcu_tile.lef
+	$(TOP_FLOW) $*
+
+flow-place: tile-place top-place
+
+# ----------------------------------------------------------------------------
+# Tile views
+# ----------------------------------------------------------------------------
+# One session per corner, from the stage that TILE_VIEW_SOURCE names. The
+# top builds them only when they are missing; after a new tile run, make
+# tile-views writes them again.
+$(TILE_RESULTS)/pcu_tile.lef:
+	$(MAKE) tile-views
+
+tile-views: $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/pcu_tile/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	    CORNERS=slow PCU_VIEW_SOURCE=$(TILE_VIEW_SOURCE)
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/pcu_tile/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	    CORNERS=fast PCU_VIEW_SOURCE=$(TILE_VIEW_SOURCE)
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/pcu_tile/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	    CORNERS=typical PCU_VIEW_SOURCE=$(TILE_VIEW_SOURCE)
+
+$(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb:
+	$(TILE_FLOW) $@
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Area, threshold mix and slack at REPORT_STAGE (default 3_place)
+REPORT_STAGE ?= 3_place
+
+tile-report:
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) \
+	    PCU_REPORT_STAGE=$(REPORT_STAGE)
+
+top-report:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/report.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) \
+	    PCU_REPORT_STAGE=$(REPORT_STAGE)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+CHECK_STAGE ?= 3_place
+
+check-floorplan: tile-check top-check
+
+tile-check:
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    PCU_CHECK_STAGE=$(CHECK_STAGE)
+
+top-check:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    PCU_CHECK_STAGE=$(CHECK_STAGE)
+
+# ----------------------------------------------------------------------------
+# Early sign-off
+# ----------------------------------------------------------------------------
+# Constraints and taps of each placed level, with ideal clocks
+EARLY_STAGE ?= 3_place
+
+flow-early: tile-early top-early
+
+tile-early:
+	signoff run signoff/pcu_tile.toml --early $(TILE_RESULTS)/$(EARLY_STAGE).odb
+
+top-early:
+	signoff run signoff/pcu_top.toml --early $(TOP_RESULTS)/$(EARLY_STAGE).odb
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+# build/flow/pcu_tile_placed.png and build/flow/pcu_top_placed.png
+IMAGE_STAGE ?= 3_place
+
+tile-image:
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl RUN_LOG_NAME_STEM=image \
+	    PCU_IMAGE_STAGE=$(IMAGE_STAGE) PCU_IMAGE_BOXES=$(FLOW_WORK)/pcu_tile_boxes.txt
+	klayout -zz -r flow/lib/image.py -rd boxes=$(FLOW_WORK)/pcu_tile_boxes.txt \
+	    -rd image=$(FLOW_WORK)/pcu_tile_placed.png
+
+top-image:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl RUN_LOG_NAME_STEM=image \
+	    PCU_IMAGE_STAGE=$(IMAGE_STAGE) PCU_IMAGE_BOXES=$(FLOW_WORK)/pcu_top_boxes.txt
+	klayout -zz -r flow/lib/image.py -rd boxes=$(FLOW_WORK)/pcu_top_boxes.txt \
+	    -rd image=$(FLOW_WORK)/pcu_top_placed.png
