@@ -5,18 +5,19 @@ Lancelet-PCU integration notes
 1. Block
 ========
 
-``pcu_top`` is a hardened block of 359.64 x 342.36 um in ASAP7, built for
-1.0 GHz at SS (0.63 V, 100 C). It holds 16 instances of the hardened tile
-``pcu_tile`` and about 402,000 cells in all. Signals route on M1 to M7, and M8
-and M9 carry power only. The pins are placed by side as in the following
-table.
+``pcu_top`` is a hardened block of 406.51 x 293.76 um in ASAP7, built for
+1.0 GHz at SS (0.63 V, 100 C). It holds 12 instances of the hardened tile
+``pcu_tile`` and about 380,000 cells in all (27,922 per tile in the first
+placement run of the tile and about 45,000 in the top's first synthesis).
+Signals route on M1 to M7, and M8 and M9 carry power only. The pins are
+placed by side as in the following table.
 
 =======  ===============================================================  ======================
 Edge     Pins                                                             Layers
 =======  ===============================================================  ======================
-West     ``clk`` (middle), ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,           M4, M6
-         ``gin_*``, ``reg_*``, ``scan_*``
-East     ``key_*`` (around mid-height)                                    M4, M6
+West     ``clk`` (middle), ``cfg_clk``, ``rst_n``,                        M4, M6
+         ``cfg_rst_n``, ``gin_*``, ``reg_*``, ``scan_*``
+East     ``key_*`` (middle third of the edge)                             M4, M6
 North    ``color_in_*``, in bit order                                     M5, M7
 South    ``color_out_*``, in the same bit order                           M5, M7
 =======  ===============================================================  ======================
@@ -39,15 +40,18 @@ Clock        ``func``      ``shift``     Uncertainty    Relationship
 ===========  ============  ============  =============  ==================
 
 The ``clk`` tree inside the block is an H-tree from the west pin with an
-insertion delay of at most 595 ps (430 ps planned) and at most 100 ps of skew
+insertion delay of at most 595 ps (440 ps planned) and at most 100 ps of skew
 across the top and the tiles. The block has no generated clocks. Every
 crossing between the clocks is a two-flop synchronizer or held data of a
 four-phase handshake, and the held data is bounded by a maximum datapath
 delay of 5.0 ns with no hold check.
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and each is
-synchronized inside the block. Each must be low for at least 8 cycles of its
-own clock, with that clock running. Both must be asserted at power-up.
+synchronized inside the block. ``rst_n`` must be low for at least 24 ``clk``
+cycles and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles, each with its
+clock running. The longer core reset lets the core see the configuration
+request fall when both resets start together. Both must be asserted at
+power-up.
 Afterwards either can be asserted alone at any time, and the block keeps the
 other domain's state. The reset inputs are bounded by a maximum delay to their
 synchronizers with no hold check.
@@ -77,10 +81,12 @@ Ports                Edge   Clock          Input delay   Output delay
 4. Hardened tile
 ================
 
-``pcu_tile`` is 70.2 x 70.2 um and is placed 16 times in R0 at a pitch of
-82.08 um, with channels of 11.88 um. It is instantiated without parameters,
-and its position in the window comes from the ``tile_pos`` pins, tied at the
-top. It uses M1 to M5 and blocks them over its whole outline. Its supply pins
+``pcu_tile`` is 82.08 x 82.08 um and is placed 12 times in R0, in a 4 x 3
+array at a pitch of 93.744 um horizontally and 92.88 um vertically, with
+channels of 11.664 um between the columns and 10.8 um between the rows. It
+is instantiated without parameters, and its position in the window comes from
+the ``tile_pos`` pins, tied at the top. It uses M1 to M5 and blocks them over
+its whole outline. Its supply pins
 are its M5 straps (0.12 um wide, one VDD and VSS pair every 5.4 um), which the
 top's M6 straps cross and connect to. Its signal pins are on M4, at the west
 edge for the broadcast, stall, reset and ``tile_pos`` and at the east edge for
@@ -139,14 +145,17 @@ chip's own budget.
 =======
 
 The block has full scan, clock gates with their test enable on ``scan_en``,
-and 17 chains. Chain k (0 to 15) runs from ``scan_in[k]`` through the top's
+and 17 chains. Chain k (0 to 11) runs from ``scan_in[k]`` through the top's
 own ``clk`` flops of share k and then through tile k to ``scan_out[k]``.
-Chain 16 holds the ``cfg_clk`` flops. Every chain holds flops of one clock
+Chains 12 to 15 hold only the top's ``clk`` flops of their shares, and chain
+16 holds the ``cfg_clk`` flops. Every chain holds flops of one clock
 only, so no lockup latches are needed at the block's boundary. In ``shift``
 both clocks run at 100 MHz and ``scan_en`` is 1, and in ``func`` ``scan_en``
 must be held at 0. The two color stages are scan flops of the ``clk`` chains,
 so ``color_out_*`` shows shift data while ``scan_en`` is 1. The chain lengths
-are reported by the scan insertion, about 3,300 flops for chains 0 to 15.
+are reported by the scan insertion. They are estimated at about 3,800 flops
+for chains 0 to 11, of which 3,257 are in the tile (first placement run of
+the tile), and about 500 for chains 12 to 15.
 
 7. Neighbours
 =============

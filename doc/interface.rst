@@ -100,9 +100,9 @@ been taken.
 reset, after a core reset until the core has applied a configuration
 (section 6.3), while the core waits to apply a committed configuration, and
 while the input register holds a Gaussian that the projection unit has not
-taken. The projection unit starts one Gaussian every 10 cycles at most, so
-two Gaussians can be taken a few cycles apart and the next one then waits.
-The sustained rate is one Gaussian every 10 cycles while each box spans at
+taken. The projection unit takes a Gaussian from the input register only on
+a 10-cycle beat, so Gaussians are taken at least 10 cycles apart. The
+sustained rate is one Gaussian every 10 cycles while each box spans at
 most ten windows and yields at most 40 keys, with every key port ready. The
 workload run measures it as ``FIGURE gaussian_interval_cycles N``, the number
 of cycles between the first and the last Gaussian taken, divided by one less
@@ -208,8 +208,9 @@ until the transfer of the reset values has finished.
 A COMMIT copies the shadow registers, at the edge of its acknowledge, into a
 transfer register, and the core applies that set as a whole. The core applies
 it only when no Gaussian is inside the projection unit or waiting for the
-sequencer, and holds ``gin_ready`` at 0 while it waits. The outcome at the
-ports is the following.
+sequencer, and holds ``gin_ready`` at 0 while it waits. The apply takes place
+at an edge where ``gin_ready`` is 0, so no Gaussian is taken at that edge.
+The outcome at the ports is the following.
 
 * Every Gaussian is projected with one configuration, never a mix.
 * In the order in which Gaussians are taken, those taken before the apply use
@@ -223,6 +224,8 @@ ports is the following.
 * After a register-port reset the core applies the reset values. Until then
   it keeps its previous configuration, or applies the one of a COMMIT that the
   reset interrupted.
+* After both resets asserted together the first configuration that the core
+  applies is the reset values.
 
 6.4 Range culls
 ---------------
@@ -245,32 +248,39 @@ register read 0 until the next count arrives, within the same time.
 7. Resets
 =========
 
-``rst_n`` must be low for at least 8 ``clk`` cycles and ``cfg_rst_n`` for at
+``rst_n`` must be low for at least 24 ``clk`` cycles and ``cfg_rst_n`` for at
 least 8 ``cfg_clk`` cycles, with the clock running. Both must be asserted at
-power-up. Each reset is synchronized by two flops, so it takes effect two
-edges after it is first sampled, and ends two edges after it is first sampled
-high. The following table gives the timing at the ports, where edge k is the
-first edge of the reset's own clock that samples the reset low and edge m the
-first that samples it high.
+power-up. When both resets start together, the core reset must outlast the
+register-port reset's synchronizer (two ``cfg_clk`` edges) and the core's
+request synchronizer (two ``clk`` edges), or the core can apply a stale
+transfer register after it leaves reset. Each reset is synchronized by two
+flops, so it takes effect two edges after it is first sampled, and ends two
+edges after it is first sampled high. The following table gives the timing at
+the ports, where edge k is the first edge of the reset's own clock that
+samples the reset low and edge m the first that samples it high.
 
 ======================================  =========================================================
 Event                                   Behaviour at the ports
 ======================================  =========================================================
 ``rst_n``, edges k to k+2               A Gaussian taken at these edges is discarded. A key taken
                                         at these edges is delivered.
-``rst_n``, from edge k+2                ``gin_ready`` and ``key_valid`` are 0. Every Gaussian and
-                                        key inside the block is discarded.
+``rst_n``, from edge k+2                ``gin_ready`` and ``key_valid`` are loaded with 0. Every
+                                        Gaussian and key inside the block is discarded.
 ``rst_n``, from edge m+2                ``key_valid`` stays 0 until new keys exist. ``gin_ready``
                                         rises only after the configuration is applied
                                         (section 6.3).
 ``cfg_rst_n``, edges k and k+1          A request can still be acknowledged. A write acknowledged
                                         here is overwritten by the reset values.
-``cfg_rst_n``, from edge k+2            ``reg_ack`` is 0 and requests are not served. The shadow
-                                        registers return to their reset values.
+``cfg_rst_n``, from edge k+2            ``reg_ack`` is loaded with 0 and requests are not served.
+                                        The shadow registers return to their reset values.
 ``cfg_rst_n``, from edge m+2            A request held from the reset is acknowledged at edge
                                         m+2. A COMMIT waits for the reset-value transfer.
 ======================================  =========================================================
 
+``gin_ready``, ``key_valid`` and ``reg_ack`` therefore read 0 at every edge
+of their clock from the fourth edge that samples the reset low (k+3) to the
+third edge that samples it high (m+2). Edge m+2 is the first that can load
+them with 1 again.
 In silicon the first synchronizer flop can resolve late, which moves each of
 these edges by one. A reset of one domain leaves the other domain's state as
 it is. The register port serves accesses during a core reset, and the core
@@ -309,7 +319,8 @@ in the following table.
 |                                    | reset. RANGE_CULLS reads the last count received.            |
 +------------------------------------+--------------------------------------------------------------+
 | Gaussian traffic during a          | ``gin_ready`` is 0 from the edge after the core sees the     |
-| configuration apply                | transfer until the apply. The switch follows section 6.3.    |
+| configuration apply                | transfer until the apply, and no Gaussian is taken at the    |
+|                                    | apply edge. The switch follows section 6.3.                  |
 +------------------------------------+--------------------------------------------------------------+
 | ``rst_n`` alone during a transfer  | The core ends with the configuration of the last             |
 |                                    | acknowledged COMMIT, at any step of the transfer.            |
@@ -326,11 +337,12 @@ in the following table.
 =======
 
 In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is 1. Chain k
-(0 to 15) runs from ``scan_in[k]`` through the top's own ``clk`` flops of
-share k and then tile k to ``scan_out[k]``. Chain 16 holds the ``cfg_clk``
+(0 to 11) runs from ``scan_in[k]`` through the top's own ``clk`` flops of
+share k and then tile k to ``scan_out[k]``. Chains 12 to 15 hold only the
+top's ``clk`` flops of their shares, and chain 16 holds the ``cfg_clk``
 flops. In ``func`` mode ``scan_en`` must be 0. The chains are inserted by the
-flow, and in the RTL ``scan_out[k]`` is tile k's ``scan_out`` (0) and
-``scan_out[16]`` is 0.
+flow. In the RTL ``scan_out[k]`` is tile k's ``scan_out`` (0) for k = 0 to 11,
+and the other ``scan_out`` bits are 0.
 
 10. Tile ports
 ==============
@@ -356,12 +368,13 @@ Port             Dir  Width  Function
 ``scan_out``     out  1      chain output, tied to 0 in the RTL and stitched by the flow
 ===============  ===  =====  ==================================================================
 
-Tile k of the top has ``tile_pos`` = k, so i = k mod 4 and j = k div 4. The
-tile captures ``bc_valid`` and ``bc_data`` at every edge at which ``stall`` was
-0 and holds them otherwise. A captured valid window passes through a pipeline
-of fixed depth, every stage of which advances only at edges where ``stall``
-was 0, and at its end pushes a key into the eight-entry queue if the tile test
-hits. ``hit`` is loaded at every edge with (this edge pushes a key), and
+Tile k of the top (k = 0 to 11) has ``tile_pos`` = k, so i = k mod 4 and
+j = k div 4. The tile captures ``bc_valid`` and ``bc_data`` at every edge at
+which ``stall`` was 0 and holds them otherwise. A captured valid window passes
+through a pipeline of nine registered stages, every one of which advances only
+at edges where ``stall`` was 0. With no stall in between, a window captured
+at edge e pushes its key into the eight-entry queue at edge e+9 if the tile
+test hits. ``hit`` is loaded at every edge with (this edge pushes a key), and
 ``queue_full`` with (free entries after this edge's push and pop < 3).
 ``key_data`` is the oldest key and is valid while the queue is not empty. The
 top asserts ``key_pop`` only for a non-empty queue, and the head register then

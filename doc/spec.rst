@@ -19,21 +19,24 @@ copies of one hardened culling tile, ``pcu_tile``. The tiles form a window of
 screen tiles that the sequencer steps over each Gaussian's bounding box, and
 each tile tests its own screen tile of the window exactly.
 
-TILE_ROWS (4 or 3) is the sizing parameter of the top. It is set after the
-first synthesis to the value whose placed cell count over all levels comes
-nearest 400,000. TILE_ROWS is 4, so the window is 4 x 4 and the top holds 16
-tiles. Figures in this document are for 16 tiles unless a 12-tile figure is
-given beside them. The estimates are 24,000 cells per tile and 18,000 in the
-top, 402,000 in all.
+TILE_ROWS (4 or 3) is the sizing parameter of the top. It is set to the value
+whose cell count over both levels comes nearest 400,000. The first placement
+run of the tile placed 27,922 cells, with a worst setup slack of +11.6 ps
+at SS, and the first synthesis of the top gave about 45,000 cells. Twelve
+tiles therefore give about 380,000 cells and sixteen about 490,000, so
+TILE_ROWS is 3. The window is 4 x 3 and the top holds 12 tiles, and every
+figure in this document is for 12 tiles. The estimates before synthesis were
+24,000 cells per tile and 18,000 in the top. The projection unit alone takes
+about 30,000 of the top's cells.
 
-A Gaussian is captured from ``gin_data`` into the input register and projected
-by a macro-pipeline of four stages, each taking at most 10 cycles, so a new
-Gaussian can start every 10 cycles and the latency is about 40 cycles. The
-result passes through a two-entry queue to the sequencer, which emits one
-window per cycle into the broadcast register. Every tile captures the
-broadcast register on the next edge, tests its screen tile in a pipeline of
-fixed depth and pushes a 64-bit key into its own queue on a hit. The crossbar
-drains the tile queues onto the four key ports.
+A Gaussian is captured from ``gin_data`` into the input register and
+projected by one shared FP24 datapath on a fixed schedule that takes a new
+Gaussian every 10 cycles. It reaches the two-entry queue to the sequencer
+about 90 to 98 cycles after it was taken. The sequencer emits one window per
+cycle into the broadcast register. Every tile captures the broadcast register
+on the next edge, tests its screen tile in a pipeline of nine stages and
+pushes a 64-bit key into its own queue on a hit. The crossbar drains the tile
+queues onto the four key ports.
 
 The units of the top are listed in the following table.
 
@@ -45,7 +48,7 @@ Projection unit        FP24 projection, culls, conversion to tile formats (secti
 Sequencer              steps 4 x TILE_ROWS windows over the box (section 5)
 Broadcast register     198-bit word and valid, one register for all tiles
 Stall register         OR of the tile queue flags and the mask FIFO flag (section 6)
-Crossbar               mask FIFO, registered grant, 16:1 key multiplexers (section 7)
+Crossbar               mask FIFO, registered grant, 12:1 key multiplexers (section 7)
 Key port buffers       three entries per bank
 Register port          shadow, commit and transfer registers in the ``cfg_clk`` domain
 Color pipeline         257 bits, exactly two flop stages, no reset and no stall
@@ -54,7 +57,7 @@ Color pipeline         257 bits, exactly two flop stages, no reset and no stall
 The ports, the register map and the behaviour seen at the ports are given in
 the Lancelet-PCU interface specification. This document gives the arithmetic,
 the internal timing and the physical plan. Findings of the Lancelet-PCU design
-review are cited by their items (DR-1 to DR-12, R2-1 to R2-5).
+review are cited by their items (DR-1 to DR-12, R2-1 to R2-5, D-1 and D-2).
 
 2. Number formats
 =================
@@ -76,7 +79,11 @@ and no NaN. The rules are the following.
 * An overflow, a non-finite input, a reciprocal of zero and a square root of a
   negative number set the Gaussian's non-finite flag. Results computed after
   a flagged operation do not matter, because the Gaussian is culled.
+* Signed zeros follow IEEE 754. A product takes the XOR of the signs, a sum
+  of two -0 is -0, any other exact zero sum is +0, and sqrt(-0) is -0 without
+  a flag. An exponent field of 0 reads as zero.
 * ``neg()`` flips the sign only, and ``max()`` and every comparison are exact.
+  ``max(det, flo)`` returns det when the two are equal.
 
 The constants 0.3 and 0.09 are the FP24 values nearest to the real numbers,
 0x3E999A (0.30000305) and 0x3DB852 (0.09000015).
@@ -105,10 +112,11 @@ depth    [173:150]  FP24, sign 0         view z
 index    [197:174]  unsigned             Gaussian index from ``gin_data``
 =======  =========  ===================  ========================================
 
-Here e is the shared exponent of the conic (section 3.5). The screen-tile
-corners used by the tile test are multiples of 256 in 1/16 px, and every
-difference between a corner and the mean fits 21 bits signed. No last-window
-flag is broadcast, because no tile needs one.
+Here e is the shared exponent of the conic (section 3.5). With TILE_ROWS = 3
+mask bits 12 to 15 are always 0. The screen-tile corners used by the tile test
+are multiples of 256 in 1/16 px, and every difference between a corner and the
+mean fits 21 bits signed. No last-window flag is broadcast, because no tile
+needs one.
 
 2.3 Key
 -------
@@ -160,18 +168,8 @@ semidefinite input covariance, because det(S + 0.3 I) = det S + 0.3 tr S +
 0.09 and det S is not negative. A thin Gaussian whose FP24 determinant cancels
 to zero or below is therefore kept with a finite conic (R2-2).
 
-The operations are split over the four stages as in the following table. Any
-split that keeps each stage within 10 cycles gives the same results, because
-every operation and its order are fixed above.
-
-=====  ============================================  ========  ==========  ===========
-Stage  Operations                                    Multiply  Add or sub  Other
-=====  ============================================  ========  ==========  ===========
-1      input conversion, iz, xz, yz, u, v, ja to jd  8         2           rcp
-2      t00, t01, t02, t11, t12                       10        5
-3      s00, s01, s11, p00, p11, det, flo, dtf        9         8           max
-4      idt, A, B, C, T, rx, ry, box, culls, fields   5         4           rcp, 2 sqrt
-=====  ============================================  ========  ==========  ===========
+The order of the operations is fixed by this list, so the schedule that
+carries them out (section 3.7) does not change any result.
 
 3.2 Culls
 ---------
@@ -275,6 +273,60 @@ op    2 ln(op)            FP24 bits   FP24 value
 255   11.0825271          0x413152    11.0825195
 ====  ==================  ==========  ==============
 
+3.7 Schedule
+------------
+
+The projection unit is one FP24 datapath that every Gaussian in flight
+shares. Its arithmetic units are listed in the following table. Every unit
+takes its operands from registers, and its result is captured in a value
+register in the cycle in which it is valid.
+
+=============  =====  ==========  ============================================
+Unit           Count  Latency     Use
+=============  =====  ==========  ============================================
+Multiplier     4      4 cycles    every mul, pipelined
+Adder          3      5 cycles    every add and sub, pipelined
+Reciprocal     2      10 cycles   rcp(z) and rcp(dtf), radix-4 recurrence
+Square root    2      10 cycles   rx and ry, radix-4 recurrence
+=============  =====  ==========  ============================================
+
+A fixed schedule of 80 phases gives every operation of section 3.1 its unit
+and its phase. The phases form 8 windows of 10 cycles, and a Gaussian in
+window k is at phases 10k to 10k + 9. A Gaussian enters window 0 only on the
+boundary of a 10-cycle beat, so two Gaussians in flight are always a multiple
+of 10 cycles apart and never use a unit in the same cycle. While no Gaussian
+is in flight the beat waits at its boundary, so the first Gaussian of a
+stream does not wait for it. The results captured in each window are listed
+in the following table.
+
+==============  ================================================================
+Window          Results
+==============  ================================================================
+Input register  z in FP24, near compare, rcp(z) started (at least 8 cycles)
+0               rcp(z), x, y and the covariance in FP24, xz, yz, ja, jb
+1               jc, jd, fx xz, fy yz, the products of t00, t02, t11, t12 and
+                the first product of t01
+2               the second product of t01, u, v, t00, t01, t02, t11, t12, the
+                products of s00 and the first product of s11
+3               the second product of s11, the products of s01, s00, s01, s11
+4               p00, p11, s00 + s11, s01 s01, p00 p11, CUTOFF[op]
+5               0.3 (s00 + s11), T p00, T p11, det, flo, dtf, not-positive test
+6               rx, ry, xlo, xhi, ylo, yhi, idt, mean magnitudes
+7               A, B, C, mx, my, box in screen tiles, conic and cutoff in tile
+                units, culls, output register
+==============  ================================================================
+
+The dependent chain from rcp(z) to the tile formats takes about 46 to 80
+cycles with a correctly rounded reciprocal and square root. It does not fit
+four separate stages of 10 cycles unless each stage has its own copy of the
+units, so the plan's four stages became this schedule (D-1).
+
+The input register is freed at phase 0, so the next Gaussian can be taken at
+the following edge and enters 10 cycles after the previous one. A Gaussian
+reaches the two-entry queue about 90 cycles after it was taken, and up to
+98 cycles when it waits for the beat. The configuration is converted to FP24
+into registers that load only while the unit is empty (section 9.3).
+
 4. Tile test
 ============
 
@@ -303,35 +355,74 @@ exactly "the minimum of q over the closed rectangle is at most K", whatever
 the sign of d. With a = b = c = 0 it gives the mask bit. A hit pushes the key
 {wy + j, wx + i, depth, index} into the tile's queue.
 
-4.2 Widths
-----------
+4.2 Implementation
+------------------
 
-Every product is exact. The widths that the datapath must carry are listed in
-the following table.
+The tile computes the test of section 4.1 by an equivalent formulation that
+needs no determinant, and its result is the one that section 4.1 defines.
+With the gradient halves gx = a dx + b dy and gy = b dx + c dy,
+q(dx, dy) = dx gx + dy gy, and a step of one screen tile (256 units) in x
+changes q by 512 gx + 65,536 a. The tile computes gx, gy and q - K at corner
+(dx0, dy0) and reaches the other three corners by such exact steps.
 
-==========================  ===================  ========================
-Quantity                    Bound                Width
-==========================  ===================  ========================
-dx0, dx1, dy0, dy1          below 2^20           21 bits signed
-dx^2, dx dy                 below 2^40           41 bits signed
-q                           below 2^60           61 bits signed
-d                           below 2^35           36 bits signed
-dxk^2 d, dyk^2 d            below 2^75           76 bits signed
-t c, t a                    below 2^35           35 bits unsigned
-t c 2^sh, t a 2^sh, K       below 2^98           compared by shift
-==========================  ===================  ========================
+On a vertical edge x = Xk the minimum of q lies on the edge when gy is at
+most 0 at its lower corner and at least 0 at its upper corner, which is the
+range condition of section 4.1. At the lower corner c q = gy^2 + d dxk^2, so
+the edge condition dxk^2 d <= t c 2^sh becomes c (q - K) <= gy^2, with q and
+gy taken at that corner. A horizontal edge uses a and gx alike. One edge is
+tested per window. If d > 0 and the mean lies outside the rectangle, the
+minimum along any edge that faces the mean and is in range is the minimum
+over the rectangle, so such an edge is taken first. If d <= 0, every edge in
+range passes. If no edge is in range, the minimum lies at a corner.
 
-A comparison against a value scaled by 2^sh can be done on the shifted-down
-left side with a sticky bit, or on a wider right side. Either is exact, and
-the RTL must agree with the model bit for bit.
+The widths of the datapath are listed in the following table. Every product
+is exact.
+
+==============================  ============================  ===================
+Quantity                        Bound                         Width
+==============================  ============================  ===================
+dx0, dy0                        below 2^20                    21 bits signed
+gx, gy at the corners           below 2^38                    39 bits signed
+q                               magnitude below 2^58          held as q - K
+K as compared                   limited to 2^58 - 1           58 bits unsigned
+q - K                           -2^59 to 2^58                 60 bits signed
+gx or gy at the edge's corner   -256 coefficient to 0         26 bits signed
+q - K where the edge can pass   0 to 2^16 coefficient         33 bits unsigned
+coefficient (q - K), g^2        below 2^50                    52 bits
+==============================  ============================  ===================
+
+Because every q lies below 2^58, the limit on K changes no comparison.
+
+The tile pipeline has nine registered stages, and each advances only at an
+edge where ``stall`` was 0. A window captured at edge e pushes its key at edge
+e + 9, and ``hit`` is 1 in the cycle after that push. The stages hold the
+values in the following table.
+
+=====  ========================================================================
+Stage  Register contents
+=====  ========================================================================
+1      broadcast word and valid (the capture register at the pins)
+2      dx0, dy0, sides facing the mean, mean inside, mask bit, key fields,
+       Booth digits of a, b and c
+3      partial-product rows of gx and gy at corner (0, 0), Booth digits of
+       dx0 and dy0
+4      gx and gy at corner (0, 0), K, a + b, b + c and a + 2b + c
+5      rows of q - K - 1 at corner (0, 0), steps to the other corners, the
+       chosen edge and its gradient half
+6      corner results, q - K at the edge's lower corner in two rows, rows of
+       the square of the gradient half
+7      q - K of the edge and its range check, the square in two rows
+8      rows of coefficient (q - K) - g^2 - 1
+9      window result and key
+=====  ========================================================================
 
 4.3 Accuracy
 ------------
 
 The tile test itself is exact. Given the broadcast fields, a screen tile is a
 hit exactly when the integer form's minimum over its closed rectangle is at
-most t x 2^sh and its mask bit is set, so the RTL and the reference model
-agree bit for bit.
+most t x 2^sh and its mask bit is set, so the RTL must agree with the
+reference model bit for bit.
 
 Against the FP24 form (A, B, C and T as computed, about the quantized mean
 mx/16, my/16) the tile test never loses a hit inside the box, because the
@@ -398,11 +489,12 @@ cycle without a window loads ``bc_valid`` = 0.
 ---------
 
 The stall register is the only stall. It is loaded at every edge with the OR
-of the 16 tile ``queue_full`` flags and the mask FIFO full flag. The stall
-freezes the projection unit, its output queue, the sequencer, the broadcast
-register and every tile pipeline, including the tile's broadcast capture
-register. It does not freeze the tile queue pops, the crossbar, the mask FIFO,
-the port buffers, the register port or the color pipeline.
+of the 12 tile ``queue_full`` flags and the mask FIFO full flag, and these 13
+flags are its only sources. The stall freezes the projection unit, its output
+queue, the sequencer, the broadcast register and every tile pipeline,
+including the tile's broadcast capture register. It does not freeze the input
+register, the tile queue pops, the crossbar, the mask FIFO, the port buffers,
+the register port or the color pipeline.
 
 Each source is a register whose threshold leaves room for everything that can
 still arrive after it is set. The sources are listed in the following table.
@@ -438,6 +530,7 @@ n-1    any           3           0           0         advance
 n      push          2           1           0         advance
 n+1    push          1           1           1         advance
 n+2    none          1           1           1         frozen
+m-1    pop           2           1           1         frozen
 m      pop           3           0           1         frozen
 m+1    none          3           0           0         frozen
 m+2    push or none  2 or 3      1 or 0      0         advance
@@ -456,15 +549,15 @@ so a frozen stage holds its state without a hold multiplexer.
 6.3 Projection local hold
 -------------------------
 
-The four projection stages form an elastic macro-pipeline. A stage starts a
-Gaussian only when one waits at its input and its output slot is free, and the
-last stage hands a result over only when the two-entry queue to the sequencer
-has room. ``gin_ready`` is the state of the first stage's input slot, which is
-the input register. This hold never stops the sequencer. A Gaussian whose box
-covers 100 windows keeps the sequencer busy for 100 cycles while the
-projection fills its queue and its stages and then waits. A full queue is not
-a stall source, because it would freeze the sequencer that must drain it (design
-review, R2-1). The stall still freezes every projection stage.
+The projection unit freezes as a whole, as it does on the stall, when a
+result is due at phase 79 while the previous result still waits at its output
+because the two-entry queue to the sequencer is full. The output holds its
+Gaussian until the queue takes it. The input register is not frozen, and
+``gin_ready`` means that the input register is empty. This hold never stops
+the sequencer. A Gaussian whose box covers 100 windows keeps the sequencer
+busy for 100 cycles while the projection fills the queue, holds one more
+result at its output and then waits. A full queue is not a stall source,
+because it would freeze the sequencer that must drain it (R2-1).
 
 6.4 Queue depths
 ----------------
@@ -474,13 +567,18 @@ The buffers between the units have the depths in the following table.
 =====================  ================  =====================================================
 Buffer                 Depth             Basis
 =====================  ================  =====================================================
-Projection output      2 Gaussians       decouples the last stage from the sequencer
-Tile queue             8 keys            skid of 2 and spare of 1 (section 6.1), depth
-                                         checked by the cycle model
-Mask FIFO              at least 8        figure fixed by the cycle model run
-                       (open)            (``make model-check``)
+Projection output      2 Gaussians       decouples the projection unit from the sequencer
+Tile queue             8 keys            head register and 7 entries, skid of 2 and spare
+                                         of 1 (section 6.1)
+Mask FIFO              12 entries        4 candidate slots and 8 entries behind them
 Port buffer            3 keys per bank   grant loop of three cycles (section 7.3)
 =====================  ================  =====================================================
+
+The depths of the tile queue and the mask FIFO come from the depth sweep of
+the cycle model (``make model-check``). With TILE_ROWS = 3 a tile queue of 7
+or a mask FIFO of 8 stalls on some stream, while a tile queue of 8 with a mask
+FIFO of 9 or more runs every stream without a stall and never holds more than
+5 mask entries. The mask FIFO's 12 entries leave three spare.
 
 7. Crossbar and key ports
 =========================
@@ -490,7 +588,8 @@ Port buffer            3 keys per bank   grant loop of three cycles (section 7.3
 
 Every tile has the same pipeline depth and sees the same stall, so the hit
 flags that arrive in one cycle all belong to one window. The mask FIFO pushes
-the 16 hit flags of a cycle as one entry when any is set. The flags are
+the 12 hit flags of a cycle as one entry when any is set (entry bits 12 to 15
+are 0). The flags are
 registers in the tiles, set one edge after the push, so an entry is written
 one edge after the keys are in the tile queues. Each bit of an entry is
 pending until the edge that loads its grant. An entry is retired once it has
@@ -504,13 +603,15 @@ The grant is computed in the crossbar from the mask FIFO and the port credits,
 and loaded into the grant register in one cycle. Only the registered grant
 crosses the die. The rule is the following.
 
-1. The candidates are the four oldest entries that still have pending bits.
+1. The candidates are the four oldest entries not yet retired. An entry
+   emptied behind an older pending one stays a candidate, with no bit
+   pending, until it reaches the head and is retired.
 2. A tile's bit in a candidate is eligible only if no older candidate has that
    tile's bit pending.
 3. A port has credit 3 - (keys in its buffer) - (keys granted to it at the last
    edge and not yet written).
 4. The eligible bits are taken in window order and then tile order (bit 0 to
-   15), as many as there are ports with credit, at most four.
+   11), as many as there are ports with credit, at most four.
 5. The n-th bit taken goes to the n-th port with credit, in port order 0 to 3.
 
 A tile can appear in only one candidate's eligible bits, so a tile is popped
@@ -555,8 +656,8 @@ The requirements ask for one Gaussian per 10 cycles while each box spans at
 most ten windows and yields at most 40 keys, with the key ports always ready.
 Each unit holds that rate on its own terms.
 
-* The projection stages each take at most 10 cycles, so a Gaussian starts
-  every 10 cycles. The local hold acts only when the sequencer is behind.
+* The projection schedule takes a Gaussian on every 10-cycle beat (section
+  3.7). The local hold acts only when the sequencer is behind.
 * The sequencer emits one window per cycle with no gap between Gaussians, so
   ten windows take ten cycles.
 * Each tile takes one window per cycle and pushes at most one key per window,
@@ -565,19 +666,19 @@ Each unit holds that rate on its own terms.
 
 At 40 keys every 10 cycles the ports have no spare capacity, so every grant
 slot lost while keys wait adds to the backlog in the tile queues and the mask
-FIFO. A slot is lost when the four oldest pending windows hold fewer than four
+FIFO. A slot is lost when the four candidate windows hold fewer than four
 eligible bits, which happens when a few tiles hold the backlog of several
 windows. A larger backlog spreads over more windows and tiles and loses fewer
 slots, so the backlog is expected to settle at a level that the queues must
 hold without reaching a stall threshold. A two-window grant lost enough slots
 to stall (DR-2), and the four-window grant with the per-tile eligibility rule
-is the fix. The cycle model (``make model-check``) runs the adversarial window
-profiles (one tile hit in every window, the profiles 15, 2, 12, 8, 1, 2 and
-13, 1, 9, 8, 1, 8, and random ellipses at the 10-window, 40-key bound), checks
-that no stall occurs and fixes the mask FIFO depth. The workload bench run
+is the fix. The cycle model (``make model-check``) runs the adversarial
+streams (one tile hit in every window, the Gaussians of DR-2 and DR-2b, and
+random ellipses at the 10-window, 40-key bound), checks that no stall occurs
+and fixes the queue depths (section 6.4). The workload bench run
 (test=workload) prints ``FIGURE gaussian_interval_cycles N``, the cycles
 between the first and the last Gaussian accepted divided by one less than
-their count.
+their count. On the RTL it measures 10.000 cycles per Gaussian.
 
 9. Clocks, resets and configuration
 ===================================
@@ -611,17 +712,24 @@ asynchronous reset. The core reset is registered once more inside each tile.
 Only control state is reset (valid bits, pointers, counters, state machines),
 plus the shadow registers, which return to their reset values.
 
-The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 8 ``cfg_clk``
-cycles for ``cfg_rst_n``, and each clock must run during its own reset. Eight
-cycles pass the two synchronizer flops and the tile's extra register, and
-every flop sees at least seven edges of reset. The register-port reset holds
-req low for at least 40 ns, far longer than the core's request synchronizer
-takes, so the core sees req fall before X can change. The status crossing
-covers the short core reset by its own rule (section 9.4).
+The minimum lengths are 24 ``clk`` cycles for ``rst_n`` and 8 ``cfg_clk``
+cycles for ``cfg_rst_n``, and each clock must run during its own reset. When
+both resets start together, the register-port reset lowers req at the third
+``cfg_clk`` edge that samples it, at most 15 ns after it is asserted, and the
+core's request synchronizer passes the low level on two ``clk`` edges later.
+After a core reset of 24 cycles the core acts again no earlier than 26 ns
+after the assertion, so it has seen req fall and cannot apply the transfer
+register left from before the resets. With 8 cycles it could, and Gaussians
+then ran under the previous configuration until the reset values arrived
+(D-2). The register-port reset holds req low for at least 40 ns, far longer
+than the core's request synchronizer takes, so the core sees req fall before
+X can change. The status crossing has its own rule for a core reset
+(section 9.4).
 
 While its logic is in reset a port accepts nothing, so ``gin_ready`` and
 ``key_valid`` are 0 during the core reset and ``reg_ack`` is 0 during the
-register-port reset. The color pipeline has no reset.
+register-port reset, with the latency given in the Lancelet-PCU interface
+specification, section 7. The color pipeline has no reset.
 
 At power-up both resets must be asserted, because the transfer register is not
 reset and gets its first value from the transfer that follows ``cfg_rst_n``.
@@ -656,8 +764,10 @@ is 0 and ack_s is 0, at least two ``cfg_clk`` edges after req last fell.
 The core side synchronizes req into req_s and acts as follows.
 
 * When req_s = 1 and ack = 0, the core holds ``gin_ready`` low and waits until
-  the projection unit, its queue and the sequencer are empty. It then loads
-  its active configuration from X and sets ack = 1 at the same edge.
+  the projection unit, its queue and the sequencer are empty and
+  ``gin_ready`` is 0. It then loads its active configuration from X and sets
+  ack = 1 at the same edge. Because ``gin_ready`` is already 0, no Gaussian is
+  taken at the edge that changes the configuration.
 * If req_s falls while the core waits, the core gives up the wait, releases
   ``gin_ready`` and keeps its configuration. The core samples X only at an
   edge where req_s is 1.
@@ -680,14 +790,17 @@ second four-phase handshake that runs continuously. The core loads a snapshot
 register S from the count and raises req2 at the same edge, but only when req2
 is 0, the synchronized ack2 is 0 and req2 has been 0 for at least 16 ``clk``
 cycles (counted from the end of a core reset as well). The ``cfg_clk`` side
-copies S into the readable register and raises ack2 when it sees req2_s = 1,
-and lowers ack2 when req2_s = 0. S is not reset.
+raises ack2 when it sees req2_s = 1 and lowers it when req2_s = 0. It copies
+S into the readable register at the edge that raises ack2, but only if it has
+seen req2_s = 0 since its own reset. A request that was already up when the
+register-port reset ended is therefore acknowledged but not copied, and the
+first count shown after that reset is a fresh one. S is not reset.
 
 The 16-cycle wait is longer than three ``cfg_clk`` periods. It keeps S from
 changing while the ``cfg_clk`` side may still see the request from before a
-core reset, which an 8-cycle core reset alone would not ensure. A read returns
-a count that is at most 20 ``cfg_clk`` cycles old. A register-port reset sets
-the readable register to 0 until the next snapshot arrives.
+core reset, whatever the length of that reset. A read returns a count that is
+at most 20 ``cfg_clk`` cycles old. A register-port reset sets the readable
+register to 0 until the next snapshot arrives.
 
 9.5 Reset of one domain during a transfer
 -----------------------------------------
@@ -722,14 +835,15 @@ last acknowledged COMMIT, or the reset values if there was none since the last
 |                    | normally.                                |                                          |
 +--------------------+------------------------------------------+------------------------------------------+
 | RELEASE, ack still | ack falls in reset and the ``cfg_clk``   | As in the row above.                     |
-| 1 or falling       | side returns to IDLE. A stale req_s = 1  |                                          |
-|                    | may make the core apply X once more.     |                                          |
-|                    | Otherwise want_s brings X unchanged.     |                                          |
+| 1 or falling       | side returns to IDLE. want_s then brings |                                          |
+|                    | X unchanged.                             |                                          |
 +--------------------+------------------------------------------+------------------------------------------+
 
 After ``rst_n`` alone the core always ends with X. After ``cfg_rst_n`` alone it
 always ends with the reset values, and in between uses either its previous
-configuration or the one of the interrupted COMMIT, each whole. A transfer
+configuration or the one of the interrupted COMMIT, each whole. After both
+resets started together the first configuration it applies is the reset
+values (section 9.2). A transfer
 started for want_s while a COMMIT arrives carries the same X, so extra
 transfers are harmless. They cost only a short pause of ``gin_ready``.
 
@@ -739,14 +853,17 @@ transfers are harmless. They cost only a short pause of ``gin_ready``.
 Clock gates are ICG cells behind the wrapper ``pcu_clock_gate``
 (ICGx1_ASAP7_75t_R, with CLK, ENA and SE), one per pipeline stage enable, with
 the test enable driven by ``scan_en``. The tile's stage enables are the
-inverted stall. There are no latches other than those inside the ICG cells.
+inverted stall, held open while the tile's reset is asserted so that a stall
+cannot keep a stale valid bit. There are no latches other than those inside
+the ICG cells.
 
-Scan is full. The tile has one chain. The top has 17 chains. Chain k (0 to 15)
-runs through the top's own ``clk`` flops of share k and then tile k, and chain
-16 holds the ``cfg_clk`` flops. Every chain holds flops of one clock only, so
-no lockup latches are needed. The chains are inserted by the flow, and the RTL
-ties the top's ``scan_out[k]`` to tile k's ``scan_out`` and ``scan_out[16]``
-to 0. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. In
+Scan is full. The tile has one chain. The top has 17 chains. Chain k (0 to 11)
+runs through the top's own ``clk`` flops of share k and then tile k. Chains 12
+to 15 hold only the top's ``clk`` flops of their shares, and chain 16 holds
+the ``cfg_clk`` flops. The shares are equal. Every chain holds flops of one
+clock only, so no lockup latches are needed. The chains are inserted by the
+flow, and the RTL ties the top's ``scan_out[k]`` to tile k's ``scan_out`` for
+k = 0 to 11 and every other ``scan_out`` bit to 0. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. In
 ``func`` ``scan_en`` is held at 0.
 
 11. Floorplan
@@ -755,14 +872,17 @@ to 0. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. In
 11.1 Tile outline
 -----------------
 
-The tile is estimated at 24,000 cells, about 3,000 of them scan flops
+The tile was estimated at 24,000 cells, about 3,000 of them scan flops
 (SDFHx1, 0.365 um^2) for the capture register, the pipeline and the queue,
 and 21,000 logic cells averaging about 0.088 um^2. That is 2,940 um^2 of
-cells, and at the required 60% starting utilization a core of 4,900 um^2. The
-tile is therefore a square of 70.2 um, which is 260 rows of 0.27 um and 1,300
-sites of 0.054 um. It routes on M1 to M5 with its supply straps on M5. The
-figure is checked against the first synthesis, and the outline moves in steps
-of 2.16 um if the cell area differs.
+cells, which at the required 60% starting utilization gives a square of
+70.2 um.
+
+The first placement run of the tile placed 27,922 cells, 3,257 of them scan
+flops, with 3,952.9 um^2 of cells in its netlist. At the 60% starting
+utilization the outline is therefore a square of 82.08 um (59.1%), which is
+304 rows of 0.27 um and 1,520 sites of 0.054 um. The side is a whole number
+of 2.16 um steps. The tile routes on M1 to M5 with its supply straps on M5.
 
 Data enters at the west edge and leaves at the east edge, so the tile's
 pipeline runs west to east. The pins are placed as in the following table.
@@ -776,55 +896,64 @@ Pins                                                             Edge     Layer
 ``scan_en``, ``scan_in``, ``scan_out``                           south    M5
 ===============================================================  =======  =======
 
-The west edge holds 205 pins in 70.2 um, one per 0.29 um (six M4 tracks).
+The west edge holds 205 pins in 82.08 um, one per 0.40 um (eight M4 tracks).
 
 11.2 Top outline
 ----------------
 
-The 16 tiles stand in a 4 x 4 array, all in R0, at a pitch of 82.08 um in
-both directions. The pitch is a multiple of 0.432 um horizontally and 2.16 um
-vertically, so every tile's sites, rows and M1 to M5 tracks line up with the
-top's. The channels are therefore 11.88 um wide, within the 12 um limit, and
-the array is 316.44 um square. The regions of the top are given in the
-following table (origin at the south-west corner).
+The 12 tiles stand in a 4 x 3 array, all in R0, at a pitch of 93.744 um
+horizontally and 92.88 um vertically. The pitches are whole multiples of
+0.432 um and 2.16 um, so every tile's sites, rows and M1 to M5 tracks line up
+with the top's. The channels are 11.664 um wide between the columns and
+10.8 um high between the rows, within the 12 um limit, and the array is
+363.31 x 267.84 um. The regions of the top are given in the following table
+(origin at the south-west corner).
 
 ====================  =============================  ==============================================
 Region                Extent (um)                    Contents
 ====================  =============================  ==============================================
 West strip            x 0 to 21.6                    register port, input register, projection
-                                                     unit, sequencer, broadcast register (mid-height)
-Array                 x 21.6 to 338.04,              16 tiles, channels with clock tree nodes and
-                      y 12.96 to 329.4               repeaters, stall register at the centre
-East strip            x 338.04 to 359.64             crossbar, mask FIFO, port buffers (mid-height)
+                                                     unit, queue, sequencer, broadcast register
+                                                     (mid-height)
+Array                 x 21.6 to 384.91,              12 tiles, channels with clock tree nodes and
+                      y 12.96 to 280.8               repeaters, stall register at the crossing
+                                                     of the channels east of column 1 and north
+                                                     of row 0
+East strip            x 384.91 to 406.51             crossbar, mask FIFO, port buffers (middle
+                                                     half of the height)
 South band            y 0 to 12.96                   second color stage, bit order of the pins
-North band            y 329.4 to 342.36              first color stage, bit order of the pins
+North band            y 280.8 to 293.76              first color stage, bit order of the pins
 ====================  =============================  ==============================================
 
-The die is 359.64 x 342.36 um. With TILE_ROWS = 3 the array loses its top
-row and the die is 260.28 um high.
+The die is 406.51 x 293.76 um.
 
-The west strip holds about 14,000 of the top's cells (the projection unit
-about 11,000, the register port 1,500 and the rest 1,500), 1,700 um^2 at
-0.12 um^2 each, in 7,300 um^2. The low density leaves room for the first
-levels of the broadcast fanout and for the clock trunk. The east strip holds
-the crossbar's 4,500 cells in about 1,000 um^2 around mid-height, next to the
-key pins. The color bus crosses the array on M7 between the bands.
+The plan put about 14,000 of the top's cells in the west strip, the
+projection unit about 11,000 of them. The first synthesis of the top gave
+about 45,000 cells in about 5,900 um^2, 0.13 um^2 per cell, and the
+projection unit takes about 30,000 of them. The projection unit alone
+therefore needs about 3,900 um^2 of the strip's 6,300 um^2 (62%) before the
+register port, the transfer logic, the queue and the sequencer are added.
+This leaves far less room than planned for the first levels of the broadcast
+fanout and for the clock trunk. The east strip holds the crossbar, planned at
+4,500 cells in about 1,000 um^2, next to the key pins. The color bus crosses
+the array on M7 between the bands.
 
 The pins are placed by side. The west edge holds ``clk`` at its middle and
-the ``gin_``, ``reg_``, reset and scan pins, 444 in 342 um. The east edge holds
-the 264 ``key_`` pins around mid-height. The north and south edges hold the
-257 ``color_in_`` and ``color_out_`` pins in matching bit order.
+the ``gin_``, ``reg_``, reset and scan pins, 444 in 294 um. The east edge holds
+the 264 ``key_`` pins in the middle third of its height. The north and south
+edges hold the 257 ``color_in_`` and the 257 ``color_out_`` pins in matching
+bit order, spread over the width of the array.
 
 11.3 Channels and upper layers
 ------------------------------
 
 The top routes on M1 to M7 and over the tiles on M6 and M7. A tile row pitch
-holds 1,282 M6 tracks. The broadcast, the key returns and the flags need about
-410 of them and the M6 power straps take about 190, which leaves the rest for
+holds 1,451 M6 tracks. The broadcast, the key returns and the flags need about
+410 of them and the M6 power straps take about 215, which leaves the rest for
 repeater access and detours. The channels hold the clock tree nodes, the
 repeaters of the broadcast and the stall, and the M4 and M5 access to the
-tiles' edge pins. A channel has 220 sites across and 247 M5 tracks, which is
-more than the pins on the two edges that face it need.
+tiles' edge pins. A channel between two columns is 216 sites wide and holds
+243 M5 tracks, and a channel between two rows holds 40 cell rows.
 
 12. Power grid
 ==============
@@ -857,26 +986,30 @@ and M5 straps, where no cell is more than 2.7 um from a strap.
 13. Clock tree
 ==============
 
-The clock enters at the middle of the west edge. A trunk runs east along the
-central horizontal channel to the array's centre and then 41 um south along
-the central vertical channel to the root of an H-tree. The tree reaches the 16
-tile clock pins, which lie at the same point (south centre) of every tile.
-Its nodes are placed as in the following table.
+The clock enters at the middle of the west edge. A trunk runs 46 um south
+along the west strip to the channel between rows 0 and 1, and then east along
+that channel to the root of an H-tree at its crossing with the channel
+between columns 1 and 2. The tree reaches the 12 tile clock pins, which lie at
+the same point (south centre) of every tile. Its nodes are placed as in the
+following table.
 
-=======  ============================  ==========================================
-Level    Positions (um)                Place
-=======  ============================  ==========================================
-Root     (179.82, 130.14)              central vertical channel
-1        x 179.82, y 48.06 and 212.22  central vertical channel
-2        x 97.74 and 261.9             channels west of tile columns 1 and 3
-3        y 7.02, 89.1, 171.18, 253.26  channel crossings (row 0 in the south band)
-Leaf     5.94 um below each pin        horizontal channel below the tile
-=======  ============================  ==========================================
+=======  ==============================  ==============================================
+Level    Positions (um)                  Place
+=======  ==============================  ==============================================
+Root     (203.26, 100.44)                crossing east of column 1, north of row 0
+1        x 109.51 and 297.0, y 100.44    crossings west of columns 1 and 3
+2        y 7.56, 100.44 and 193.32       channel crossings below each row (row 0 in
+                                         the south band)
+Leaf     5.4 um below each pin           horizontal channel below the tile (row 0 in
+                                         the south band)
+=======  ==============================  ==============================================
 
-Every node lies in a channel or band, and the segments between nodes are
-equal at each level, so the tree is balanced by construction. The wire from
-the ``clk`` port is 221 um to the root and 252 um from the root to each tile
-pin. The top's own flops are balanced to the tiles' internal latency.
+Every node lies in a channel or band. Rows 0 and 2 are reached over equal
+segments at each level, 239 um from the root to each of their pins. The
+level-2 node of row 1 coincides with its level-1 node, so row 1 is 93 um
+nearer the root and is balanced by delay in its level-2 buffer rather than by
+wire. The trunk is 250 um. The top's own flops are balanced to the tiles'
+internal latency.
 
 The insertion delay is planned as in the following table, at about 0.5 ps/um
 of repeated M6 and M7 wire at SS.
@@ -884,18 +1017,17 @@ of repeated M6 and M7 wire at SS.
 ===============================  ==========  =========
 Segment                          Wire (um)   SS (ps)
 ===============================  ==========  =========
-``clk`` port to root (trunk)     221         110
-Root to tile clock pin           252         140
-Tile clock pin to flop (tile)    about 50    180
-Total                                        430
+``clk`` port to root (trunk)     250         125
+Root to tile clock pin           239         135
+Tile clock pin to flop (tile)    about 60    180
+Total                                        440
 ===============================  ==========  =========
 
-The limit is 595 ps, which leaves 165 ps. Skew across both levels is limited
+The limit is 595 ps, which leaves 155 ps. Skew across both levels is limited
 to 100 ps and is planned as 30 ps inside a tile, 20 ps between the tree's
 leaves and 50 ps between the top's flops and the tiles' flops. The port
 registers of each interface are balanced within 30 ps of their mean clock
-arrival, since the port budgets count from it. With TILE_ROWS = 3 the third
-row hangs from level 1 as a single pair and is balanced by delay.
+arrival, since the port budgets count from it.
 
 14. Budgets of the named paths
 ==============================
@@ -903,7 +1035,7 @@ row hangs from level 1 as a single pair and is balanced by delay.
 Each path that crosses the tile boundary must close in one cycle. The
 1,000 ps period loses 30 ps to setup uncertainty, about 40 ps to the 5%
 derate on the clock paths that launch and capture do not share (the paths
-share only the 110 ps trunk, so about 320 ps on each side, which costs 16 ps
+share only the 125 ps trunk, so about 315 ps on each side, which costs 16 ps
 late and 16 ps early), and 100 ps to skew between the top's register and the
 tile's flops. That leaves 830 ps, which every row of the following table
 splits between the levels. The tile's share becomes its port budget, and the
@@ -912,14 +1044,14 @@ top's share covers its longest wire.
 ==========  ============================================  =========  ==========  ==============================
 Path        From and to                                   Top share  Tile share  Top's longest wire and load
 ==========  ============================================  =========  ==========  ==============================
-Broadcast   broadcast register to every capture register  580 ps     250 ps      376 um, 16 pins per bit
-Stall       stall register to every stage enable          430 ps     400 ps      281 um to a tile, 170 um to
+Broadcast   broadcast register to every capture register  580 ps     250 ps      374 um, 12 pins per bit
+Stall       stall register to every stage enable          430 ps     400 ps      321 um to a tile, 239 um to
                                                                                  the projection unit
-Flags       ``hit`` and ``queue_full`` to the stall       580 ps     250 ps      282 um to the centre, 380 um
-            register and the mask FIFO                                           to the east strip
-Pop         grant register to ``key_pop``, the queue      530 ps     300 ps      380 um
+Flags       ``hit`` and ``queue_full`` to the stall       580 ps     250 ps      321 um to the stall register,
+            register and the mask FIFO                                           385 um to the east strip
+Pop         grant register to ``key_pop``, the queue      530 ps     300 ps      385 um
             pointer and the head reload
-Key data    queue head register to the port buffers       580 ps     250 ps      380 um and a 16:1 multiplexer
+Key data    queue head register to the port buffers       580 ps     250 ps      385 um and a 12:1 multiplexer
 ==========  ============================================  =========  ==========  ==============================
 
 The capture register and the flags are registers at the tile's pins, so the
