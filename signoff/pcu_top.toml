@@ -17,3 +17,93 @@ sdc  = ["constraints/pcu_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/pcu_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened tile
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "pcu_tile"
+lef  = "build/flow/results/asap7/pcu_tile/base/pcu_tile.lef"
+gds  = "build/flow/results/asap7/pcu_tile/base/6_final.gds"
+lib  = { slow = "build/flow/results/asap7/pcu_tile/base/pcu_tile_slow.lib", typical = "build/flow/results/asap7/pcu_tile/base/pcu_tile_typical.lib", fast = "build/flow/results/asap7/pcu_tile/base/pcu_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Ports the locked limits leave open: clocks, resets, scan, shift mode
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name   = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "cfg_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "cfg_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "scan_en"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.000]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.000]
+load_ff   = 5
+
+# Shift mode keeps the functional budgets
+[[timing.port]]
+name      = "gin_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.000]
+output_ns = [0.0, 2.000]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "key_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "color_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
