@@ -29,7 +29,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import fp24
-from pcu_model import REASONS, Config, Gaussian, fp32_word, keys, project, windows
+from gen_cutoff_rom import CUTOFF
+from pcu_model import (REASONS, Config, Gaussian, broadcast_fields, fp32_value, fp32_word, keys, project, tile_hit,
+                       windows)
 
 ROOT = Path(__file__).resolve().parent.parent
 LOG_255 = math.sqrt(2 * math.log(255))
@@ -327,14 +329,66 @@ def build_extremes():
     # Box edges on tile boundaries
     case.add(screen_gaussian(values, 1919.9, 1079.9, 1.0, 0.0, 1.0), "bottom right corner")
     case.add(screen_gaussian(values, 0.0, 0.0, 1.0, 0.0, 1.0), "top left corner")
+
+    # Subnormal x that would round to 2^-126 if it were not read as zero.
+    # With a large sxz, x * iz would reach s00 through jc * t02.
+    for word, z, sxz in ((0x007FFFFF, 0.25, 5e34), (0x807FFFC0, 0.5, 2e34), (0x007FFF80, 1.0, 1e34)):
+        scale = 1e-6 * z * z
+        base = view_gaussian(0.0, 0.0, z, [scale, 0.0, sxz, scale, 0.0, 0.0])
+        case.add(Gaussian(**{**base.__dict__, "x": word}), f"subnormal x {word:08x}, sxz {sxz:g}")
+
+    # s01 = jb * t01 with an exact significand product of 1.1111111111101111 1...,
+    # which rounds up to 1.1111111111110000 and stays below 2
+    for gaussian in carry_short_gaussians(case, 6):
+        case.add(gaussian, "s01 product rounds up to 0xfff0")
     return case
 
 
-def build_screen4096(name, width, height, seed_index):
+def carry_short_gaussians(case, count):
+    """Gaussians whose s01 product has the significand pattern 0xffef, round bit 1."""
+    low, high = 0x1FFDF << 14, 0x1FFE0 << 14
+    fx = fp24.from_fp32(case.config.fx)[0]
+    rng = random.Random(3003)
+    found = []
+    while len(found) < count:
+        z = rng.uniform(3.0, 30.0)
+        jb = fp24.mul(fx, fp24.rcp(fp24.from_fp32(fp32_word(z))[0])[0])[0]
+        jb_significand = fp24.decode(jb)[1]
+        t01_significand = -(-low // jb_significand)
+        if t01_significand * jb_significand >= high or not 1 << 15 <= t01_significand < 1 << 16:
+            continue
+
+        # t01 of about 60 px^2 / jb, from an sxy with mul(ja, sxy) == t01
+        target = 60.0 / fp24.to_float(jb)
+        exponent = math.floor(math.log2(target * (1 << 15) / t01_significand))
+        t01 = fp24.from_fraction(Fraction(t01_significand, 1 << 15) * Fraction(2) ** exponent)[0]
+        base = fp24.from_fraction(fp24.to_fraction(t01) / fp24.to_fraction(jb))[0]
+        sxy = next((base + step for step in sorted(range(-8, 9), key=abs) if fp24.mul(jb, base + step)[0] == t01), None)
+        if sxy is None:
+            continue
+        diagonal = 100.0 / fp24.to_float(jb) ** 2
+        found.append(view_gaussian(0.0, 0.0, z, [diagonal, fp24.to_float(sxy), 0.0, diagonal, 0.0, 0.0]))
+    return found
+
+
+def build_screen4096(name, width, height, seed_index, near):
     """Largest screen; the register may hold more than 4096, which acts as 4096."""
-    config = default_config(cx=fp32_word(2048.0), cy=fp32_word(2048.0), width=width, height=height)
+    config = default_config(cx=fp32_word(2048.0), cy=fp32_word(2048.0), near=near, width=width, height=height)
     case = Case(name, config, seed_index)
     values = case.config_values()
+
+    # Near plane: just below, at and just above it, and between it and the
+    # value it would have with each upper fraction bit cleared
+    near_value = fp32_value(near)
+    depths = [near_value * (1.0 + 2.0 ** -12), near_value * (1.0 + 2.0 ** -6), fp32_value(near + 256)]
+    depths += [near_value, near_value * (1.0 - 2.0 ** -14), fp32_value(near - 256)]
+    for bit in range(22, 14, -1):
+        if (near >> bit) & 1:
+            cleared = fp32_value(near & ~(1 << bit))
+            depths.append((near_value + cleared) / 2.0)
+    for z in depths:
+        scale = 2e-5 * z * z
+        case.add(view_gaussian(0.0, 0.0, z, [scale, 0.0, 0.0, scale, 0.0, 1e-6]), f"z = {z:.7g} near {near_value:.7g}")
     for u, v in ((4095.0, 4095.0), (4090.0, 10.0), (10.0, 4090.0), (4100.0, 4100.0), (2048.0, 2048.0)):
         case.add(screen_gaussian(values, u, v, 400.0, 100.0, 300.0), f"({u:g}, {v:g})")
     case.add(needle_gaussian(case, 2048.0, 4000.0, 0.0, 2500.0), "needle across the width")
@@ -389,6 +443,141 @@ def build_backpressure():
 
 
 # ============================================================================
+# Tile decisions at the cutoff
+# ============================================================================
+
+# Inputs found by a search for decisions within a small margin of the cutoff
+# at window column 3, row 1, under the default configuration. The first four
+# have an indefinite conic (|sxy| far above sxx and syy), so that e is large
+# and the cutoff t is below 2^17.
+# (x, y, z, sxx, sxy, sxz, syy, syz, szz, opacity)
+SEARCHED_GAUSSIANS = (
+    (0xC2A97EA6, 0xC402FF5C, 0x447A0000, 0x452E289F, 0x4904BF3C, 0x00000000, 0x41FF894C, 0x00000000, 0x00000000, 2),
+    (0xC379FD81, 0x4303F7F5, 0x447A0000, 0x435CC8BC, 0xC7BAB5E6, 0x00000000, 0x407F73BF, 0x00000000, 0x00000000, 3),
+    (0x43217161, 0xC31C06A7, 0x447A0000, 0x451EB6B5, 0x4916B3D1, 0x00000000, 0x45128F5E, 0x00000000, 0x00000000, 2),
+    (0xC22E930D, 0xC3EDFE62, 0x447A0000, 0x4475FA27, 0x494C9A1B, 0x00000000, 0x421191F0, 0x00000000, 0x00000000, 60),
+    (0xC3C194D7, 0x43EBF179, 0x447A0000, 0x432621E9, 0xC41590BE, 0x00000000, 0x45460015, 0x00000000, 0x00000000, 255),
+    (0xC3943DE3, 0xC2D6B6DC, 0x447A0000, 0x43DB37A9, 0x442CFEE4, 0x00000000, 0x4493DFB1, 0x00000000, 0x00000000, 3),
+    (0x440351C2, 0xC3CFC2DA, 0x447A0000, 0x43B16E7C, 0x433DD3F6, 0x00000000, 0x446E69E5, 0x00000000, 0x00000000, 255),
+    (0xC4212B29, 0xC2D6570E, 0x447A0000, 0x447B1149, 0x43A8C934, 0x00000000, 0x42ECAB0C, 0x00000000, 0x00000000, 60),
+    (0xC445DB7E, 0x43D38584, 0x447A0000, 0x42A7003B, 0x430073B9, 0x00000000, 0x44831E7B, 0x00000000, 0x00000000, 255),
+    (0x42FDD03D, 0x424FF3FB, 0x447A0000, 0x440236DB, 0x48F30BF9, 0x00000000, 0x44EAE4CB, 0x00000000, 0x00000000, 5),
+    (0x4442D964, 0x42E7B472, 0x447A0000, 0x434C85C1, 0x440D043F, 0x00000000, 0x44CA5576, 0x00000000, 0x00000000, 5),
+    (0x43B333B9, 0xC3C533C8, 0x447A0000, 0x432CF74E, 0xC2BEDBEC, 0x00000000, 0x42652D2C, 0x00000000, 0x00000000, 5),
+    (0xC38A7FD1, 0xC3A2A287, 0x447A0000, 0x44AAA137, 0x438EB13B, 0x00000000, 0x42A5DC96, 0x00000000, 0x00000000, 3),
+    (0xC4037A1D, 0x42E89966, 0x447A0000, 0x4517BD0B, 0x477A8A2A, 0x00000000, 0x4536A501, 0x00000000, 0x00000000, 255),
+    (0x43C6E55B, 0x42B12614, 0x447A0000, 0x428F9940, 0x423272F5, 0x00000000, 0x41E214C9, 0x00000000, 0x00000000, 10),
+    (0xC388EB6F, 0x433219E6, 0x447A0000, 0x44B5E77D, 0xC4A1573F, 0x00000000, 0x44B7CED6, 0x00000000, 0x00000000, 10),
+    (0x43B933E5, 0xC3D672D7, 0x447A0000, 0x450B9967, 0xC487182B, 0x00000000, 0x44061031, 0x00000000, 0x00000000, 255),
+    (0x440B0790, 0x43A76BF6, 0x447A0000, 0x44F69A63, 0xC47B04A5, 0x00000000, 0x440C12CC, 0x00000000, 0x00000000, 255),
+)
+
+NEAR_SHIFT = 14
+NEAR_QUOTA = 6
+
+
+def near_positions(proj, tile_rows):
+    """Window positions with a corner or edge minimum within K / 2^NEAR_SHIFT of K."""
+    a, b, c = proj.a, proj.b, proj.c
+    limit = proj.t << proj.sh
+    d = a * c - b * b
+    found = set()
+    for wx, wy, mask in windows(proj, tile_rows):
+        for position in range(4 * tile_rows):
+            if not (mask >> position) & 1:
+                continue
+            dx0 = (wx + (position & 3)) * 256 - proj.mx
+            dy0 = (wy + (position >> 2)) * 256 - proj.my
+            for dx in (dx0, dx0 + 256):
+                for dy in (dy0, dy0 + 256):
+                    if abs(a * dx * dx + 2 * b * dx * dy + c * dy * dy - limit) << NEAR_SHIFT <= limit:
+                        found.add(position)
+                if c * dy0 <= -b * dx <= c * (dy0 + 256) and abs(d * dx * dx - limit * c) << NEAR_SHIFT <= limit * c:
+                    found.add(position)
+            for dy in (dy0, dy0 + 256):
+                if a * dx0 <= -b * dy <= a * (dx0 + 256) and abs(d * dy * dy - limit * a) << NEAR_SHIFT <= limit * a:
+                    found.add(position)
+    return found
+
+
+def tangent_gaussians(case, opacity, count, column, row):
+    """Tile form exactly tangent to the left edge of a tile at window column 1, row 1.
+
+    With b = 0, C the largest term (e = eT - 5, so s = 14 and K = sigT 2^14)
+    and a = sigT, the vertical line 128 units right of the mean touches the
+    ellipse: c K - d 128^2 = 0. The edge test decides, at equality.
+    """
+    config = case.config
+    values = case.config_values()
+    cutoff_significand = fp24.decode(CUTOFF[opacity])[1]
+    base = fp32_word(2.0 ** 18 / (cutoff_significand + 1) - 0.3) & ~0xFF
+    conic = None
+    for syy_step in range(40):
+        syy = fp32_value(fp32_word(2.7) + 256 * syy_step)
+        for step in sorted(range(-8, 9), key=abs):
+            sxx = fp32_value(base + 256 * step)
+            result = project(screen_gaussian(values, 500.0, 500.0, sxx, 0.0, syy, opacity), config)
+            if result.reason == "kept" and result.proj.a == cutoff_significand and result.proj.b == 0:
+                conic = (sxx, syy, result)
+                break
+        if conic:
+            break
+    if conic is None:
+        raise SystemExit(f"no conic of opacity {opacity} is tangent at 128 units")
+    sxx, syy, result = conic
+    reach = math.sqrt(fp24.to_float(CUTOFF[opacity]) * fp24.to_float(result.trace["p11"])) * 16.0
+
+    found = []
+    offsets = range(-int(reach) + 1, 0)
+    for n in range(count):
+        dy0 = offsets[(n * 37) % len(offsets)]
+        mx = 256 * (column + 3 * n) - 128
+        my = 256 * (row + 2 * n) - dy0
+        gaussian = screen_gaussian(values, (mx + 0.25) / 16, my / 16, sxx, 0.0, syy, opacity)
+        gaussian = search_mean(config, Fraction(4 * mx + 1, 64), gaussian)
+        proj = project(gaussian, config).proj
+        tangent_window = [(wx, wy, mask) for wx, wy, mask in windows(proj, 3)
+                          if wx + 1 == column + 3 * n and wy + 1 == row + 2 * n]
+        if proj.my != my or not tangent_window or not tile_hit(broadcast_fields(proj, *tangent_window[0]), 5):
+            raise SystemExit(f"tangent Gaussian {n} of opacity {opacity} misses its tile")
+        found.append(gaussian)
+    return found
+
+
+def build_tiles():
+    """Decisions at the cutoff at every window position."""
+    case = Case("tiles", default_config(), 9)
+    values = case.config_values()
+
+    # Random ellipses with a corner or edge minimum within 2^-14 of the cutoff
+    rng = random.Random(9009)
+    quota = Counter()
+    while min(quota[position] for position in range(12)) < NEAR_QUOTA:
+        major = rng.uniform(3.0, 40.0)
+        minor = major / rng.choice([1.0, 1.5, 2.0, 4.0, 8.0, 16.0])
+        xx, xy, yy = ellipse_covariance(major, minor, rng.uniform(0.0, 180.0))
+        gaussian = screen_gaussian(values, rng.uniform(50.0, 1870.0), rng.uniform(50.0, 1030.0), xx, xy, yy,
+                                   rng.choice([255, 200, 60, 10, 3]))
+        result = project(gaussian, case.config)
+        if result.reason != "kept":
+            continue
+        positions = near_positions(result.proj, 3)
+        if any(quota[position] < NEAR_QUOTA for position in positions):
+            quota.update(positions)
+            case.add(gaussian, "near the cutoff")
+
+    # Edge tests at equality
+    for opacity, column, row in ((255, 8, 4), (128, 10, 40), (60, 30, 6)):
+        for gaussian in tangent_gaussians(case, opacity, 6, column, row):
+            case.add(gaussian, f"tangent to a tile edge, opacity {opacity}")
+
+    # Searched decisions, four of them with indefinite conics
+    for *words_in, opacity in SEARCHED_GAUSSIANS:
+        case.add(Gaussian(*words_in, opacity=opacity, index=0), "searched near the cutoff")
+    return case
+
+
+# ============================================================================
 # Output
 # ============================================================================
 
@@ -437,9 +626,10 @@ def main():
     directory.mkdir(parents=True, exist_ok=True)
 
     camera_a, camera_b = build_cameras()
-    cases = [build_workload(), build_random(), build_extremes(), build_screen4096("screen4096", 4096, 4096, 7),
-             build_screen4096("screen_clamp", 8191, 5000, 8), camera_a, camera_b, build_bigbox(),
-             build_backpressure()]
+    cases = [build_workload(), build_random(), build_extremes(),
+             build_screen4096("screen4096", 4096, 4096, 7, fp32_word(0.35)),
+             build_screen4096("screen_clamp", 8191, 5000, 8, fp32_word(5.3)), camera_a, camera_b, build_bigbox(),
+             build_backpressure(), build_tiles()]
 
     header = f"{'case':<13} {'gaussians':>9} {'keys':>6} {'max':>5} {'win3':>5} {'win4':>5}  culls"
     print(header)

@@ -28,7 +28,7 @@ module pcu_tb;
   // Limits and encodings
   // ==========================================================================
 
-  localparam int CASES             = 9;
+  localparam int CASES             = 10;
   localparam int CASE_WORKLOAD     = 0;
   localparam int CASE_RANDOM       = 1;
   localparam int CASE_EXTREMES     = 2;
@@ -38,6 +38,7 @@ module pcu_tb;
   localparam int CASE_BACKPRESSURE = 6;
   localparam int CASE_SCREEN4096   = 7;
   localparam int CASE_SCREEN_CLAMP = 8;
+  localparam int CASE_TILES        = 9;
 
   localparam int MAX_GAUSSIANS = 16384;
   localparam int MAX_KEYS      = 1 << 19;
@@ -48,8 +49,14 @@ module pcu_tb;
   localparam int EXPECT_EITHER = 1;
   localparam int EXPECT_SUBSET = 2;
 
-  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CORE_RESET_CYCLES = 24;
   localparam int CFG_RESET_CYCLES  = 8;
+
+  // clk cycles after a core reset before the status crossing may load a new count
+  localparam int SNAPSHOT_QUIET = 16;
+
+  // Gaussians offered while the initial resets are held
+  localparam int START_GAUSSIANS = 4;
 
   // edges after a reset input falls during which a port may still complete a transfer
   localparam int RESET_EDGES = 3;
@@ -315,6 +322,7 @@ module pcu_tb;
       CASE_BACKPRESSURE: return "backpressure";
       CASE_SCREEN4096:   return "screen4096";
       CASE_SCREEN_CLAMP: return "screen_clamp";
+      CASE_TILES:        return "tiles";
       default:           return "unknown";
     endcase
   endfunction
@@ -1009,8 +1017,9 @@ module pcu_tb;
   // Resets
   // ==========================================================================
 
-  // Both lengths are exactly the minimum, eight periods of the domain's clock.
-  // They are asserted between edges, so the next edge is the first to see them.
+  // Both lengths are exactly the minimum: 24 clk cycles for the core and
+  // eight cfg_clk cycles for the register port. They are asserted between
+  // edges, so the next edge is the first to see them.
   task automatic pulse_core_reset();
     rst_n            = 1'b0;
     armed_core       = 1'b1;
@@ -1044,12 +1053,14 @@ module pcu_tb;
   endtask
 
   // Random inputs, then both resets at their minimum length, with the first
-  // register access in the first cfg_clk cycle after them. A transfer left
-  // in flight by the random start can still be applied by the core after it
-  // leaves reset, before the reset-value transfer, so Gaussians are offered
-  // only once STATUS reads idle.
+  // register access in the first cfg_clk cycle after them. The core reset
+  // outlasts the clearing of the old transfer request, so the first
+  // configuration the core applies is the reset-value one, whatever the
+  // random start left in the transfer register. Gaussians of the reset case
+  // wait at gin from early in the reset to show it.
   task automatic start_run();
     realtime start_idle_time;
+    find_reset_case();
     gin_random   = 1'b1;
     reg_random   = 1'b1;
     ready_random = 1'b1;
@@ -1067,8 +1078,16 @@ module pcu_tb;
         gin_random     = 1'b0;
         ready_random   = 1'b0;
         key_monitor_on = 1'b1;
+        offer_with_keys(reset_case, START_GAUSSIANS);
       end
     join
+    active_case = reset_case;
+    run_traffic(1'b0, 0, 64'd50000);
+    check_segment("reset configuration after the initial resets");
+    if (count_whole() != START_GAUSSIANS) begin
+      fail($sformatf("%0d of %0d Gaussians accepted after the initial resets", count_whole(), START_GAUSSIANS));
+    end
+    clear_segment();
   endtask
 
   // ==========================================================================
@@ -1214,6 +1233,7 @@ module pcu_tb;
     int order [5];
     order      = '{CASE_CAMERA_A, CASE_RANDOM, CASE_WORKLOAD, CASE_BIGBOX, CASE_BACKPRESSURE};
     reset_case = -1;
+    load_header(CASE_CAMERA_B);
     foreach (order[i]) begin
       load_header(order[i]);
       if (reset_case < 0 && reset_config(order[i])) begin
@@ -1286,6 +1306,23 @@ module pcu_tb;
     end
     if (count > 0) begin
       fatal("ran out of usable Gaussians for a reset scenario");
+    end
+  endtask
+
+  // Gaussians of a case that have keys, from a random place in the case
+  task automatic offer_with_keys(input int c, input int count);
+    int start;
+    int g;
+    start = $urandom_range(case_gaussians[c] - 1, 0);
+    for (int i = 0; i < case_gaussians[c] && count > 0; i++) begin
+      g = case_first[c] + (start + i) % case_gaussians[c];
+      if (count_of(g) > 0 && !slot_by_index.exists(index_of(g))) begin
+        add_offer(g, -1, EXPECT_EXACT);
+        count = count - 1;
+      end
+    end
+    if (count > 0) begin
+      fatal($sformatf("case %s holds too few Gaussians with keys", case_name(c)));
     end
   endtask
 
@@ -1664,36 +1701,58 @@ module pcu_tb;
   // ==========================================================================
 
   task automatic run_reset_core();
-    realtime idle_time;
+    realtime     idle_time;
+    realtime     release_time;
+    logic [31:0] value;
+    int          reads;
 
     check_camera_pair();
     find_usable(1'b0);
     load_zero_key();
     start_run();
 
-    // RANGE_CULLS returns to 0, with range-culled Gaussians in flight
-    range_culls_before_reset();
-    offer_zero_key();
-    wait_accepted(3, 64'd10000);
-    repeat (6) @(posedge clk);
-    to_clk_phase(0.3);
-    fork
-      pulse_core_reset();
-      begin
-        read_check(ADDR_FX, 1'b1, "register read during a core reset");
-      end
-      begin
-        repeat (RESET_EDGES + 1) @(posedge clk);
-        offer_queue.delete();
-        gin_withdraw = 1'b1;
-      end
-    join
-    mark_cut();
-    wait_idle(idle_time);
-    check_range_culls(0, "RANGE_CULLS after a core reset");
-    run_traffic(1'b0, 0, 64'd20000);
-    check_segment("core reset, range culls in flight");
-    clear_segment();
+    // RANGE_CULLS returns to 0, with range-culled Gaussians in flight. Until
+    // the core has been out of reset for 16 cycles no new snapshot can be
+    // loaded, so every read up to then shows a count from before the reset.
+    for (int round = 0; round < 3; round++) begin
+      range_culls_before_reset();
+      offer_zero_key();
+      wait_accepted(3, 64'd10000);
+      repeat (6 + $urandom_range(20, 0)) @(posedge clk);
+      to_clk_phase(0.3);
+      release_time = $realtime + CORE_RESET_CYCLES * clk_period;
+      fork
+        pulse_core_reset();
+        begin
+          if (round == 0) begin
+            read_check(ADDR_FX, 1'b1, "register read during a core reset");
+          end
+          reads = 0;
+          while ($realtime + 2 * cfg_period <= release_time + SNAPSHOT_QUIET * clk_period) begin
+            reg_read(ADDR_RANGE_CULLS, value);
+            reads = reads + 1;
+            if (value < 32'(case_range_culls[CASE_EXTREMES]) || value > 32'(case_range_culls[CASE_EXTREMES] + zero_key.size())) begin
+              fail($sformatf("RANGE_CULLS reads %0d during a core reset or within %0d cycles after it, expected a count from before it (%0d to %0d)",
+                             value, SNAPSHOT_QUIET, case_range_culls[CASE_EXTREMES], case_range_culls[CASE_EXTREMES] + zero_key.size()));
+            end
+          end
+          if (reads == 0) begin
+            fail("no RANGE_CULLS read fitted between a core reset and the end of its quiet time");
+          end
+        end
+        begin
+          repeat (RESET_EDGES + 1) @(posedge clk);
+          offer_queue.delete();
+          gin_withdraw = 1'b1;
+        end
+      join
+      mark_cut();
+      wait_idle(idle_time);
+      check_range_culls(0, "RANGE_CULLS after a core reset");
+      run_traffic(1'b0, 0, 64'd20000);
+      check_segment("core reset, range culls in flight");
+      clear_segment();
+    end
 
     // camera_b committed, camera_a left uncommitted in the shadow
     for (int scenario = 0; scenario < 5; scenario++) begin
@@ -1822,13 +1881,20 @@ module pcu_tb;
           read_check(ADDR_FX, 1'b1, "first access after both resets");
         end
         begin
-          // reset-configuration Gaussians wait at gin for the core to leave reset
+          // Reset-configuration Gaussians wait at gin for the core to leave
+          // reset. With both resets asserted together the core reset outlasts
+          // the old request, so only the reset values may apply. Otherwise
+          // camera_b may apply first, once, before the reset-value transfer.
           wait (rst_n == 1'b0);
           repeat (RESET_EDGES + 1) @(posedge clk);
           offer_queue.delete();
           gin_withdraw = 1'b1;
           @(posedge clk);
-          offer_next(reset_case, 5, EXPECT_EITHER, CASE_CAMERA_B);
+          if (scenario == 0) begin
+            offer_next(reset_case, 5, EXPECT_EXACT, -1);
+          end else begin
+            offer_next(reset_case, 5, EXPECT_EITHER, CASE_CAMERA_B);
+          end
         end
       join
       mark_cut();
@@ -1858,9 +1924,9 @@ module pcu_tb;
   // A transfer from the reset configuration to camera_b, with or without a
   // Gaussian in flight, and a reset asserted a given time after the COMMIT's
   // acknowledge rises. A core reset alone leaves camera_b, the last one
-  // committed; any cfg reset leaves the reset values. After both resets the
-  // core may first apply camera_b, still requested until the cfg side's reset
-  // takes effect, so the Gaussian waiting at gin may use either.
+  // committed; any cfg reset leaves the reset values. Both resets asserted
+  // together leave the reset values too, because the core reset outlasts the
+  // camera_b request, so the Gaussian waiting at gin must use them.
   task automatic sweep_point(input int kind, input bit busy, input real delay_ns, input string label);
     realtime     idle_time;
     logic [31:0] unused;
@@ -1898,7 +1964,7 @@ module pcu_tb;
           if (kind == SWEEP_CORE) begin
             offer_next(CASE_CAMERA_B, 1, EXPECT_EXACT, -1);
           end else begin
-            offer_next(reset_case, 1, EXPECT_EITHER, CASE_CAMERA_B);
+            offer_next(reset_case, 1, EXPECT_EXACT, -1);
           end
         end
       end
@@ -2076,7 +2142,7 @@ module pcu_tb;
         watchdog_cycles = 400000;
         gin_gap_max     = 12;
         gin_gap_zero    = 50;
-        run_cases('{CASE_RANDOM}, 1'b1, 300);
+        run_cases('{CASE_RANDOM, CASE_TILES}, 1'b1, 300);
       end
       "extremes": begin
         watchdog_cycles = 1000000;

@@ -29,7 +29,7 @@ measured so far, with the run that produced it. Figures are from commit
 | Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +11.6 ps placed, -6.4 ps after clock tree; top -59.9 ps placed | runs T2, P2 (`runs/runs.rst`) |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `signoff run signoff/pcu_top.toml --only bench` (test=workload) |
 | Bench | every run passes | 11 of 11 runs pass | same |
-| Mutants | 85% of 30, 70% of 20 control | 73% of 30, 90% of 20 | `--only mutants` |
+| Mutants | 85% of 30, 70% of 20 control | 93% of 30 (28), 85% of 20 (17) | `--only mutants` |
 | Cells, all levels | about 400,000 placed | 383,751 (12 x 27,922 + 48,687) | runs T2, P2 |
 | Tile cells | estimate 24,000, limit 48,000 | 27,922 placed | run T2 |
 | Top cells | estimate 18,000, limit 36,000 | 48,687 placed (over the limit) | run P2 |
@@ -81,14 +81,11 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Mutants: 22 of 30 drawn mutants caught (73%, the bar is 85%); the survivors
-  need better tests, mostly vectors that exercise the tiles' adder trees and
-  inputs that the present cases never use.
+- Two drawn mutants survive: one changes only sum bits that no output reads
+  (its proof ran out of time), and one changes only the timing of the
+  range-cull status crossing within the age that the specification allows.
 - The top's own cell count (48,687 placed) is above its specification figure
   of 36,000; most of it is the projection unit's FP24 datapath.
-- The minimum core reset is 24 clk cycles in the specification; the
-  testbench's reset runs still apply 8 cycles and accept either configuration
-  right after both resets.
 - Clock trees at the top, routing, GDS, the hand-off views and every check of
   the full sign-off run (timing with parasitics, power, IR drop, DRC, LVS,
   equivalence, gate-level simulation, coverage) have not been run. The own
