@@ -90,7 +90,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/pcu_model.py",
-  "macros": [],
+  "macros": ["pcu_tile"],
   "platform": "asap7",
   "flow": {
     "config": "flow/pcu_top/config.mk",
