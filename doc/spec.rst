@@ -708,7 +708,11 @@ held data and the first edge that samples it, so the bound leaves margin.
 ``rst_n`` (core) and ``cfg_rst_n`` (register port) are asynchronous and active
 low. Each is synchronized in its own domain by two flops (``pcu_reset_sync``)
 and used as a synchronous reset, because no ASAP7 scan flop has an
-asynchronous reset. The core reset is registered once more inside each tile.
+asynchronous reset. The core reset is registered once more in the top beside
+each tile, which splits its fanout across the die, and once more inside the
+tile. A tile therefore enters and leaves reset two edges after the top's own
+logic. No Gaussian reaches a tile in that time, because ``gin_ready`` stays 0
+until a configuration has been applied.
 Only control state is reset (valid bits, pointers, counters, state machines),
 plus the shadow registers, which return to their reset values.
 

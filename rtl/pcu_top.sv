@@ -236,9 +236,17 @@ module pcu_top
   logic [15:0]       key_pop;
 
   for (genvar k = 0; k < TILES; k++) begin : g_tile
+    // The core reset is registered once more beside each tile, which splits
+    // its fanout across the die. keep stops synthesis from merging the copies.
+    logic tile_rst_n;
+
+    (* keep *) always_ff @(posedge clk) begin
+      tile_rst_n <= core_rst_n;
+    end
+
     pcu_tile u_tile (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (tile_rst_n),
       .tile_pos   (4'(k)),
       .bc_valid   (bc_valid),
       .bc_data    (bc_data),

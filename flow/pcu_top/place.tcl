@@ -190,8 +190,18 @@ foreach pair [lsort -integer -index 0 $pairs] {
     dict lappend shares $chain $flop
 }
 
+# A chain must not end on a synchronizer's first stage: move such a flop one
+# place back
+proc pcu_chain_end {flops} {
+    if {[llength $flops] > 1 && [regexp {\.stage1(\$|$)} [[lindex $flops end] getName]]} {
+        set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
+    }
+    return $flops
+}
+
 for {set chain 0} {$chain < 16} {incr chain} {
     set flops [expr {[dict exists $shares $chain] ? [pcu_chain_to [dict get $shares $chain] [dict get $ends $chain]] : {}}]
+    set flops [pcu_chain_end $flops]
     set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {[dict exists $tiles $chain]} {
         set tile_input [[dict get $tiles $chain] findITerm scan_in]
@@ -203,10 +213,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
     utl::info FLW 910 "Chain $chain: [llength $flops] top flops[expr {[dict exists $tiles $chain] ? " and tile $chain" : ""}]."
 }
 
-# A chain must not end on a synchronizer's first stage
-set flops [pcu_chain_to $port_flops $west_middle]
-if {[regexp {\.stage1(\$|$)} [[lindex $flops end] getName]]} {
-    set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
-}
+set flops [pcu_chain_end [pcu_chain_to $port_flops $west_middle]]
 pcu_scan_output "scan_out\[16\]" [pcu_scan_chain [[$block findBTerm "scan_in\[16\]"] getNet] $flops]
 utl::info FLW 910 "Chain 16: [llength $flops] cfg_clk flops."
