@@ -711,8 +711,9 @@ and used as a synchronous reset, because no ASAP7 scan flop has an
 asynchronous reset. The core reset is registered once more in the top beside
 each tile, which splits its fanout across the die, and once more inside the
 tile. A tile therefore enters and leaves reset two edges after the top's own
-logic. No Gaussian reaches a tile in that time, because ``gin_ready`` stays 0
-until a configuration has been applied.
+logic. A broadcast that a tile takes in those edges is discarded by its own
+reset, and after the reset nothing is broadcast before ``gin_ready`` has risen,
+which needs an applied configuration.
 Only control state is reset (valid bits, pointers, counters, state machines),
 plus the shadow registers, which return to their reset values.
 
