@@ -8,8 +8,14 @@
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
+
+# The view step sets pcu_views: write_timing_model would otherwise add the
+# clock drivers' delay to every arc of the views.
+if {![info exists ::pcu_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk}]
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets

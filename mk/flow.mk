@@ -19,9 +19,11 @@ TOP_FLOW     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pcu_top/config.mk
 TILE_RESULTS = $(FLOW_WORK)/results/asap7/pcu_tile/base
 TOP_RESULTS  = $(FLOW_WORK)/results/asap7/pcu_top/base
 
-# Stage that the tile's views come from (4_cts or 6_final). Views of 3_place
+# Stage that the tile's views come from. 6_final gives the routed clock
+# latency that the top's tree is balanced to. 4_cts lets the top start
+# early, but its latency differs from the routed tile's. Views of 3_place
 # would carry the unbuffered clock net, about 270 fF and 2 ns of clock path.
-TILE_VIEW_SOURCE ?= 4_cts
+TILE_VIEW_SOURCE ?= 6_final
 
 .PHONY: flow-place tile-views tile-report top-report check-floorplan tile-check top-check tile-image top-image \
         flow-early tile-early top-early
@@ -49,12 +51,15 @@ flow-place: tile-place top-place
 $(TILE_RESULTS)/pcu_tile.lef:
 	$(MAKE) tile-views
 
-tile-views: $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb
-	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/pcu_tile/views.tcl RUN_LOG_NAME_STEM=views_slow \
+# Views of the final stage wait for its timing ECO
+TILE_VIEW_INPUT = $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),$(TILE_RESULTS)/eco.stamp,$(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb)
+
+tile-views: $(TILE_VIEW_INPUT)
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow \
 	    CORNERS=slow PCU_VIEW_SOURCE=$(TILE_VIEW_SOURCE)
-	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/pcu_tile/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	    CORNERS=fast PCU_VIEW_SOURCE=$(TILE_VIEW_SOURCE)
-	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/pcu_tile/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typical \
 	    CORNERS=typical PCU_VIEW_SOURCE=$(TILE_VIEW_SOURCE)
 
 $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb:
@@ -120,3 +125,29 @@ top-image:
 	    PCU_IMAGE_STAGE=$(IMAGE_STAGE) PCU_IMAGE_BOXES=$(FLOW_WORK)/pcu_top_boxes.txt
 	klayout -zz -r flow/lib/image.py -rd boxes=$(FLOW_WORK)/pcu_top_boxes.txt \
 	    -rd image=$(FLOW_WORK)/pcu_top_placed.png
+
+# ----------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ----------------------------------------------------------------------------
+# Repairs 6_final in place of the fill step and rebuilds the final report,
+# netlist, SPEF and GDS from it. The stamp marks a final stage that has had
+# its ECO; make tile-eco or top-eco runs another round.
+.PHONY: tile-eco top-eco
+
+tile-eco top-eco: %-eco:
+	$(if $(filter tile,$*),$(TILE_FLOW),$(TOP_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(if $(filter tile,$*),$(TILE_FLOW),$(TOP_FLOW)) do-6_report do-gds
+	touch $(if $(filter tile,$*),$(TILE_RESULTS),$(TOP_RESULTS))/eco.stamp
+
+$(TILE_RESULTS)/eco.stamp: $(TILE_RESULTS)/6_final.odb
+	$(MAKE) tile-eco
+
+$(TOP_RESULTS)/eco.stamp: $(TOP_RESULTS)/6_final.odb
+	$(MAKE) top-eco
+
+# ----------------------------------------------------------------------------
+# Bump sites for the top's drop analysis
+# ----------------------------------------------------------------------------
+top-bumps: $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/pcu_top/bumps.tcl RUN_LOG_NAME_STEM=bumps \
+	    PCU_BUMPS=$(CURDIR)/signoff/pcu_top.bumps.toml

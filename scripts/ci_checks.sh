@@ -58,7 +58,7 @@ step model_check make model-check
 # The flow's own checks stop the run on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply.
 step tile_place make tile-place
-step tile_views make tile-views
+step tile_views make tile-views TILE_VIEW_SOURCE=4_cts
 step top_synth make top-synth
 
 # ----------------------------------------------------------------------------

@@ -1,7 +1,7 @@
 # ============================================================================
 # pcu_top.toml : sign-off configuration of the top level
 # ============================================================================
-include = "signoff/pcu_top.limits.toml"
+include = ["signoff/pcu_top.limits.toml", "signoff/pcu_top.bumps.toml"]
 design  = "design.json"
 patience = 4
 

@@ -13,7 +13,12 @@ if {![string match {[123]_*} $stage]} {
     set ::clock_tree_built 1
     read_sdc $::env(PCU_SDC)
 }
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 puts "=== $::env(DESIGN_NAME) $stage"
 pcu_report_cells

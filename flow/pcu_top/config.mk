@@ -45,6 +45,9 @@ export LIB_FILES      += $(PCU_TILE_RESULTS)/pcu_tile_slow.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PCU_TILE_RESULTS)/pcu_tile_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PCU_TILE_RESULTS)/pcu_tile_fast.lib
 
+# The typical corner serves only the top's own views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PCU_TILE_RESULTS)/pcu_tile_typical.lib
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -90,7 +93,7 @@ export PRE_IO_PLACEMENT_TCL          = $(PCU_ROOT)/flow/pcu_top/pins.tcl
 # The top's cells cover about an eighth of the area outside the tiles. A
 # high target density keeps each unit compact next to its pins instead of
 # spread through the channels.
-export PLACE_DENSITY                 = 0.60
+export PLACE_DENSITY                 = 0.65
 
 # ----------------------------------------------------------------------------
 # Clock tree

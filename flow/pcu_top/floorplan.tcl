@@ -7,7 +7,10 @@ pcu_scan_replace scan_en
 
 # West strip
 # The register port, input register, projection unit, queue and sequencer
-# fill the west strip at about 55% density. Their cell area is taken as the
+# fill the west strip at about 45% density, which leaves room for the
+# placement buffers below the placer's target. At 55% some 240 of their
+# flops spilled into the east strip, and the queue's pop path crossed the die
+# twice (-536 ps). Their cell area is taken as the
 # scan netlist's cell area in proportion to their share of the flops, and the
 # strip is at least the east strip's width.
 set block [ord::get_db_block]
@@ -33,7 +36,7 @@ dict with geometry {
     set array_height [expr {($rows - 1) * $pitch_y + $height}]
 }
 set west_area [expr {$cell_area * $west_flops / $flops}]
-set west_width [expr {ceil($west_area / 0.55 / ($array_height + 2 * $::env(PCU_BAND)) / 0.432) * 0.432}]
+set west_width [expr {ceil($west_area / 0.45 / ($array_height + 2 * $::env(PCU_BAND)) / 0.432) * 0.432}]
 set west_width [expr {max($west_width, $::env(PCU_EAST_STRIP))}]
 utl::info FLW 914 [format "West units %.0f um2 of %.0f um2, west strip %.3f um." $west_area $cell_area $west_width]
 

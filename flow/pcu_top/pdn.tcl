@@ -12,8 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # ----------------------------------------------------------------------------
 # Rails and M5 straps feed the top's own rows. M6 and M7 run over the tiles.
-# M8 and M9 alternate VDD and VSS every 25 um, so each rail repeats every
-# 50 um, with its first strap centred 12.5 um from the die's edge.
+# M8 and M9 alternate VSS and VDD every 25 um, so each rail repeats every
+# 50 um. The first strap (VSS) is centred 11.7 um in from the core's west
+# and south edges, and the bump sites lie where straps of one rail cross.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

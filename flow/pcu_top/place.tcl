@@ -138,6 +138,24 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Queue pop register
+# ----------------------------------------------------------------------------
+# In the east strip beside the grant logic. Left free, each flop was drawn
+# to its tile and the grant path then crossed the array inside the cycle
+# (-90 ps). The tile's key_pop budget leaves the wire to the tile to the
+# next cycle.
+set die_x [expr {double([$die xMax]) / $dbu}]
+set index 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_crossbar\.u_grant\.key_pop\\?\[(\d+)\\?\]} [$inst getName]]} {
+        pcu_fix $inst [expr {$die_x - $::env(PCU_EAST_STRIP) + 2.0 + ($index % 4) * 1.5}] \
+            [expr {$middle + (($index / 4) - 2) * 0.54 + 0.135}]
+        incr index
+    }
+}
+utl::info FLW 915 "Fixed $index queue pop register flops in the east strip."
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Chain k (0 to 15) runs from scan_in[k] through a share of the top's clk

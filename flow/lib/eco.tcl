@@ -1,0 +1,103 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+# Reads 6_final with its extracted parasitics at every corner, repairs the
+# remaining setup and hold misses and routes the touched nets again. Writes
+# 6_1_fill, from which the flow's final report and GDS steps rebuild 6_final.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(PCU_SDC)
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+proc pcu_slack_line {label} {
+    foreach corner $::env(CORNERS) {
+        puts [format "%-7s %-5s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %8.1f ps" \
+            $label $corner \
+            [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+            [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    }
+}
+pcu_slack_line before
+
+# Cells before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# Existing cells are locked, so only new and resized cells move.
+remove_fillers
+global_route -start_incremental
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set setup_margin [expr {[info exists ::env(PCU_ECO_SETUP_MARGIN)] ? $::env(PCU_ECO_SETUP_MARGIN) : 5}]
+set hold_margin  [expr {[info exists ::env(PCU_ECO_HOLD_MARGIN)] ? $::env(PCU_ECO_HOLD_MARGIN) : 5}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+
+# Nets to route again
+# Every net on a new, resized or moved cell loses its wires.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 930 "ECO changed $changed cells and unrouted [dict size $touched] nets."
+global_route -end_incremental
+
+# Detailed route with the flow's settings
+set arguments {}
+foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
+                         VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+                         DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        lappend arguments $flag $::env($variable)
+    }
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$arguments -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if {![design_is_routed]} {
+    utl::error FLW 931 "Nets are left unrouted after the ECO."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
