@@ -718,7 +718,9 @@ Only control state is reset (valid bits, pointers, counters, state machines),
 plus the shadow registers, which return to their reset values.
 
 The minimum lengths are 24 ``clk`` cycles for ``rst_n`` and 8 ``cfg_clk``
-cycles for ``cfg_rst_n``, and each clock must run during its own reset. When
+cycles for ``cfg_rst_n``, and each clock must run during its own reset. The
+other domain's clock may be stopped meanwhile. A transfer then waits for it,
+and STATUS bit 0 stays 1 until the reset values have been applied. When
 both resets start together, the register-port reset lowers req at the third
 ``cfg_clk`` edge that samples it, at most 15 ns after it is asserted, and the
 core's request synchronizer passes the low level on two ``clk`` edges later.

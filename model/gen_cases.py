@@ -30,8 +30,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import fp24
 from gen_cutoff_rom import CUTOFF
-from pcu_model import (REASONS, Config, Gaussian, broadcast_fields, fp32_value, fp32_word, keys, project, tile_hit,
-                       windows)
+from pcu_model import (REASONS, Config, Gaussian, broadcast_fields, floor_scaled, fp32_value, fp32_word, keys, project,
+                       tile_hit, windows)
 
 ROOT = Path(__file__).resolve().parent.parent
 LOG_255 = math.sqrt(2 * math.log(255))
@@ -341,6 +341,10 @@ def build_extremes():
     # which rounds up to 1.1111111111110000 and stays below 2
     for gaussian in carry_short_gaussians(case, 6):
         case.add(gaussian, "s01 product rounds up to 0xfff0")
+
+    # Results that round up to the next power of two
+    for gaussian, label in carry_gaussians(case, 2):
+        case.add(gaussian, label)
     return case
 
 
@@ -369,6 +373,95 @@ def carry_short_gaussians(case, count):
         diagonal = 100.0 / fp24.to_float(jb) ** 2
         found.append(view_gaussian(0.0, 0.0, z, [diagonal, fp24.to_float(sxy), 0.0, diagonal, 0.0, 0.0]))
     return found
+
+
+class CarryUnit(fp24.Fp24Unit):
+    """Fp24Unit that notes every result rounded up to the next power of two."""
+
+    def __init__(self):
+        super().__init__()
+        self.carries = set()
+
+    def _note(self, exact, result, name):
+        _, significand, _ = fp24.decode(result)
+        flagged = (result & fp24.EXPONENT_MASK) == fp24.FLAGGED
+        if significand == 1 << 15 and not flagged and abs(exact) < abs(fp24.to_fraction(result)):
+            self.carries.add(name)
+
+    def add(self, a, b):
+        result = super().add(a, b)
+        self._note(fp24.to_fraction(a) + fp24.to_fraction(b), result, "sum")
+        return result
+
+    def sub(self, a, b):
+        return self.add(a, b ^ fp24.SIGN_BIT)
+
+    def mul(self, a, b):
+        result = super().mul(a, b)
+        self._note(fp24.to_fraction(a) * fp24.to_fraction(b), result, "product")
+        return result
+
+
+def rounding_carries(gaussian, config):
+    """Kinds of carry out of the rounding in one projection."""
+    # project() builds its own unit, so the recording one is swapped in for the call
+    units = []
+
+    class Recording(CarryUnit):
+        def __init__(self):
+            super().__init__()
+            units.append(self)
+
+    plain = fp24.Fp24Unit
+    fp24.Fp24Unit = Recording
+    try:
+        result = project(gaussian, config)
+    finally:
+        fp24.Fp24Unit = plain
+    return result, units[0].carries
+
+
+def carry_gaussians(case, count):
+    """Kept Gaussians with keys in which a product or a sum rounds up to a power of two.
+
+    Product: xz = mul(x, iz) with the significand of x chosen so that the
+    exact significand product lies within half an ulp below 2^31. A product
+    of significands in [2, 4) never rounds up to 4, because (2^16 - 1)^2 lies
+    more than half an ulp below 2^32.
+    Sum: u = add(mul(fx, xz), cx) = add(64 - 2^-10, 960) rounds up to 1024.
+    """
+    rng = random.Random(3013)
+    fx, _, cx, cy = case.config_values()
+    found = []
+    while len(found) < count:
+        z = rng.uniform(2.0, 30.0)
+        iz = fp24.rcp(fp24.from_fp32(fp32_word(z))[0])[0]
+        iz_significand = fp24.decode(iz)[1]
+        x_significand = -(-((1 << 31) - (1 << 14)) // iz_significand)
+        if x_significand * iz_significand >= 1 << 31 or not 1 << 15 <= x_significand < 1 << 16:
+            continue
+        x_wanted = (rng.uniform(200.0, 1700.0) - cx) * z / fx
+        exponent = math.floor(math.log2(abs(x_wanted))) - 15
+        x = math.copysign(x_significand * 2.0 ** exponent, x_wanted)
+        y = (rng.uniform(200.0, 900.0) - cy) * z / fx
+        scales = [rng.uniform(3.0, 20.0) * z / fx for _ in range(3)]
+        gaussian = view_gaussian(x, y, z, covariance_3d(rng, scales))
+        result, carries = rounding_carries(gaussian, case.config)
+        if "product" in carries and keys(result, 4):
+            found.append((gaussian, "xz rounds up to a power of two"))
+
+    # Sum: x just below 64 at z = fx puts mul(fx, xz) just below 64
+    below = fp24.from_fraction(Fraction(64))[0] - 1
+    sums = 0
+    for step in range(64):
+        gaussian = view_gaussian(fp24.to_float(below - step), 0.0, fx, [25.0 * step, 0.0, 0.0, 16.0, 0.0, 0.0])
+        result, carries = rounding_carries(gaussian, case.config)
+        if "sum" in carries and keys(result, 4):
+            found.append((gaussian, "u rounds up to 1024"))
+            sums += 1
+            if sums == count:
+                return found
+    raise SystemExit("no Gaussian rounds u up to 1024")
 
 
 def build_screen4096(name, width, height, seed_index, near):
@@ -578,6 +671,80 @@ def build_tiles():
 
 
 # ============================================================================
+# Cutoff table and threshold limits
+# ============================================================================
+
+CUTOFF_SCREEN = (1024, 256)
+CUTOFF_SIGMA = 40.0
+
+
+def needle_edge(case, opacity, other, column, row, right):
+    """Horizontal needle whose keys differ under the cutoff of the other opacity.
+
+    The needle is thin enough in y for one tile row, and its box edge lies at
+    the left side of screen tile column, where the two cutoffs put it into
+    different columns. The right edge (xhi) is used for right=True, else the
+    left edge (xlo).
+    """
+    values = case.config_values()
+    gaussian = screen_gaussian(values, 16.0 * column, 16.0 * row + 8.0, CUTOFF_SIGMA ** 2, 0.0, 0.04, opacity)
+    trace = project(gaussian, case.config).trace
+    reach = [fp24.sqrt(fp24.mul(CUTOFF[value], trace["p00"])[0])[0] for value in (opacity, other)]
+    fx, cx = (fp24.from_fp32(word)[0] for word in (case.config.fx, case.config.cx))
+    edge = fp24.from_fraction(Fraction(16 * column))[0]
+    if right:
+        x = fp24.sub(fp24.sub(edge, reach[0])[0], cx)[0]
+    else:
+        x = fp24.sub(fp24.add(edge, reach[0])[0], cx)[0]
+
+    # Walk x an FP24 ulp at a time; the box edges come from the same operations as the model's
+    for step in sorted(range(-96, 97), key=abs):
+        u = fp24.add(fp24.mul(fx, fp24.mul(x + step, trace["iz"])[0])[0], cx)[0]
+        if right:
+            columns = [floor_scaled(fp24.add(u, value)[0], -4) for value in reach]
+        else:
+            columns = [floor_scaled(fp24.sub(u, value)[0], -4) for value in reach]
+        if columns[0] == columns[1]:
+            continue
+        trial = Gaussian(**{**gaussian.__dict__, "x": fp24.to_fp32(x + step)})
+        own = sorted(keys(project(trial, case.config), 4))
+        if own and own != sorted(keys(project(Gaussian(**{**trial.__dict__, "opacity": other}), case.config), 4)):
+            return trial
+    raise SystemExit(f"no needle tells opacity {opacity} from {other}")
+
+
+def build_cutoff():
+    """Every cutoff table entry told apart from its neighbours, and cutoffs beyond every form value."""
+    width, height = CUTOFF_SCREEN
+    case = Case("cutoff", default_config(cx=fp32_word(width / 2.0), cy=fp32_word(height / 2.0), width=width,
+                                          height=height), 10)
+    values = case.config_values()
+    rows = height // 16
+
+    # Opacity 0 and 1 are culled; from 2 on, the right edge tells an entry
+    # from the one below and the left edge from the one above
+    for opacity in (0, 1):
+        case.add(screen_gaussian(values, 300.0, 100.0, 100.0, 0.0, 100.0, opacity), f"opacity {opacity}")
+    for opacity in range(2, 256):
+        row = opacity % rows
+        case.add(needle_edge(case, opacity, opacity - 1, 24 + (opacity * 7) % 36, row, True),
+                 f"opacity {opacity}, right edge against {opacity - 1}")
+        if opacity < 255:
+            case.add(needle_edge(case, opacity, opacity + 1, 4 + (opacity * 5) % 36, row, False),
+                     f"opacity {opacity}, left edge against {opacity + 1}")
+
+    # Screen-sized Gaussians with K = t 2^sh at or above 2^58, the limit of
+    # the tile's compare; the last one saturates at t = 2^18 - 1, sh = 63
+    for variance, opacity in ((1.0e4, 255), (1.0e4, 2), (1.0e10, 255)):
+        gaussian = view_gaussian(0.0, 0.0, 1.0, [variance, 0.0, 0.0, variance, 0.0, variance], opacity)
+        proj = project(gaussian, case.config).proj
+        if proj is None or proj.t << proj.sh < 1 << 58:
+            raise SystemExit(f"variance {variance:g} gives no cutoff beyond 2^58")
+        case.add(gaussian, f"cutoff t {proj.t} sh {proj.sh}")
+    return case
+
+
+# ============================================================================
 # Output
 # ============================================================================
 
@@ -629,7 +796,7 @@ def main():
     cases = [build_workload(), build_random(), build_extremes(),
              build_screen4096("screen4096", 4096, 4096, 7, fp32_word(0.35)),
              build_screen4096("screen_clamp", 8191, 5000, 8, fp32_word(5.3)), camera_a, camera_b, build_bigbox(),
-             build_backpressure(), build_tiles()]
+             build_backpressure(), build_tiles(), build_cutoff()]
 
     header = f"{'case':<13} {'gaussians':>9} {'keys':>6} {'max':>5} {'win3':>5} {'win4':>5}  culls"
     print(header)

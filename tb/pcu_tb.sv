@@ -28,7 +28,7 @@ module pcu_tb;
   // Limits and encodings
   // ==========================================================================
 
-  localparam int CASES             = 10;
+  localparam int CASES             = 11;
   localparam int CASE_WORKLOAD     = 0;
   localparam int CASE_RANDOM       = 1;
   localparam int CASE_EXTREMES     = 2;
@@ -39,6 +39,7 @@ module pcu_tb;
   localparam int CASE_SCREEN4096   = 7;
   localparam int CASE_SCREEN_CLAMP = 8;
   localparam int CASE_TILES        = 9;
+  localparam int CASE_CUTOFF       = 10;
 
   localparam int MAX_GAUSSIANS = 16384;
   localparam int MAX_KEYS      = 1 << 19;
@@ -168,6 +169,7 @@ module pcu_tb;
   real    cfg_period;
   real    clk_drive;
   real    cfg_drive;
+  bit     clk_stop;
   longint watchdog_cycles;
   int     errors;
 
@@ -271,7 +273,10 @@ module pcu_tb;
     fork
       forever begin
         #(clk_period / 2.0);
-        clk = ~clk;
+        // a stopped clock parks low
+        if (!clk_stop || clk) begin
+          clk = ~clk;
+        end
       end
       begin
         // keeps cfg_clk edges clear of clk edges
@@ -323,6 +328,7 @@ module pcu_tb;
       CASE_SCREEN4096:   return "screen4096";
       CASE_SCREEN_CLAMP: return "screen_clamp";
       CASE_TILES:        return "tiles";
+      CASE_CUTOFF:       return "cutoff";
       default:           return "unknown";
     endcase
   endfunction
@@ -1783,6 +1789,7 @@ module pcu_tb;
     realtime     idle_time;
     realtime     ack_time;
     logic [31:0] value;
+    real         stop_delay;
 
     check_camera_pair();
     load_zero_key();
@@ -1843,6 +1850,57 @@ module pcu_tb;
       clear_segment();
       active_case = reset_case;
     end
+
+    // clk stopped at points of a transfer, from before the core takes it
+    // until after the register port has seen its ack
+    for (int point = 0; point < 5; point++) begin
+      stop_delay = (0.4 + 0.8 * point) * cfg_period;
+      stopped_clock_point(stop_delay, $sformatf("cfg reset with clk stopped %0.1f ns after a COMMIT", stop_delay));
+    end
+    check_range_culls(case_range_culls[CASE_EXTREMES], "RANGE_CULLS after cfg resets with clk stopped");
+  endtask
+
+  // The core clock is stopped during a transfer to camera_b and the register
+  // port is reset while it stays stopped, which is allowed because a clock
+  // must run only during its own domain's reset. No transfer can finish
+  // without the core, so STATUS stays busy, and once clk runs again the
+  // reset values apply.
+  task automatic stopped_clock_point(input real delay_ns, input string label);
+    realtime     idle_time;
+    logic [31:0] value;
+
+    if (active_case != reset_case) begin
+      configure(reset_case);
+    end
+    write_config(CASE_CAMERA_B);
+    set_ready(100);
+    fork
+      reg_access(1'b1, ADDR_COMMIT, $urandom, 1'b0, value);
+      begin
+        @(posedge reg_ack);
+        #(delay_ns);
+        clk_stop = 1'b1;
+      end
+    join
+    #(clk_period);
+
+    to_cfg_phase(0.1);
+    pulse_cfg_reset();
+    read_check(ADDR_ID, 1'b1, {label, ", first access"});
+    repeat (8) @(posedge cfg_clk);
+    reg_read(ADDR_STATUS, value);
+    if (!value[0]) begin
+      fail($sformatf("%s: STATUS reads idle while clk is stopped", label));
+    end
+    read_shadow({label, ", shadow while clk is stopped"});
+    clk_stop = 1'b0;
+
+    wait_idle(idle_time);
+    offer_next(reset_case, 2, EXPECT_EXACT, -1);
+    run_traffic(1'b0, 0, 64'd50000);
+    check_segment(label);
+    clear_segment();
+    active_case = reset_case;
   endtask
 
   task automatic run_reset_both();
@@ -2097,6 +2155,7 @@ module pcu_tb;
     armed_core         = 1'b0;
     armed_cfg          = 1'b0;
     color_sparse       = 1'b0;
+    clk_stop           = 1'b0;
     switch_ack         = '{0.0, 0.0};
     switch_idle        = '{0.0, 0.0};
     foreach (bank_keys[b]) begin
@@ -2146,7 +2205,7 @@ module pcu_tb;
       end
       "extremes": begin
         watchdog_cycles = 1000000;
-        run_cases('{CASE_EXTREMES, CASE_SCREEN4096, CASE_SCREEN_CLAMP}, 1'b0, 0);
+        run_cases('{CASE_EXTREMES, CASE_SCREEN4096, CASE_SCREEN_CLAMP, CASE_CUTOFF}, 1'b0, 0);
       end
       "bigbox": begin
         watchdog_cycles = 400000;
