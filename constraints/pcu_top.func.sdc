@@ -25,3 +25,13 @@ if {![info exists ::env(PCU_SCAN_FREE)]} {
 }
 
 source constraints/pcu_top.interface.sdc
+
+# ----------------------------------------------------------------------------
+# Scan enable in the flow
+# ----------------------------------------------------------------------------
+# Sign-off holds scan_en by case analysis in both modes, so no setup path
+# starts there. The flow keeps only its hold checks, for the shift paths;
+# timed for setup, its 8,600 loads were repaired as a 1 ns path.
+if {[info exists ::env(PCU_SCAN_FREE)]} {
+    set_false_path -setup -from [get_ports scan_en]
+}

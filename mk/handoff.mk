@@ -62,3 +62,13 @@ signoff: handoff
 	$(MAKE) --no-print-directory scan-shift-sim || status=1; \
 	$(MAKE) --no-print-directory four-state-sim || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pictures of the routed levels
+# ----------------------------------------------------------------------------
+# build/flow/pcu_tile_routed.png and build/flow/pcu_top_routed.png
+routed-images:
+	klayout -zz -r flow/lib/gds_image.py -rd gds=$(TILE_RESULTS)/6_final.gds \
+	    -rd image=$(FLOW_WORK)/pcu_tile_routed.png
+	klayout -zz -r flow/lib/gds_image.py -rd gds=$(TOP_RESULTS)/6_final.gds \
+	    -rd image=$(FLOW_WORK)/pcu_top_routed.png

@@ -41,14 +41,16 @@ TILE_RESULTS=build/flow/results/asap7/pcu_tile/base
 TOP_RESULTS=build/flow/results/asap7/pcu_top/base
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants (mutants in the background)
+# Function: lock, design, bench, coverage and mutants (mutants in the background)
 # ----------------------------------------------------------------------------
 step lock signoff lock
-signoff_step top_function signoff/pcu_top.toml --only lock,design,bench
-signoff_step tile_design signoff/pcu_tile.toml --only lock,design
+signoff_step top_function signoff/pcu_top.toml --only lock,design,bench,coverage
+signoff_step tile_design signoff/pcu_tile.toml --only lock,design,coverage
 
 signoff run signoff/pcu_top.toml --only mutants --out "$out/so_top_mutants" >"$out/top_mutants.log" 2>&1 &
-mutants_pid=$!
+top_mutants_pid=$!
+signoff run signoff/pcu_tile.toml --only mutants --out "$out/so_tile_mutants" >"$out/tile_mutants.log" 2>&1 &
+tile_mutants_pid=$!
 
 step model_check make model-check
 
@@ -71,16 +73,19 @@ step tile_floorplan make tile-check CHECK_STAGE=3_place
 # ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
-if wait "$mutants_pid"; then
-  passed=$((passed + 1))
-  echo "PASS  top_mutants"
-else
-  failed=$((failed + 1))
-  failures+=("top_mutants")
-  echo "FAIL  top_mutants, log $out/top_mutants.log"
-  tail -20 "$out/top_mutants.log"
-fi
-grep -h "^SIGNOFF\|mutants_percent" "$out/top_mutants.log" || true
+for level in top tile; do
+  pid_name=${level}_mutants_pid
+  if wait "${!pid_name}"; then
+    passed=$((passed + 1))
+    echo "PASS  ${level}_mutants"
+  else
+    failed=$((failed + 1))
+    failures+=("${level}_mutants")
+    echo "FAIL  ${level}_mutants, log $out/${level}_mutants.log"
+    tail -20 "$out/${level}_mutants.log"
+  fi
+  grep -h "^SIGNOFF\|mutants" "$out/${level}_mutants.log" || true
+done
 
 if ((failed)); then
   echo "failed: ${failures[*]}"

@@ -95,3 +95,18 @@ load_ff   = 5
 [[timing.port]]
 name      = "clk"
 driver    = "BUFx4_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Scan and unread inputs
+# ----------------------------------------------------------------------------
+# The flow replaces every flop by a scan flop and stitches one chain
+[[inserted]]
+hold  = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops and the chain from scan_in to scan_out are inserted by the flow; the RTL ties scan_out low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["bc_data[89]", "bc_data[125]"]
+reason = "sign bits of the conic terms a and c, which are never negative in the broadcast word"

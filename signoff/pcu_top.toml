@@ -107,3 +107,14 @@ output_ns = [0.0, 0.550]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The flow replaces every flop by a scan flop and stitches 17 chains, 12 of
+# them through the tiles
+[[inserted]]
+hold  = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the 17 chains are inserted by the flow; the RTL ties the scan outputs of the top's own chains low"
