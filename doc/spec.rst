@@ -919,20 +919,25 @@ with the top's. The channels are 11.664 um wide between the columns and
 ====================  =============================  ==============================================
 Region                Extent (um)                    Contents
 ====================  =============================  ==============================================
-West strip            x 0 to 21.6                    register port, input register, projection
+West strip            x 0 to 39.744                  register port, input register, projection
                                                      unit, queue, sequencer, broadcast register
                                                      (mid-height)
-Array                 x 21.6 to 384.91,              12 tiles, channels with clock tree nodes and
+Array                 x 39.744 to 403.06,            12 tiles, channels with clock tree nodes and
                       y 12.96 to 280.8               repeaters, stall register at the crossing
                                                      of the channels east of column 1 and north
                                                      of row 0
-East strip            x 384.91 to 406.51             crossbar, mask FIFO, port buffers (middle
-                                                     half of the height)
+East strip            x 403.06 to 424.66             crossbar, mask FIFO, port buffers (middle
+                                                     half of the height), ``key_pop`` register
 South band            y 0 to 12.96                   second color stage, bit order of the pins
 North band            y 280.8 to 293.76              first color stage, bit order of the pins
 ====================  =============================  ==============================================
 
-The die is 406.51 x 293.76 um.
+The die is 424.66 x 293.76 um. The west strip is sized by the floorplan
+script for 45% fill by the cell area of its units in the scan netlist. At
+55% the placer's routability pass pushed about 240 of their flops into the
+east strip, and paths then crossed the die (``runs/top-placement.rst``). The
+``key_pop`` register is fixed beside the grant logic, so the wire to each
+tile falls in the tile's pop budget and not in the grant's cycle.
 
 The plan put about 14,000 of the top's cells in the west strip, the
 projection unit about 11,000 of them. The first synthesis of the top gave
@@ -1036,6 +1041,13 @@ leaves and 50 ps between the top's flops and the tiles' flops. The port
 registers of each interface are balanced within 30 ps of their mean clock
 arrival, since the port budgets count from it.
 
+The node positions above were set before the west strip was widened to
+39.744 um, and they move east with the array by 18.144 um. The top's present
+tree is the flow's stock tree (run C1), which reaches the tile pins at 312 to
+362 ps and roots the top's register tree at the die's centre. It misses both
+limits (639.5 ps of insertion and 129 ps of skew at SS), and the planned tree
+has not been built yet.
+
 14. Budgets of the named paths
 ==============================
 
@@ -1068,3 +1080,14 @@ runs inside the crossbar, from the mask FIFO and the credits to the grant
 register, in one local cycle (DR-10). Hold on these paths is checked at FF
 with the same skew, and a short path (the broadcast to tile column 0, the pop
 to column 3) gets its hold buffers in the top's share.
+
+15. RTL freeze
+==============
+
+The RTL is frozen at commit ``61cb8f7``, the per-tile register on the core
+reset's way. At that point the testbench's 11 runs pass, line and branch
+coverage are 99.9% and 99.7% at the top and 100% at the tile, and the top's
+mutants pass their bar. The open items of the physical design (the top's
+clock tree, the tile's mutant survivors) call for layout and tests, not RTL.
+A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded with it.

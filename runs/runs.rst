@@ -14,7 +14,19 @@ T2     pcu_tile  9-stage RTL                 3_place    +11.6       0          -
 T2     pcu_tile  same run, clock tree        4_cts      -6.4        -9.9       +9.8      -    -       31,627 / 4,327 um2
 P1     top       first top placement         3_3 gp     failed      -          -         -    -       GPL-0305
 P2     pcu_top   12 tiles, 4 x 3 array       3_place    -59.9       -1,145     -2.6      -    -       48,687 / 6,824 um2
+T3     pcu_tile  T2 routed                   6_final    -11.9       -18.2      +3.6      0    0       31,831 / 4,343 um2
+T3     pcu_tile  same, after ECO round 1     6_final    +4.9        0          +3.8      0    0       31,831 / 4,343 um2
+S1     pcu_tile  sign-off run on T3          signoff    +10.1       0          +5.5      -    0       31,832 placed
+P3     pcu_top   reset register per tile     3_place    -535.7      -14,323    -2.5      -    -       49,524 / 6,903 um2
+P4     pcu_top   west strip 45%, dens. 0.65  3_place    -89.9       -760       -2.5      -    -       48,640 / 6,821 um2
+P5     pcu_top   key_pop fixed in east       3_place    -64.5 (a)   -5,083     -2.5      -    -       48,144 / 6,778 um2
+C1     pcu_top   clock tree on P5            4_cts      -16.7       -18.8      +7.3      -    -       61,734 / 8,178 um2
+R1     pcu_top   global route of C1          5_1_grt    +0.5 (grt)  -          -54.2     0    -       stopped in hold repair
 =====  ========  ==========================  =========  ==========  =========  ========  ===  ======  ==============
 
+(a) All from ``scan_en``, which the flow leaves free and sign-off holds by
+case analysis. The worst functional path is -0.2 ps.
+
 Records: ``tile-placement.rst``, ``top-placement.rst``, ``sizing.rst``,
-``projection-timing.rst``.
+``projection-timing.rst``, ``tile-route.rst``, ``tile-signoff.rst``,
+``top-clock.rst``.

@@ -1,0 +1,54 @@
+====================
+Tile sign-off, S1
+====================
+
+S1 is the first full ``signoff run signoff/pcu_tile.toml`` on the routed
+tile after its ECO (run T3), in both modes and every group. It took 23
+minutes. 22 checks passed and five failed::
+
+  FAIL  structure    5 of 6 items passed
+        fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": bc_data[125], bc_data[89]
+  FAIL  equiv        3 of 5 items passed
+        fail outputs: 1 of 67 outputs differ from the synthesised netlist: scan_out
+  FAIL  rtl          3 of 5 items passed
+  FAIL  mutants      1 of 2 items passed
+        fail all: 76.667 % (at least 85), 23 of 30 caught (5 others proved equivalent)
+  ERROR record       0 of 1 items passed
+        error run: runs/signoff.csv has no row for pcu_tile: run once with --record, and commit it
+
+The structure, equiv and rtl failures came from the configuration. The two
+unread inputs are the sign bits of the conic terms a and c, which are never
+negative in the broadcast word, and are now listed under ``[[allow]]``. The
+scan chain that the flow inserts is now declared under ``[[inserted]]``.
+With both, a second run of those three checks (``--only
+structure,equiv,rtl``) passed, with equivalence and RTL compared at
+``scan_en`` = 0. The mutant survivors sit in the exact test's Booth
+recoding, adders and carry-save trees, and stand in ``signoff/pending``.
+The record row waits for a full run after the mutant fix.
+
+The following table gives the figures of S1.
+
+=============================  ==========================
+Figure                         S1
+=============================  ==========================
+Setup slack, func SS           +10.1 ps
+Hold slack, func FF            +5.5 ps
+Setup slack, shift SS          +7,768 ps
+Clock latency, SS              240 ps
+Clock skew                     38.7 ps
+Port skew                      24.9 ps
+Clock slew                     49.9 ps (limit 60 at TT)
+Placed cells                   31,832
+Utilization                    65.4%
+Power, workload                12.73 mW (clock 4.56 mW)
+Leakage                        0.017 mW
+IR drop                        0.38% (2.66 mV), limit 0.75%
+Line and branch coverage       passed (checks at the tile)
+Gate-level simulation          22 of 22 items
+DRC, LVS, routing              passed
+=============================  ==========================
+
+The DRC deck ran on 36 of the die's 81 windows, as the command draws them.
+The LVS note says that the kit has no LVS deck, so metal and vias were traced
+to the cells' pins and no device was extracted. Power comes from a run
+without cell delays, so glitch power is left out.

@@ -13,50 +13,60 @@ the SS corner (0.63 V, 100 C).
 
 ![Placed top level: 4 x 3 tiles, west and east strips](runs/pcu_top_placed.png)
 
-The block is **not signed off**. This checkout holds the full RTL, its
-testbench and reference model, both modes' constraints and the flow through
-placement at both levels. Clock trees, routing, GDS and the sign-off runs are
-the next work (see `signoff/pending`).
+The block is **not signed off**. The culling tile is routed to GDS and has had
+its full sign-off run; the top level is placed and has a clock tree, but its
+global routing was stopped in hold repair and it has no GDS yet. The RTL is
+frozen at commit `61cb8f7` (section 15 of the specification): later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Status
 
-The table below gives each target of the requirements against the figure
-measured so far, with the run that produced it. Figures are from commit
-`ab27b34`.
+The table below gives each target against the figure measured so far, with
+the run that produced it (records in `runs/`). Figures are from the flow and
+sign-off configurations of commit `97f0b3a`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +11.6 ps placed, -6.4 ps after clock tree; top -59.9 ps placed | runs T2, P2 (`runs/runs.rst`) |
-| Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `signoff run signoff/pcu_top.toml --only bench` (test=workload) |
-| Bench | every run passes | 11 of 11 runs pass | same |
-| Mutants | 85% of 30, 70% of 20 control | 93% of 30 (28), 85% of 20 (17) | `--only mutants` |
-| Cells, all levels | about 400,000 placed | 383,751 (12 x 27,922 + 48,687) | runs T2, P2 |
-| Tile cells | estimate 24,000, limit 48,000 | 27,922 placed | run T2 |
-| Top cells | estimate 18,000, limit 36,000 | 48,687 placed (over the limit) | run P2 |
-| Tile utilization | 60% starting | 58.9% placed | run T2 |
-| SLVT share | at most 35% per level | tile 0.0%, top 0.0% placed | runs T2, P2 |
-| Hold at FF | WNS >= 0 | tile +9.8 ps after clock tree; top -2.6 ps placed, no tree | runs T2, P2 |
-| Skew, insertion | 100 ps, 595 ps | not measured (no routed tree yet) | |
-| Static IR drop | 3% per rail (2.25% top, 0.75% tile) | not measured | |
-| DRC, LVS | clean | not run | |
-| Flat timing of stall and broadcast | met in one cycle | not run | |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -0.2 ps functional at placement, -16.7 ps after its clock tree (estimate) | S1, P5, C1 |
+| Hold at FF | WNS >= 0 | tile +5.5 ps; top not routed (hold repair stopped at -54.2 ps) | S1, R1 |
+| Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload) |
+| Bench | every run passes | 11 of 11 runs, about 20 s | `--only bench` |
+| Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | `--only coverage` |
+| Mutants | 26 of 30, 14 of 20 control | top 28 and 17; tile 23 of 30 (missed) | `--only mutants`, S1 |
+| Cells, all levels | about 400,000 | 443,706 after the top's tree (12 x 31,831 + 61,734); 383,208 at placement (12 x 27,922 + 48,144) | S1, P5, C1 |
+| Top cells | specification figure 36,000 | 48,144 placed, 61,734 after the tree (9,564 hold buffers) | P5, C1 |
+| SLVT share | at most 35% per level | tile 0.4%, top 0.5% | `make vt-share` |
+| Skew, insertion (flat) | 100 ps, 595 ps | 129.1 ps and 639.5 ps at SS (missed) | `make clock-levels` on the routed tile and the top's C1 database |
+| Flat timing | met at every corner | func SS -30.6 ps (stall into g_tile[3]), FF hold -0.6 ps (missed); shift mode not timed | `make flat-timing`, same inputs |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top not run | S1 |
+| DRC, LVS | clean | tile clean; top not run | S1 |
+| Scan shift | every chain shifts | tile chain of 3,257 flops shifts; top not run on a final netlist | `make scan-shift-sim` |
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
-command's lock, design, bench and mutant checks, the model's self-checks, the
-tile's flow through placement, the top's synthesis, `signoff run --early` on
-both levels and the floorplan check.
+command's lock, design, bench and coverage checks, the mutants at both
+levels, the model's self-checks, the tile's flow through placement and its
+clock tree, the top's synthesis, `signoff run --early` on both levels and the
+floorplan check.
 
 | Target | What it does |
 |---|---|
 | `make ci` | the checks above |
+| `make signoff` | every level from its RTL to GDS with the ECO round, the hand-off views, the sign-off command on both levels and the own checks below |
 | `make model-check` | FP24 and tile-test self-checks, cycle model of the flow control |
 | `make cases` | regenerates `tests/cases/` and `rtl/pcu_cutoff_rom.sv` |
-| `make tile-place`, `make tile-cts` | tile flow to that stage |
-| `make tile-views` | the tile's LEF and Liberty, one corner a session |
-| `make top-synth`, `make top-place` | top flow to that stage, with the tile as a macro |
+| `make tile-place`, `tile-cts`, `tile-final` | tile flow to that stage (`top-*` for the top) |
+| `make tile-eco`, `make top-eco` | timing repair on the routed database, then final report and GDS |
+| `make tile-views`, `make top-views` | LEF and Liberty of the final database, one corner a session |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and both modes' SDC under `build/handoff/` |
+| `make signoff-own` | flat timing, clock levels and SLVT share across the hierarchy |
+| `make scan-shift-sim`, `make four-state-sim` | chain shift and four-state reset simulation of the final netlists |
 | `make tile-check`, `make top-check` | floorplan and scan targets on the placed database |
+| `make top-bumps` | regenerates the bump sites in `signoff/pcu_top.bumps.toml` |
+
+The own checks cover what the sign-off command does not measure. Where the
+command's own figure exists, it is the one that counts.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
@@ -81,13 +91,22 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Two drawn mutants survive: one changes only sum bits that no output reads
-  (its proof ran out of time), and one changes only the timing of the
-  range-cull status crossing within the age that the specification allows.
-- The top's own cell count (48,687 placed) is above its specification figure
-  of 36,000; most of it is the projection unit's FP24 datapath.
-- Clock trees at the top, routing, GDS, the hand-off views and every check of
-  the full sign-off run (timing with parasitics, power, IR drop, DRC, LVS,
-  equivalence, gate-level simulation, coverage) have not been run. The own
-  scripts for flat timing, skew across levels, SLVT share, scan shift and the
-  four-state simulation are not written yet.
+- The top's clock tree is the stock tree builder's, not the planned tree of
+  the specification. Its register tree starts at the die's centre behind
+  200 ps of delay buffers, which gives 639.5 ps of insertion and 129 ps of
+  skew across levels, 9,564 hold buffers and a hold repair at global route
+  that did not converge (`runs/top-clock.rst`). The top is therefore not
+  routed, and its sign-off run, GDS, views and drop analysis have not been
+  made.
+- The tile's mutants: 23 of 30 caught against 26. The survivors sit in the
+  exact test's arithmetic, which only near-threshold Gaussians reach.
+- Shift mode cannot be timed by the own flat scripts: with `scan_en` held at
+  1, OpenSTA passes no rising edge through the ICG cells. The sign-off
+  command times both modes itself.
+- The top's own cell count is above its specification figure of 36,000; most
+  of it is the projection unit's FP24 datapath, and the hold buffers of the
+  present tree add 9,564.
+- `pcu_fp24_mul` holds a rounding path (the significand rounding up to 4)
+  that no input reaches. Two of the 30 drawn top mutants and three of the 20
+  control mutants survive, in the tile's adder, the range-cull status
+  crossing and the grant.
