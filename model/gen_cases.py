@@ -565,6 +565,46 @@ SEARCHED_GAUSSIANS = (
     (0x440B0790, 0x43A76BF6, 0x447A0000, 0x44F69A63, 0xC47B04A5, 0x00000000, 0x440C12CC, 0x00000000, 0x00000000, 255),
 )
 
+# Means far from the screen, so that the offsets to every boxed tile reach
+# the top digits of the offset recoding: two tall Gaussians 18 000 px and
+# more above the screen, and two wide ones 9 000 px and more to its right.
+# (x, y, z, sxx, sxy, sxz, syy, syz, szz, opacity)
+FAR_GAUSSIANS = (
+    (0x42C60535, 0xC693C3FD, 0x447A0000, 0x46EE4EA1, 0x00000000, 0x00000000, 0x4D6AB976, 0x00000000, 0x00000000, 2),
+    (0x43AD4EAC, 0xC6BB6D1E, 0x447A0000, 0x4628AA44, 0xC7344C1C, 0x00000000, 0x4C596965, 0x00000000, 0x00000000, 128),
+    (0x4660E342, 0x4359D7A4, 0x447A0000, 0x4CFC3774, 0x47BE1D05, 0x00000000, 0x455A9156, 0x00000000, 0x00000000, 2),
+    (0x46208D7A, 0x43DD93A9, 0x447A0000, 0x4C7D410B, 0xC723C71C, 0x00000000, 0x467C0170, 0x00000000, 0x00000000, 2),
+)
+FAR_OFFSET = 1 << 17
+
+# Means placed by a lattice search so that a tile corner at an odd row
+# offset lies within FINE_MARGIN units of the cutoff K, far closer than the
+# rounding of a random placement gets.
+FINE_GAUSSIANS = (
+    (0xC1380000, 0xC3F28800, 0x447A0000, 0x43DC836D, 0x44187B29, 0x00000000, 0x45EDF531, 0x00000000, 0x00000000, 2),
+    (0xC3EB2000, 0xC3C6D800, 0x447A0000, 0x4580AF52, 0x43AD3B3E, 0x00000000, 0x41EE9F6D, 0x00000000, 0x00000000, 2),
+    (0x42670000, 0x42A4A000, 0x447A0000, 0x4580AF52, 0x43AD3B3E, 0x00000000, 0x41EE9F6D, 0x00000000, 0x00000000, 2),
+)
+FINE_MARGIN = 1 << 10
+
+# Means placed so that one tile corner lies at most EXACT_MARGIN units
+# inside the cutoff (0 <= K - q <= EXACT_MARGIN), with the other corners
+# and the sides of that tile outside it.
+EXACT_GAUSSIANS = (
+    (0x420F8000, 0x4407BC00, 0x447A0000, 0x44E97304, 0x45F6AD75, 0x00000000, 0x47026820, 0x00000000, 0x00000000, 10),
+    (0xC404F000, 0xC3C89800, 0x447A0000, 0x45F0FCA6, 0x460CB213, 0x00000000, 0x46244A5C, 0x00000000, 0x00000000, 2),
+)
+EXACT_MARGIN = 15
+
+# Means placed so that a vertical tile side holds a minimum of the form
+# below K close to its lower end (the gradient half b dx + c dy there is at
+# most EDGE_GRADIENT), while both corners of the side lie above K.
+EDGE_GAUSSIANS = (
+    (0x43C8AC00, 0x43B70800, 0x447A0000, 0x3DE141EA, 0x404B12D7, 0x00000000, 0x4593CD57, 0x00000000, 0x00000000, 10),
+    (0x44584700, 0xC3465000, 0x447A0000, 0x3F1CD00C, 0x40AC45CC, 0x00000000, 0x461FD234, 0x00000000, 0x00000000, 2),
+)
+EDGE_GRADIENT = 511
+
 NEAR_SHIFT = 14
 NEAR_QUOTA = 6
 
@@ -591,6 +631,44 @@ def near_positions(proj, tile_rows):
                 if a * dx0 <= -b * dy <= a * (dx0 + 256) and abs(d * dy * dy - limit * a) << NEAR_SHIFT <= limit * a:
                     found.add(position)
     return found
+
+
+def boxed_tiles(proj, tile_rows):
+    """Offsets (dx0, dy0) from the mean to the upper-left corner of every boxed tile."""
+    found = []
+    for wx, wy, mask in windows(proj, tile_rows):
+        for position in range(4 * tile_rows):
+            if (mask >> position) & 1:
+                found.append(((wx + (position & 3)) * 256 - proj.mx, (wy + (position >> 2)) * 256 - proj.my))
+    return found
+
+
+def closest_corner(proj, tile_rows):
+    """Smallest |q - K| over the corners of the boxed tiles, with q - K and the row offset dy."""
+    limit = proj.t << proj.sh
+    best = None
+    for dx0, dy0 in boxed_tiles(proj, tile_rows):
+        for dx in (dx0, dx0 + 256):
+            for dy in (dy0, dy0 + 256):
+                excess = proj.a * dx * dx + 2 * proj.b * dx * dy + proj.c * dy * dy - limit
+                if best is None or abs(excess) < best[0]:
+                    best = (abs(excess), excess, dy)
+    return best
+
+
+def edge_near_corner(proj, tile_rows):
+    """True if a vertical side decides a hit alone, with its minimum near the corner at dy1."""
+    a, b, c = proj.a, proj.b, proj.c
+    limit = proj.t << proj.sh
+    d = a * c - b * b
+    for dx0, dy0 in boxed_tiles(proj, tile_rows):
+        dy1 = dy0 + 256
+        for dx in (dx0, dx0 + 256):
+            corners_out = all(a * dx * dx + 2 * b * dx * dy + c * dy * dy > limit for dy in (dy0, dy1))
+            in_side = c * dy0 <= -b * dx <= c * dy1
+            if corners_out and in_side and dx * dx * d <= limit * c and b * dx + c * dy1 <= EDGE_GRADIENT:
+                return True
+    return False
 
 
 def tangent_gaussians(case, opacity, count, column, row):
@@ -667,6 +745,41 @@ def build_tiles():
     # Searched decisions, four of them with indefinite conics
     for *words_in, opacity in SEARCHED_GAUSSIANS:
         case.add(Gaussian(*words_in, opacity=opacity, index=0), "searched near the cutoff")
+
+    # Far means; every boxed tile must lie beyond FAR_OFFSET from the mean
+    for *words_in, opacity in FAR_GAUSSIANS:
+        gaussian = Gaussian(*words_in, opacity=opacity, index=0)
+        result = project(gaussian, case.config)
+        offsets = boxed_tiles(result.proj, 3) if result.reason == "kept" else []
+        if not offsets or min(max(abs(dx), abs(dy)) for dx, dy in offsets) < FAR_OFFSET:
+            raise SystemExit(f"far Gaussian {words_in[:2]} has a boxed tile within {FAR_OFFSET} units of its mean")
+        case.add(gaussian, "mean far off screen")
+
+    # Corners within FINE_MARGIN of the cutoff, at an odd row offset
+    for *words_in, opacity in FINE_GAUSSIANS:
+        gaussian = Gaussian(*words_in, opacity=opacity, index=0)
+        result = project(gaussian, case.config)
+        closest = closest_corner(result.proj, 3) if result.reason == "kept" else None
+        if closest is None or closest[0] > FINE_MARGIN or closest[2] % 2 == 0:
+            raise SystemExit(f"Gaussian {words_in[:2]} has no corner at an odd row offset within {FINE_MARGIN} of K")
+        case.add(gaussian, "corner near the cutoff at an odd row offset")
+
+    # Corners at most EXACT_MARGIN inside the cutoff
+    for *words_in, opacity in EXACT_GAUSSIANS:
+        gaussian = Gaussian(*words_in, opacity=opacity, index=0)
+        result = project(gaussian, case.config)
+        closest = closest_corner(result.proj, 3) if result.reason == "kept" else None
+        if closest is None or not -EXACT_MARGIN <= closest[1] <= 0:
+            raise SystemExit(f"Gaussian {words_in[:2]} has no corner within {EXACT_MARGIN} inside K")
+        case.add(gaussian, "corner just inside the cutoff")
+
+    # Side minima near a corner
+    for *words_in, opacity in EDGE_GAUSSIANS:
+        gaussian = Gaussian(*words_in, opacity=opacity, index=0)
+        result = project(gaussian, case.config)
+        if result.reason != "kept" or not edge_near_corner(result.proj, 3):
+            raise SystemExit(f"Gaussian {words_in[:2]} has no side minimum within {EDGE_GRADIENT} of its corner")
+        case.add(gaussian, "side minimum next to a corner")
     return case
 
 
