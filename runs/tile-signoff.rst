@@ -1,6 +1,6 @@
-====================
-Tile sign-off, S1
-====================
+===========================
+Tile sign-off, S1 and S2
+===========================
 
 S1 is the first full ``signoff run signoff/pcu_tile.toml`` on the routed
 tile after its ECO (run T3), in both modes and every group. It took 23
@@ -52,3 +52,24 @@ The DRC deck ran on 36 of the die's 81 windows, as the command draws them.
 The LVS note says that the kit has no LVS deck, so metal and vias were traced
 to the cells' pins and no device was extracted. Power comes from a run
 without cell delays, so glitch power is left out.
+
+S2 repeated the full run with ``--record`` after new test vectors for the
+mutant survivors (searched Gaussians with far means, corners a few units
+inside the cutoff, fine offsets and edge minima, each re-checked by the
+generator against the model). Every check passed, and the tile's mutants
+rose to 28 of 30 (93.3%) with 20 of 20 in control logic. Only the two
+pending rows for mutants and the record failed, because nothing failed
+under them any more::
+
+  FAIL  mutants      2 of 3 items passed, 1390 s
+        fail pending/*: nothing fails under the pending row pcu_tile:mutants: remove the row
+  FAIL  record       0 of 1 items passed, 0 s
+        note: 15 figures were written to runs/signoff.csv, not compared
+
+Both rows were removed. Of the two survivors, ``s5_step_11[54]`` stuck at 1
+changes no output: the step is below 2^47 in magnitude, so bit 54 only copies
+the sign, and the mutant matters only when corner 11 cannot win over corner
+00. ``s7_square_pair[1]`` inverted adds 2 to a squared gradient and is caught
+only by a side that misses the cutoff by one or two units; no case builds one
+yet. The searches that found the new Gaussians are not part of the
+repository, only their results and the generator's checks of them.

@@ -32,7 +32,7 @@ sign-off configurations of commit `97f0b3a`.
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload) |
 | Bench | every run passes | 11 of 11 runs, about 20 s | `--only bench` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | top 28 and 17; tile 23 of 30 (missed) | `--only mutants`, S1 |
+| Mutants | 26 of 30, 14 of 20 control | top 28 and 17; tile 28 and 20 | `--only mutants`, S2 |
 | Cells, all levels | about 400,000 | 443,706 after the top's tree (12 x 31,831 + 61,734); 383,208 at placement (12 x 27,922 + 48,144) | S1, P5, C1 |
 | Top cells | specification figure 36,000 | 48,144 placed, 61,734 after the tree (9,564 hold buffers) | P5, C1 |
 | SLVT share | at most 35% per level | tile 0.4%, top 0.5% | `make vt-share` |
@@ -98,8 +98,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   that did not converge (`runs/top-clock.rst`). The top is therefore not
   routed, and its sign-off run, GDS, views and drop analysis have not been
   made.
-- The tile's mutants: 23 of 30 caught against 26. The survivors sit in the
-  exact test's arithmetic, which only near-threshold Gaussians reach.
+- Two tile mutants survive. One (a sign copy in the corner-11 step) changes
+  no output for any input; the other adds 2 to a squared gradient and needs a
+  side that misses the cutoff by one or two units, which no test builds yet.
 - Shift mode cannot be timed by the own flat scripts: with `scan_en` held at
   1, OpenSTA passes no rising edge through the ICG cells. The sign-off
   command times both modes itself.
