@@ -40,7 +40,8 @@ sign-off configurations of commit `97f0b3a`.
 | Flat timing | met at every corner | func SS -30.6 ps (stall into g_tile[3]), FF hold -0.6 ps (missed); shift mode not timed | `make flat-timing`, same inputs |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top not run | S1 |
 | DRC, LVS | clean | tile clean; top not run | S1 |
-| Scan shift | every chain shifts | tile chain of 3,257 flops shifts; top not run on a final netlist | `make scan-shift-sim` |
+| Scan shift | every chain shifts | tile chain of 3,257 flops shifts on its final netlist; the top's 17 chains shift on its clock-tree netlist with the tiles' final netlists (no final top netlist yet) | `make scan-shift-sim` |
+| Four-state reset | control outputs known after reset | known at both levels (same netlists) | `make four-state-sim` |
 
 ## Building and testing
 
