@@ -72,3 +72,7 @@ Vt mix             LVT 37.6%, RVT 62.4%    LVT 35.8%, RVT 64.2%
 The flow's SDC now drops setup checks from ``scan_en`` (its setup is never
 timed at sign-off), so that timing repair no longer spends itself on the
 8,600 scan enable loads.
+Read again with the present SDC of the flow, P5 gives WNS -0.2 ps and TNS
+-0.2 ps at SS, and hold -2.5 ps at FF before the clock tree. The placement
+itself was made with the earlier SDC, which still timed ``scan_en`` for
+setup.
