@@ -1,6 +1,6 @@
-===========================
-Tile sign-off, S1 and S2
-===========================
+=================================
+Tile sign-off, S1, S2 and S3
+=================================
 
 S1 is the first full ``signoff run signoff/pcu_tile.toml`` on the routed
 tile after its ECO (run T3), in both modes and every group. It took 23
@@ -73,3 +73,11 @@ the sign, and the mutant matters only when corner 11 cannot win over corner
 only by a side that misses the cutoff by one or two units; no case builds one
 yet. The searches that found the new Gaussians are not part of the
 repository, only their results and the generator's checks of them.
+
+S3 is the full run on the committed tree after those rows were removed
+(commit ``d53676f`` onwards), and the tile's first sign-off::
+
+  SIGNOFF PASS pcu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+It took 20 minutes. The tile is signed off on its own; the top, which uses
+its views, is not.

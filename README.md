@@ -13,8 +13,9 @@ the SS corner (0.63 V, 100 C).
 
 ![Placed top level: 4 x 3 tiles, west and east strips](runs/pcu_top_placed.png)
 
-The block is **not signed off**. The culling tile is routed to GDS and has had
-its full sign-off run; the top level is placed and has a clock tree, but its
+The block is **not signed off**. The culling tile is routed to GDS and
+signed off on its own (`signoff run signoff/pcu_tile.toml` gives SIGNOFF
+PASS, run S3); the top level is placed and has a clock tree, but its
 global routing was stopped in hold repair and it has no GDS yet. The RTL is
 frozen at commit `61cb8f7` (section 15 of the specification): later RTL
 changes need a reason from a report, a review or a failing test.
