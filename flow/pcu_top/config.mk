@@ -98,6 +98,13 @@ export PLACE_DENSITY                 = 0.65
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# The trunk, the H-tree to the tile pins and the taps of the top's own sinks
+# are built by hand (clock_tree.tcl); the tree builder works below the taps.
+# The top's registers are balanced to the tile pins' arrival plus the tile's
+# mean register latency: 240.2 ps at the slow corner over its 3,257
+# registers, measured on the routed tile with its own SPEF.
+export PRE_CTS_TCL            = $(PCU_ROOT)/flow/pcu_top/pre_cts.tcl
+export PCU_TILE_CLOCK_LATENCY = 240
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PCU_ROOT)/flow/pcu_top/cts.tcl
 export HOLD_SLACK_MARGIN      = 10
