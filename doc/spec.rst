@@ -935,7 +935,7 @@ North band            y 280.8 to 293.76              first color stage, bit orde
 The die is 424.66 x 293.76 um. The west strip is sized by the floorplan
 script for 45% fill by the cell area of its units in the scan netlist. At
 55% the placer's routability pass pushed about 240 of their flops into the
-east strip, and paths then crossed the die (``runs/top-placement.rst``). The
+east strip, and paths then crossed the die (record "Top placement, P1 to P5"). The
 ``key_pop`` register is fixed beside the grant logic, so the wire to each
 tile falls in the tile's pop budget and not in the grant's cycle.
 
@@ -998,55 +998,73 @@ and M5 straps, where no cell is more than 2.7 um from a strap.
 13. Clock tree
 ==============
 
-The clock enters at the middle of the west edge. A trunk runs 46 um south
-along the west strip to the channel between rows 0 and 1, and then east along
-that channel to the root of an H-tree at its crossing with the channel
-between columns 1 and 2. The tree reaches the 12 tile clock pins, which lie at
-the same point (south centre) of every tile. Its nodes are placed as in the
-following table.
+The clock enters at the middle of the west edge. The top's tree is built by
+the floorplan's own script ahead of the flow's tree builder, in three parts:
+a trunk, an H-tree to the 12 tile clock pins and taps for the top's own
+registers and clock gates. The tree builder then builds only below the taps
+and the clock gates. Every buffer above the taps is a BUFx24 of the low
+threshold voltage, and no wire between two of them is longer than 95 um.
+
+The trunk starts with a buffer at the ``clk`` port, runs south along the west
+strip to the channel below tile row 1 and east along that channel to the root
+of the H-tree at its crossing with the channel between columns 1 and 2. Its
+nodes are placed as in the following table.
 
 =======  ==============================  ==============================================
 Level    Positions (um)                  Place
 =======  ==============================  ==============================================
-Root     (203.26, 100.44)                crossing east of column 1, north of row 0
-1        x 109.51 and 297.0, y 100.44    crossings west of columns 1 and 3
-2        y 7.56, 100.44 and 193.32       channel crossings below each row (row 0 in
-                                         the south band)
-Leaf     5.4 um below each pin           horizontal channel below the tile (row 0 in
-                                         the south band)
+Root     (221.4, 100.44)                 crossing east of column 1, north of row 0
+1        x 127.66 and 315.14, y 100.44   crossings west of columns 1 and 3
+2        y 7.56, 100.44 and 193.32       5.4 um below each row's clock pins (row 0
+                                         in the south band)
 =======  ==============================  ==============================================
 
-Every node lies in a channel or band. Rows 0 and 2 are reached over equal
-segments at each level, 239 um from the root to each of their pins. The
-level-2 node of row 1 coincides with its level-1 node, so row 1 is 93 um
-nearer the root and is balanced by delay in its level-2 buffer rather than by
-wire. The trunk is 250 um. The top's own flops are balanced to the tiles'
-internal latency.
+Each level-2 buffer drives the clock pins of the two tiles beside it, 46.9 um
+to either side. The plan had a buffer 5.4 um below each pin as well; it cost
+a stage of about 27 ps at SS and pushed the tiles' registers over the
+insertion limit, so it was left out. Rows 0 and 2 are 93 um farther from the
+root than row 1, which the tree leaves unbalanced: the tile pins are reached
+within about 15 ps of each other, less than the delay of one buffer.
 
-The insertion delay is planned as in the following table, at about 0.5 ps/um
-of repeated M6 and M7 wire at SS.
+The top's own clock sinks are split by place into taps: each half of the
+west and the east strip, and each column's share of the north and the south
+band, with the registers and the clock gates of a place on separate taps.
+Sinks in the channels join the nearest tap of their kind. Each tap is a
+buffer at the centre of its sinks, fed by a repeated chain from a buffer of
+its own at the port (west strip) or at the root (the rest), so that the taps'
+wires do not load the trunk or the H-tree.
 
-===============================  ==========  =========
-Segment                          Wire (um)   SS (ps)
-===============================  ==========  =========
-``clk`` port to root (trunk)     250         125
-Root to tile clock pin           239         135
-Tile clock pin to flop (tile)    about 60    180
-Total                                        440
-===============================  ==========  =========
+The tree is then balanced with delay buffers (BUFx4 of the low threshold
+voltage, about 24 ps each at SS). The target for every register of the top
+is the mean arrival at the tile pins plus the tile's mean register latency,
+240.2 ps at SS over its 3,257 registers on the routed tile. A register tap
+gets delay buffers until its registers' mean arrival meets the target, a
+clock-gate tap until the registers of its latest clock gate meet it, and then
+each clock gate until its own registers meet it. The tree builder also copies
+a clock gate whose registers lie far apart; such a copy hangs on the tree
+ahead of the taps' delay buffers and gets its own, and a copy that drives
+more than five registers becomes an ICGx4, since no tree is built below it.
 
-The limit is 595 ps, which leaves 155 ps. Skew across both levels is limited
-to 100 ps and is planned as 30 ps inside a tile, 20 ps between the tree's
-leaves and 50 ps between the top's flops and the tiles' flops. The port
-registers of each interface are balanced within 30 ps of their mean clock
-arrival, since the port budgets count from it.
+At placement, with estimated wires at SS (run C3), the tile pins are reached
+at 284 to 297 ps and the top's 8,049 registers below the taps at 513 to 557
+ps around a target of 532 ps. The tiles' registers then lie at about 510 to
+562 ps. The following table gives the plan and the estimate at SS.
 
-The node positions above were set before the west strip was widened to
-39.744 um, and they move east with the array by 18.144 um. The top's present
-tree is the flow's stock tree (run C1), which reaches the tile pins at 312 to
-362 ps and roots the top's register tree at the die's centre. It misses both
-limits (639.5 ps of insertion and 129 ps of skew at SS), and the planned tree
-has not been built yet.
+===============================  =========  ===============
+Segment                          Plan (ps)  Run C3 (ps)
+===============================  =========  ===============
+``clk`` port to tile clock pin   260        284 to 297
+Tile clock pin to flop (tile)    180        226 to 265
+Total, tiles' registers          440        510 to 562
+Top's registers                  440        513 to 557
+===============================  =========  ===============
+
+The limit is 595 ps, at every corner. Skew across both levels is limited to
+100 ps and is planned as 30 ps inside a tile, 20 ps between the tile pins and
+50 ps between the top's flops and the tiles' flops. The port registers of
+each interface are balanced within 30 ps of their mean clock arrival, since
+the port budgets count from it. The figures after routing are those of the
+flat measurement in the record "Top clock tree".
 
 14. Budgets of the named paths
 ==============================

@@ -1,6 +1,6 @@
-=====================
-Top clock tree, C1
-=====================
+=========================
+Top clock tree, C1 to C3
+=========================
 
 C1 built the top's clock tree on placement P5 with the flow's tree builder,
 which treats the twelve tile clock pins as macro sinks with the insertion
@@ -67,3 +67,70 @@ hold misses have the same cause as the 9,564 buffers of C1: the top's
 register tree, whose leaves spread by more than 120 ps. The top level is
 therefore not routed, and its sign-off run has not been made. The next run
 is the planned tree (above), which also removes most hold buffers.
+
+C2 and C3, the planned tree
+===========================
+
+C2 and C3 build the trunk, the H-tree and the taps of the specification's
+section on the clock tree (``flow/pcu_top/clock_tree.tcl``, called from the
+flow's hooks before and after the tree builder) on the same placement P5.
+Two trials on P5 outside the flow came first, with the tool's own figures at
+SS on placement wires:
+
+* With a buffer 5.4 um below each tile pin, and all taps hung on the root's
+  net (15 loads), the tile pins were reached at 358 to 377 ps. The trace of
+  the latest pin showed 63 ps in the root's stage and 32 ps in the leaf
+  buffer, about 40 ps per 90 um stage elsewhere. With 240 ps inside the
+  tile, that is over the 595 ps limit.
+* Without the leaf buffers, and with the taps behind buffers of their own at
+  the port and at the root, the pins were reached at 281 to 294 ps. Padding
+  the early pins with whole delay buffers (26 ps each) moved every pin later
+  by 25 ps and left the spread where it was, so the pins are left as built.
+
+C2 (in the flow) balanced the taps with a first guess of 14 ps per delay
+buffer, which was 24.5 ps in fact. The first round overshot and every tap
+ended 42 to 259 ps late, which a round cannot take back::
+
+  [INFO FLW-0942] Clock balance taps round 0: 138 delay buffers, 24.5 ps each.
+  [WARNING FLW-0946] pcu_clk_tap_w_n_reg_58 arrives 258.9 ps after the target.
+
+The run was stopped. The first round now stays short of the target and
+starts from 24 ps. The second C2 run balanced the top's registers to 513 to
+557 ps, but the flow's report then read -53.6 ps at SS, on the enable of a
+clock gate in the east strip::
+
+  clone_1_u_project.u_phase70.u_gate.u_icg/CLK  253.8 ps (propagated)
+  slack (VIOLATED)  -53.6
+
+The tree builder had copied seven clock gates whose registers lie far apart
+(into the east strip and near the root). Each copy hangs on the tree ahead of
+its tap's delay buffers, so its registers were clocked at 250 to 424 ps
+against a target of 532 ps. The worst hold misses came from them too
+(-170.4 ps at FF, from a copy's register into the broadcast register), and
+hold repair inserted 11,931 buffers. C3 balances every clock gate of ``clk``
+that the taps do not reach as well, and gives a copy that drives more than
+five registers the stronger ICGx4, since no tree is built below it.
+
+C3 reads, at SS on placement wires::
+
+  [INFO FLW-0944] Clock arrival tile pins   12 pins  min 283.7  mean 292.3  max 296.8 ps
+  [INFO FLW-0945] Clock target of the top's registers 532.3 ps: tile pins plus 240.0 ps in the tile.
+  [INFO FLW-0942] Clock balance taps round 0: 73 delay buffers, 24.7 ps each.
+  [INFO FLW-0942] Clock balance clock gates round 0: 198 delay buffers, 22.6 ps each.
+  [INFO FLW-0944] Clock arrival top registers 8049 pins  min 513.2  mean 531.5  max 557.1 ps
+  [INFO RSZ-0032] Inserted 7184 hold buffers.
+
+=================  ==================  ==================
+Figure             C1                  C3
+=================  ==================  ==================
+Tile pins, SS      312 to 362 ps       284 to 297 ps
+Top registers, SS  557 to 681 ps       513 to 557 ps
+Hold buffers       9,564               7,184
+Cells              61,734              61,807
+WNS SS (report)    -16.7 ps            -19.2 ps
+Hold FF (report)   +7.3 ps             +6.7 ps
+=================  ==================  ==================
+
+The -19.2 ps of C3 and a slew of up to 1,231 ps on the copies' enable and
+scan-enable pins are on nets that cross the die from the west strip to the
+copies, which the flow's design repair at global routing buffers.
