@@ -68,7 +68,7 @@ proc pcu_ct::add_buffer {kind x y master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
-        utl::error FLW 931 "No master $master_name."
+        utl::error FLW 948 "No master $master_name."
     }
     incr count
     set inst [odb::dbInst_create $block $master pcu_clk_${kind}_$count]
@@ -547,9 +547,30 @@ proc pcu_ct::spread {label times} {
         $label [llength $times] [lindex $times 0] [mean $times] [lindex $times end]]
 }
 
+# The tree builder's copies of clock gates get no tree below them. Those
+# that drive more than five registers become ICGx4 (of the same threshold
+# voltage) in place of a tree.
+proc pcu_ct::strengthen_copies {} {
+    variable tree_nets
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^ICGx\d+_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
+            continue
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL" || [$gated getName] in $tree_nets || [llength [$gated getITerms]] <= 5} {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt]
+        incr count
+    }
+    utl::info FLW 947 "$count copies of clock gates without a tree resized to ICGx4."
+}
+
 proc pcu_ct::balance {} {
     variable taps
     variable leaves
+    strengthen_copies
     # A delay buffer's delay at the slow corner, as learnt in earlier runs;
     # each round learns it again
     variable per_pad 24.0
@@ -594,7 +615,16 @@ proc pcu_ct::balance {} {
         }
     }
 
-    # Clock gates
+    # Clock gates: those below the taps, and the copies that the tree builder
+    # makes of a clock gate whose registers lie far apart. A copy hangs on
+    # the tree ahead of the taps' delay buffers.
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {[string match ICG* [[$inst getMaster] getName]] && $clock_pin ni $gates
+            && [pcu_clock_root $clock_pin] eq "clk"} {
+            lappend gates $clock_pin
+        }
+    }
     set items {}
     foreach iterm $gates {
         set gated [[[$iterm getInst] findITerm GCLK] getNet]

@@ -107,4 +107,12 @@ export PRE_CTS_TCL            = $(PCU_ROOT)/flow/pcu_top/pre_cts.tcl
 export PCU_TILE_CLOCK_LATENCY = 240
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PCU_ROOT)/flow/pcu_top/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# Hold repair at global routing is bounded, and the endpoints it leaves get
+# delay buffers of their own (grt.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/pcu_top/grt.tcl
+export PCU_HOLD_ITERATIONS  = 400
 export HOLD_SLACK_MARGIN      = 10
