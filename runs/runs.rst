@@ -24,6 +24,9 @@ P4     pcu_top   west strip 45%, dens. 0.65  3_place    -89.9       -760       -
 P5     pcu_top   key_pop fixed in east       3_place    -64.5 (a)   -5,083     -2.5      -    -       48,144 / 6,778 um2
 C1     pcu_top   clock tree on P5            4_cts      -16.7       -18.8      +7.3      -    -       61,734 / 8,178 um2
 R1     pcu_top   global route of C1          5_1_grt    +0.5 (grt)  -          -54.2     0    -       stopped in hold repair
+C2     pcu_top   hand-built tree on P5       4_cts      -53.6       -160.8     +6.7      -    -       61,926 / 8,185 um2
+C3     pcu_top   C2, copied gates balanced   4_cts      -19.2       -20.5      +6.7      -    -       61,807 / 8,176 um2
+R3     pcu_top   global route of C3          5_1_grt    +0.1 (grt)  -          -23.8     0    -       stopped in hold repair
 =====  ========  ==========================  =========  ==========  =========  ========  ===  ======  ==============
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by
@@ -31,4 +34,4 @@ case analysis. The worst functional path is -0.2 ps.
 
 Records: ``tile-placement.rst``, ``top-placement.rst``, ``sizing.rst``,
 ``projection-timing.rst``, ``tile-route.rst``, ``tile-signoff.rst``,
-``top-clock.rst``.
+``top-clock.rst``, ``top-route.rst``.

@@ -44,11 +44,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set setup_margin [expr {[info exists ::env(PCU_ECO_SETUP_MARGIN)] ? $::env(PCU_ECO_SETUP_MARGIN) : 5}]
 set hold_margin  [expr {[info exists ::env(PCU_ECO_HOLD_MARGIN)] ? $::env(PCU_ECO_HOLD_MARGIN) : 5}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
-# Hold repair is bounded, and the endpoints it leaves get delay buffers of
-# their own (hold.tcl)
+# Hold repair has a budget of buffers, which it ends with an error, and the
+# endpoints it leaves get delay buffers of their own (hold.tcl)
 source $::env(PCU_ROOT)/flow/lib/hold.tcl
-set hold_iterations [expr {[info exists ::env(PCU_HOLD_ITERATIONS)] ? $::env(PCU_HOLD_ITERATIONS) : 400}]
-repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -verbose
+set hold_budget [expr {[info exists ::env(PCU_HOLD_BUFFER_PERCENT)] ? $::env(PCU_HOLD_BUFFER_PERCENT) : 0.5}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_budget -verbose} message]} {
+    utl::warn FLW 954 "Hold repair ended: $message"
+}
 pcu_hold_stragglers BUFx2_ASAP7_75t_R 12.0 $hold_margin
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -111,8 +111,8 @@ export POST_CTS_TCL           = $(PCU_ROOT)/flow/pcu_top/cts.tcl
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-# Hold repair at global routing is bounded, and the endpoints it leaves get
-# delay buffers of their own (grt.tcl)
-export PRE_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/pcu_top/grt.tcl
-export PCU_HOLD_ITERATIONS  = 400
+# Hold repair at global routing has a budget of buffers, and the endpoints
+# it leaves get delay buffers of their own (grt.tcl)
+export PRE_GLOBAL_ROUTE_TCL    = $(PCU_ROOT)/flow/pcu_top/grt.tcl
+export PCU_HOLD_BUFFER_PERCENT = 0.5
 export HOLD_SLACK_MARGIN      = 10

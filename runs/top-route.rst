@@ -1,0 +1,56 @@
+=========================
+Top routing, R2 to R4
+=========================
+
+R1, the global routing of the stock clock tree C1, is in the record of the
+top's clock tree. The runs below route the planned tree.
+
+R2, global routing of C2
+========================
+
+R2 routed the C2 database (before its copied clock gates were balanced). The
+first pass overflowed and the extra iterations cleared it::
+
+  [INFO GRT-0101] Running extra iterations to remove overflow.
+  M2   1161843  329114  28.33%  0 / 0 / 0
+  M3   1506896  407983  27.07%  0 / 0 / 0
+
+It was stopped in design repair, since C3 replaced its database.
+
+R3, global routing of C3
+========================
+
+Pin access took 520 s and global routing 648 s, again with extra iterations
+and no overflow in the end (M2 28.6%, M3 27.2%, M7 8.9%). Design repair
+buffered the nets that cross the die to the copied clock gates::
+
+  [INFO RSZ-0034] Found 223 slew violations.
+  [INFO RSZ-0038] Inserted 288 buffers in 223 nets.
+
+Setup repair then met timing on global-route parasitics::
+
+  final |  3 | 213 | 75 | 0 | 23 | +0.0% | 0.062 | ... | u_crossbar.u_mask_fifo.back_read\[1\]$_SDFF_PN0_/D
+
+Hold repair found 1,287 endpoints from -44.2 ps, mostly scan inputs of the
+copied clock gates' registers. By iteration 200 the worst was -23.8 ps, and
+it stayed there to iteration 710 while the repair kept inserting buffers::
+
+  [INFO RSZ-0046] Found 1287 endpoints with hold violations.
+        0 |  0 |   0 | 0 | +0.0% | -44.165 | -7129.141 | u_project.u_out_data.q[173]$_DFF_P_/SI
+      200 |  0 |  57 | 0 | +0.0% | -23.760 | -1817.484 | u_queue.entry[354]$_DFF_P_/SI
+      710 |  0 | 538 | 0 | +0.1% | -23.760 |   -94.388 | u_queue.entry[354]$_DFF_P_/SI
+
+The run was stopped as not converging. The hold repair at global routing is
+now bounded at 400 iterations, and each endpoint still short of the 10 ps
+margin gets a chain of BUFx2 in front of its own pin, sized at 12 ps a
+buffer (the flow's hook for global routing and the ECO script share this).
+
+R4, bounded hold repair
+=======================
+
+R4 repeated R3 with the hold repair given -max_iterations 400. The option
+did not bound the loop: at iteration 870 it was still at -23.8 ps on the
+same scan input (686 buffers, TNS -94.4 ps), and the run was stopped. R5
+gives the hold repair a budget of buffers instead (0.5% of the instances),
+which repair_timing ends with an error that the hook catches, and leaves the
+rest to the delay-buffer chains.
