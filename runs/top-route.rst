@@ -54,3 +54,14 @@ same scan input (686 buffers, TNS -94.4 ps), and the run was stopped. R5
 gives the hold repair a budget of buffers instead (0.5% of the instances),
 which repair_timing ends with an error that the hook catches, and leaves the
 rest to the delay-buffer chains.
+
+R5, a budget of buffers
+=======================
+
+R5 gave the hold repair -max_buffer_percent 0.5. The count that the option
+limits is reset at each pass (the progress table's buffer column fell from
+305 at iteration 120 to 18 at iteration 170), so the loop went on, at
+-23.8 ps from iteration 110 as before, and the run was stopped at iteration
+210. R6 leaves hold out of repair_timing at global routing: setup is repaired
+as before, and every hold endpoint short of the 10 ps margin gets its own
+chain of BUFx2, sized at 12 ps a buffer.

@@ -12,7 +12,7 @@
 proc pcu_hold_stragglers {cell per_buffer margin} {
     # Every miss is read before the netlist changes
     set misses {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max $margin] {
         set pin [get_property $path endpoint]
         if {![get_property $pin is_port]} {

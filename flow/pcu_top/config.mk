@@ -111,8 +111,7 @@ export POST_CTS_TCL           = $(PCU_ROOT)/flow/pcu_top/cts.tcl
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-# Hold repair at global routing has a budget of buffers, and the endpoints
-# it leaves get delay buffers of their own (grt.tcl)
-export PRE_GLOBAL_ROUTE_TCL    = $(PCU_ROOT)/flow/pcu_top/grt.tcl
-export PCU_HOLD_BUFFER_PERCENT = 0.5
+# Hold misses at global routing get delay buffers in front of their own pins
+# (grt.tcl), since the flow's hold repair did not converge there
+export PRE_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/pcu_top/grt.tcl
 export HOLD_SLACK_MARGIN      = 10
