@@ -15,8 +15,10 @@ the SS corner (0.63 V, 100 C).
 
 The block is **not signed off**. The culling tile is routed to GDS and
 signed off on its own (`signoff run signoff/pcu_tile.toml` gives SIGNOFF
-PASS, run S3); the top level is placed and has a clock tree, but its
-global routing was stopped in hold repair and it has no GDS yet. The RTL is
+PASS, run S3). The top level is placed and has the planned clock tree (a
+hand-built trunk and H-tree to the tile pins, with taps for its own
+registers, run C3); its routing is the open work (runs R3 to R6 in the
+record "Top routing"), and it has no GDS or sign-off run yet. The RTL is
 frozen at commit `61cb8f7` (section 15 of the specification): later RTL
 changes need a reason from a report, a review or a failing test.
 
@@ -24,20 +26,21 @@ changes need a reason from a report, a review or a failing test.
 
 The table below gives each target against the figure measured so far, with
 the run that produced it (records in `runs/`). Figures are from the flow and
-sign-off configurations of commit `97f0b3a`.
+sign-off configurations of commit `97f0b3a`, except the top's clock-tree
+figures (run C3), which are from commit `6925f64`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -0.2 ps functional at placement, -16.7 ps after its clock tree (estimate) | S1, P5, C1 |
-| Hold at FF | WNS >= 0 | tile +5.5 ps; top not routed (hold repair stopped at -54.2 ps) | S1, R1 |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -0.2 ps functional at placement, -19.2 ps after its clock tree (estimate), +0.06 ps after setup repair at global routing | S1, P5, C3, R3 |
+| Hold at FF | WNS >= 0 | tile +5.5 ps; top not routed (the flow's hold repair did not converge at global routing, R3 to R5) | S1, R3 |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload) |
 | Bench | every run passes | 11 of 11 runs, about 20 s | `--only bench` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | `--only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | top 28 and 17; tile 28 and 20 | `--only mutants`, S2 |
-| Cells, all levels | about 400,000 | 443,706 after the top's tree (12 x 31,831 + 61,734); 383,208 at placement (12 x 27,922 + 48,144) | S1, P5, C1 |
-| Top cells | specification figure 36,000 | 48,144 placed, 61,734 after the tree (9,564 hold buffers) | P5, C1 |
+| Cells, all levels | about 400,000 | 443,779 after the top's tree (12 x 31,831 + 61,807); 383,208 at placement (12 x 27,922 + 48,144) | S1, P5, C3 |
+| Top cells | specification figure 36,000 | 48,144 placed, 61,807 after the tree (7,184 hold buffers) | P5, C3 |
 | SLVT share | at most 35% per level | tile 0.4%, top 0.5% | `make vt-share` |
-| Skew, insertion (flat) | 100 ps, 595 ps | 129.1 ps and 639.5 ps at SS (missed) | `make clock-levels` on the routed tile and the top's C1 database |
+| Skew, insertion (flat) | 100 ps, 595 ps | stock tree C1: 129.1 ps and 639.5 ps at SS (missed); planned tree C3, flow estimate at SS: tile pins 284 to 297 ps, top registers 513 to 557 ps, tiles' registers about 510 to 562 ps (not yet measured flat) | `make clock-levels` on C1; C3 flow log |
 | Flat timing | met at every corner | func SS -30.6 ps (stall into g_tile[3]), FF hold -0.6 ps (missed); shift mode not timed | `make flat-timing`, same inputs |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top not run | S1 |
 | DRC, LVS | clean | tile clean; top not run | S1 |
@@ -93,13 +96,12 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top's clock tree is the stock tree builder's, not the planned tree of
-  the specification. Its register tree starts at the die's centre behind
-  200 ps of delay buffers, which gives 639.5 ps of insertion and 129 ps of
-  skew across levels, 9,564 hold buffers and a hold repair at global route
-  that did not converge (`runs/top-clock.rst`). The top is therefore not
-  routed, and its sign-off run, GDS, views and drop analysis have not been
-  made.
+- The top is not routed. Its planned clock tree is built (run C3), and
+  global routing has no overflow and meets setup, but the flow's hold repair
+  at global routing did not converge in three runs (R3 to R5, record "Top
+  routing"); R6 gives each hold endpoint a delay chain of its own instead.
+  The top's GDS, views, drop analysis, sign-off run and the flat checks on
+  its final netlist are still to come.
 - Two tile mutants survive. One (a sign copy in the corner-11 step) changes
   no output for any input; the other adds 2 to a squared gradient and needs a
   side that misses the cutoff by one or two units, which no test builds yet.
@@ -108,7 +110,7 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   command times both modes itself.
 - The top's own cell count is above its specification figure of 36,000; most
   of it is the projection unit's FP24 datapath, and the hold buffers of the
-  present tree add 9,564.
+  present tree add 7,184.
 - `pcu_fp24_mul` holds a rounding path (the significand rounding up to 4)
   that no input reaches. Two of the 30 drawn top mutants and three of the 20
   control mutants survive, in the tile's adder, the range-cull status
