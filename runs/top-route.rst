@@ -65,3 +65,23 @@ limits is reset at each pass (the progress table's buffer column fell from
 210. R6 leaves hold out of repair_timing at global routing: setup is repaired
 as before, and every hold endpoint short of the 10 ps margin gets its own
 chain of BUFx2, sized at 12 ps a buffer.
+
+R6, delay chains, and a crash
+=============================
+
+R6 ran as R5 with hold left to the delay chains. Setup repair ended as in R3
+(+0.06 ps), and the chains took seconds::
+
+  [INFO FLW-0952] 1993 delay buffers on 1287 hold endpoints.
+
+The flow's detailed placement after the repair then crashed::
+
+   2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+   3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+   5# dpl::Opendp::updateDbInstLocations()
+  Command terminated by signal 11
+
+The chains' nets are made in the database directly, after global routing,
+and the router, once in incremental mode, met nets that it had never seen.
+R7 puts the router in incremental mode before the chains, places and routes
+them incrementally, and reads the slack again.

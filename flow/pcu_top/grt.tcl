@@ -11,7 +11,17 @@
 
 source $::env(PCU_ROOT)/flow/lib/hold.tcl
 
+# The chains are made in the database directly, so the global router must
+# be in incremental mode to learn of their nets; without it, the detailed
+# placement that follows crashed in the router's callback (R6, signal 11 in
+# grt::GlobalRouter::addDirtyNet).
 proc ::repair_timing_helper {args} {
     log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    global_route -start_incremental
     pcu_hold_stragglers BUFx2_ASAP7_75t_R 12.0 $::env(HOLD_SLACK_MARGIN)
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_worst_slack -min
+    report_worst_slack -max
 }
