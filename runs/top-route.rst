@@ -85,3 +85,35 @@ The chains' nets are made in the database directly, after global routing,
 and the router, once in incremental mode, met nets that it had never seen.
 R7 puts the router in incremental mode before the chains, places and routes
 them incrementally, and reads the slack again.
+
+R7, global routing with the chains in incremental mode
+======================================================
+
+R7 ran to its end with no overflow (M2 28.6%, M3 27.2%). After the chains,
+the placement and the incremental routing of their nets, the tool's slack
+read::
+
+  [INFO FLW-0952] 1993 delay buffers on 1287 hold endpoints.
+  worst slack min 8.81
+  worst slack max -73.15
+
+Hold met the 10 ps margin within 1.2 ps, but setup lost 73 ps. The worst
+paths run from the far tile g_tile[0] to the key data registers of the port
+buffers in the east strip, through three of the chains' BUFx2 in front of
+the register (30 ps each at SS)::
+
+  g_tile[0].u_tile/key_data[61] (pcu_tile)          763.9
+  ...
+  pcu_hold_607/Y (BUFx2_ASAP7_75t_R)                 1577.8
+  pcu_hold_608/Y (BUFx2_ASAP7_75t_R)                 1607.5
+  pcu_hold_609/Y (BUFx2_ASAP7_75t_R)                 1637.3
+  u_crossbar.g_port[1].u_buffer.key_data[61]$_DFF_P_/D
+  slack (VIOLATED)                                    -73.2
+
+The hold miss at that register comes from a near tile, the setup limit from
+the far one: a chain in front of the register serves the first and breaks
+the second. The chains now go in front of the input pin nearest the
+endpoint, along the hold path, whose setup slack takes them at 30 ps a
+buffer; on the C3 database with a 9 ps margin, 13 chains went in and setup
+did not move. R7's own database was routed in detail with its -73.2 ps,
+which the ECO round on the routed database is to take back.

@@ -4,30 +4,71 @@
 # repair_timing -hold can stop on a few endpoints and insert buffers without
 # gain for hundreds of iterations (run R3: 700 iterations at -23.8 ps on one
 # scan input). Each endpoint still missing hold after a bounded repair gets
-# a chain of delay buffers in front of its own pin, sized by the miss at the
-# fast corner. The buffers are made in the database directly: insert_buffer
-# -load_pins crashed here (in dbNet::insertBufferBeforeLoad).
+# a chain of delay buffers, sized by the miss at the fast corner, in front of
+# an input pin on its path that has the setup slack for it. In front of the
+# endpoint alone, chains on the key data took 90 ps from paths that are
+# setup-critical from the far tiles (R7: -73.2 ps at SS). The buffers are
+# made in the database directly: insert_buffer -load_pins crashed here (in
+# dbNet::insertBufferBeforeLoad).
 # Times are in the Liberty unit, ps.
 
-proc pcu_hold_stragglers {cell per_buffer margin} {
-    # Every miss is read before the netlist changes
+proc pcu_hold_stragglers {cell per_buffer margin {setup_per_buffer 30.0} {setup_margin 5.0}} {
+    # Every miss is read before the netlist changes, with the input pins
+    # along its path (the startpoint left out)
     set misses {}
     foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max $margin] {
         set pin [get_property $path endpoint]
-        if {![get_property $pin is_port]} {
-            lappend misses [list $pin [get_property $path slack]]
+        if {[get_property $pin is_port]} {
+            continue
         }
+        set loads {}
+        foreach point [lrange [get_property $path points] 1 end] {
+            set load [get_property $point pin]
+            if {[get_property $load direction] eq "input" && ![get_property $load is_port]} {
+                lappend loads $load
+            }
+        }
+        lappend misses [list $pin [get_property $path slack] $loads]
     }
+    # The chain goes in front of the input pin nearest the endpoint whose
+    # setup slack takes it (setup_per_buffer ps a buffer at the slow corner),
+    # since the endpoint may also end a long path. Where no pin takes the
+    # whole chain, the pin with the most setup slack takes what it can.
     set buffers 0
+    set short 0
     foreach miss $misses {
-        lassign $miss pin slack
+        lassign $miss pin slack loads
         set count [expr {int(ceil(($margin - $slack) / $per_buffer))}]
-        pcu_delay_chain [sta::sta_to_db_pin $pin] $cell $count
+        set place ""
+        set most ""
+        foreach load [lreverse $loads] {
+            set setup [get_property $load slack_max]
+            if {$setup >= $count * $setup_per_buffer + $setup_margin} {
+                set place $load
+                break
+            }
+            if {$most eq "" || $setup > $most_setup} {
+                set most $load
+                set most_setup $setup
+            }
+        }
+        if {$place eq ""} {
+            incr short
+            if {$most eq ""} {
+                continue
+            }
+            set count [expr {int(floor(($most_setup - $setup_margin) / $setup_per_buffer))}]
+            set place $most
+        }
+        if {$count <= 0} {
+            continue
+        }
+        pcu_delay_chain [sta::sta_to_db_pin $place] $cell $count
         incr buffers $count
-        utl::info FLW 951 [format "Hold %.1f ps at %s: %d delay buffers." $slack [get_full_name $pin] $count]
+        utl::info FLW 951 [format "Hold %.1f ps at %s: %d delay buffers at %s." $slack [get_full_name $pin] $count [get_full_name $place]]
     }
-    utl::info FLW 952 "$buffers delay buffers on [llength $misses] hold endpoints."
+    utl::info FLW 952 "$buffers delay buffers on [llength $misses] hold endpoints; $short of them without setup slack for the whole chain."
 }
 
 # count buffers of master cell in front of an instance pin, at its place
