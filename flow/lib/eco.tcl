@@ -8,6 +8,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
+# Nets named as instances (the clock tree's, before it named its nets
+# apart) would lose their parasitics in the final netlist and SPEF
+pcu_rename_clashing_nets
+
 set ::clock_tree_built 1
 read_sdc $::env(PCU_SDC)
 foreach corner $::env(CORNERS) {

@@ -266,3 +266,23 @@ proc pcu_chain_to {flops end} {
     }
     return [lreverse $order]
 }
+
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# Verilog keeps nets and instances in one name space, so a net named as an
+# instance loses its parasitics when the netlist and the SPEF are read
+# together. Such nets get the suffix _n. Returns the count.
+proc pcu_rename_clashing_nets {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            $net rename ${name}_n
+            incr count
+        }
+    }
+    utl::info FLW 955 "$count nets renamed that were named as instances."
+    return $count
+}

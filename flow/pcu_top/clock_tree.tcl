@@ -102,11 +102,13 @@ proc pcu_ct::pin {inst direction} {
     utl::error FLW 932 "[$inst getName] has no $direction pin."
 }
 
-# A buffer driven from net, which drives a new net; returns the new net
+# A buffer driven from net, which drives a new net; returns the new net. A
+# net named as an instance breaks the netlist's link to the SPEF, since
+# Verilog keeps nets and instances in one name space.
 proc pcu_ct::stage {net kind x y master_name} {
     set inst [add_buffer $kind $x $y $master_name]
     [pin $inst in] connect $net
-    set out [add_net [$inst getName]]
+    set out [add_net [$inst getName]_n]
     [pin $inst out] connect $out
     return $out
 }
