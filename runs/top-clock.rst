@@ -134,3 +134,32 @@ Hold FF (report)   +7.3 ps             +6.7 ps
 The -19.2 ps of C3 and a slew of up to 1,231 ps on the copies' enable and
 scan-enable pins are on nets that cross the die from the west strip to the
 copies, which the flow's design repair at global routing buffers.
+
+Flat measurement at global routing (R7)
+=======================================
+
+``make clock-levels`` (func mode) ran on the routed tile's netlist and SPEF
+and on a netlist and SPEF written from R7's global-routing database with the
+router's parasitic estimate (``estimate_parasitics -global_routing
+-spef_file``), not from extraction::
+
+  clock_levels func  slow    clk insertion  651.3 skew  127.6  FAIL
+  clock_levels func  fast    clk insertion  441.9 skew  129.4  FAIL
+  clock_levels func  typical clk insertion  517.6 skew  125.9  FAIL
+
+=================  ===================  ===================
+Level, SS          min to max (ps)      mean (ps)
+=================  ===================  ===================
+pcu_top (8,111)    525.0 to 651.3       557.6
+12 tiles           523.8 to 595.3       537.5 to 570.2
+=================  ===================  ===================
+
+The tiles' registers lie within 72 ps of each other, and the mean of the
+top's registers is within 4 ps of the tiles'. The limits are missed by
+outliers among the top's registers: the latest at SS is a register of a
+copied clock gate in the east strip (``u_project.u_out_data.q[166]``, 651.3
+ps), whose clock wire from the west strip was balanced on placement
+estimates; at FF the earliest is a projection register (312.5 ps) and the
+latest a tile's reset register in a channel (``g_tile[3].tile_rst_n``, 441.9
+ps), which joined a distant tap. The next steps are to balance again on
+global-route parasitics and to give the channel registers taps near them.

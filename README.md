@@ -17,8 +17,8 @@ The block is **not signed off**. The culling tile is routed to GDS and
 signed off on its own (`signoff run signoff/pcu_tile.toml` gives SIGNOFF
 PASS, run S3). The top level is placed and has the planned clock tree (a
 hand-built trunk and H-tree to the tile pins, with taps for its own
-registers, run C3); its routing is the open work (runs R3 to R6 in the
-record "Top routing"), and it has no GDS or sign-off run yet. The RTL is
+registers, run C3) and is routed globally (run R7, record "Top routing");
+its detailed routing, GDS and sign-off run are the open work. The RTL is
 frozen at commit `61cb8f7` (section 15 of the specification): later RTL
 changes need a reason from a report, a review or a failing test.
 
@@ -26,13 +26,14 @@ changes need a reason from a report, a review or a failing test.
 
 The table below gives each target against the figure measured so far, with
 the run that produced it (records in `runs/`). Figures are from the flow and
-sign-off configurations of commit `97f0b3a`, except the top's clock-tree
-figures (run C3), which are from commit `6925f64`.
+sign-off configurations of commit `97f0b3a`, except the top's clock-tree and
+routing figures (runs C3 and R7), which are from commits `6925f64` and
+`236f50d` with the fix of the router's incremental mode.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -0.2 ps functional at placement, -19.2 ps after its clock tree (estimate), +0.06 ps after setup repair at global routing | S1, P5, C3, R3 |
-| Hold at FF | WNS >= 0 | tile +5.5 ps; top not routed (the flow's hold repair did not converge at global routing, R3 to R5) | S1, R3 |
+| Hold at FF | WNS >= 0 | tile +5.5 ps; top +8.9 ps at global routing with delay chains, setup then -73.2 ps at SS (not routed in detail) | S1, R7 |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload) |
 | Bench | every run passes | 11 of 11 runs, about 20 s | `--only bench` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | `--only coverage` |
@@ -40,7 +41,7 @@ figures (run C3), which are from commit `6925f64`.
 | Cells, all levels | about 400,000 | 443,779 after the top's tree (12 x 31,831 + 61,807); 383,208 at placement (12 x 27,922 + 48,144) | S1, P5, C3 |
 | Top cells | specification figure 36,000 | 48,144 placed, 61,807 after the tree (7,184 hold buffers) | P5, C3 |
 | SLVT share | at most 35% per level | tile 0.4%, top 0.5% | `make vt-share` |
-| Skew, insertion (flat) | 100 ps, 595 ps | stock tree C1: 129.1 ps and 639.5 ps at SS (missed); planned tree C3, flow estimate at SS: tile pins 284 to 297 ps, top registers 513 to 557 ps, tiles' registers about 510 to 562 ps (not yet measured flat) | `make clock-levels` on C1; C3 flow log |
+| Skew, insertion (flat) | 100 ps, 595 ps | planned tree, top at global routing (router estimate) with the routed tile: 127.6 ps and 651.3 ps at SS, skew 129.4 ps at FF (missed, by outliers among the top's registers; tiles within 72 ps); stock tree C1: 129.1 ps and 639.5 ps | `make clock-levels` on R7 |
 | Flat timing | met at every corner | func SS -30.6 ps (stall into g_tile[3]), FF hold -0.6 ps (missed); shift mode not timed | `make flat-timing`, same inputs |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top not run | S1 |
 | DRC, LVS | clean | tile clean; top not run | S1 |
@@ -96,12 +97,14 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top is not routed. Its planned clock tree is built (run C3), and
-  global routing has no overflow and meets setup, but the flow's hold repair
-  at global routing did not converge in three runs (R3 to R5, record "Top
-  routing"); R6 gives each hold endpoint a delay chain of its own instead.
-  The top's GDS, views, drop analysis, sign-off run and the flat checks on
-  its final netlist are still to come.
+- The top is not routed in detail. Its planned clock tree is built (run C3).
+  The flow's hold repair did not converge at global routing (R3 to R5), so
+  hold there is done by delay chains of the project's own; in R7 they met
+  hold but cost 73.2 ps of setup on the key data paths, and they are now
+  placed where the path has setup slack. Flat clock skew and insertion miss
+  their limits through outliers among the top's registers (record "Top
+  clock tree"). The top's GDS, views, drop analysis, sign-off run and the
+  flat checks on its final netlist are still to come.
 - Two tile mutants survive. One (a sign copy in the corner-11 step) changes
   no output for any input; the other adds 2 to a squared gradient and needs a
   side that misses the cutoff by one or two units, which no test builds yet.
