@@ -28,7 +28,7 @@ The table below gives each target against the figure measured so far, with
 the run that produced it (records in `runs/`). Figures are from the flow and
 sign-off configurations of commit `97f0b3a`, except the top's clock-tree and
 routing figures (runs C3 and R7), which are from commits `6925f64` and
-`236f50d` with the fix of the router's incremental mode.
+`91f28a3`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
