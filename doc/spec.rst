@@ -1029,10 +1029,14 @@ within about 15 ps of each other, less than the delay of one buffer.
 The top's own clock sinks are split by place into taps: each half of the
 west and the east strip, and each column's share of the north and the south
 band, with the registers and the clock gates of a place on separate taps.
-Sinks in the channels join the nearest tap of their kind. Each tap is a
-buffer at the centre of its sinks, fed by a repeated chain from a buffer of
-its own at the port (west strip) or at the root (the rest), so that the taps'
-wires do not load the trunk or the H-tree.
+Sinks in the channels (mostly the tiles' reset registers) get taps of their
+own, one for each cluster of sinks of one kind within 30 um of each other;
+joined to the nearest strip or band tap, they hung on leaf wires of 80 to 100
+um. Each tap is a buffer at the centre of its sinks, fed by a repeated chain
+from a buffer of its own at the port (west strip) or at the root (the rest),
+so that the taps' wires do not load the trunk or the H-tree. A channel tap's
+chain runs along the root's channel and up a column channel, or up the
+root's column channel and along a row channel.
 
 The tree is then balanced with delay buffers (BUFx4 of the low threshold
 voltage, about 24 ps each at SS). The target for every register of the top
@@ -1041,9 +1045,12 @@ is the mean arrival at the tile pins plus the tile's mean register latency,
 gets delay buffers until its registers' mean arrival meets the target, a
 clock-gate tap until the registers of its latest clock gate meet it, and then
 each clock gate until its own registers meet it. The tree builder also copies
-a clock gate whose registers lie far apart; such a copy hangs on the tree
-ahead of the taps' delay buffers and gets its own, and a copy that drives
-more than five registers becomes an ICGx4, since no tree is built below it.
+a clock gate whose registers lie far apart (seven copies, five in the east
+strip and two beside the root). A copy hung on the tree of the gate that it
+copies, in the west strip, and got its clock over up to 400 um of wire; it
+now gets a chain of its own from the root, as a channel tap does, and is
+balanced as a clock gate. A copy that drives more than five registers
+becomes an ICGx4, since no tree is built below it.
 
 At placement, with estimated wires at SS (run C3), the tile pins are reached
 at 284 to 297 ps and the top's 8,049 registers below the taps at 513 to 557

@@ -27,6 +27,9 @@ R1     pcu_top   global route of C1          5_1_grt    +0.5 (grt)  -          -
 C2     pcu_top   hand-built tree on P5       4_cts      -53.6       -160.8     +6.7      -    -       61,926 / 8,185 um2
 C3     pcu_top   C2, copied gates balanced   4_cts      -19.2       -20.5      +6.7      -    -       61,807 / 8,176 um2
 R3     pcu_top   global route of C3          5_1_grt    +0.1 (grt)  -          -23.8     0    -       stopped in hold repair
+R7     pcu_top   C3, chains in incremental   5_1_grt    -73.2 (grt) -          +8.9      0    -       chains on key data paths
+C4     pcu_top   channel taps, copies' own   4_cts      -35.6       -59.2      +1.8      -    -       61,423 / 8,158 um2
+R8     pcu_top   global route of C4          5_1_grt    -44.0 (grt) -337.2     -18.7     0    -       chains moved by legalisation
 =====  ========  ==========================  =========  ==========  =========  ========  ===  ======  ==============
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by

@@ -163,3 +163,55 @@ estimates; at FF the earliest is a projection register (312.5 ps) and the
 latest a tile's reset register in a channel (``g_tile[3].tile_rst_n``, 441.9
 ps), which joined a distant tap. The next steps are to balance again on
 global-route parasitics and to give the channel registers taps near them.
+
+C4, taps for the channel registers and chains for the copies
+=============================================================
+
+C4 reruns the clock tree on P5 with two changes that the flat measurement of
+R7 called for:
+
+- Sinks in the channels get taps of their own, one per cluster of one kind
+  within 30 um. In C3 the tiles' reset registers in the channels joined the
+  nearest strip or band tap and hung on leaf wires of 80 to 100 um
+  (``g_tile[2].tile_rst_n`` at (222.6, 99.9) was clocked from a tree buffer
+  of the south band at (227.2, 6.8)).
+- The tree builder's seven copies of clock gates are moved from the tree of
+  the gate they copy (in the west strip) to chains of their own from the
+  root, and a tree buffer left without load is removed. Five copies lie in
+  the east strip, whose clock crossed the die.
+
+The tool's lines::
+
+  [INFO FLW-0938] Clock tap c0_reg       2 sinks at (222.1, 100.3).
+  [INFO FLW-0938] Clock tap c1_reg       2 sinks at (322.1, 99.5).
+  [INFO FLW-0938] Clock tap c2_reg       1 sinks at (318.8, 204.8).
+  [INFO FLW-0938] Clock tap c3_reg       1 sinks at (221.4, 191.0).
+  [INFO FLW-0950] 7 copies of clock gates moved to chains of their own from the root.
+  [INFO FLW-0944] Clock arrival tile pins    12 pins  min 282.0  mean 290.4  max 294.8 ps
+  [INFO FLW-0944] Clock arrival top registers 8049 pins  min 513.3  mean 530.9  max 553.5 ps
+  [INFO RSZ-0032] Inserted 6964 hold buffers.
+
+=================  ==================  ==================
+Figure             C3                  C4
+=================  ==================  ==================
+Tile pins, SS      284 to 297 ps       282 to 295 ps
+Top registers, SS  513 to 557 ps       513 to 554 ps
+Hold buffers       7,184               6,964
+Cells              61,807              61,423
+WNS SS (report)    -19.2 ps            -35.6 ps
+Hold FF (report)   +6.7 ps             +1.8 ps
+=================  ==================  ==================
+
+These are placement estimates; the gain sought is at routing, where the
+copies' and channel registers' long wires made the outliers of R7. The
+report's worst slew is still on the copies' enable and scan-enable pins
+(1,232 ps), whose nets cross the die from the west strip; the design repair
+at global routing buffers them.
+
+On R7's global-routing database (C3's tree), the router's estimate gave the
+tile pins 310 to 335 ps at SS, against 284 to 297 ps on placement wires: each stage of the
+trunk and the H-tree costs 26 to 46 ps in the buffer and 10 to 22 ps in the
+wire at SS. With the tile's own latency of up to 265 ps, the tiles' latest
+registers lie at the 595 ps limit. The trunk's length is fixed by the clock
+port at the middle of the west edge; wider clock wires on the trunk and the
+H-tree (a non-default rule) are the next step and were not tried.

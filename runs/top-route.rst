@@ -117,3 +117,42 @@ endpoint, along the hold path, whose setup slack takes them at 30 ps a
 buffer; on the C3 database with a 9 ps margin, 13 chains went in and setup
 did not move. R7's own database was routed in detail with its -73.2 ps,
 which the ECO round on the routed database is to take back.
+
+R8, global routing of C4
+========================
+
+R8 is the global routing of C4 (channel taps, the copies on chains of their
+own) with the chains placed where the path has setup slack. No overflow
+(M2 28.3%, M3 26.9%, the most used). Setup repair reached +0.49 ps, and the
+chains went in::
+
+  [INFO FLW-0952] 2284 delay buffers on 1418 hold endpoints; 19 of them without setup slack for the whole chain.
+  worst slack min -18.71
+  worst slack max -44.00
+
+Read again from the database with the sign-off constraints, the worst
+paths were::
+
+  max  -44.0  u_queue.read_pointer -> u_sequencer.bc_data[165]       (no chain on the path)
+  max  -34.0  g_tile[0].u_tile/key_data[25] -> u_crossbar.g_port[3].u_buffer.key_data[25]
+  min  -36.6  key_ready[3] -> u_crossbar.g_port[3].u_buffer.key_data[25]
+
+The setup loss came with the legalisation of the chains (HPWL +1%): the
+path from the queue's read pointer to the broadcast register crosses the
+die through nine repeaters, with wire segments of up to 102 ps at a 307 ps
+slew, and its capture clock is 90 ps earlier than its launch clock (run
+gate of the sequencer at 499 ps, of the queue at 589 ps). The hold misses
+are the key data registers of the port buffers, whose data comes from the
+tiles (setup-critical from the far ones) and whose load enable from the
+``key_ready`` ports (hold-critical).
+
+The ECO round's repair, run on R8's database with the router's estimate
+instead of extracted parasitics (a trial, not a stage), gave::
+
+  setup repair:            setup +5.7 ps, hold -36.6 ps
+  hold repair (0.5% cap):  setup +0.7 ps, hold -12.2 ps
+  delay chains:            31 buffers on 72 endpoints, 55 without setup slack for the whole chain
+  end:                     setup +0.7 ps, hold -6.9 ps (key_ready[0] to the key data of port 0)
+
+R8 went on to detailed routing with its -44.0 ps, for the ECO round on the
+routed database.

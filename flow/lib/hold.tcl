@@ -87,7 +87,12 @@ proc pcu_delay_chain {iterm cell count} {
     set net [$iterm getNet]
     $iterm disconnect
     for {set k 0} {$k < $count} {incr k} {
+        # Names stay apart from the chains of an earlier session
         incr pcu_delay_count
+        while {[$block findInst pcu_hold_$pcu_delay_count] ne "NULL"
+               || [$block findNet pcu_hold_net_$pcu_delay_count] ne "NULL"} {
+            incr pcu_delay_count
+        }
         set buffer [odb::dbInst_create $block $master pcu_hold_$pcu_delay_count]
         $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED

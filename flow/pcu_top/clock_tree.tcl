@@ -43,6 +43,13 @@ namespace eval pcu_ct {
     variable taps {}
     variable leaves {}
     variable count 0
+    # The net of the root's tap buffer, the root and the tiles' outlines, for
+    # taps made after the tree builder
+    variable root_taps ""
+    variable root_xy {}
+    variable tiles {}
+    # Sinks in the channels closer than this (um) share a tap
+    variable cluster_reach 30.0
 }
 
 # ----------------------------------------------------------------------------
@@ -246,6 +253,15 @@ proc pcu_ct::build {} {
     # wires off the trunk and the H-tree
     set west_taps [stage $port_net tap_root $x_port $y_port $node_cell]
     set root_taps [stage $root tap_root $xr $yc $node_cell]
+    set ::pcu_ct::root_taps [$root_taps getName]
+    set ::pcu_ct::root_xy [list $xr $yc]
+    set ::pcu_ct::tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend ::pcu_ct::tiles [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
 
     # H-tree
     foreach x1 [list $xa $xb] columns {{0 1} {2 3}} {
@@ -299,30 +315,32 @@ proc pcu_ct::build {} {
         }
         dict lappend groups ${group}_$kind $iterm
     }
-    # Sinks in the channels join the nearest group of their kind
-    set centres {}
-    dict for {group members} $groups {
-        dict set centres $group [mean_place $members]
-    }
+    # Sinks in the channels (the tiles' reset registers, mostly) get taps of
+    # their own, one per cluster of one kind. Joined to the nearest strip or
+    # band tap, they hung on leaf wires of 80 to 100 um (run R7).
+    set clusters {}
     foreach item $stragglers {
         lassign $item iterm kind
         lassign [centre [$iterm getInst]] x y
-        set best ""
-        dict for {group place} $centres {
-            if {![string match *_$kind $group]} {
-                continue
-            }
-            lassign $place gx gy
-            set distance [expr {abs($gx - $x) + abs($gy - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $group
-                set best_distance $distance
+        set placed 0
+        for {set i 0} {$i < [llength $clusters]} {incr i} {
+            lassign [lindex $clusters $i] ckind cx cy members
+            if {$ckind eq $kind && abs($cx - $x) + abs($cy - $y) < $::pcu_ct::cluster_reach} {
+                lappend members $iterm
+                lset clusters $i [list $ckind $cx $cy $members]
+                set placed 1
+                break
             }
         }
-        if {$best eq ""} {
-            utl::error FLW 937 "No tap of kind $kind for [[$iterm getInst] getName]."
+        if {!$placed} {
+            lappend clusters [list $kind $x $y [list $iterm]]
         }
-        dict lappend groups $best $iterm
+    }
+    set index 0
+    foreach cluster $clusters {
+        lassign $cluster kind cx cy members
+        dict set groups c${index}_$kind $members
+        incr index
     }
 
     # Each tap: a chain from the trunk's first net (west strip) or the root,
@@ -337,6 +355,10 @@ proc pcu_ct::build {} {
             }
             e_* {
                 set path [list [list $xr $yc] [list $tx $yc] [list $tx $ty]]
+                set source $root_taps
+            }
+            c* {
+                set path [channel_path $tx $ty]
                 set source $root_taps
             }
             default {
@@ -381,6 +403,27 @@ proc pcu_ct::mean_place {iterms} {
     }
     set n [llength $iterms]
     list [expr {$sx / $n}] [expr {$sy / $n}]
+}
+
+# Path from the root through the channels to (x, y): along the root's
+# channel and up a column channel when x lies between tile columns, else up
+# the root's column channel and along the row channel at y
+proc pcu_ct::channel_path {x y} {
+    variable root_xy
+    variable tiles
+    lassign $root_xy xr yc
+    set in_column 1
+    foreach box $tiles {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1} {
+            set in_column 0
+            break
+        }
+    }
+    if {$in_column} {
+        return [list [list $xr $yc] [list $x $yc] [list $x $y]]
+    }
+    return [list [list $xr $yc] [list $xr $y] [list $x $y]]
 }
 
 # ----------------------------------------------------------------------------
@@ -569,9 +612,68 @@ proc pcu_ct::strengthen_copies {} {
     utl::info FLW 947 "$count copies of clock gates without a tree resized to ICGx4."
 }
 
+# The tree builder's copies of clock gates (named clone_*) hang on the tree
+# of the gate they copy, whose tap lies in the west strip: in R7 a copy in the
+# east strip got its clock over 400 um of wire, and its registers were the
+# latest of the design (651 ps at SS). Each copy gets a chain of its own from
+# the root, as a channel tap does; a tree buffer left without load goes.
+proc pcu_ct::reroot_copies {} {
+    variable root_taps
+    set block [ord::get_db_block]
+    set source [$block findNet $root_taps]
+    if {$source eq "NULL"} {
+        utl::error FLW 949 "No root tap net $root_taps."
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match clone_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {[pcu_clock_root $clock_pin] ne "clk"} {
+            continue
+        }
+        set old [$clock_pin getNet]
+        lassign [centre $inst] x y
+        set net [chain $source [channel_path $x $y] copy 1]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        prune $old
+        incr count
+    }
+    utl::info FLW 950 "$count copies of clock gates moved to chains of their own from the root."
+}
+
+# Removes a clock buffer whose net drives nothing, and so on up the tree
+proc pcu_ct::prune {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+        return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+        return
+    }
+    set above [[pin $inst in] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$above ne "NULL"} {
+        prune $above
+    }
+}
+
 proc pcu_ct::balance {} {
     variable taps
     variable leaves
+    reroot_copies
     strengthen_copies
     # A delay buffer's delay at the slow corner, as learnt in earlier runs;
     # each round learns it again
