@@ -118,3 +118,35 @@ hold  = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the 17 chains are inserted by the flow; the RTL ties the scan outputs of the top's own chains low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings (specification, section 9)
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_apply.ack", "u_cfg_apply.want", "u_cfg_send.req", "u_status_receive.ack", "u_status_send.req"]
+reason = "request and acknowledge of the configuration transfer and of the status crossing, each into a two-flop pcu_sync (sections 9.3 and 9.4)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1"]
+reason = "asynchronous core reset into its two-flop pcu_reset_sync (section 9.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_reset.stage1"]
+reason = "asynchronous register-port reset into its two-flop pcu_reset_sync (section 9.2)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_send.transfer"]
+to     = ["u_cfg_apply.cfg"]
+reason = "held data of the configuration transfer, loaded in the core when the synchronized request rises and stable until the acknowledge returns (section 9.3)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_send.snapshot"]
+to     = ["u_status_receive.range_culls"]
+reason = "held data of the status crossing, loaded on the register-port side when the synchronized request rises and stable until the acknowledge returns (section 9.4)"
