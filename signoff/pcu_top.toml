@@ -120,6 +120,14 @@ stage = "layout"
 reason = "scan flops and the 17 chains are inserted by the flow; the RTL ties the scan outputs of the top's own chains low"
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers; bits [1:0] are ignored (interface description, register port)"
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings (specification, section 9)
 # ----------------------------------------------------------------------------
 [[crossing]]
