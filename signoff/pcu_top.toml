@@ -114,10 +114,18 @@ load_ff   = 5
 # The flow replaces every flop by a scan flop and stitches 17 chains, 12 of
 # them through the tiles
 [[inserted]]
-hold  = { scan_en = 0 }
+hold  = { scan_en = 0, "g_tile*.u_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and the 17 chains are inserted by the flow; the RTL ties the scan outputs of the top's own chains low"
+reason = "scan flops and the 17 chains are inserted by the flow; the RTL ties the scan outputs of the top's own chains low and feeds each tile's scan input from the port, where the layout feeds it from its chain's share of the top's flops, which a tile does not read with scan_en at 0"
+
+# Synthesis replaced bit 15 of each reciprocal unit's divisor register by its
+# constant: the divisor is a normalised significand, whose leading bit is 1.
+# The next states of the quotient and remainder then differ only in states
+# with that bit 0, which no run reaches.
+[[retimed]]
+registers = ["u_project.u_rcp_det.divisor", "u_project.u_rcp_z.divisor"]
+reason = "bit 15 of the divisor (the significand's leading 1) is a constant that synthesis removed"
 
 # ----------------------------------------------------------------------------
 # Netlist structure
