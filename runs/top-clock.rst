@@ -215,3 +215,44 @@ wire at SS. With the tile's own latency of up to 265 ps, the tiles' latest
 registers lie at the 595 ps limit. The trunk's length is fixed by the clock
 port at the middle of the west edge; wider clock wires on the trunk and the
 H-tree (a non-default rule) are the next step and were not tried.
+
+Flat measurement at global routing (R8)
+=======================================
+
+``make clock-levels`` (func mode) on the routed tile's netlist and SPEF and
+on a netlist and SPEF written from R8's global-routing database with the
+router's parasitic estimate (not extraction), as for R7::
+
+  clock_levels func  slow    clk insertion  633.3 skew  110.6  FAIL
+  clock_levels func  fast    clk insertion  431.3 skew  118.9  FAIL
+  clock_levels func  typical clk insertion  505.7 skew  114.1  FAIL
+
+=================  ==================  ==================  ==================
+Figure             R7, SS              R8, SS              R8, FF
+=================  ==================  ==================  ==================
+Insertion          651.3 ps            633.3 ps            431.3 ps
+Skew               127.6 ps            110.6 ps            118.9 ps
+Tiles' registers   523.8 to 595.3 ps   522.8 to 584.0 ps   343.5 to 392.8 ps
+Top's registers    525.0 to 651.3 ps   528.2 to 633.3 ps   312.4 to 431.3 ps
+Top's mean         557.6 ps            557.8 ps            347.6 ps
+=================  ==================  ==================  ==================
+
+The channel taps and the copies' own chains took away R7's outliers (the
+copies' registers and the channel reset registers are no longer among the
+latest or earliest). What is left is the spread of the top's own registers,
+105 ps at SS and 119 ps at FF, more than the limit by itself; the tiles'
+registers lie within 61 ps (SS) and 49 ps (FF). The report now lists the
+top's registers outside the tiles' span: 1,389 are later than the tiles'
+latest at SS, all of the latest in the crossbar's port buffers in the east
+strip (``u_crossbar.g_port[0].u_buffer.g_store[0].stored[*]`` at 632 to
+633 ps); at FF, 5,793 are earlier than the tiles' earliest (the earliest are
+``u_project.u_phase37`` at 312 ps) and 1,235 later than their latest.
+
+The balance runs at placement, on estimated wires, and can only add delay.
+Under global-route parasitics the trees below the port buffers' clock gates
+came out about 50 ps slower than estimated. The next step is to balance
+again on global-route parasitics, taking delay buffers away from the groups
+that came out late as well as adding them, before the timing repair there.
+The top's mean is 22 ps earlier than the tiles' at FF while equal at SS:
+its clock paths carry more buffer delay and less wire than the H-tree,
+and buffer delay shrinks more at FF.

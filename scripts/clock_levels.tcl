@@ -80,6 +80,34 @@ foreach clock {clk cfg_clk} {
     sta::report_line [format "%-20s %9d %10.1f %10s %10.1f %10.1f" all [llength $all] [lindex $earliest 0] "" [lindex $latest 0] $skew]
     sta::report_line "Earliest register: [lindex $earliest 1]"
     sta::report_line "Latest register:   [lindex $latest 1]"
+    # The top's registers outside the tiles' span, which set the skew
+    if {$clock eq "clk" && [dict exists $by_level($clock) pcu_top] && [llength $tile_names]} {
+        set tile_times {}
+        foreach level $tile_names {
+            if {[dict exists $by_level($clock) $level]} {
+                lappend tile_times {*}[lmap row [dict get $by_level($clock) $level] {lindex $row 0}]
+            }
+        }
+        if {[llength $tile_times]} {
+            set tile_low  [tcl::mathfunc::min {*}$tile_times]
+            set tile_high [tcl::mathfunc::max {*}$tile_times]
+            set top_rows  [lsort -real -index 0 [dict get $by_level($clock) pcu_top]]
+            set before {}
+            set after {}
+            foreach row $top_rows {
+                if {[lindex $row 0] < $tile_low} { lappend before $row }
+                if {[lindex $row 0] > $tile_high} { lappend after $row }
+            }
+            sta::report_line [format "pcu_top registers before the tiles' earliest (%.1f ps): %d; after their latest (%.1f ps): %d" \
+                $tile_low [llength $before] $tile_high [llength $after]]
+            foreach row [lrange $before 0 9] {
+                sta::report_line [format "  early %7.1f  %s" {*}$row]
+            }
+            foreach row [lrange [lreverse $after] 0 9] {
+                sta::report_line [format "  late  %7.1f  %s" {*}$row]
+            }
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
