@@ -19,6 +19,7 @@ T3     pcu_tile  same, after ECO round 1     6_final    +4.9        0          +
 S1     pcu_tile  sign-off run on T3          signoff    +10.1       0          +5.5      -    0       31,832 placed
 S2     pcu_tile  S1 with mutant tests        signoff    +10.1       0          +5.5      -    0       31,832 placed
 S3     pcu_tile  full run, SIGNOFF PASS      signoff    +10.1       0          +5.5      -    0       31,832 placed
+S4     pcu_tile  S3 again, same inputs       signoff    +10.1       0          +5.5      -    0       SIGNOFF PASS
 P3     pcu_top   reset register per tile     3_place    -535.7      -14,323    -2.5      -    -       49,524 / 6,903 um2
 P4     pcu_top   west strip 45%, dens. 0.65  3_place    -89.9       -760       -2.5      -    -       48,640 / 6,821 um2
 P5     pcu_top   key_pop fixed in east       3_place    -64.5 (a)   -5,083     -2.5      -    -       48,144 / 6,778 um2
@@ -37,4 +38,4 @@ case analysis. The worst functional path is -0.2 ps.
 
 Records: ``tile-placement.rst``, ``top-placement.rst``, ``sizing.rst``,
 ``projection-timing.rst``, ``tile-route.rst``, ``tile-signoff.rst``,
-``top-clock.rst``, ``top-route.rst``.
+``top-clock.rst``, ``top-route.rst``, ``top-signoff.rst``.
