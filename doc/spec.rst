@@ -1033,8 +1033,10 @@ Sinks in the channels (mostly the tiles' reset registers) get taps of their
 own, one for each cluster of sinks of one kind within 30 um of each other;
 joined to the nearest strip or band tap, they hung on leaf wires of 80 to 100
 um. Each tap is a buffer at the centre of its sinks, fed by a repeated chain
-from a buffer of its own at the port (west strip) or at the root (the rest),
-so that the taps' wires do not load the trunk or the H-tree. A channel tap's
+from a buffer of its own at the port (west strip), at the east level-1
+buffer (east strip) or at the root (the rest), so that the taps' wires do not
+load the trunk or the H-tree. From the root, the east strip's taps took four
+chain buffers and were the latest of the top under global-route parasitics. A channel tap's
 chain runs along the root's channel and up a column channel, or up the
 root's column channel and along a row channel.
 
@@ -1051,6 +1053,12 @@ copies, in the west strip, and got its clock over up to 400 um of wire; it
 now gets a chain of its own from the root, as a channel tap does, and is
 balanced as a clock gate. A copy that drives more than five registers
 becomes an ICGx4, since no tree is built below it.
+
+The balance at the clock tree rests on placement estimates of the wires. At
+global routing, after the setup repair, the tree is balanced again on the
+router's parasitics against the same target (tile pins plus 240 ps, with the
+tile pins measured again): a tap or clock gate that comes out late loses
+delay buffers, an early one gains them. The hold repair follows it.
 
 At placement, with estimated wires at SS (run C3), the tile pins are reached
 at 284 to 297 ps and the top's 8,049 registers below the taps at 513 to 557

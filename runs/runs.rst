@@ -31,6 +31,9 @@ R3     pcu_top   global route of C3          5_1_grt    +0.1 (grt)  -          -
 R7     pcu_top   C3, chains in incremental   5_1_grt    -73.2 (grt) -          +8.9      0    -       chains on key data paths
 C4     pcu_top   channel taps, copies' own   4_cts      -35.6       -59.2      +1.8      -    -       61,423 / 8,158 um2
 R8     pcu_top   global route of C4          5_1_grt    -44.0 (grt) -337.2     -18.7     0    -       chains moved by legalisation
+R8     pcu_top   detailed route of R8        5_2_route  -           -          -         0    19      stopped in iteration 7
+C5     pcu_top   east taps from level 1      4_cts      -           -          -         -    -       5,072 hold buffers
+R9     pcu_top   global route of C5, 2nd bal 5_1_grt    -46.3 (grt) -          +5.6      0    -       clock spread 55 ps (est.)
 =====  ========  ==========================  =========  ==========  =========  ========  ===  ======  ==============
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by

@@ -256,3 +256,53 @@ that came out late as well as adding them, before the timing repair there.
 The top's mean is 22 ps earlier than the tiles' at FF while equal at SS:
 its clock paths carry more buffer delay and less wire than the H-tree,
 and buffer delay shrinks more at FF.
+
+C5, east taps from the east level-1 buffer, and a second balance at global routing
+==================================================================================
+
+The latest register of R8 (``u_crossbar.g_port[0].u_buffer.g_store[0].stored[28]``)
+carries no delay buffer at all. Its clock runs from the root's tap buffer
+(43.6 ps, 23 loads) through the four buffers of the chain to the east strip
+(39 to 59 ps each at SS, wires of about 65 um between BUFx24), then two tree
+levels, the clock gate and two more levels::
+
+  pcu_clk_trunk_4/Y                     175.7
+  pcu_clk_tap_root_6/Y                  219.3
+  pcu_clk_tap_e_s_icg_63 ... _66/Y      258.7  318.1  360.9  416.7
+  clkbuf_1_0__f_pcu_clk_tap_e_s_icg/Y   470.0
+  ...g_store[0].u_gate.u_icg/GCLK       510.5
+  ...g_store[0].stored[28]/CLK          586.8   (early arrival)
+
+C5 changes two things:
+
+- The east strip's taps branch off the east level-1 buffer (x 315.1) through
+  a tap buffer of their own, which saves the root's loaded tap buffer and
+  two chain buffers.
+- At global routing, after the setup repair and before the hold chains, the
+  tree is balanced again on the router's parasitics: every tap and clock
+  gate is measured again, and delay buffers are taken away from late ones
+  as well as added to early ones (``pcu_ct::rebalance``).
+
+C5's tree at placement (placement wires, SS)::
+
+  [INFO FLW-0944] Clock arrival tile pins         12 pins  min 284.1  mean 292.6  max 297.1 ps
+  [INFO FLW-0944] Clock arrival top registers   8049 pins  min 517.8  mean 531.5  max 561.5 ps
+  [INFO RSZ-0032] Inserted 5072 hold buffers.
+
+Its first global routing ran the second balance ahead of the setup repair::
+
+  [INFO FLW-0944] Clock arrival tile pins     12 pins  min 312.9  mean 332.0  max 342.7 ps (global-route estimate)
+  [INFO FLW-0945] Clock target of the top's registers 572.0 ps: tile pins plus 240.0 ps in the tile.
+  [INFO FLW-0944] Clock arrival top, before 8111 pins  min 531.3  mean 559.0  max 649.1 ps (global-route estimate)
+  [INFO FLW-0957] Clock balance again, taps: 2 delay buffers added, 8 taken away (24.0 ps each).
+  [INFO FLW-0957] Clock balance again, clock gates: 48 delay buffers added, 21 taken away (24.0 ps each).
+  [INFO FLW-0944] Clock arrival top, after  8111 pins  min 555.0  mean 575.8  max 609.6 ps (global-route estimate)
+  [ERROR EST-0104] inconsistent parasitics state
+
+The second balance took the spread of the top's registers from 118 ps to
+55 ps on the router's estimate. The setup repair that followed stopped on
+EST-0104; the balance now runs after it, before the hold chains. The tile
+pins came out up to 8 ps later than on R7's database (342.7 ps against 335.0 ps), with
+the east level-1 buffer loaded by the new tap buffer; with the tile's own
+latency of up to 265 ps this puts the tiles' latest registers near 608 ps,
+over the 595 ps limit.

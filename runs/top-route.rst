@@ -156,3 +156,54 @@ instead of extracted parasitics (a trial, not a stage), gave::
 
 R8 went on to detailed routing with its -44.0 ps, for the ECO round on the
 routed database.
+
+R8, detailed routing
+====================
+
+R8's detailed routing ran from its global-routing database at 8 threads (the
+flow's settings). Violations after each iteration::
+
+  iteration 0   25,472   (53 min; M2 eolKeepOut 5,619, Recheck 2,995, Short 2,059)
+  iteration 1    4,967
+  iteration 2    4,046   (38 min)
+  iteration 3      286
+  iteration 4       38
+  iteration 5       19
+  iteration 6       19
+
+It was still iterating on the last 19 violations, four hours after it
+started, when the work stopped, so it left no routed database. The tile
+took four iterations to none from 5,640; the top's first iteration leaves
+4.5 times as many on twice the cells, most of them on M2 and M3 at the
+standard cells' pins. The next routing is to bound the iterations
+(``DETAILED_ROUTE_END_ITERATION``) and give the last violations to the ECO
+round's routing, and to run at more threads when it runs alone.
+
+R9, global routing of C5
+========================
+
+R9 routes C5 (east taps from the east level-1 buffer) globally, with the
+second balance of the clock tree between the setup repair and the hold
+chains. No overflow (M2 28.2%, M3 26.9%). The tool's lines::
+
+  [INFO RSZ-0094] Found 68 endpoints with setup violations.
+        0* | ... |  -145.123 | ... | u_crossbar.g_port[3].u_buffer.key_data[25]
+    final  | ... |     0.027 | ... |
+  [INFO FLW-0944] Clock arrival tile pins         12 pins  min 312.9  mean 332.0  max 342.7 ps (global-route estimate).
+  [INFO FLW-0944] Clock arrival top, before     8111 pins  min 531.3  mean 559.0  max 649.1 ps (global-route estimate).
+  [INFO FLW-0957] Clock balance again, taps: 2 delay buffers added, 8 taken away (24.0 ps each).
+  [INFO FLW-0957] Clock balance again, clock gates: 48 delay buffers added, 21 taken away (24.0 ps each).
+  [INFO FLW-0944] Clock arrival top, after      8111 pins  min 555.0  mean 575.8  max 609.6 ps (global-route estimate).
+  worst slack max -46.29
+  [INFO FLW-0952] 1648 delay buffers on 1469 hold endpoints; 0 of them without setup slack for the whole chain.
+  worst slack min 5.56
+  worst slack max -46.29
+
+The setup repair took 687 iterations, most of them at one scan input
+(``g_tile[7].tile_rst_n/SI``, -21.6 ps), and ended at +0.03 ps. The second
+balance then cost 46 ps of setup: it moves the clocks after the repair. The
+hold chains this time found setup slack for every chain and left setup
+where it was, with hold at +5.6 ps against R8's -18.7 ps. R9's paths have
+not been read yet. The order of the two is a choice between a setup repair
+on unbalanced clocks and the crash of C5's first attempt (EST-0104); the
+ECO round on the routed database repairs setup with the final clocks.

@@ -14,7 +14,8 @@
 #   taps: each half of the west and east strips, each column's share of the
 #   north and south bands, with registers and clock gates on taps of their
 #   own. Each tap is a buffer at its sinks' centre, fed by a repeated chain
-#   from the trunk (west strip) or the root (the rest). The tree builder then
+#   from the trunk (west strip), the east level-1 buffer (east strip) or the
+#   root (the rest). The tree builder then
 #   builds a tree below each tap and below each clock gate, and nothing
 #   above them.
 #
@@ -25,6 +26,10 @@
 #   delay buffers until the mean arrival of its registers meets the target;
 #   each clock-gate tap until its latest clock gate's registers meet it, and
 #   then each clock gate until its own registers meet it.
+#
+# rebalance
+#   The same on global-route parasitics, at global routing, taking delay
+#   buffers away from late taps and clock gates as well as adding them.
 #
 # Positions are in um, times in ps at the slow corner, with placement
 # estimates of the wires.
@@ -266,6 +271,12 @@ proc pcu_ct::build {} {
     # H-tree
     foreach x1 [list $xa $xb] columns {{0 1} {2 3}} {
         set level1 [chain $root [list [list $xr $yc] [list $x1 $yc]] level1]
+        # The east strip's taps branch off the east level-1 buffer: from the
+        # root they took four buffers and came out 50 ps after the target
+        # under global-route parasitics (R8)
+        if {$x1 == $xb} {
+            set east_taps [stage $level1 tap_root $xb $yc $node_cell]
+        }
         foreach row {0 1 2} {
             set y2 [expr {[lindex $ys $row] - $below}]
             set level2 [chain $level1 [list [list $x1 $yc] [list $x1 $y2]] level2]
@@ -354,8 +365,8 @@ proc pcu_ct::build {} {
                 set source $west_taps
             }
             e_* {
-                set path [list [list $xr $yc] [list $tx $yc] [list $tx $ty]]
-                set source $root_taps
+                set path [list [list $xb $yc] [list $tx $yc] [list $tx $ty]]
+                set source $east_taps
             }
             c* {
                 set path [channel_path $tx $ty]
@@ -586,10 +597,10 @@ proc pcu_ct::driver_input {net} {
     return [pin [$driver getInst] in]
 }
 
-proc pcu_ct::spread {label times} {
+proc pcu_ct::spread {label times {wires "placement wires"}} {
     set times [lsort -real $times]
-    utl::info FLW 944 [format "Clock arrival %-14s %5d pins  min %6.1f  mean %6.1f  max %6.1f ps (slow corner, placement wires)." \
-        $label [llength $times] [lindex $times 0] [mean $times] [lindex $times end]]
+    utl::info FLW 944 [format "Clock arrival %-14s %5d pins  min %6.1f  mean %6.1f  max %6.1f ps (slow corner, %s)." \
+        $label [llength $times] [lindex $times 0] [mean $times] [lindex $times end] $wires]
 }
 
 # The tree builder's copies of clock gates get no tree below them. Those
@@ -745,4 +756,202 @@ proc pcu_ct::balance {} {
     }
     spread "top registers" $times
     return $target
+}
+
+# ----------------------------------------------------------------------------
+# Balance again on global-route parasitics
+# ----------------------------------------------------------------------------
+# The balance runs on placement estimates and only adds delay. Under the
+# global router's parasitics some groups come out late (R8: the crossbar's
+# port buffers, about 50 ps), which no added buffer mends. rebalance
+# measures every tap and clock gate again, as balance does, and takes delay
+# buffers away from a late one as well as adding them to an early one. It
+# runs in a later session than build, so it finds the taps, the tile pins
+# and the delay buffers by name in the database.
+
+# Global router's estimate after a change: the changed nets are placed and
+# routed incrementally
+proc pcu_ct::update_routed {} {
+    estimate_parasitics -global_routing
+    sta::worst_slack_cmd max
+}
+
+proc pcu_ct::recover {} {
+    variable taps
+    variable leaves
+    set taps {}
+    set leaves {}
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {[regexp {^pcu_clk_tap_(\w+_(reg|icg))$} [$net getName] -> group]} {
+            dict set taps $group [$net getName]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set pin [$inst findITerm clk]
+            if {$pin ne "NULL" && [pcu_clock_root $pin] eq "clk"} {
+                lappend leaves $pin
+            }
+        }
+    }
+    if {![dict size $taps] || ![llength $leaves]} {
+        utl::error FLW 956 "No clock taps ([dict size $taps]) or tile clock pins ([llength $leaves]) found."
+    }
+}
+
+# Delay buffers in a row ahead of an input pin, nearest first
+proc pcu_ct::pads_before {iterm} {
+    set pads {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match pcu_clk_pad_* [$inst getName]]} {
+            break
+        }
+        # A pad that also drives other sinks is not taken away
+        set sinks 0
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                incr sinks
+            }
+        }
+        if {$sinks > 1} {
+            break
+        }
+        lappend pads $inst
+        set net [[pin $inst in] getNet]
+    }
+    return $pads
+}
+
+# Takes count delay buffers away from ahead of an input pin
+proc pcu_ct::unpad {iterm count} {
+    set removed 0
+    foreach inst [lrange [pads_before $iterm] 0 [expr {$count - 1}]] {
+        set in_net [[pin $inst in] getNet]
+        set out_net [[pin $inst out] getNet]
+        set sinks {}
+        foreach other [$out_net getITerms] {
+            if {[$other isInputSignal]} {
+                lappend sinks $other
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach other $sinks {
+            $other disconnect
+            $other connect $in_net
+        }
+        odb::dbNet_destroy $out_net
+        incr removed
+    }
+    return $removed
+}
+
+# items as for settle; one round of changes towards the target both ways
+proc pcu_ct::resettle {items label} {
+    variable per_pad
+    set changes {}
+    foreach item $items {
+        lassign $item iterm measure target
+        set target [{*}$target]
+        set now [{*}$measure]
+        if {$now eq ""} {
+            continue
+        }
+        set count [expr {int(round(($target - $now) / $per_pad))}]
+        if {$count != 0} {
+            lappend changes [list $iterm $count]
+        }
+    }
+    set added 0
+    set removed 0
+    global_route -start_incremental
+    foreach change $changes {
+        lassign $change iterm count
+        if {$count > 0} {
+            pad $iterm $count
+            incr added $count
+        } else {
+            incr removed [unpad $iterm [expr {-$count}]]
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    update_routed
+    utl::info FLW 957 [format "Clock balance again, %s: %d delay buffers added, %d taken away (%.1f ps each)." $label $added $removed $per_pad]
+}
+
+proc pcu_ct::rebalance {} {
+    variable taps
+    variable leaves
+    variable per_pad 24.0
+    recover
+    set block [ord::get_db_block]
+    update_routed
+    set times {}
+    foreach iterm $leaves {
+        lappend times [arrival $iterm]
+    }
+    spread "tile pins" $times "global-route estimate"
+    set target [expr {[mean $times] + $::env(PCU_TILE_CLOCK_LATENCY)}]
+    utl::info FLW 945 [format "Clock target of the top's registers %.1f ps: tile pins plus %.1f ps in the tile." $target $::env(PCU_TILE_CLOCK_LATENCY)]
+    rebalance_spread before
+
+    # Taps, then the clock gates below them and the copies
+    set items {}
+    set gates {}
+    dict for {group name} $taps {
+        set net [$block findNet $name]
+        if {[string match *_icg $group]} {
+            set measure [list pcu_ct::latest_gate $net]
+            foreach item [below $net 0] {
+                if {[lindex $item 0] eq "gate"} {
+                    lappend gates [lindex $item 1]
+                }
+            }
+        } else {
+            set measure [list pcu_ct::group_mean $net]
+        }
+        lappend items [list [driver_input $net] $measure [list pcu_ct::const $target]]
+    }
+    resettle $items taps
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {[string match ICG* [[$inst getMaster] getName]] && $clock_pin ni $gates
+            && [pcu_clock_root $clock_pin] eq "clk"} {
+            lappend gates $clock_pin
+        }
+    }
+    set items {}
+    foreach iterm $gates {
+        set gated [[[$iterm getInst] findITerm GCLK] getNet]
+        lappend items [list $iterm [list pcu_ct::group_mean $gated] [list pcu_ct::const $target]]
+    }
+    resettle $items "clock gates"
+    rebalance_spread after
+    return $target
+}
+
+proc pcu_ct::rebalance_spread {label} {
+    variable taps
+    set block [ord::get_db_block]
+    set times {}
+    dict for {group name} $taps {
+        foreach item [below [$block findNet $name] 1] {
+            lappend times [arrival [lindex $item 1]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match clone_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+            foreach item [below [[$inst findITerm GCLK] getNet] 1] {
+                lappend times [arrival [lindex $item 1]]
+            }
+        }
+    }
+    spread "top, $label" $times "global-route estimate"
 }

@@ -10,13 +10,26 @@
 # buffers in front of its own pin (flow/lib/hold.tcl).
 
 source $::env(PCU_ROOT)/flow/lib/hold.tcl
+source $::env(PCU_ROOT)/flow/pcu_top/clock_tree.tcl
 
 # The chains are made in the database directly, so the global router must
 # be in incremental mode to learn of their nets; without it, the detailed
 # placement that follows crashed in the router's callback (R6, signal 11 in
 # grt::GlobalRouter::addDirtyNet).
+#
+# After the setup repair, the clock tree is balanced again on the router's
+# parasitics (clock_tree.tcl, pcu_ct::rebalance), and the hold chains follow
+# the balanced clock. With the balance first, the setup repair stopped on
+# "[ERROR EST-0104] inconsistent parasitics state" (run C5).
 proc ::repair_timing_helper {args} {
     log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    # The project's constraints, as after the clock tree (cts.tcl); they also
+    # give the clock arrival that the balance measures
+    set ::clock_tree_built 1
+    read_sdc $::env(PCU_SDC)
+    pcu_ct::rebalance
+    estimate_parasitics -global_routing
+    report_worst_slack -max
     global_route -start_incremental
     pcu_hold_stragglers BUFx2_ASAP7_75t_R 12.0 $::env(HOLD_SLACK_MARGIN)
     detailed_placement
