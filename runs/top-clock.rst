@@ -306,3 +306,30 @@ pins came out up to 8 ps later than on R7's database (342.7 ps against 335.0 ps)
 the east level-1 buffer loaded by the new tap buffer; with the tile's own
 latency of up to 265 ps this puts the tiles' latest registers near 608 ps,
 over the 595 ps limit.
+
+Flat measurement at global routing (R9)
+=======================================
+
+``make clock-levels`` (func mode, SS and FF) on the routed tile and on a
+netlist and SPEF written from R9's global-routing database with the router's
+parasitic estimate, as for R7 and R8 (not extraction)::
+
+  clock_levels func  slow    clk insertion  607.2 skew   80.3  FAIL
+  clock_levels func  fast    clk insertion  409.9 skew   82.8  PASS
+
+=================  ==================  ==================  ==================
+Figure             R8, SS              R9, SS              R9, FF
+=================  ==================  ==================  ==================
+Insertion          633.3 ps            607.2 ps            409.9 ps
+Skew               110.6 ps            80.3 ps             82.8 ps
+Tiles' registers   522.8 to 584.0 ps   526.9 to 596.0 ps   346.4 to 402.8 ps
+Top's registers    528.2 to 633.3 ps   552.1 to 607.2 ps   327.2 to 409.9 ps
+Top's spread       105.1 ps            55.1 ps             82.7 ps
+=================  ==================  ==================  ==================
+
+Skew meets its limit at SS and FF on this estimate; insertion misses by
+12.2 ps at SS. The latest register is still in the crossbar's port buffers
+(``u_crossbar.g_port[0].u_buffer.g_store[0].stored[28]``, 607.2 ps; 304 of
+the top's registers lie after the tiles' latest), and the tiles' own latest
+is at 596.0 ps (``g_tile[3]``), since their pins now come up to 342.7 ps. The
+typical corner and shift mode were not run on R9.

@@ -15,33 +15,38 @@ the SS corner (0.63 V, 100 C).
 
 The block is **not signed off**. The culling tile is routed to GDS and
 signed off on its own (`signoff run signoff/pcu_tile.toml` gives SIGNOFF
-PASS, run S3). The top level is placed and has the planned clock tree (a
+PASS, runs S3 and S4). The top level is placed, has the planned clock tree (a
 hand-built trunk and H-tree to the tile pins, with taps for its own
-registers, run C3) and is routed globally (run R7, record "Top routing");
-its detailed routing, GDS and sign-off run are the open work. The RTL is
-frozen at commit `61cb8f7` (section 15 of the specification): later RTL
-changes need a reason from a report, a review or a failing test.
+registers, runs C4 and C5) and is routed globally (runs R8 and R9, record
+"Top routing"); R8's detailed routing stalled at 19 violations and was
+stopped, so the top's detailed routing, GDS and full sign-off run are the
+open work. The sign-off
+command's RTL, bench, coverage, mutant, crossing, equivalence, structure,
+macro and level checks pass on the top's global-routing database (partial
+runs, not a sign-off). The RTL is frozen at commit `61cb8f7` (section 15 of
+the specification): later RTL changes need a reason from a report, a review
+or a failing test.
 
 ## Status
 
 The table below gives each target against the figure measured so far, with
 the run that produced it (records in `runs/`). Figures are from the flow and
 sign-off configurations of commit `97f0b3a`, except the top's clock-tree and
-routing figures (runs C3 and R7), which are from commits `6925f64` and
-`91f28a3`.
+routing figures (runs C4, R8: commit `92a397d`; C5, R9: commit `17cb75f`) and the top's partial
+sign-off runs (commits `92a397d` to `f293351`, record "Top sign-off").
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -0.2 ps functional at placement, -19.2 ps after its clock tree (estimate), +0.06 ps after setup repair at global routing | S1, P5, C3, R3 |
-| Hold at FF | WNS >= 0 | tile +5.5 ps; top +8.9 ps at global routing with delay chains, setup then -73.2 ps at SS (not routed in detail) | S1, R7 |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -0.2 ps functional at placement, +0.03 ps after setup repair at global routing, then -46.3 ps after the second clock balance (R9) | S1, P5, R9 |
+| Hold at FF | WNS >= 0 | tile +5.5 ps; top +5.6 ps at global routing with delay chains (R9, not routed in detail; R8 -18.7 ps) | S1, R9 |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload) |
 | Bench | every run passes | 11 of 11 runs, about 20 s | `--only bench` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | `--only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | top 28 and 17; tile 28 and 20 | `--only mutants`, S2 |
-| Cells, all levels | about 400,000 | 443,779 after the top's tree (12 x 31,831 + 61,807); 383,208 at placement (12 x 27,922 + 48,144) | S1, P5, C3 |
-| Top cells | specification figure 36,000 | 48,144 placed, 61,807 after the tree (7,184 hold buffers) | P5, C3 |
+| Cells, all levels | about 400,000 | 443,395 after the top's tree (12 x 31,831 + 61,423); 383,208 at placement (12 x 27,922 + 48,144) | S1, P5, C4 |
+| Top cells | specification figure 36,000 | 48,144 placed, 61,423 after the tree (6,964 hold buffers) | P5, C4 |
 | SLVT share | at most 35% per level | tile 0.4%, top 0.5% | `make vt-share` |
-| Skew, insertion (flat) | 100 ps, 595 ps | planned tree, top at global routing (router estimate) with the routed tile: 127.6 ps and 651.3 ps at SS, skew 129.4 ps at FF (missed, by outliers among the top's registers; tiles within 72 ps); stock tree C1: 129.1 ps and 639.5 ps | `make clock-levels` on R7 |
+| Skew, insertion (flat) | 100 ps, 595 ps | planned tree with a second balance at global routing, top at global routing (router estimate) with the routed tile: skew 80.3 ps at SS and 82.8 ps at FF (met), insertion 607.2 ps at SS (missed by 12.2 ps); R8 had 110.6 ps and 633.3 ps | `make clock-levels` on R9 |
 | Flat timing | met at every corner | func SS -30.6 ps (stall into g_tile[3]), FF hold -0.6 ps (missed); shift mode not timed | `make flat-timing`, same inputs |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top not run | S1 |
 | DRC, LVS | clean | tile clean; top not run | S1 |
@@ -97,14 +102,15 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top is not routed in detail. Its planned clock tree is built (run C3).
-  The flow's hold repair did not converge at global routing (R3 to R5), so
-  hold there is done by delay chains of the project's own; in R7 they met
-  hold but cost 73.2 ps of setup on the key data paths, and they are now
-  placed where the path has setup slack. Flat clock skew and insertion miss
-  their limits through outliers among the top's registers (record "Top
-  clock tree"). The top's GDS, views, drop analysis, sign-off run and the
-  flat checks on its final netlist are still to come.
+- The top is not routed in detail. Its planned clock tree (runs C4, C5) is
+  balanced a second time at global routing on the router's parasitics; on
+  that estimate (R9) flat skew meets its limit at SS and FF and insertion
+  misses by 12.2 ps at SS (record "Top clock tree"). The detailed routing of
+  R8 came down to 19 violations and stalled there; R9 is not yet routed in
+  detail. The top's GDS, views, drop analysis, full sign-off run and the flat
+  checks on its final netlist are still to come; partial sign-off runs on a
+  global-routing database pass the checks that need no routed wires (record
+  "Top sign-off").
 - Two tile mutants survive. One (a sign copy in the corner-11 step) changes
   no output for any input; the other adds 2 to a squared gradient and needs a
   side that misses the cutoff by one or two units, which no test builds yet.
@@ -113,7 +119,7 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   command times both modes itself.
 - The top's own cell count is above its specification figure of 36,000; most
   of it is the projection unit's FP24 datapath, and the hold buffers of the
-  present tree add 7,184.
+  clock tree add 6,964 (C4) or 5,072 (C5).
 - `pcu_fp24_mul` holds a rounding path (the significand rounding up to 4)
   that no input reaches. Two of the 30 drawn top mutants and three of the 20
   control mutants survive, in the tile's adder, the range-cull status
