@@ -115,3 +115,13 @@ export POST_CTS_TCL           = $(PCU_ROOT)/flow/pcu_top/cts.tcl
 # (grt.tcl), since the flow's hold repair did not converge there
 export PRE_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/pcu_top/grt.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# Signal pins move clear of the M6 supply straps at the die edge, global
+# routing runs again, and setup is repaired on it (drt_pre.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(PCU_ROOT)/flow/pcu_top/drt_pre.tcl
+# R8 reached 19 violations at iteration 5 and stayed there; the iterations
+# are bounded so that a stalled run ends with its database
+export DETAILED_ROUTE_END_ITERATION = 20
