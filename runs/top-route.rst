@@ -207,3 +207,83 @@ where it was, with hold at +5.6 ps against R8's -18.7 ps. R9's paths have
 not been read yet. The order of the two is a choice between a setup repair
 on unbalanced clocks and the crash of C5's first attempt (EST-0104); the
 ECO round on the routed database repairs setup with the final clocks.
+
+R8's stall, diagnosed
+=====================
+
+R8's last 19 violations (its DRC report at iteration 15 of the stalled run,
+``5_route_drc.rpt-15``) were all on M6 at the die's west and east edges,
+between a signal pin and a supply strap::
+
+  violation type: Metal Spacing
+      srcs: net:gin_data[266] net:VSS
+      bbox = (0.0000, 125.1270) - (0.1310, 125.1840) on Layer M6
+  violation type: Short
+      srcs: net:gin_data[135] net:VSS
+      bbox = (0.0000, 151.8390) - (0.1070, 151.8400) on Layer M6
+
+The M6 straps (0.288 um wide, a VDD and VSS pair every 5.4 um) run to both
+edges, and the pin placer does not see them: of the 200 signal pins on M6,
+17 sit within the wide-metal spacing (0.072 um, with the end-of-line keep-out)
+of a strap, two of them overlapping it. Detailed routing cannot move a pin,
+so no iteration could remove them.
+
+R10, pins moved and a new global routing before detailed routing
+==================================================================
+
+R10 is R9's database with a step of its own before detailed routing
+(``flow/pcu_top/drt_pre.tcl``, the flow's PRE_DETAIL_ROUTE_TCL hook):
+
+- every signal pin within 0.12 um of a supply shape of its layer moves to the
+  nearest track of that layer on its edge that clears the straps and keeps
+  two tracks from other pins; 19 pins moved, by 0.06 to 3.4 um;
+- pin access and global routing run again for the whole design;
+- each moved pin must meet a guide of its net on its layer, or the step fails;
+- setup is repaired on the new routing's estimate.
+
+The guide test failed twice before the step worked, and both failures were
+real: an incremental routing in a new session left the moved pins' guides
+where they were (15 of 19 outside their guides), and with the pins' shapes
+moved the router still followed the access points that pin access had given
+the old pins at global routing (1 of 19 outside). The step now makes new
+pins, runs pin access again, and tests overlap, since a pin can straddle two
+routing cells of which the guide covers one.
+
+Global routing from scratch gave different timing from R9's own (same cells
+and clock tree)::
+
+  PCU-PIN: 19 pins moved clear of the supply straps
+  PCU-DRT: before repair
+  worst slack max -177.14
+  worst slack min -37.62
+      final |  7 | 173 | 19 | 0 | 7 | +0.0% |    5.377 | ...
+  PCU-DRT: after repair
+  worst slack max -80.82
+  worst slack min -37.62
+
+The repair reached +5.4 ps on its own estimate, but after the detailed
+placement of the resized cells and the incremental routing of their nets
+the estimate read -80.8 ps; those paths have not been read. Hold at the
+fast corner is -37.6 ps against R9's +5.6 ps, with the same delay chains.
+Global-routing estimates of this design move by tens of picoseconds from
+one routing to the next; the repair that counts is the ECO round on the
+extracted database.
+
+Detailed routing at 14 threads, violations after each iteration::
+
+  iteration 0   26,675   (32 min)
+  iteration 1    5,787   (51 min)
+  iteration 2    5,099   (27 min)
+  iteration 3      465   (17 min)
+  iteration 4      112   (11 min)
+  iteration 5        5
+  iteration 6        2
+  iteration 7        2
+  iteration 8        0   (stubborn tiles)
+  [INFO DRT-0198] Complete detail routing.
+  [INFO ANT-0002] Found 0 net violations.
+  [INFO ANT-0001] Found 0 pin violations.
+
+Detailed routing took 2 h 36 min and the stage 3 h 01 min with the step
+before it (17 min), at a peak of 30.3 GB. The top is routed with no
+violation and no antenna violation.

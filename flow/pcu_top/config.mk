@@ -41,6 +41,8 @@ export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export ADDITIONAL_LEFS = $(PCU_TILE_RESULTS)/pcu_tile.lef
+# The tile's layout, merged into the top's GDS
+export ADDITIONAL_GDS  = $(PCU_TILE_RESULTS)/6_final.gds
 export LIB_FILES      += $(PCU_TILE_RESULTS)/pcu_tile_slow.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PCU_TILE_RESULTS)/pcu_tile_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PCU_TILE_RESULTS)/pcu_tile_fast.lib
