@@ -6,39 +6,46 @@ Each row is one flow run that decided something. Timing is at the SS corner
 with 5% derate and 30 ps uncertainty, from the flow's own report at the
 stage given. Overflow and DRC columns stay empty until routing.
 
-=====  ========  ==========================  =========  ==========  =========  ========  ===  ======  ==============
-Run    Level     Change                      Stage      WNS (ps)    TNS (ps)   Hold FF   OF   DRC     Cells / area
-=====  ========  ==========================  =========  ==========  =========  ========  ===  ======  ==============
-T1     pcu_tile  first RTL, 7 stages         3_place    -323.7      -6,739     n/a       -    -       36,524 synth
-T2     pcu_tile  9-stage RTL                 3_place    +11.6       0          -2.6      -    -       27,922 / 3,945 um2
-T2     pcu_tile  same run, clock tree        4_cts      -6.4        -9.9       +9.8      -    -       31,627 / 4,327 um2
-P1     top       first top placement         3_3 gp     failed      -          -         -    -       GPL-0305
-P2     pcu_top   12 tiles, 4 x 3 array       3_place    -59.9       -1,145     -2.6      -    -       48,687 / 6,824 um2
-T3     pcu_tile  T2 routed                   6_final    -11.9       -18.2      +3.6      0    0       31,831 / 4,343 um2
-T3     pcu_tile  same, after ECO round 1     6_final    +4.9        0          +3.8      0    0       31,831 / 4,343 um2
-S1     pcu_tile  sign-off run on T3          signoff    +10.1       0          +5.5      -    0       31,832 placed
-S2     pcu_tile  S1 with mutant tests        signoff    +10.1       0          +5.5      -    0       31,832 placed
-S3     pcu_tile  full run, SIGNOFF PASS      signoff    +10.1       0          +5.5      -    0       31,832 placed
-S4     pcu_tile  S3 again, same inputs       signoff    +10.1       0          +5.5      -    0       SIGNOFF PASS
-P3     pcu_top   reset register per tile     3_place    -535.7      -14,323    -2.5      -    -       49,524 / 6,903 um2
-P4     pcu_top   west strip 45%, dens. 0.65  3_place    -89.9       -760       -2.5      -    -       48,640 / 6,821 um2
-P5     pcu_top   key_pop fixed in east       3_place    -64.5 (a)   -5,083     -2.5      -    -       48,144 / 6,778 um2
-C1     pcu_top   clock tree on P5            4_cts      -16.7       -18.8      +7.3      -    -       61,734 / 8,178 um2
-R1     pcu_top   global route of C1          5_1_grt    +0.5 (grt)  -          -54.2     0    -       stopped in hold repair
-C2     pcu_top   hand-built tree on P5       4_cts      -53.6       -160.8     +6.7      -    -       61,926 / 8,185 um2
-C3     pcu_top   C2, copied gates balanced   4_cts      -19.2       -20.5      +6.7      -    -       61,807 / 8,176 um2
-R3     pcu_top   global route of C3          5_1_grt    +0.1 (grt)  -          -23.8     0    -       stopped in hold repair
-R7     pcu_top   C3, chains in incremental   5_1_grt    -73.2 (grt) -          +8.9      0    -       chains on key data paths
-C4     pcu_top   channel taps, copies' own   4_cts      -35.6       -59.2      +1.8      -    -       61,423 / 8,158 um2
-R8     pcu_top   global route of C4          5_1_grt    -44.0 (grt) -337.2     -18.7     0    -       chains moved by legalisation
-R8     pcu_top   detailed route of R8        5_2_route  -           -          -         0    19      stopped in iteration 7
-C5     pcu_top   east taps from level 1      4_cts      -           -          -         -    -       5,072 hold buffers
-R9     pcu_top   global route of C5, 2nd bal 5_1_grt    -46.3 (grt) -          +5.6      0    -       clock spread 55 ps (est.)
-=====  ========  ==========================  =========  ==========  =========  ========  ===  ======  ==============
+===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
+Run  Level     Change                      Stage      WNS (ps)     TNS (ps)  Hold FF  OF  DRC  Cells / area
+===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
+T1   pcu_tile  first RTL, 7 stages         3_place    -323.7       -6,739    n/a      -   -    36,524 synth
+T2   pcu_tile  9-stage RTL                 3_place    +11.6        0         -2.6     -   -    27,922 / 3,945 um2
+T2   pcu_tile  same run, clock tree        4_cts      -6.4         -9.9      +9.8     -   -    31,627 / 4,327 um2
+P1   top       first top placement         3_3 gp     failed       -         -        -   -    GPL-0305
+P2   pcu_top   12 tiles, 4 x 3 array       3_place    -59.9        -1,145    -2.6     -   -    48,687 / 6,824 um2
+T3   pcu_tile  T2 routed                   6_final    -11.9        -18.2     +3.6     0   0    31,831 / 4,343 um2
+T3   pcu_tile  same, after ECO round 1     6_final    +4.9         0         +3.8     0   0    31,831 / 4,343 um2
+S1   pcu_tile  sign-off run on T3          signoff    +10.1        0         +5.5     -   0    31,832 placed
+S2   pcu_tile  S1 with mutant tests        signoff    +10.1        0         +5.5     -   0    31,832 placed
+S3   pcu_tile  full run, SIGNOFF PASS      signoff    +10.1        0         +5.5     -   0    31,832 placed
+S4   pcu_tile  S3 again, same inputs       signoff    +10.1        0         +5.5     -   0    SIGNOFF PASS
+P3   pcu_top   reset register per tile     3_place    -535.7       -14,323   -2.5     -   -    49,524 / 6,903 um2
+P4   pcu_top   west strip 45%, dens. 0.65  3_place    -89.9        -760      -2.5     -   -    48,640 / 6,821 um2
+P5   pcu_top   key_pop fixed in east       3_place    -64.5 (a)    -5,083    -2.5     -   -    48,144 / 6,778 um2
+C1   pcu_top   clock tree on P5            4_cts      -16.7        -18.8     +7.3     -   -    61,734 / 8,178 um2
+R1   pcu_top   global route of C1          5_1_grt    +0.5 (grt)   -         -54.2    0   -    stopped in hold repair
+C2   pcu_top   hand-built tree on P5       4_cts      -53.6        -160.8    +6.7     -   -    61,926 / 8,185 um2
+C3   pcu_top   C2, copied gates balanced   4_cts      -19.2        -20.5     +6.7     -   -    61,807 / 8,176 um2
+R3   pcu_top   global route of C3          5_1_grt    +0.1 (grt)   -         -23.8    0   -    stopped in hold repair
+R7   pcu_top   C3, chains in incremental   5_1_grt    -73.2 (grt)  -         +8.9     0   -    chains on key data paths
+C4   pcu_top   channel taps, copies' own   4_cts      -35.6        -59.2     +1.8     -   -    61,423 / 8,158 um2
+R8   pcu_top   global route of C4          5_1_grt    -44.0 (grt)  -337.2    -18.7    0   -    chains moved by legalisation
+R8   pcu_top   detailed route of R8        5_2_route  -            -         -        0   19   stopped in iteration 7
+C5   pcu_top   east taps from level 1      4_cts      -            -         -        -   -    5,072 hold buffers
+R9   pcu_top   GR of C5, second balance    5_1_grt    -46.3 (grt)  -         +5.6     0   -    clock spread 55 ps (est.)
+R10  pcu_top   R9, pins moved, GR again    drt_pre    -80.8 (grt)  -         -37.6    0   -    19 pins moved, setup repair
+R10  pcu_top   detailed route of R10       5_2_route  -            -         -        0   0    9 iterations, 2 h 36 min
+R10  pcu_top   same, final report          6_final    -12.9        -83.6     -25.9    0   0    63,654 cells, IR 1.70/1.91%
+S5   pcu_top   first full run of the top   signoff    -12.9        -         -27.2    -   (b)  SIGNOFF FAIL (b)
+===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by
 case analysis. The worst functional path is -0.2 ps.
 
+(b) See the record "Top sign-off" for each group's verdict.
+
 Records: ``tile-placement.rst``, ``top-placement.rst``, ``sizing.rst``,
 ``projection-timing.rst``, ``tile-route.rst``, ``tile-signoff.rst``,
 ``top-clock.rst``, ``top-route.rst``, ``top-signoff.rst``.
+

@@ -333,3 +333,45 @@ Skew meets its limit at SS and FF on this estimate; insertion misses by
 the top's registers lie after the tiles' latest), and the tiles' own latest
 is at 596.0 ps (``g_tile[3]``), since their pins now come up to 342.7 ps. The
 typical corner and shift mode were not run on R9.
+
+Flat measurement on the routed top (R10)
+========================================
+
+``make clock-levels`` on the final netlists and extracted SPEF of the routed
+tile and of the routed top R10 (C5's tree, R9's second balance, routed in
+detail; before its ECO round), every mode and corner::
+
+  clock_levels func  slow    clk insertion  610.1 skew   68.3  cfg_clk insertion  194.0 skew   25.6  FAIL
+  clock_levels func  fast    clk insertion  407.4 skew   83.5  cfg_clk insertion  115.2 skew   18.8  PASS
+  clock_levels func  typical clk insertion  482.5 skew   75.5  cfg_clk insertion  143.0 skew   21.2  PASS
+  clock_levels shift slow    clk insertion  610.1 skew   61.2  ...  FAIL
+  clock_levels shift fast    clk insertion  407.1 skew   75.8  ...  FAIL
+  clock_levels shift typical clk insertion  482.5 skew   70.3  ...  FAIL
+
+=================  ==================  ==================  ==================
+Figure             R10, SS             R10, TT             R10, FF
+=================  ==================  ==================  ==================
+Insertion          610.1 ps            482.5 ps            407.4 ps
+Skew               68.3 ps             75.5 ps             83.5 ps
+Tiles' registers   541.7 to 597.1 ps   (not listed)        361.1 to 405.5 ps
+Top's registers    545.6 to 610.1 ps   406.9 to 482.5 ps   323.9 to 407.4 ps
+=================  ==================  ==================  ==================
+
+Skew meets its limit of 100 ps in every mode at every corner on the
+extracted design. Insertion misses its 595 ps limit at SS by 15.1 ps: the
+latest register is a tile's reset register in a channel cluster
+(``g_tile[11].tile_rst_n``, 610.1 ps), then the colour band's first stage
+(``u_color.stage1_data[129]``, 600.8 ps); 249 of the top's registers come
+after the tiles' latest (597.1 ps, ``g_tile[9]``), and the tiles' own latest
+registers are themselves 2.1 ps over the limit. Shift mode fails for the
+reason given in the README (with ``scan_en`` at 1 OpenSTA passes no edge
+through the clock gates, so 45,861 of 47,648 registers have no clock); its
+figures cover the registers that do.
+
+Insertion needs the common part of the tree faster, since the tiles' own
+latest registers already sit at the limit and the top's registers are
+balanced to the tiles. A non-default rule
+of double width is not legal in this kit (the width tables of M4 to M7 allow
+0.024/0.032 um and then 0.12/0.16 um), so the choices are double spacing on
+the trunk and H-tree, the wide widths of the table on those few nets, or
+fewer stages in the trunk.

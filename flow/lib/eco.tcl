@@ -47,6 +47,10 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 set setup_margin [expr {[info exists ::env(PCU_ECO_SETUP_MARGIN)] ? $::env(PCU_ECO_SETUP_MARGIN) : 5}]
 set hold_margin  [expr {[info exists ::env(PCU_ECO_HOLD_MARGIN)] ? $::env(PCU_ECO_HOLD_MARGIN) : 5}]
+# Slew and capacitance to Liberty's limits first: the top's routed database
+# R10 had 217 pins over 320 ps of slew at SS and one output over its
+# capacitance (record "Top sign-off", run S5)
+repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
 # Hold repair has a budget of buffers, which it ends with an error, and the
 # endpoints it leaves get delay buffers of their own (hold.tcl)
