@@ -2,7 +2,8 @@
 Top sign-off
 ==============
 
-The top has no full sign-off run yet: it is not routed in detail. Partial
+The first sections cover partial runs on a global-routing database; the
+first full run on the routed top, S5, follows them. Partial
 runs of the sign-off command (``--only``, which is no sign-off) ran on the
 global-routing database of R8 in place of the final one, through a copy of
 ``signoff/pcu_top.toml`` whose ``odb`` pointed at ``5_1_grt.odb``. They
@@ -66,3 +67,69 @@ the power grid that the final report's global connection has not yet tied.
 They were not judged. The tile's sign-off was run again (S4) into the folder
 that the levels check reads, on the same inputs as S3, with the same verdict
 (SIGNOFF PASS, 27 passed).
+
+S5, first full run on the routed top
+====================================
+
+``signoff run signoff/pcu_top.toml -j 10 --record`` (sign-off configuration
+of commit ``955d7bb``) on R10's routed database and GDS (the tile's layout
+merged), before the top's ECO round. The run took 64 minutes, most of it in
+the DRC windows. The tool's lines::
+
+  PASS  lock, size, placement, design, structure, grid, crossings, equiv, parasitics
+  FAIL  electrical   1 of 13 items passed, 353 s
+        fail slew/func/SS: 217 pins over; worst _42424_/A 0.5408 ns (at most 0.32), _44763_/A2 0.5408 ns (at most 0.32)
+        fail capacitance/func/SS: 1 pins over; worst place16014/Y 93.01 fF (at most 92.16)
+        fail slew/func/TT: 129 pins over; ...  fail slew/func/FF: 108 pins over; ...
+        (the same in shift mode)
+  FAIL  slack        25 of 30 items passed, 362 s
+        fail setup/func/SS: -0.012902 ns (at least 0), u_project.beat[0]$_SDFFE_PN0P_/QN to
+        u_project.u_exponent_max.q[5]$_DFF_P_/D; 8 of 19573 endpoints miss, by 0.07455 ns in all
+        fail hold/func/TT: -0.005393 ns (at least 0), u_queue.entry[363]$_DFF_P_/QN to
+        u_project.u_phase70.q[36]$_DFF_P_/SI; 2 of 19380 endpoints miss
+        fail hold/func/FF: -0.027161 ns (at least 0), u_project.g_mul[2].u_mul.rows_s1[68]$_DFF_P_/QN to
+        u_color.stage1_valid$_DFF_P_/SI; 236 of 19380 endpoints miss, by 2.817 ns in all
+        (hold the same in shift mode)
+  PASS  corners, macros, bench, coverage, power, gatesim, lvs, routing, exceptions
+  FAIL  clocks       13 of 16 items passed, 1214 s
+        fail slew/func/TT: 99.268 ps (at most 60), u_project.u_phase30.q[77]$_DFF_P_/CLK; 55 of 8564 pins over
+        fail port_skew/func/FF/clk: 0.053356 ns (at most 0.05), u_color.stage1_data[129]$_DFF_P_/CLK
+        at 0.4071, mean 0.3537; 143 of 1131 port registers over
+        fail slew/shift/TT: 99.268 ps (at most 60), ...
+  PASS  constrained, sdc
+  FAIL  ir           0 of 2 items passed, 1528 s
+        fail drop/VDD: 2.8829 % (at most 2.25), 20.2 mV at clkbuf_leaf_1_u_sequencer.run_clk (3.726, 147.96)
+        fail drop/VSS: 2.6243 % (at most 2.25), 18.4 mV at pcu_clk_tap_s3_reg_49 (223.452, 100.17)
+  PASS  rtl, mutants
+  PASS  drc          3 of 3 items passed, 3813 s
+        note: the deck ran on 258 of the die's 1290 windows; --seed draws others
+        note: 112662 markers lie in 16 rules that stock blocks break too, and are not judged
+  PASS  levels, goals
+  SIGNOFF FAIL pcu_top (not signed off): 25 passed; failed: ir, slack, clocks, electrical;
+  not applicable: frozen, antenna, rebuilt, faults, record
+
+The run wrote the top's figures to ``runs/signoff.csv`` (setup slack
+-12.9 ps, hold slack -27.2 ps, 178.3 mW, 906,425 um of wire). The misses,
+read from the reports:
+
+- electrical: the slew misses are on signal nets of the broadcast register
+  and the projection unit driven by buffers that placement inserted; the
+  worst flat path (``make flat-timing``,
+  -101.1 ps at SS) runs through one of them, ``place15862`` (BUFx3, 80 fF,
+  359 ps) into ``g_tile[3]``. The ECO round did not repair slew; it now runs
+  ``repair_design`` before its timing repair.
+- slack: the setup misses (8 endpoints, 74.6 ps in all) and the hold misses
+  (236 endpoints at FF) are what the ECO round is for; it has not run on the
+  top, since its routing pass goes over the whole design (on the tile it
+  took 28 minutes against the detailed routing's 38, so on the top about
+  two hours); it was not started before this record.
+- clocks: the pin slew misses sit on leaf nets of the tree builder's trees
+  in the projection unit, and the port registers of the colour band are up
+  to 53.4 ps from the mean at FF; not yet worked on.
+- ir: the worst points are clock buffers at the west edge (x 3.7 um), west
+  of the first M8/M9 strap at 11.7 um, and a tap buffer in the south band.
+  The flow's own estimate on the same database gave 1.70% and 1.91%; the
+  difference between the two analyses has not been read.
+
+Each miss stands in ``signoff/pending``; with those rows the next run ends
+in SIGNOFF OPEN where nothing else fails.

@@ -11,47 +11,49 @@ register port and a pass-through color bus, over 12 copies of one hardened
 culling tile `pcu_tile` in a 4 x 3 window. The target is ASAP7 at 1.0 GHz at
 the SS corner (0.63 V, 100 C).
 
-![Placed top level: 4 x 3 tiles, west and east strips](runs/pcu_top_placed.png)
+![Routed top level (run R10): 4 x 3 tiles, west and east strips, power straps](runs/pcu_top_routed.png)
 
 The block is **not signed off**. The culling tile is routed to GDS and
 signed off on its own (`signoff run signoff/pcu_tile.toml` gives SIGNOFF
 PASS, runs S3 and S4). The top level is placed, has the planned clock tree (a
 hand-built trunk and H-tree to the tile pins, with taps for its own
-registers, runs C4 and C5) and is routed globally (runs R8 and R9, record
-"Top routing"); R8's detailed routing stalled at 19 violations and was
-stopped, so the top's detailed routing, GDS and full sign-off run are the
-open work. The sign-off
-command's RTL, bench, coverage, mutant, crossing, equivalence, structure,
-macro and level checks pass on the top's global-routing database (partial
-runs, not a sign-off). The RTL is frozen at commit `61cb8f7` (section 15 of
-the specification): later RTL changes need a reason from a report, a review
-or a failing test.
+registers, run C5), and is routed to GDS with no routing or antenna
+violation (run R10, record "Top routing"). Its first full sign-off run (S5,
+record "Top sign-off") ends in SIGNOFF FAIL: before the top's ECO round,
+slew, setup (-12.9 ps at SS) and hold (-27.2 ps at FF) miss, and so do the
+clock checks' pin slew and port skew; each miss stands in `signoff/pending`.
+The ECO round on the routed top (`make top-eco`) has not run yet. The RTL
+is frozen at commit `61cb8f7` (section 15 of the specification): later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Status
 
 The table below gives each target against the figure measured so far, with
 the run that produced it (records in `runs/`). Figures are from the flow and
-sign-off configurations of commit `97f0b3a`, except the top's clock-tree and
-routing figures (runs C4, R8: commit `92a397d`; C5, R9: commit `17cb75f`) and the top's partial
-sign-off runs (commits `92a397d` to `f293351`, record "Top sign-off").
+sign-off configurations of commit `97f0b3a`, except the top's figures: its
+routed database R10 and first full sign-off run S5 come from commit `955d7bb`
+(clock tree C5 and global routing R9 from `17cb75f`), and its flat checks ran
+on those same final netlists and SPEF.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -0.2 ps functional at placement, +0.03 ps after setup repair at global routing, then -46.3 ps after the second clock balance (R9) | S1, P5, R9 |
-| Hold at FF | WNS >= 0 | tile +5.5 ps; top +5.6 ps at global routing with delay chains (R9, not routed in detail; R8 -18.7 ps) | S1, R9 |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -12.9 ps routed and extracted, before its ECO round (8 endpoints) | S1, S5 |
+| Hold at FF | WNS >= 0 | tile +5.5 ps; top -27.2 ps at FF (236 endpoints) and -5.4 ps at TT, routed, before its ECO round | S1, S5 |
+| Slew, capacitance | Liberty's limits | tile met; top 217 pins over 320 ps at SS (worst 540.8 ps) and one output 0.9 fF over (missed, before its ECO round) | S1, S5 |
+| Clock pins, port skew | the sign-off command's clock checks | tile met; top clock-pin slew up to 99.3 ps at TT (55 pins over 60 ps), port registers up to 53.4 ps from their mean at FF (limit 50 ps) | S1, S5 |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload) |
 | Bench | every run passes | 11 of 11 runs, about 20 s | `--only bench` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | top 28 and 17; tile 28 and 20 | `--only mutants`, S2 |
-| Cells, all levels | about 400,000 | 443,395 after the top's tree (12 x 31,831 + 61,423); 383,208 at placement (12 x 27,922 + 48,144) | S1, P5, C4 |
-| Top cells | specification figure 36,000 | 48,144 placed, 61,423 after the tree (6,964 hold buffers) | P5, C4 |
-| SLVT share | at most 35% per level | tile 0.4%, top 0.5% | `make vt-share` |
-| Skew, insertion (flat) | 100 ps, 595 ps | planned tree with a second balance at global routing, top at global routing (router estimate) with the routed tile: skew 80.3 ps at SS and 82.8 ps at FF (met), insertion 607.2 ps at SS (missed by 12.2 ps); R8 had 110.6 ps and 633.3 ps | `make clock-levels` on R9 |
-| Flat timing | met at every corner | func SS -30.6 ps (stall into g_tile[3]), FF hold -0.6 ps (missed); shift mode not timed | `make flat-timing`, same inputs |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top not run | S1 |
-| DRC, LVS | clean | tile clean; top not run | S1 |
-| Scan shift | every chain shifts | tile chain of 3,257 flops shifts on its final netlist; the top's 17 chains shift on its clock-tree netlist with the tiles' final netlists (no final top netlist yet) | `make scan-shift-sim` |
-| Four-state reset | control outputs known after reset | known at both levels (same netlists) | `make four-state-sim` |
+| Mutants | 26 of 30, 14 of 20 control | top 28 and 17; tile 28 and 20 | S5, S2 |
+| Cells, all levels | about 400,000 | 445,638 routed (12 x 31,832 + 63,654) | S1, R10 |
+| Top cells | specification figure 36,000 | 48,144 placed, 63,654 routed (clock tree, hold buffers and repair) | P5, R10 |
+| SLVT share | at most 35% per level | tile 0.4%, top 1.0% | `make vt-share` on R10 |
+| Skew, insertion (flat) | 100 ps, 595 ps | routed and extracted: skew 68.3 ps SS, 75.5 ps TT, 83.5 ps FF (met); insertion 610.1 ps at SS (missed by 15.1 ps) | `make clock-levels` on R10 |
+| Flat timing | met at every corner | func SS setup -101.1 ps (broadcast into g_tile[3] through a net at 359 ps slew), FF hold -27.2 ps, TT hold -5.4 ps (missed); shift mode not timed | `make flat-timing` on R10 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top 2.88% VDD and 2.62% VSS (missed) | S1, S5 |
+| DRC, LVS | clean | tile clean; top clean (DRC on 258 of 1,290 windows, LVS traced to the cells' pins) | S1, S5 |
+| Scan shift | every chain shifts | tile chain of 3,257 flops and the top's 17 chains (3,764 flops through a tile) shift on the final netlists | `make scan-shift-sim` on R10 |
+| Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on R10 |
 
 ## Building and testing
 
@@ -102,15 +104,15 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top is not routed in detail. Its planned clock tree (runs C4, C5) is
-  balanced a second time at global routing on the router's parasitics; on
-  that estimate (R9) flat skew meets its limit at SS and FF and insertion
-  misses by 12.2 ps at SS (record "Top clock tree"). The detailed routing of
-  R8 came down to 19 violations and stalled there; R9 is not yet routed in
-  detail. The top's GDS, views, drop analysis, full sign-off run and the flat
-  checks on its final netlist are still to come; partial sign-off runs on a
-  global-routing database pass the checks that need no routed wires (record
-  "Top sign-off").
+- The top is routed to GDS (R10) and its first full sign-off run (S5) fails
+  on slew, setup, hold, the clock checks' pin slew and port skew, and static
+  drop. The ECO round on the routed top (`make top-eco`, which now repairs
+  slew and capacitance before timing) has not run; it is the next step,
+  followed by another full run. Flat insertion delay misses its limit by
+  15.1 ps at SS (record "Top clock tree"); the tiles' own latest registers
+  are 2.1 ps over it, so the trunk and H-tree need to be faster.
+- The top's static drop (2.88% VDD, 2.62% VSS against 2.25%) peaks at clock
+  buffers at the west edge, west of the first M8/M9 strap.
 - Two tile mutants survive. One (a sign copy in the corner-11 step) changes
   no output for any input; the other adds 2 to a squared gradient and needs a
   side that misses the cutoff by one or two units, which no test builds yet.
