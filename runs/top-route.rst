@@ -287,3 +287,23 @@ Detailed routing at 14 threads, violations after each iteration::
 Detailed routing took 2 h 36 min and the stage 3 h 01 min with the step
 before it (17 min), at a peak of 30.3 GB. The top is routed with no
 violation and no antenna violation.
+
+R10, final report and GDS
+=========================
+
+The flow's final report on R10 (extracted, the flow's own constraints)::
+
+  tns max -83.62
+  wns max -12.90
+  worst slack max -12.90
+  hold, fast corner: -25.85 ps at u_color.stage1_valid
+  Percentage drop  : 1.70 %   (VDD)    1.91 %   (VSS)
+  Design area 89551 um^2 72% utilization.
+
+The first GDS merge stopped on the tile::
+
+  [ERROR] LEF Cell 'pcu_tile' has no matching GDS/OAS cell. Cell will be empty.
+
+The top's configuration now names the tile's final GDS (ADDITIONAL_GDS), and
+the merge then found every LEF cell. The sign-off run S5 on this database is
+in the record "Top sign-off"; the ECO round has not run on it.
