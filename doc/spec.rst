@@ -982,14 +982,22 @@ M1, M2   horizontal, rails     both       0.018       0.54 (cell rows)
 M5       vertical              both       0.12        5.4
 M6       horizontal            top        0.288       5.4
 M7       vertical              top        0.288       10.8
-M8       horizontal            top        1.6         25 (50 per rail)
-M9       vertical              top        1.6         25 (50 per rail)
+M8       horizontal            top        1.6         16.67 (8.33 apart)
+M9       vertical              top        1.6         16.67 (8.33 apart)
 =======  ====================  =========  ==========  ==========================
 
 The tile's M5 straps are its supply pins. The top's M6 straps cross every tile
 and drop onto those straps, and M7 joins M6 to M8. M8 and M9 carry power only.
 Supply enters at bump sites on M9 on a regular grid with a pitch of 50 um for
-each rail, VDD and VSS offset by 25 um. Every point of the die is then within
+each rail, VDD and VSS offset by 25 um. The power grid step draws one M8 and
+one M9 strap of each rail every 50 um, through the bump sites. M8 and M9 have
+as much resistance a square as M7 (0.4 ohm), so a 1.6 um strap has 0.25 ohm
+a micron; with those straps alone the routed top dropped 2.88% (record "Top
+sign-off", run S5). Two more straps of each layer stand in each 25 um gap,
+so that the rails alternate every 8.33 um, with vias wherever one rail's
+straps cross and onto every M7 strap of the rail that an M8 strap crosses.
+They are added to the routed database after the timing ECO
+(``flow/pcu_top/upper_grid.tcl``); the bump sites stay where they are. Every point of the die is then within
 36 um of a site of each rail, and every tile lies under at least one site of
 each rail, so the top's share of the drop stays in the short M6 to M9 paths
 from a site to the tile straps below it. The tile's share covers its rails
@@ -1059,6 +1067,16 @@ global routing, after the setup repair, the tree is balanced again on the
 router's parasitics against the same target (tile pins plus 240 ps, with the
 tile pins measured again): a tap or clock gate that comes out late loses
 delay buffers, an early one gains them. The hold repair follows it.
+
+On the routed database, the ECO round splits each leaf net of the tree
+whose register clock pins see more than 50 ps of slew at any corner, against
+the limit of 60 ps at the typical corner (``flow/lib/clock_slew.tcl``). The
+half of its sinks away from the driver moves to a copy of the driver (a
+buffer or a clock gate, on the same inputs) placed at that half's centre,
+so the copy stands at the driver's depth. The tree builder's leaf nets
+behind the projection unit's clock gates spread over up to 70 um of the
+west strip, and their slew is set by the wire: 99 ps at the typical corner
+and 101 ps at SS on the worst of them (run R10).
 
 At placement, with estimated wires at SS (run C3), the tile pins are reached
 at 284 to 297 ps and the top's 8,049 registers below the taps at 513 to 557

@@ -136,8 +136,18 @@ top-image:
 
 tile-eco top-eco: %-eco:
 	$(if $(filter tile,$*),$(TILE_FLOW),$(TOP_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(if $(filter top,$*),$(MAKE) top-eco-grid-stage)
 	$(if $(filter tile,$*),$(TILE_FLOW),$(TOP_FLOW)) do-6_report do-gds
 	touch $(if $(filter tile,$*),$(TILE_RESULTS),$(TOP_RESULTS))/eco.stamp
+
+# The top's denser M8 and M9 straps (flow/pcu_top/upper_grid.tcl), added to
+# the ECO's database; top-eco-grid also rebuilds 6_final and the GDS from it
+.PHONY: top-eco-grid-stage top-eco-grid
+top-eco-grid-stage:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/pcu_top/eco_grid.tcl RUN_LOG_NAME_STEM=6_eco_grid
+
+top-eco-grid: top-eco-grid-stage
+	$(TOP_FLOW) do-6_report do-gds
 
 $(TILE_RESULTS)/eco.stamp: $(TILE_RESULTS)/6_final.odb
 	$(MAKE) tile-eco

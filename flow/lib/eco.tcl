@@ -45,6 +45,13 @@ foreach inst [$block getInsts] {
     }
 }
 set_dont_use $::env(DONT_USE_CELLS)
+# Clock leaf nets over the clock-pin slew limit (60 ps at the typical corner)
+# are split first, so that the repairs below time the new clock arrivals.
+# Their slew is wire dominated, nearly equal at every corner, so the worst
+# corner's slew is compared with the limit less a margin.
+source $::env(PCU_ROOT)/flow/lib/clock_slew.tcl
+set clock_slew_limit [expr {[info exists ::env(PCU_ECO_CLOCK_SLEW)] ? $::env(PCU_ECO_CLOCK_SLEW) : 50}]
+set split_nets [pcu_split_clock_leaves $clock_slew_limit]
 set setup_margin [expr {[info exists ::env(PCU_ECO_SETUP_MARGIN)] ? $::env(PCU_ECO_SETUP_MARGIN) : 5}]
 set hold_margin  [expr {[info exists ::env(PCU_ECO_HOLD_MARGIN)] ? $::env(PCU_ECO_HOLD_MARGIN) : 5}]
 # Slew and capacitance to Liberty's limits first: the top's routed database
@@ -60,12 +67,23 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
     utl::warn FLW 954 "Hold repair ended: $message"
 }
 pcu_hold_stragglers BUFx2_ASAP7_75t_R 12.0 $hold_margin
+# Legalised with the existing cells still locked, so that only new and
+# resized cells move. In round E1 they were released first, and legalising
+# moved 5,244 cells and left 7,308 nets to route again (record "Top ECO").
+if {[catch {detailed_placement} message]} {
+    utl::warn FLW 956 "Legalisation around locked cells failed ($message); all cells released."
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
 }
-detailed_placement
 
 # Nets to route again
 # Every net on a new, resized or moved cell loses its wires.
@@ -85,6 +103,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach net $split_nets {
+    dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -92,7 +113,10 @@ dict for {name net} $touched {
     }
 }
 utl::info FLW 930 "ECO changed $changed cells and unrouted [dict size $touched] nets."
-global_route -end_incremental
+# At most five rounds against overflow: in round E1 the default fifty kept
+# the router on 7,308 nets for more than 100 minutes (record "Top ECO"), and
+# detailed routing resolves what little is left
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
 # Detailed route with the flow's settings
 set arguments {}

@@ -1,0 +1,121 @@
+# ============================================================================
+# clock_slew.tcl : splits clock leaf nets whose register pins see too much slew
+# ============================================================================
+# The tree builder clusters the registers behind the projection unit's clock
+# gates over up to 70 um of the west strip, and its leaf nets there are wire
+# dominated: on the routed top R10, 55 register clock pins had 60 to 99 ps of
+# slew at the typical corner against a limit of 60 ps, nearly the same at
+# the fast corner (record "Top sign-off", run S5). Each such net is cut in
+# two along its longer side: the half away from its driver moves to a copy
+# of the driver (a clock buffer or a clock gate, with the same inputs)
+# placed at that half's centre. The copy sits at the same depth as the
+# driver, so the insertion delay stays about the same.
+# Times are in the Liberty unit, ps.
+
+proc pcu_split_clock_leaves {limit} {
+    global pcu_split_count
+    if {![info exists pcu_split_count]} {
+        set pcu_split_count 0
+    }
+    set block [ord::get_db_block]
+    # Worst slew at any corner on each net that drives a register clock pin
+    set worst [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+            dict set worst $name $slew
+        }
+    }
+    set nets {}
+    dict for {name slew} $worst {
+        set net [$block findNet $name]
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || [llength $sinks] < 2} {
+            utl::warn FLW 960 [format "Clock net %s (%.1f ps) has no driver or one sink; not split." $name $slew]
+            continue
+        }
+        # Cut along the longer side at the median; the half on the driver's
+        # side stays
+        set points {}
+        foreach iterm $sinks {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend points [list $iterm $x $y]
+        }
+        set xs [lmap p $points {lindex $p 1}]
+        set ys [lmap p $points {lindex $p 2}]
+        set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set axis [expr {$span_x >= $span_y ? 1 : 2}]
+        set points [lsort -integer -index $axis $points]
+        set half [expr {[llength $points] / 2}]
+        set low [lrange $points 0 [expr {$half - 1}]]
+        set high [lrange $points $half end]
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+        set cut [lindex $high 0 $axis]
+        set moved [expr {$driver_at < $cut ? $high : $low}]
+        set sum_x 0
+        set sum_y 0
+        foreach p $moved {
+            incr sum_x [lindex $p 1]
+            incr sum_y [lindex $p 2]
+        }
+        set at_x [expr {$sum_x / [llength $moved]}]
+        set at_y [expr {$sum_y / [llength $moved]}]
+        # The copy of the driver, on the same input nets
+        incr pcu_split_count
+        while {[$block findInst pcu_clk_split_$pcu_split_count] ne "NULL"
+               || [$block findNet pcu_clk_split_net_$pcu_split_count] ne "NULL"} {
+            incr pcu_split_count
+        }
+        set source [$driver getInst]
+        set copy [odb::dbInst_create $block [$source getMaster] pcu_clk_split_$pcu_split_count]
+        $copy setLocation $at_x $at_y
+        $copy setPlacementStatus PLACED
+        set out [odb::dbNet_create $block pcu_clk_split_net_$pcu_split_count]
+        $out setSigType [$net getSigType]
+        foreach iterm [$source getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} {
+                continue
+            }
+            set input [$iterm getNet]
+            if {$input ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+            }
+        }
+        [$copy findITerm [[$driver getMTerm] getName]] connect $out
+        foreach p $moved {
+            set iterm [lindex $p 0]
+            $iterm disconnect
+            $iterm connect $out
+        }
+        lappend nets $net $out
+        utl::info FLW 961 [format "Clock net %s (%.1f ps, %d sinks): %d sinks moved to %s at (%.1f, %.1f) um." \
+            $name $slew [llength $sinks] [llength $moved] [$copy getName] \
+            [expr {$at_x / 1000.0}] [expr {$at_y / 1000.0}]]
+    }
+    utl::info FLW 962 "[expr {[llength $nets] / 2}] clock nets split at $limit ps."
+    return $nets
+}
