@@ -38,6 +38,11 @@ R10  pcu_top   R9, pins moved, GR again    drt_pre    -80.8 (grt)  -         -37
 R10  pcu_top   detailed route of R10       5_2_route  -            -         -        0   0    9 iterations, 2 h 36 min
 R10  pcu_top   same, final report          6_final    -12.9        -83.6     -25.9    0   0    63,654 cells, IR 1.70/1.91%
 S5   pcu_top   first full run of the top   signoff    -12.9        -         -27.2    -   (b)  SIGNOFF FAIL (b)
+E1   pcu_top   ECO on R10, cells released  6_eco      -12.9 (c)    -74.5     -39.3    -   -    stopped in global routing
+E2   pcu_top   E1, cells locked            6_eco      -12.9 (c)    -74.5     -39.3    -   -    DRT-1231 in iteration 2
+E3   pcu_top   E2, neighbours rerouted     6_eco      -12.9 (c)    -74.5     -39.3    -   -    router killed, memory
+G1   pcu_top   R10, denser M8/M9 straps    6_final    -12.9        -85.9     -25.7    0   -    IR 1.63/1.48% (sign-off)
+S6   pcu_top   full run on G1 (d)          signoff    -12.9        -         -27.0    -   (b)  see record "Top ECO"
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by
@@ -45,7 +50,12 @@ case analysis. The worst functional path is -0.2 ps.
 
 (b) See the record "Top sign-off" for each group's verdict.
 
+(c) The ECO rounds' figures are those read before the repair.
+
+(d) Through a scratch copy of the top's configuration that pointed at G1,
+without ``--record``.
+
 Records: ``tile-placement.rst``, ``top-placement.rst``, ``sizing.rst``,
 ``projection-timing.rst``, ``tile-route.rst``, ``tile-signoff.rst``,
-``top-clock.rst``, ``top-route.rst``, ``top-signoff.rst``.
+``top-clock.rst``, ``top-route.rst``, ``top-signoff.rst``, ``top-eco.rst``.
 

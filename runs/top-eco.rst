@@ -29,9 +29,10 @@ spots. The sign-off command gives M8 and M9 0.401 ohm a square, as much as
 M7, so the 1.6 um straps of the grid have 0.25 ohm a micron, and a cell
 between two bump straps of its rail draws its current up to 25 um along M8
 or M9 and then down the M7 straps (0.288 um, 1.4 ohm a micron). An own
-estimate (the flow's ``analyze_power_grid`` at the typical corner with the
-sign-off layer resistances, the bump sites of ``signoff/pcu_top.bumps.toml``
-as sources and the tool's own vectorless power, on R10) gave:
+estimate (the flow's ``analyze_power_grid`` in a scratch session that is
+not part of the repository, at the typical corner, with the sign-off layer
+resistances, the bump sites of ``signoff/pcu_top.bumps.toml`` as sources and
+the tool's own vectorless power, on R10) gave:
 
 =====================================  ==========  ==========  ==========
 Grid                                   VDD worst   VDD mean    VSS worst
@@ -78,3 +79,85 @@ rounds) for 106 minutes without an end, and the round was stopped.
 Fixes: the cells stay locked through legalisation (all are released and
 legalised again only if that fails), and the incremental routing stops
 after five rounds against overflow and leaves the rest to detailed routing.
+
+Round E2 (stopped by the router)
+================================
+
+E1's repair again, with the cells locked through legalisation::
+
+  [INFO FLW-0930] ECO changed 1038 cells and unrouted 1877 nets.
+  [INFO DRT-0199]   Number of violations = 5205.      (iteration 0)
+  [INFO DRT-0199]   Number of violations = 1001.      (iteration 1)
+  [ERROR DRT-1231] Pin u_project.u_phase55.q\[15\]$_DFF_P_/SE does not have access point
+  Error: eco.tcl, 131 DRT-1231
+
+Incremental global routing took about four minutes. Detailed routing at 14
+threads ran its first two iterations in 50 minutes and then stopped on a
+pin of a flop that the repair had not touched: a new cell beside it had
+taken its access point, while its net kept its old wires. The round wrote
+no database.
+
+Fix: every net of a cell within 0.3 um of a changed cell in its row loses
+its wires too, so its pins get new access points.
+
+Denser upper grid on R10 alone
+==============================
+
+While round E3 ran, the grid stage ran on a copy of R10 (flow variant
+``grid``: ``make top-eco-grid FLOW_VARIANT=grid``), and the sign-off
+command's drop check ran on it through a scratch copy of the top's
+configuration that pointed at that variant (``--only ir``, which is no
+sign-off)::
+
+  [INFO FLW-0971] Upper grid: 57 straps and 1711 vias added on M8 and M9.
+  PASS  ir           2 of 2 items passed, 1028 s
+        pass drop/VDD: 1.63 % (at most 2.25), 11.4 mV at clkbuf_leaf_1_u_sequencer.run_clk (3.726, 147.96)
+        pass drop/VSS: 1.4807 % (at most 2.25), 10.4 mV at g_tile[1].u_tile (174.51, 54)
+
+=============================  ===========  ===========  ==================
+Database                       VDD          VSS          Run
+=============================  ===========  ===========  ==================
+R10, straps every 50 um        2.88%        2.62%        S5 (full run)
+R10 with the denser straps     1.63%        1.48%        ``--only ir``
+=============================  ===========  ===========  ==================
+
+The flow's own final report on the same variant reads 1.24% on both rails
+(1.70% and 1.91% before). The worst VDD point is still the clock buffer at
+the west edge, now at 11.4 mV against 20.2 mV.
+
+Round E3 (stopped by memory)
+============================
+
+E2 with the neighbours' nets unrouted too::
+
+  [INFO FLW-0957] 1814 cells beside changed cells lose the wires of their nets too.
+  [INFO FLW-0930] ECO changed 1038 cells and unrouted 3957 nets.
+  [INFO DRT-0199]   Number of violations = 9670.      (iteration 0)
+
+Six minutes into iteration 1 the kernel ended the router (Out of memory:
+Killed process ... openroad.bin, anon-rss 29.7 GB): a full sign-off run
+(below) had been started beside it, and both together passed the machine's
+48 GB. The round wrote no database. It was started again beside only the
+last part of that run (its DRC windows, about half a gigabyte each).
+
+Full run S6 on G1
+=================
+
+R10 with the denser straps (flow variant ``grid``, called G1 in the run
+table) had a full run of the sign-off command through the same scratch
+configuration (``-j 6``, 96 minutes, without ``--record``; the ``record``
+group therefore fails on the configuration's name, as it must)::
+
+  PASS  grid, routing, power, ir, drc (258 windows), lvs, macros, equiv, rtl,
+        crossings, bench, coverage, mutants, gatesim, levels, goals and the rest
+  FAIL  slack        setup/func/SS -12.9 ps (8 endpoints); hold/func/FF -27.0 ps (237);
+                     hold/func/TT -5.4 ps (2)
+  FAIL  clocks       slew/func/TT 99.3 ps (55 pins over 60); port_skew/func/FF 53.2 ps (143);
+                     port_skew/func/TT 50.1 ps (g_tile[11].tile_rst_n, 1 over 50)
+  FAIL  electrical   slew 216 pins at SS (worst 541.9 ps); capacitance place16014/Y 93.06 fF
+  SIGNOFF FAIL probe_grid (not signed off): 26 passed; failed: slack, clocks, electrical, record
+
+The new straps and vias pass DRC and LVS, and the drop passes on both
+rails. The timing groups read as in S5, since no signal changed; the port
+skew at TT moved from 49.76 to 50.14 ps, over its limit by 0.14 ps, with the
+straps' coupling in the extraction.

@@ -89,6 +89,7 @@ foreach inst [$block getInsts] {
 # Every net on a new, resized or moved cell loses its wires.
 set touched [dict create]
 set changed 0
+set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -96,6 +97,7 @@ foreach inst [$block getInsts] {
         continue
     }
     incr changed
+    lappend changed_insts $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -103,6 +105,42 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# So do the nets of each cell within 0.3 um of a changed cell in its row. In
+# round E2 the detailed router stopped in its third iteration on a pin of an
+# untouched flop beside a new cell that had lost its access point
+# ([ERROR DRT-1231] Pin u_project.u_phase55.q[15]$_DFF_P_/SE does not have
+# access point); without its wires, the pin gets a new access point.
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" && ![string match "CORE*" [[$inst getMaster] getType]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach inst $changed_insts {
+    set box [$inst getBBox]
+    set low [expr {[$box xMin] - 300}]
+    set high [expr {[$box xMax] + 300}]
+    if {![dict exists $rows [$box yMin]]} {
+        continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x0 x1 other
+        if {$x1 < $low || $x0 > $high || $other eq $inst} {
+            continue
+        }
+        incr neighbours
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+utl::info FLW 957 "$neighbours cells beside changed cells lose the wires of their nets too."
 foreach net $split_nets {
     dict set touched [$net getName] $net
 }

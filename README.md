@@ -19,10 +19,14 @@ PASS, runs S3 and S4). The top level is placed, has the planned clock tree (a
 hand-built trunk and H-tree to the tile pins, with taps for its own
 registers, run C5), and is routed to GDS with no routing or antenna
 violation (run R10, record "Top routing"). Its first full sign-off run (S5,
-record "Top sign-off") ends in SIGNOFF FAIL: before the top's ECO round,
-slew, setup (-12.9 ps at SS) and hold (-27.2 ps at FF) miss, and so do the
-clock checks' pin slew and port skew; each miss stands in `signoff/pending`.
-The ECO round on the routed top (`make top-eco`) has not run yet. The RTL
+record "Top sign-off") ends in SIGNOFF FAIL on slew, setup (-12.9 ps at SS),
+hold (-27.2 ps at FF), the clock checks' pin slew and port skew, and static
+drop. Denser M8 and M9 straps, added to the routed database, bring the drop
+to 1.63% (VDD) and 1.48% (VSS) against 2.25% (G1, record "Top ECO"). The
+timing ECO round on the routed top has not yet produced a database: one
+round stalled in global routing, one stopped on a pin without access point
+and one was ended by the machine's memory (runs E1 to E3); the first two
+causes have fixes in `flow/lib/eco.tcl`, and E3 runs again alone. The RTL
 is frozen at commit `61cb8f7` (section 15 of the specification): later RTL
 changes need a reason from a report, a review or a failing test.
 
@@ -33,14 +37,15 @@ the run that produced it (records in `runs/`). Figures are from the flow and
 sign-off configurations of commit `97f0b3a`, except the top's figures: its
 routed database R10 and first full sign-off run S5 come from commit `955d7bb`
 (clock tree C5 and global routing R9 from `17cb75f`), and its flat checks ran
-on those same final netlists and SPEF.
+on those same final netlists and SPEF. G1 (R10 with the denser M8 and M9
+straps) and its full sign-off run S6 come from commit `1b49a62`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -12.9 ps routed and extracted, before its ECO round (8 endpoints) | S1, S5 |
 | Hold at FF | WNS >= 0 | tile +5.5 ps; top -27.2 ps at FF (236 endpoints) and -5.4 ps at TT, routed, before its ECO round | S1, S5 |
 | Slew, capacitance | Liberty's limits | tile met; top 217 pins over 320 ps at SS (worst 540.8 ps) and one output 0.9 fF over (missed, before its ECO round) | S1, S5 |
-| Clock pins, port skew | the sign-off command's clock checks | tile met; top clock-pin slew up to 99.3 ps at TT (55 pins over 60 ps), port registers up to 53.4 ps from their mean at FF (limit 50 ps) | S1, S5 |
+| Clock pins, port skew | the sign-off command's clock checks | tile met; top clock-pin slew up to 99.3 ps at TT (55 pins over 60 ps), port registers up to 53.4 ps from their mean at FF (limit 50 ps); with the denser straps also 50.1 ps at TT | S1, S5, S6 |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload) |
 | Bench | every run passes | 11 of 11 runs, about 20 s | `--only bench` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | `--only coverage` |
@@ -50,8 +55,8 @@ on those same final netlists and SPEF.
 | SLVT share | at most 35% per level | tile 0.4%, top 1.0% | `make vt-share` on R10 |
 | Skew, insertion (flat) | 100 ps, 595 ps | routed and extracted: skew 68.3 ps SS, 75.5 ps TT, 83.5 ps FF (met); insertion 610.1 ps at SS (missed by 15.1 ps) | `make clock-levels` on R10 |
 | Flat timing | met at every corner | func SS setup -101.1 ps (broadcast into g_tile[3] through a net at 359 ps slew), FF hold -27.2 ps, TT hold -5.4 ps (missed); shift mode not timed | `make flat-timing` on R10 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top 2.88% VDD and 2.62% VSS (missed) | S1, S5 |
-| DRC, LVS | clean | tile clean; top clean (DRC on 258 of 1,290 windows, LVS traced to the cells' pins) | S1, S5 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top 1.63% VDD and 1.48% VSS with the denser M8 and M9 straps (met; 2.88% and 2.62% before them, S5) | S1, S6 |
+| DRC, LVS | clean | tile clean; top clean, also with the denser M8 and M9 straps (DRC on 258 of 1,290 windows, LVS traced to the cells' pins) | S1, S5, S6 |
 | Scan shift | every chain shifts | tile chain of 3,257 flops and the top's 17 chains (3,764 flops through a tile) shift on the final netlists | `make scan-shift-sim` on R10 |
 | Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on R10 |
 
@@ -104,15 +109,24 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top is routed to GDS (R10) and its first full sign-off run (S5) fails
-  on slew, setup, hold, the clock checks' pin slew and port skew, and static
-  drop. The ECO round on the routed top (`make top-eco`, which now repairs
-  slew and capacitance before timing) has not run; it is the next step,
-  followed by another full run. Flat insertion delay misses its limit by
-  15.1 ps at SS (record "Top clock tree"); the tiles' own latest registers
-  are 2.1 ps over it, so the trunk and H-tree need to be faster.
-- The top's static drop (2.88% VDD, 2.62% VSS against 2.25%) peaks at clock
-  buffers at the west edge, west of the first M8/M9 strap.
+- The top is routed to GDS (R10); its full sign-off runs (S5 on R10, S6 on
+  G1, R10 with the denser M8 and M9 straps) fail on slew, setup, hold and
+  the clock checks' pin slew and port skew. The ECO round (`make top-eco`:
+  clock leaf split, slew, setup and hold repair, routing, then the denser
+  straps) has not yet written a database: round E1 stalled in incremental
+  global routing after legalisation had moved 5,244 cells, E2 stopped on a
+  pin without access point (DRT-1231) beside a new cell, and E3 was ended by
+  the kernel when a sign-off run beside it took the machine's memory
+  (record "Top ECO"). E3 runs again alone.
+- Port skew at FF (53.4 ps against 50) comes from the color input
+  registers, whose taps in the north and south bands are reached late over
+  long wires; at TT the latest port register is a tile's reset register
+  (49.8 ps). The hold misses at FF are mostly those color inputs.
+- Flat insertion delay misses its limit by 15.1 ps at SS (record "Top clock
+  tree"); the tiles' own latest registers are 2.1 ps over it. The trunk runs
+  85 um on M4 (about 20 ohm a micron at minimum width) between two of its
+  buffers; a wide rule or M6 and M7 for the 15 trunk and H-tree nets is the
+  planned fix, which needs the clock tree and routing again.
 - Two tile mutants survive. One (a sign copy in the corner-11 step) changes
   no output for any input; the other adds 2 to a squared gradient and needs a
   side that misses the cutoff by one or two units, which no test builds yet.
