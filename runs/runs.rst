@@ -41,6 +41,7 @@ S5   pcu_top   first full run of the top   signoff    -12.9        -         -27
 E1   pcu_top   ECO on R10, cells released  6_eco      -12.9 (c)    -74.5     -39.3    -   -    stopped in global routing
 E2   pcu_top   E1, cells locked            6_eco      -12.9 (c)    -74.5     -39.3    -   -    DRT-1231 in iteration 2
 E3   pcu_top   E2, neighbours rerouted     6_eco      -12.9 (c)    -74.5     -39.3    -   -    router killed, memory
+E3   pcu_top   E3 again, alone             6_eco      -12.9 (c)    -74.5     -39.3    -   -    DRT-1231 in iteration 2
 G1   pcu_top   R10, denser M8/M9 straps    6_final    -12.9        -85.9     -25.7    0   -    IR 1.63/1.48% (sign-off)
 S6   pcu_top   full run on G1 (d)          signoff    -12.9        -         -27.0    -   (b)  see record "Top ECO"
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================

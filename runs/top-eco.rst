@@ -161,3 +161,22 @@ The new straps and vias pass DRC and LVS, and the drop passes on both
 rails. The timing groups read as in S5, since no signal changed; the port
 skew at TT moved from 49.76 to 50.14 ps, over its limit by 0.14 ps, with the
 straps' coupling in the extraction.
+
+Round E3 again (stopped by the router)
+======================================
+
+E3 ran again alone at 10 threads::
+
+  [INFO FLW-0930] ECO changed 1038 cells and unrouted 3957 nets.
+  [INFO DRT-0199]   Number of violations = 9670.      (iteration 0, 50 minutes)
+  [INFO DRT-0199]   Number of violations = 1269.      (iteration 1)
+  [ERROR DRT-1231] Pin u_project.u_phase55.q\[15\]$_DFF_P_/SE does not have access point
+
+The same pin as in E2 lost its access point in the same iteration, although
+the cells beside changed cells in their own row had lost their wires. So
+the pin's access is taken from another row or by a wire of a rerouted net,
+not by an abutting cell alone; this was not examined further. The round
+wrote no database. Next round: unroute the net of each pin that such an
+error names, and keep new cells one site clear of the old ones
+(``set_placement_padding`` on the new masters' instances) so that no new
+cell abuts an old pin.

@@ -24,11 +24,12 @@ hold (-27.2 ps at FF), the clock checks' pin slew and port skew, and static
 drop. Denser M8 and M9 straps, added to the routed database, bring the drop
 to 1.63% (VDD) and 1.48% (VSS) against 2.25% (G1, record "Top ECO"). The
 timing ECO round on the routed top has not yet produced a database: one
-round stalled in global routing, one stopped on a pin without access point
-and one was ended by the machine's memory (runs E1 to E3); the first two
-causes have fixes in `flow/lib/eco.tcl`, and E3 runs again alone. The RTL
-is frozen at commit `61cb8f7` (section 15 of the specification): later RTL
-changes need a reason from a report, a review or a failing test.
+round stalled in global routing (E1), and detailed routing stopped twice on
+the same flop pin without access point (E2, and E3 with the neighbouring
+cells' nets unrouted; an earlier attempt of E3 was ended by the machine's
+memory). Record "Top ECO" gives the next fix. The RTL is frozen at commit
+`61cb8f7` (section 15 of the specification): later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Status
 
@@ -115,9 +116,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   clock leaf split, slew, setup and hold repair, routing, then the denser
   straps) has not yet written a database: round E1 stalled in incremental
   global routing after legalisation had moved 5,244 cells, E2 stopped on a
-  pin without access point (DRT-1231) beside a new cell, and E3 was ended by
-  the kernel when a sign-off run beside it took the machine's memory
-  (record "Top ECO"). E3 runs again alone.
+  pin without access point (DRT-1231) beside a new cell, and E3, with the
+  nets of the cells beside each changed cell unrouted too, stopped on the
+  same pin (record "Top ECO"; a first attempt of E3 was ended by the kernel
+  when a sign-off run beside it took the machine's memory).
 - Port skew at FF (53.4 ps against 50) comes from the color input
   registers, whose taps in the north and south bands are reached late over
   long wires; at TT the latest port register is a tile's reset register
