@@ -173,10 +173,14 @@ E3 ran again alone at 10 threads::
   [ERROR DRT-1231] Pin u_project.u_phase55.q\[15\]$_DFF_P_/SE does not have access point
 
 The same pin as in E2 lost its access point in the same iteration, although
-the cells beside changed cells in their own row had lost their wires. So
-the pin's access is taken from another row or by a wire of a rerouted net,
-not by an abutting cell alone; this was not examined further. The round
-wrote no database. Next round: unroute the net of each pin that such an
-error names, and keep new cells one site clear of the old ones
-(``set_placement_padding`` on the new masters' instances) so that no new
-cell abuts an old pin.
+the cells beside changed cells in their own row had lost their wires. A
+scratch session that ran the round's repair up to legalisation (on the
+variant G1, which holds the same cells) found no new, resized or moved cell
+within 2 um of the flop, and none of its nets among those unrouted; its
+``SE`` net is ``net19379``. So no new neighbour takes the access point: the
+pin has none once the old wires of other nets around it stand as
+obstacles, and the error comes only when iteration 2 rips up and reroutes
+``net19379`` near a violation. The round wrote no database. Next round:
+run the router's pin access step alone before detailed routing, unroute
+the nets of the pins that it leaves without an access point (here
+``net19379``), and then route.
