@@ -131,11 +131,18 @@ top-image:
 # ----------------------------------------------------------------------------
 # Repairs 6_final in place of the fill step and rebuilds the final report,
 # netlist, SPEF and GDS from it. The stamp marks a final stage that has had
-# its ECO; make tile-eco or top-eco runs another round.
-.PHONY: tile-eco top-eco
+# its ECO; make tile-eco or top-eco runs another round. The repair and the
+# global route (eco.tcl, writing 6_eco_grt) and the detailed route
+# (eco_route.tcl, writing 6_1_fill) are stages of their own: make
+# tile-eco-route or top-eco-route starts again from 6_eco_grt.
+.PHONY: tile-eco top-eco tile-eco-route top-eco-route
 
 tile-eco top-eco: %-eco:
 	$(if $(filter tile,$*),$(TILE_FLOW),$(TOP_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(MAKE) $*-eco-route
+
+tile-eco-route top-eco-route: %-eco-route:
+	$(if $(filter tile,$*),$(TILE_FLOW),$(TOP_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	$(if $(filter top,$*),$(MAKE) top-eco-grid-stage)
 	$(if $(filter tile,$*),$(TILE_FLOW),$(TOP_FLOW)) do-6_report do-gds
 	touch $(if $(filter tile,$*),$(TILE_RESULTS),$(TOP_RESULTS))/eco.stamp

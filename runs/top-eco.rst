@@ -184,3 +184,53 @@ obstacles, and the error comes only when iteration 2 rips up and reroutes
 run the router's pin access step alone before detailed routing, unroute
 the nets of the pins that it leaves without an access point (here
 ``net19379``), and then route.
+
+Round E4 (stopped by the router)
+================================
+
+The repair and the global route became a stage of their own
+(``flow/lib/eco.tcl``, writing ``6_eco_grt``; 6 minutes, the same 1,038
+changed cells and 3,957 unrouted nets as E3), and the detailed route another
+(``flow/lib/eco_route.tcl``, ``make top-eco-route``), so that a failed route
+starts again from ``6_eco_grt``. E4 mirrored the flop of E2 and E3 in its
+footprint before routing and was to mirror any other cell named by
+DRT-1231 and route again::
+
+  [INFO FLW-0974] Instance u_project.u_phase55.q\[15\]$_DFF_P_ mirrored from MX to R180; 5 nets to route again.
+  [INFO DRT-0199]   Number of violations = 9672.      (iteration 0, 27 minutes at 14 threads)
+  [INFO DRT-0199]   Number of violations = 1255.      (iteration 1)
+  [ERROR DRT-1231] Pin u_crossbar.g_port\[1\].u_buffer.g_store\[1\].stored\[5\]$_DFF_P_/SI does not have access point
+  [WARNING FLW-0977] Try 1 stopped on DRT-1231 at u_crossbar.g_port\[1\].u_buffer.g_store\[1\].stored\[5\]$_DFF_P_/SI; its cell is mirrored and routing starts again.
+
+A second pin stopped iteration 2, so mirroring one cell a try cannot end
+in time; the round was stopped in its second try.
+
+Diagnosis. The router's pin access step was run alone on ``6_eco_grt``
+(same settings, scratch session) and its stored access points read back
+per instance (``dbMPin.getPinAccess()`` through ctypes, since the Python
+binding leaves the vector unwrapped). The router works in windows of 7 x 7
+routing cells of 0.570 um, whose edges move between iterations. Both pins
+cross a window edge at a cell index 5 short of a multiple of 7, with all
+their access points on one side:
+
+- ``u_project.u_phase55.q[15]`` SE (MX): M2 shape x 28.075 to 29.093 um,
+  access points 28.089 to 29.061 um, edge at 29.070 um (cell 51).
+- ``u_crossbar.g_port[1].u_buffer.g_store[1].stored[5]`` SI (MX): M2 shape
+  x 415.997 to 416.120 um, access points 416.025 to 416.097 um, edge at
+  416.100 um (cell 730).
+
+The access points sit on the M3 tracks (36 nm) inside the pin, so the last
+one may lie up to 35 nm short of the pin's end; a window whose edge falls
+in that gap holds a piece of the pin and none of its points. The access
+points of both pins are the same in R10's database, whose own routing
+never stopped there. The likely difference, not checked wire by wire, is
+R10's old wires, loaded with the ECO database, which can reach the pin
+beyond its last access point and so bring the net into the far window.
+Over the whole ECO database 3,055 pins on M2 cross such an edge for one of
+the seven window positions (401 to 497 for each), on 2,565 nets.
+
+Fix: ``eco_route.tcl`` runs the pin access step alone, and
+``flow/lib/pin_windows.py`` lists those pins from the stored access points;
+their nets lose their wires before detailed routing, so that they are
+routed again from their access points. The mirroring stays as the fallback
+for a pin that still stops the router.

@@ -2,8 +2,10 @@
 # eco.tcl : timing repair on the routed database
 # ============================================================================
 # Reads 6_final with its extracted parasitics at every corner, repairs the
-# remaining setup and hold misses and routes the touched nets again. Writes
-# 6_1_fill, from which the flow's final report and GDS steps rebuild 6_final.
+# remaining setup and hold misses, takes the wires off the touched nets and
+# routes them again globally. Writes 6_eco_grt, which eco_route.tcl routes in
+# detail, so that a failed detailed route restarts from here and not from
+# the repair.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -156,25 +158,5 @@ utl::info FLW 930 "ECO changed $changed cells and unrouted [dict size $touched] 
 # detailed routing resolves what little is left
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
-# Detailed route with the flow's settings
-set arguments {}
-foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
-                         VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
-                         DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
-    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-        lappend arguments $flag $::env($variable)
-    }
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$arguments -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-if {![design_is_routed]} {
-    utl::error FLW 931 "Nets are left unrouted after the ECO."
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco_grt.sdc
