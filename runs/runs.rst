@@ -44,6 +44,9 @@ E3   pcu_top   E2, neighbours rerouted     6_eco      -12.9 (c)    -74.5     -39
 E3   pcu_top   E3 again, alone             6_eco      -12.9 (c)    -74.5     -39.3    -   -    DRT-1231 in iteration 2
 G1   pcu_top   R10, denser M8/M9 straps    6_final    -12.9        -85.9     -25.7    0   -    IR 1.63/1.48% (sign-off)
 S6   pcu_top   full run on G1 (d)          signoff    -12.9        -         -27.0    -   (b)  see record "Top ECO"
+E4   pcu_top   E3, one flop mirrored       6_eco      -12.9 (c)    -74.5     -39.3    -   -    DRT-1231 in iteration 2
+E5   pcu_top   E4, window-edge pins freed  6_final    -34.0        -175.9    -19.9    -   0    64,693 cells, 7 DR iterations
+S7   pcu_top   full run on E5              signoff    -34.0        -         -20.1    -   0    SIGNOFF OPEN (3 groups)
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by

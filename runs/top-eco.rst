@@ -234,3 +234,52 @@ Fix: ``eco_route.tcl`` runs the pin access step alone, and
 their nets lose their wires before detailed routing, so that they are
 routed again from their access points. The mirroring stays as the fallback
 for a pin that still stops the router.
+
+Round E5 (routed, timing not closed)
+====================================
+
+E4's ``6_eco_grt`` routed with the pins across window edges cleared first
+(``make top-eco-route``, 14 threads)::
+
+  [INFO PCU-PW] 25801 pins on M2 and above read; 3055 cross a window edge with all their access points on one side, on 2565 nets.
+  [INFO FLW-0979] 2565 nets on pins across router window edges; 2379 of them lose their wires.
+  [INFO DRT-0199]   Number of violations = 18308.     (iteration 0)
+  [INFO DRT-0199]   Number of violations = 2016.      (iteration 1)
+  [INFO DRT-0199]   Number of violations = 1444.      (iteration 2)
+  [INFO DRT-0199]   Number of violations = 83.        (iteration 3)
+  [INFO DRT-0199]   Number of violations = 26.        (iterations 4 and 5)
+  [INFO DRT-0199]   Number of violations = 0.         (iteration 6)
+  [INFO DRT-0267] cpu time = 22:15:02, elapsed time = 02:15:10, memory = 25833.38 (MB), peak = 30619.79 (MB)
+  [INFO ANT-0001] Found 0 pin violations.
+  [INFO FLW-0971] Upper grid: 57 straps and 1711 vias added on M8 and M9.
+
+No pin stopped the router, so the mirroring fallback did not run. The
+flow's final report on the new ``6_final`` (slow corner for setup, fast for
+hold, as for R10):
+
+=========================  ================  ================
+Figure                     R10 (before)      E5 (after)
+=========================  ================  ================
+Setup WNS, SS              -12.9 ps          -34.0 ps
+Setup TNS, SS              -83.6 ps          -175.9 ps
+Setup violations           8 (S5)            10
+Hold WNS, FF               -25.9 ps          -19.9 ps
+Hold violations, FF        236 (S5)          8
+Slew violations            217 pins (S5)     152
+Capacitance violations     1 (S5)            0
+IR drop (flow's estimate)  1.70% / 1.91%     1.24% / 1.24%
+Cells without fill, taps   63,654            64,693
+=========================  ================  ================
+
+Hold at FF and capacitance improved as planned; setup got worse. The worst
+setup path now ends at the clock gate copy
+``clone_1_u_project.u_out_data.u_gate.u_icg`` in the east strip: the enable
+``u_project.u_out_data.enable`` crosses the die through three buffers that
+the routing stage's setup repair had added (``rebuffer19434`` to
+``rebuffer19436``), with 36 to 76 ps of wire delay between them and 230 ps
+of slew at the gate's enable. Its nets, or their neighbours', were routed
+again in this round (the router's first three iterations reroute far more
+than the 6,336 nets without wires, judging by the 18,308 violations of
+iteration 0 against 9,672 in E3). A routed database whose repair moves
+this much timing needs the next repair to read it: the next round runs the
+repair again on E5's ``6_final`` with its own extraction.

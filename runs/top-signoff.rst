@@ -133,3 +133,70 @@ read from the reports:
 
 Each miss stands in ``signoff/pending``; with those rows the next run ends
 in SIGNOFF OPEN where nothing else fails.
+
+S7, full run on the routed top after its ECO round
+==================================================
+
+``signoff run signoff/pcu_top.toml -j 12 --record`` on the routed database
+of ECO round E5 (R10 with the clock leaf split, the slew, setup and hold
+repair, the nets rerouted, and the denser M8 and M9 straps; record "Top
+ECO"), flow of commit ``e1bbfd6``, with the ``ir`` row taken out of
+``signoff/pending``. The run took 71 minutes. The tool's lines::
+
+  PASS  lock, size, placement, design, structure, crossings, grid, equiv, macros, parasitics
+  OPEN  electrical   7 of 13 items passed, 286 s
+        fail slew/func/SS: 152 pins over; worst _45130_/A2 0.5259 ns (at most 0.32), _44013_/A2 0.5258 ns (at most 0.32)
+        fail slew/func/TT: 76 pins over; ...  fail slew/func/FF: 58 pins over; ...
+        (the same in shift mode)
+  OPEN  slack        25 of 30 items passed, 288 s
+        fail setup/func/SS: -0.033969 ns (at least 0), u_project.u_x_floor.q[12]$_SDFF_PP0_/QN to
+        clone_1_u_project.u_out_data.u_gate.u_icg/ENA; 108 of 19579 endpoints miss, by 0.934 ns in all
+        fail hold/func/TT: -0.010242 ns (at least 0), u_queue.entry[359]$_DFF_P_/QN to
+        u_project.u_phase70.q[39]$_DFF_P_/SI; 4 of 19386 endpoints miss, by 0.02187 ns in all
+        fail hold/func/FF: -0.02009 ns (at least 0), same path; 4 of 19386 endpoints miss, by 0.05094 ns in all
+        (hold the same in shift mode)
+  PASS  corners, bench, coverage, power, gatesim, routing, exceptions
+  OPEN  clocks       13 of 16 items passed, 1078 s
+        fail slew/func/TT: 92.052 ps (at most 60), u_project.u_phase30.q[71]$_DFF_P_/CLK; 3 of 8564 pins over
+        fail port_skew/func/FF/clk: 0.052228 ns (at most 0.05), u_color.stage1_data[159]$_DFF_P_/CLK
+        at 0.4065, mean 0.3543; 94 of 1131 port registers over
+        fail slew/shift/TT: 92.052 ps (at most 60), ...
+  PASS  constrained, sdc
+  PASS  ir           2 of 2 items passed, 1113 s
+  PASS  lvs, rtl, mutants
+  PASS  drc          3 of 3 items passed, 3144 s
+        note: the deck ran on 258 of the die's 1290 windows; --seed draws others
+        note: 129887 markers lie in 16 rules that stock blocks break too, and are not judged
+  PASS  levels, goals
+  SIGNOFF OPEN pcu_top (not signed off): 26 passed; open: slack, clocks, electrical;
+  not applicable: frozen, antenna, rebuilt, faults, record
+
+The run wrote the top's figures to ``runs/signoff.csv`` (setup slack
+-34.0 ps, hold slack -20.1 ps, 178.6 mW, 907,364 um of wire). Against S5:
+
+===========================  =============================  =============================
+Item                         S5 (R10)                       S7 (E5)
+===========================  =============================  =============================
+setup, SS                    -12.9 ps, 8 endpoints          -34.0 ps, 108 endpoints
+hold, FF                     -27.2 ps, 236 endpoints        -20.1 ps, 4 endpoints
+hold, TT                     -5.4 ps, 2 endpoints           -10.2 ps, 4 endpoints
+slew, SS                     217 pins, worst 540.8 ps       152 pins, worst 525.9 ps
+capacitance                  1 output over                  met
+clock-pin slew, TT           55 pins, worst 99.3 ps         3 pins, worst 92.1 ps
+port skew, FF / TT           53.4 ps / 49.8 ps              52.2 ps / met
+static drop, VDD / VSS       2.88% / 2.62%                  met (the denser straps)
+DRC, LVS                     pass                           pass
+verdict                      SIGNOFF FAIL (4 groups)        SIGNOFF OPEN (3 groups, all pending)
+===========================  =============================  =============================
+
+Read from the reports: the setup misses now start with the clock gate
+enables and other long nets that the round routed again (record "Top ECO",
+round E5); the hold misses are the scan inputs of ``u_project.u_phase70``,
+whose registers hang on a leaf that the round split, the copy of a clock
+gate copy now making them the latest registers of the tree (615.7 ps at SS
+in ``make clock-levels``). The three pins still over the clock-pin slew
+limit (92.1 ps at TT) include ``u_project.u_phase30.q[71]``, on the half of
+the split leaf ``clknet_3_1__leaf_u_project.u_phase30.gated_clk`` that
+stayed with its driver (4 of its 9 sinks); why that half is still over
+has not been read. The next ECO round repairs on this database's own
+extraction.

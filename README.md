@@ -11,23 +11,22 @@ register port and a pass-through color bus, over 12 copies of one hardened
 culling tile `pcu_tile` in a 4 x 3 window. The target is ASAP7 at 1.0 GHz at
 the SS corner (0.63 V, 100 C).
 
-![Routed top level (run R10): 4 x 3 tiles, west and east strips, power straps](runs/pcu_top_routed.png)
+![Routed top level (run E5): 4 x 3 tiles, west and east strips, power straps with the denser M8 and M9 straps](runs/pcu_top_routed.png)
 
 The block is **not signed off**. The culling tile is routed to GDS and
 signed off on its own (`signoff run signoff/pcu_tile.toml` gives SIGNOFF
 PASS, runs S3 and S4). The top level is placed, has the planned clock tree (a
 hand-built trunk and H-tree to the tile pins, with taps for its own
-registers, run C5), and is routed to GDS with no routing or antenna
-violation (run R10, record "Top routing"). Its first full sign-off run (S5,
-record "Top sign-off") ends in SIGNOFF FAIL on slew, setup (-12.9 ps at SS),
-hold (-27.2 ps at FF), the clock checks' pin slew and port skew, and static
-drop. Denser M8 and M9 straps, added to the routed database, bring the drop
-to 1.63% (VDD) and 1.48% (VSS) against 2.25% (G1, record "Top ECO"). The
-timing ECO round on the routed top has not yet produced a database: one
-round stalled in global routing (E1), and detailed routing stopped twice on
-the same flop pin without access point (E2, and E3 with the neighbouring
-cells' nets unrouted; an earlier attempt of E3 was ended by the machine's
-memory). Record "Top ECO" gives the next fix. The RTL is frozen at commit
+registers, run C5), and is routed to GDS (run R10, record "Top routing").
+Its timing ECO round (E5, record "Top ECO") split the wire-dominated clock
+leaf nets, repaired slew, setup and hold, routed again with no DRC or
+antenna violation, and added denser M8 and M9 straps. The full sign-off run
+on that database (S7, record "Top sign-off") ends in SIGNOFF OPEN: 26
+groups pass, among them DRC, LVS and static drop, and three (slack,
+clocks, electrical) are open on the pending list: setup (-34.0 ps at SS on 108 endpoints), hold (-20.1 ps
+at FF on 4 endpoints), slew (152 pins at SS), clock-pin slew (3 pins) and
+port skew at FF (52.2 ps against 50). The next ECO round repairs on this
+database's own extraction. The RTL is frozen at commit
 `61cb8f7` (section 15 of the specification): later RTL changes need a
 reason from a report, a review or a failing test.
 
@@ -37,28 +36,29 @@ The table below gives each target against the figure measured so far, with
 the run that produced it (records in `runs/`). Figures are from the flow and
 sign-off configurations of commit `97f0b3a`, except the top's figures: its
 routed database R10 and first full sign-off run S5 come from commit `955d7bb`
-(clock tree C5 and global routing R9 from `17cb75f`), and its flat checks ran
-on those same final netlists and SPEF. G1 (R10 with the denser M8 and M9
-straps) and its full sign-off run S6 come from commit `1b49a62`.
+(clock tree C5 and global routing R9 from `17cb75f`); its ECO round E5, the
+full sign-off run S7 on it and the own checks on its final netlist and SPEF
+come from commit `e1bbfd6` (the sign-off configuration of the commit that
+records them).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -12.9 ps routed and extracted, before its ECO round (8 endpoints) | S1, S5 |
-| Hold at FF | WNS >= 0 | tile +5.5 ps; top -27.2 ps at FF (236 endpoints) and -5.4 ps at TT, routed, before its ECO round | S1, S5 |
-| Slew, capacitance | Liberty's limits | tile met; top 217 pins over 320 ps at SS (worst 540.8 ps) and one output 0.9 fF over (missed, before its ECO round) | S1, S5 |
-| Clock pins, port skew | the sign-off command's clock checks | tile met; top clock-pin slew up to 99.3 ps at TT (55 pins over 60 ps), port registers up to 53.4 ps from their mean at FF (limit 50 ps); with the denser straps also 50.1 ps at TT | S1, S5, S6 |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -34.0 ps routed and extracted after its ECO round (108 endpoints; -12.9 ps on 8 before it, S5) | S1, S7 |
+| Hold at FF | WNS >= 0 | tile +5.5 ps; top -20.1 ps at FF and -10.2 ps at TT on 4 endpoints after its ECO round (236 endpoints at FF before it, S5) | S1, S7 |
+| Slew, capacitance | Liberty's limits | tile met; top 152 pins over 320 ps at SS (worst 525.9 ps; 217 before the ECO round), capacitance met | S1, S7 |
+| Clock pins, port skew | the sign-off command's clock checks | tile met; top clock-pin slew up to 92.1 ps at TT on 3 pins (limit 60 ps; 55 pins before the leaf split), port registers up to 52.2 ps from their mean at FF (limit 50 ps), met at TT | S1, S7 |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload) |
 | Bench | every run passes | 11 of 11 runs, about 20 s | `--only bench` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | `--only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | top 28 and 17; tile 28 and 20 | S5, S2 |
-| Cells, all levels | about 400,000 | 445,638 routed (12 x 31,832 + 63,654) | S1, R10 |
-| Top cells | specification figure 36,000 | 48,144 placed, 63,654 routed (clock tree, hold buffers and repair) | P5, R10 |
-| SLVT share | at most 35% per level | tile 0.4%, top 1.0% | `make vt-share` on R10 |
-| Skew, insertion (flat) | 100 ps, 595 ps | routed and extracted: skew 68.3 ps SS, 75.5 ps TT, 83.5 ps FF (met); insertion 610.1 ps at SS (missed by 15.1 ps) | `make clock-levels` on R10 |
-| Flat timing | met at every corner | func SS setup -101.1 ps (broadcast into g_tile[3] through a net at 359 ps slew), FF hold -27.2 ps, TT hold -5.4 ps (missed); shift mode not timed | `make flat-timing` on R10 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top 1.63% VDD and 1.48% VSS with the denser M8 and M9 straps (met; 2.88% and 2.62% before them, S5) | S1, S6 |
-| DRC, LVS | clean | tile clean; top clean, also with the denser M8 and M9 straps (DRC on 258 of 1,290 windows, LVS traced to the cells' pins) | S1, S5, S6 |
-| Scan shift | every chain shifts | tile chain of 3,257 flops and the top's 17 chains (3,764 flops through a tile) shift on the final netlists | `make scan-shift-sim` on R10 |
+| Cells, all levels | about 400,000 | 446,677 routed (12 x 31,832 + 64,693, without fill and tap cells) | S1, E5 |
+| Top cells | specification figure 36,000 | 48,144 placed, 64,693 routed (clock tree, hold buffers and repair) | P5, E5 |
+| SLVT share | at most 35% per level | tile 0.4%, top 1.0% | `make vt-share` on E5 |
+| Skew, insertion (flat) | 100 ps, 595 ps | routed and extracted: skew 74.8 ps SS, 77.9 ps TT, 84.6 ps FF (met); insertion 615.7 ps at SS (missed by 20.7 ps; 610.1 ps before the ECO round) | `make clock-levels` on E5 |
+| Flat timing | met at every corner | func SS setup -60.4 ps (broadcast into g_tile[3]; -101.1 ps before the ECO round), FF hold -20.1 ps, TT hold -10.2 ps (missed); shift mode not timed | `make flat-timing` on E5 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top 1.64% VDD and 1.48% VSS with the denser M8 and M9 straps (met; 2.88% and 2.62% before them, S5) | S1, S7 |
+| DRC, LVS | clean | tile clean; top clean (DRC on 258 of 1,290 windows, LVS traced to the cells' pins) | S1, S7 |
+| Scan shift | every chain shifts | tile chain of 3,257 flops and the top's 17 chains (3,764 flops through a tile) shift on the final netlists | `make scan-shift-sim` on E5 |
 | Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on R10 |
 
 ## Building and testing
@@ -77,6 +77,7 @@ floorplan check.
 | `make cases` | regenerates `tests/cases/` and `rtl/pcu_cutoff_rom.sv` |
 | `make tile-place`, `tile-cts`, `tile-final` | tile flow to that stage (`top-*` for the top) |
 | `make tile-eco`, `make top-eco` | timing repair on the routed database, then final report and GDS |
+| `make tile-eco-route`, `make top-eco-route` | the ECO's detailed routing again from its global route (`6_eco_grt`) |
 | `make tile-views`, `make top-views` | LEF and Liberty of the final database, one corner a session |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and both modes' SDC under `build/handoff/` |
 | `make signoff-own` | flat timing, clock levels and SLVT share across the hierarchy |
@@ -110,25 +111,28 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top is routed to GDS (R10); its full sign-off runs (S5 on R10, S6 on
-  G1, R10 with the denser M8 and M9 straps) fail on slew, setup, hold and
-  the clock checks' pin slew and port skew. The ECO round (`make top-eco`:
-  clock leaf split, slew, setup and hold repair, routing, then the denser
-  straps) has not yet written a database: round E1 stalled in incremental
-  global routing after legalisation had moved 5,244 cells, E2 stopped on a
-  pin without access point (DRT-1231) beside a new cell, and E3, with the
-  nets of the cells beside each changed cell unrouted too, stopped on the
-  same pin (record "Top ECO"; a first attempt of E3 was ended by the kernel
-  when a sign-off run beside it took the machine's memory).
-- Port skew at FF (53.4 ps against 50) comes from the color input
+- The top after its ECO round (E5) ends its full sign-off run (S7) in
+  SIGNOFF OPEN on setup (-34.0 ps at SS, 108 endpoints), hold (-20.1 ps at
+  FF, 4 endpoints), slew (152 pins at SS), clock-pin slew (3 pins) and port
+  skew at FF. The round's repair read R10's parasitics, and its detailed
+  routing appears to have rerouted far more nets than it had unrouted, so
+  setup moved the wrong way on long nets such as the clock gate enables to
+  the east strip.
+  The next round repairs on E5's own extraction. The ECO's detailed routing
+  first frees the pins that cross a router window edge beyond their last
+  access point (`flow/lib/pin_windows.py`), after three rounds had stopped
+  on DRT-1231 (record "Top ECO").
+- Port skew at FF (52.2 ps against 50) comes from the color input
   registers, whose taps in the north and south bands are reached late over
-  long wires; at TT the latest port register is a tile's reset register
-  (49.8 ps). The hold misses at FF are mostly those color inputs.
-- Flat insertion delay misses its limit by 15.1 ps at SS (record "Top clock
-  tree"); the tiles' own latest registers are 2.1 ps over it. The trunk runs
-  85 um on M4 (about 20 ohm a micron at minimum width) between two of its
-  buffers; a wide rule or M6 and M7 for the 15 trunk and H-tree nets is the
-  planned fix, which needs the clock tree and routing again.
+  long wires. The worst hold miss is the scan input of
+  `u_project.u_phase70.q[39]`, on a clock leaf that the ECO round split and
+  now the tree's latest register.
+- Flat insertion delay misses its limit by 20.7 ps at SS (615.7 ps, the
+  same `u_phase70` registers; the tiles' own latest registers are 1.5 ps
+  over it). The trunk runs 85 um on M4 (about 20 ohm a micron at minimum
+  width) between two of its buffers; a wide rule or M6 and M7 for the 15
+  trunk and H-tree nets is the planned fix, which needs the clock tree and
+  routing again.
 - Two tile mutants survive. One (a sign copy in the corner-11 step) changes
   no output for any input; the other adds 2 to a squared gradient and needs a
   side that misses the cutoff by one or two units, which no test builds yet.
