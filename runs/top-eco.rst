@@ -283,3 +283,10 @@ than the 6,336 nets without wires, judging by the 18,308 violations of
 iteration 0 against 9,672 in E3). A routed database whose repair moves
 this much timing needs the next repair to read it: the next round runs the
 repair again on E5's ``6_final`` with its own extraction.
+
+``pin_windows.py`` stops with an error where the database does not hold the
+router's pin access for every cell. Run on ``6_eco_grt`` before the pin
+access step (R10's stored access points, none for the ECO's new cells), it
+failed as it must::
+
+  [ERROR PCU-PW] pcu_clk_split_13/CLK has pin access index -1, which its pin does not hold

@@ -59,7 +59,7 @@ records them).
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top 1.64% VDD and 1.48% VSS with the denser M8 and M9 straps (met; 2.88% and 2.62% before them, S5) | S1, S7 |
 | DRC, LVS | clean | tile clean; top clean (DRC on 258 of 1,290 windows, LVS traced to the cells' pins) | S1, S7 |
 | Scan shift | every chain shifts | tile chain of 3,257 flops and the top's 17 chains (3,764 flops through a tile) shift on the final netlists | `make scan-shift-sim` on E5 |
-| Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on R10 |
+| Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on E5 |
 
 ## Building and testing
 
