@@ -271,18 +271,24 @@ IR drop (flow's estimate)  1.70% / 1.91%     1.24% / 1.24%
 Cells without fill, taps   63,654            64,693
 =========================  ================  ================
 
-Hold at FF and capacitance improved as planned; setup got worse. The worst
-setup path now ends at the clock gate copy
-``clone_1_u_project.u_out_data.u_gate.u_icg`` in the east strip: the enable
-``u_project.u_out_data.enable`` crosses the die through three buffers that
-the routing stage's setup repair had added (``rebuffer19434`` to
-``rebuffer19436``), with 36 to 76 ps of wire delay between them and 230 ps
-of slew at the gate's enable. Its nets, or their neighbours', were routed
-again in this round (the router's first three iterations reroute far more
-than the 6,336 nets without wires, judging by the 18,308 violations of
-iteration 0 against 9,672 in E3). A routed database whose repair moves
-this much timing needs the next repair to read it: the next round runs the
-repair again on E5's ``6_final`` with its own extraction.
+Hold at FF and capacitance improved as planned; setup got worse. The two
+worst setup endpoints in S7 are the enables of two clock gates: the copy
+``clone_1_u_project.u_out_data.u_gate.u_icg`` (-34.0 ps) and
+``pcu_clk_split_2`` (-30.1 ps), the copy of that copy which the clock leaf
+split placed at (412.1, 105.3) um to drive the far half of its leaf. A
+clock gate's copy takes the same enable, so the split hung a second load on
+the enable net at the die's east edge. Read from R10's and E5's databases
+(scratch session): the three buffers that carry ``u_project.u_out_data.enable``
+across the die are the same cells at the same places, and the first two
+nets keep their lengths (107.9 and 145.2 um), but the last one,
+``net19428``, went from one load and 104.1 um to two loads and 170.8 um.
+The setup repair that followed the split timed the new load on an
+estimated wire and R10's parasitics, and left it short. The next three
+endpoints are key data registers of the crossbar (-28.9 to -19.6 ps), not
+read yet. Fixes for the next round: a clock gate's far half is driven by a
+buffer on the gate's output, or by a copy whose enable comes from its own
+buffer near it, rather than by a copy on the shared enable net; and the
+repair runs again on E5's ``6_final`` with its own extraction.
 
 ``pin_windows.py`` stops with an error where the database does not hold the
 router's pin access for every cell. Run on ``6_eco_grt`` before the pin

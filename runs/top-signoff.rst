@@ -189,9 +189,10 @@ DRC, LVS                     pass                           pass
 verdict                      SIGNOFF FAIL (4 groups)        SIGNOFF OPEN (3 groups, all pending)
 ===========================  =============================  =============================
 
-Read from the reports: the setup misses now start with the clock gate
-enables and other long nets that the round routed again (record "Top ECO",
-round E5); the hold misses are the scan inputs of ``u_project.u_phase70``,
+Read from the reports: the two worst setup misses are the enables of the
+clock gate copy ``clone_1_u_project.u_out_data.u_gate.u_icg`` and of its own
+copy ``pcu_clk_split_2``, which the clock leaf split added on the same
+enable net at the east edge (record "Top ECO", round E5); the hold misses are the scan inputs of ``u_project.u_phase70``,
 whose registers hang on a leaf that the round split, the copy of a clock
 gate copy now making them the latest registers of the tree (615.7 ps at SS
 in ``make clock-levels``). The three pins still over the clock-pin slew

@@ -114,10 +114,11 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - The top after its ECO round (E5) ends its full sign-off run (S7) in
   SIGNOFF OPEN on setup (-34.0 ps at SS, 108 endpoints), hold (-20.1 ps at
   FF, 4 endpoints), slew (152 pins at SS), clock-pin slew (3 pins) and port
-  skew at FF. The round's repair read R10's parasitics, and its detailed
-  routing appears to have rerouted far more nets than it had unrouted, so
-  setup moved the wrong way on long nets such as the clock gate enables to
-  the east strip.
+  skew at FF. The worst setup misses are two clock gate enables at the
+  east edge: the clock leaf split drove the far half of a gate copy's leaf
+  from another copy of the gate, which hung a second load on the enable
+  net (104 to 171 um of wire), and the repair after it timed that on an
+  estimated wire.
   The next round repairs on E5's own extraction. The ECO's detailed routing
   first frees the pins that cross a router window edge beyond their last
   access point (`flow/lib/pin_windows.py`), after three rounds had stopped
