@@ -7,9 +7,10 @@
 # slew at the typical corner against a limit of 60 ps, nearly the same at
 # the fast corner (record "Top sign-off", run S5). Each such net is cut in
 # two along its longer side: the half away from its driver moves to a copy
-# of the driver (a clock buffer or a clock gate, with the same inputs)
-# placed at that half's centre. The copy sits at the same depth as the
-# driver, so the insertion delay stays about the same.
+# of the driver (a clock buffer, on the same input net) placed at that
+# half's centre. The copy sits at the same depth as the driver, so the
+# insertion delay stays about the same. Nets driven by a clock gate are left
+# as they are (see below).
 # Times are in the Liberty unit, ps.
 
 proc pcu_split_clock_leaves {limit} {
@@ -52,6 +53,25 @@ proc pcu_split_clock_leaves {limit} {
         }
         if {$driver eq "" || [llength $sinks] < 2} {
             utl::warn FLW 960 [format "Clock net %s (%.1f ps) has no driver or one sink; not split." $name $slew]
+            continue
+        }
+        # A clock gate is not copied. Its copy hangs a second load on the
+        # enable net, whose wires and extracted parasitics still end at the
+        # first gate, so the repairs below time the enable without the new
+        # wire: in round E5 the copy pcu_clk_split_2 took the enable net of
+        # clone_1_u_project.u_out_data.u_gate.u_icg from 104 to 171 um, and
+        # both enables missed setup by 30 to 34 ps at SS after routing
+        # (record "Top ECO"). On E5 the gates' own leaves met the limit at
+        # the typical corner, where it applies (run S7).
+        set inputs 0
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND} && [$iterm isInputSignal]} {
+                incr inputs
+            }
+        }
+        if {$inputs > 1} {
+            utl::warn FLW 963 [format "Clock net %s (%.1f ps) is driven by the clock gate %s; not split." \
+                $name $slew [[$driver getInst] getName]]
             continue
         }
         # Cut along the longer side at the median; the half on the driver's

@@ -54,12 +54,23 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PCU_ROOT)/flow/lib/clock_slew.tcl
 set clock_slew_limit [expr {[info exists ::env(PCU_ECO_CLOCK_SLEW)] ? $::env(PCU_ECO_CLOCK_SLEW) : 50}]
 set split_nets [pcu_split_clock_leaves $clock_slew_limit]
+# Port registers' clock: delay buffers ahead of the clock pins listed in
+# PCU_ECO_PORT_PADS (pin, number of buffers), see port_clock.tcl
+source $::env(PCU_ROOT)/flow/lib/port_clock.tcl
+pcu_port_skew "before the round" clk
+if {[info exists ::env(PCU_ECO_PORT_PADS)]} {
+    foreach {pin count} $::env(PCU_ECO_PORT_PADS) {
+        pcu_clock_pads $pin $count BUFx4_ASAP7_75t_L
+    }
+    pcu_port_skew "after the delay buffers" clk
+}
 set setup_margin [expr {[info exists ::env(PCU_ECO_SETUP_MARGIN)] ? $::env(PCU_ECO_SETUP_MARGIN) : 5}]
 set hold_margin  [expr {[info exists ::env(PCU_ECO_HOLD_MARGIN)] ? $::env(PCU_ECO_HOLD_MARGIN) : 5}]
-# Slew and capacitance to Liberty's limits first: the top's routed database
-# R10 had 217 pins over 320 ps of slew at SS and one output over its
-# capacitance (record "Top sign-off", run S5)
-repair_design -verbose
+# Setup and hold first, without wire estimates: a resized cell keeps the
+# extracted wire of its net, and a new net is timed without wire. With the
+# estimates of the slew repair below on, every net that repair_timing
+# touched was timed on that repair's slow wire model, and setup went from
+# -34 to -662 ps (round E6, first try).
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
 # Hold repair has a budget of buffers, which it ends with an error, and the
 # endpoints it leaves get delay buffers of their own (hold.tcl)
@@ -69,6 +80,24 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
     utl::warn FLW 954 "Hold repair ended: $message"
 }
 pcu_hold_stragglers BUFx2_ASAP7_75t_R 12.0 $hold_margin
+pcu_slack_line "timing repaired"
+
+# Slew and capacitance to Liberty's limits: the routed top R10 had 217 pins
+# over 320 ps of slew at SS and one output over its capacitance (record "Top
+# sign-off", run S5). The repair plans and times the nets that it changes
+# at 0.09 kOhm and 0.2 fF per um of span. The platform's 0.032 kOhm/um holds
+# for nets routed straight, but a net that crosses a tile runs round it on
+# M2 and M3: on E5, net18365 (98 um of span, x = 313 to 411 um) was routed
+# over 219 um, 162 um of it on M2 and M3, about 7.9 kOhm in all, and had
+# 526 ps of slew at SS against a limit of 320. With the platform's value and
+# no estimate for the changed nets, repair_design found 76 such nets and
+# left 69 over the limit; this way, 24 (scratch sessions on E5). The slack
+# line after it times its new nets on that slow model.
+set_wire_rc -signal -resistance 0.09 -capacitance 0.2
+est::set_parasitics_src placement
+repair_design -verbose
+pcu_slack_line repaired
+pcu_port_skew "after the repairs" clk
 # Legalised with the existing cells still locked, so that only new and
 # resized cells move. In round E1 they were released first, and legalising
 # moved 5,244 cells and left 7,308 nets to route again (record "Top ECO").
