@@ -28,7 +28,26 @@ if {[file exists $spef]} {
 }
 
 set design $::env(DESIGN_NAME)
-write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
+set liberty $::env(RESULTS_DIR)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $liberty
+
+# Input pins get the slew limit of the cells behind them (the kit's 320 ps
+# at every corner). write_timing_model gives them none, and setup and hold
+# constraints that do not depend on the slew. On E5 the top's repair left
+# the broadcast nets into the tiles with 327 ps of slew at their driver,
+# which flat timing read as -60.4 ps at SS through the tile's input hold
+# buffers (record "Top ECO").
+set file [open $liberty]
+set text [read $file]
+close $file
+set count [regsub -all {(\n( *)direction : input;)} $text "\\1\n\\2max_transition : 320;" text]
+if {$count == 0} {
+    utl::error FLW 921 "No input pin found in $liberty."
+}
+set file [open $liberty w]
+puts -nonewline $file $text
+close $file
+utl::info FLW 922 "$count input pins of $liberty limited to 320 ps of slew."
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 }
