@@ -72,7 +72,8 @@
       "+test=reset_core +seed=3",
       "+test=reset_cfg +seed=4",
       "+test=reset_both +seed=5",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=directed"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_tile[0].u_tile"

@@ -31,7 +31,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import fp24
 from gen_cutoff_rom import CUTOFF
 from pcu_model import (REASONS, Config, Gaussian, broadcast_fields, floor_scaled, fp32_value, fp32_word, keys, project,
-                       tile_hit, windows)
+                       tile_hit, window_hits, windows)
 
 ROOT = Path(__file__).resolve().parent.parent
 LOG_255 = math.sqrt(2 * math.log(255))
@@ -858,6 +858,168 @@ def build_cutoff():
 
 
 # ============================================================================
+# Sides one unit beyond the cutoff
+# ============================================================================
+
+# With b = 0 and s >= 2 the cutoff is K = sigT 2^s exactly. An odd a with
+# a dx^2 = K + 1 puts the minimum of the form on a vertical side dx units
+# from the mean at K + 1, so the side test c (q - K) <= gy^2 fails by c.
+NEAR_MISS_CONICS = 6
+NEAR_MISS_SPACING = 2
+
+
+def near_miss_conics(count):
+    """(opacity, s, dx, a) with a dx^2 = sigT 2^s + 1, for an a that a largest term gives (odd, 2^16 - 1 or more)."""
+    found = []
+    for opacity in range(2, 256):
+        cutoff_significand = fp24.decode(CUTOFF[opacity])[1]
+        # s00 >= 0 keeps p00, and so the half width, at or above that of 0.3 px^2
+        narrowest = 16.0 * math.sqrt(0.3 * fp24.to_float(CUTOFF[opacity]))
+        for s in range(2, 24):
+            limit = (cutoff_significand << s) + 1
+            for dx in range(int(narrowest) | 1, 400, 2):
+                a, remainder = divmod(limit, dx * dx)
+                if remainder == 0 and a % 2 == 1 and (1 << 16) - 1 <= a <= (1 << 17) - 3:
+                    found.append((opacity, s, dx, a))
+    if len(found) < count:
+        raise SystemExit(f"only {len(found)} conics miss a side by one unit")
+    return found[:count]
+
+
+def conic_terms(s00, s11):
+    """A and C of the projection for s01 = 0, from FP24 s00 and s11."""
+    p00 = fp24.add(s00, fp24.CONST_0_3)[0]
+    p11 = fp24.add(s11, fp24.CONST_0_3)[0]
+    det = fp24.mul(p00, p11)[0]
+    floor = fp24.add(fp24.mul(fp24.CONST_0_3, fp24.add(s00, s11)[0])[0], fp24.CONST_0_09)[0]
+    inverse = fp24.rcp(fp24.maximum(det, floor)[0])[0]
+    return fp24.mul(p11, inverse)[0], fp24.mul(p00, inverse)[0]
+
+
+def near_miss_covariance(opacity, s, dx, a, c):
+    """FP24 s00 and s11 that give the tile form a, b = 0, c at shift s."""
+    cutoff = CUTOFF[opacity]
+    shared = fp24.exponent_of(cutoff) - s + 9
+    wanted = fp24.from_fraction(Fraction((a + 1) // 2) * Fraction(2) ** (shared - 15))[0]
+    s00_start = fp24.from_fraction(Fraction((dx / 16.0) ** 2 / fp24.to_float(cutoff) - 0.3))[0]
+    s11_start = fp24.from_fraction(Fraction(1.0 / ((c + 1.5) * 2.0 ** (shared - 16)) - 0.3))[0]
+    for s11_step in sorted(range(-32, 33), key=abs):
+        for s00_step in sorted(range(-320, 321), key=abs):
+            s00 = s00_start + s00_step
+            s11 = s11_start + s11_step
+            conic_a, conic_c = conic_terms(s00, s11)
+            scaled_c = fp24.to_fraction(conic_c) * Fraction(2) ** (16 - shared)
+            if conic_a == wanted and c + 1 <= scaled_c < c + 2:
+                return fp24.to_fraction(s00), fp24.to_fraction(s11)
+    raise SystemExit(f"no covariance gives a = {a}, c = {c} at opacity {opacity}")
+
+
+def near_miss_gaussian(case, conic, c, column):
+    """Vertical needle that misses the tile left of its mean by one unit, at window position 0.
+
+    The mean lies dx units right of the tile's right side, and u * 16 a
+    quarter unit below mx, so that the box still takes in the tile's column.
+    """
+    opacity, s, dx, a = conic
+    config = case.config
+    values = case.config_values()
+    xx, yy = near_miss_covariance(opacity, s, dx, a, c)
+    mx = 256 * (column + 1) + dx
+    for row in range(10, 13):
+        for dy0 in range(-200, -40, 7):
+            my = 256 * row - dy0
+            gaussian = screen_gaussian(values, (mx - 0.25) / 16, my / 16, xx, 0.0, yy, opacity, exact=True)
+            gaussian = search_mean(config, Fraction(4 * mx - 1, 64), gaussian)
+            result = project(gaussian, config)
+            if result.reason != "kept":
+                continue
+            proj = result.proj
+            limit = proj.t << proj.sh
+            if (proj.a, proj.b, proj.c, proj.mx, proj.my) != (a, 0, c, mx, my) or a * dx * dx != limit + 1:
+                continue
+            first = [(wx, wy, mask) for wx, wy, mask in windows(proj, 3) if wx == column and wy == row]
+            if first and not tile_hit(broadcast_fields(proj, *first[0]), 0):
+                return gaussian
+    raise SystemExit(f"no placement puts the near miss of opacity {opacity} at the first tile of a window")
+
+
+def build_near_miss():
+    """Side minima one unit above K at window position 0, for c = 1 and 2."""
+    case = Case("near_miss", default_config(), 11)
+
+    # Below 512 px an FP24 u resolves the quarter unit
+    column = 6
+    for conic in near_miss_conics(NEAR_MISS_CONICS):
+        for c in (1, 2):
+            case.add(near_miss_gaussian(case, conic, c, column), f"opacity {conic[0]}, dx {conic[2]}, c {c}")
+            column += NEAR_MISS_SPACING
+    return case
+
+
+# ============================================================================
+# Grant backlog
+# ============================================================================
+
+# One window of 12 keys fills the four port buffers while the ports are held.
+# Behind it, pairs of a one-tile Gaussian and a rising needle whose first
+# window hits tiles 8 to 11 alone wait in the mask FIFO. When the ports are
+# released, every port has credit at once and the first two candidates hold
+# one bit and those four bits.
+GRANT_PAIRS = 8
+GRANT_FILL = (352.0, 184.0, 20.0, 14.0)
+GRANT_NEEDLE = (533.76, 365.34, 99.0, -9.19)
+
+
+def build_grant():
+    """One window of 12 keys, then pairs of a one-tile Gaussian and a rising needle."""
+    case = Case("grant", default_config(), 12)
+    values = case.config_values()
+
+    def window_hits_of(gaussian):
+        return [tuple(hits) for _, hits in window_hits(project(gaussian, case.config).proj, 3)]
+
+    u, v, half_width, half_height = GRANT_FILL
+    fill = screen_gaussian(values, u, v, (half_width / LOG_255) ** 2, 0.0, (half_height / LOG_255) ** 2)
+    if window_hits_of(fill) != [tuple(range(12))]:
+        raise SystemExit("the grant fill is not one window of 12 keys")
+
+    single = screen_gaussian(values, 600.0, 200.0, 1.0, 0.0, 1.0)
+    if window_hits_of(single) != [(0,)]:
+        raise SystemExit("the one-tile Gaussian of the grant case hits more than one tile")
+
+    u, v, length, degrees = GRANT_NEEDLE
+    xx, xy, yy = ellipse_covariance(length / LOG_255, 0.05, degrees)
+    needle = screen_gaussian(values, u, v, xx, xy, yy)
+    if window_hits_of(needle)[0] != (8, 9, 10, 11):
+        raise SystemExit("the first window of the grant needle does not hit tiles 8 to 11 alone")
+
+    case.add(fill, "one window of 12 keys")
+    for _ in range(GRANT_PAIRS):
+        case.add(single, "one tile")
+        case.add(needle, "rising needle")
+    return case
+
+
+# ============================================================================
+# Range culls
+# ============================================================================
+
+RANGE_CULLS = 48
+
+
+def build_range_culls():
+    """Wide Gaussians whose mean lies beyond the 16.4 range, all range culled."""
+    case = Case("range_culls", default_config(), 13)
+    values = case.config_values()
+    for n in range(RANGE_CULLS):
+        gaussian = screen_gaussian(values, 40000.0 + 2.0 * n, 100.0 + 20.0 * n, 11500.0 ** 2, 0.0, 100.0)
+        if project(gaussian, case.config).reason != "range":
+            raise SystemExit(f"range cull {n} is not range culled")
+        case.add(gaussian, "mean beyond the 16.4 range")
+    return case
+
+
+# ============================================================================
 # Output
 # ============================================================================
 
@@ -909,7 +1071,8 @@ def main():
     cases = [build_workload(), build_random(), build_extremes(),
              build_screen4096("screen4096", 4096, 4096, 7, fp32_word(0.35)),
              build_screen4096("screen_clamp", 8191, 5000, 8, fp32_word(5.3)), camera_a, camera_b, build_bigbox(),
-             build_backpressure(), build_tiles(), build_cutoff()]
+             build_backpressure(), build_tiles(), build_cutoff(), build_near_miss(), build_grant(),
+             build_range_culls()]
 
     header = f"{'case':<13} {'gaussians':>9} {'keys':>6} {'max':>5} {'win3':>5} {'win4':>5}  culls"
     print(header)

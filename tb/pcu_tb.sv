@@ -28,7 +28,7 @@ module pcu_tb;
   // Limits and encodings
   // ==========================================================================
 
-  localparam int CASES             = 11;
+  localparam int CASES             = 14;
   localparam int CASE_WORKLOAD     = 0;
   localparam int CASE_RANDOM       = 1;
   localparam int CASE_EXTREMES     = 2;
@@ -40,6 +40,9 @@ module pcu_tb;
   localparam int CASE_SCREEN_CLAMP = 8;
   localparam int CASE_TILES        = 9;
   localparam int CASE_CUTOFF       = 10;
+  localparam int CASE_NEAR_MISS    = 11;
+  localparam int CASE_GRANT        = 12;
+  localparam int CASE_RANGE_CULLS  = 13;
 
   localparam int MAX_GAUSSIANS = 16384;
   localparam int MAX_KEYS      = 1 << 19;
@@ -170,6 +173,7 @@ module pcu_tb;
   real    clk_drive;
   real    cfg_drive;
   bit     clk_stop;
+  bit     cfg_stop;
   longint watchdog_cycles;
   int     errors;
 
@@ -283,7 +287,9 @@ module pcu_tb;
         #(0.23 * clk_period);
         forever begin
           #(cfg_period / 2.0);
-          cfg_clk = ~cfg_clk;
+          if (!cfg_stop || cfg_clk) begin
+            cfg_clk = ~cfg_clk;
+          end
         end
       end
     join
@@ -329,6 +335,9 @@ module pcu_tb;
       CASE_SCREEN_CLAMP: return "screen_clamp";
       CASE_TILES:        return "tiles";
       CASE_CUTOFF:       return "cutoff";
+      CASE_NEAR_MISS:    return "near_miss";
+      CASE_GRANT:        return "grant";
+      CASE_RANGE_CULLS:  return "range_culls";
       default:           return "unknown";
     endcase
   endfunction
@@ -2113,6 +2122,164 @@ module pcu_tb;
   endtask
 
   // ==========================================================================
+  // Directed cases: near misses, a grant backlog and the status crossing
+  // ==========================================================================
+
+  // Every port is held while the first Gaussian of the grant case fills the
+  // port buffers and the rest fill the mask FIFO, then every port is
+  // released at one edge, so that all four have credit in the same cycle.
+  task automatic grant_backlog();
+    longint still;
+    int     held_count;
+
+    configure(CASE_GRANT);
+    set_ready(0);
+    offer_range(CASE_GRANT, 0, case_gaussians[CASE_GRANT], -1, EXPECT_EXACT);
+    still      = 0;
+    held_count = accepted;
+    for (int i = 0; i < 5000 && still < 200; i++) begin
+      @(posedge clk);
+      if (accepted != held_count) begin
+        still      = 0;
+        held_count = accepted;
+      end else begin
+        still = still + 1;
+      end
+    end
+    if (key_valid != 4'b1111) begin
+      fail($sformatf("key_valid is %b with every port held behind the grant case, expected a key in every port buffer", key_valid));
+    end
+    $display("grant: %0d of %0d Gaussians taken with every port held", accepted, case_gaussians[CASE_GRANT]);
+
+    set_ready(100);
+    run_traffic(1'b0, 0, 64'd5000);
+    check_segment("grant backlog");
+    clear_segment();
+  endtask
+
+  // The register port is held in reset for far longer than the minimum while
+  // the core counts more range culls. The request that is up when the reset
+  // ends carries a count from before those culls and must not be copied, so
+  // every read from the first cycle after the reset shows 0 or the new count.
+  task automatic status_after_cfg_reset();
+    logic [31:0] value;
+    realtime     idle_time;
+    int          half;
+    int          shown;
+
+    half = case_gaussians[CASE_RANGE_CULLS] / 2;
+    configure(CASE_RANGE_CULLS);
+    set_ready(100);
+    offer_range(CASE_RANGE_CULLS, 0, half, -1, EXPECT_EXACT);
+    run_traffic(1'b0, 0, 64'd20000);
+    check_range_culls(half, "RANGE_CULLS before a long cfg reset");
+
+    to_cfg_phase(0.1);
+    cfg_rst_n  = 1'b0;
+    armed_cfg  = 1'b1;
+    reg_random = 1'b1;
+    reset_shadow_model();
+    repeat (20) @(posedge cfg_clk);
+    offer_range(CASE_RANGE_CULLS, half, half, -1, EXPECT_EXACT);
+    wait_accepted(2 * half, 64'd10000);
+    repeat (40) @(posedge cfg_clk);
+    to_cfg_phase(0.1);
+    reg_random       = 1'b0;
+    reg_req          = 1'b0;
+    cfg_rst_n        = 1'b1;
+    cfg_release_time = $realtime;
+    resets_done      = resets_done + 1;
+
+    shown = 0;
+    for (int n = 0; n < 24; n++) begin
+      reg_access(1'b0, ADDR_RANGE_CULLS, 32'h0, n == 0, value);
+      if (value != 32'h0 && value != 32'(2 * half)) begin
+        fail($sformatf("RANGE_CULLS reads %0d after a cfg reset, expected 0 until the count after the reset (%0d) arrives",
+                       value, 2 * half));
+      end
+      if (value != 32'h0) begin
+        shown = shown + 1;
+      end
+    end
+    if (shown == 0) begin
+      fail("RANGE_CULLS shows no count within 48 cfg_clk cycles after a cfg reset");
+    end
+    wait_idle(idle_time);
+    active_case = reset_case;
+    run_traffic(1'b0, 0, 64'd20000);
+    check_segment("range culls across a long cfg reset");
+    clear_segment();
+  endtask
+
+  // Range culls flow while cfg_clk stops, the core is reset and cfg_clk runs
+  // again. The core's request falls with its reset, so the first count the
+  // register port copies afterwards is one from after the reset (0, as the
+  // offers are withdrawn). Until then it shows the count it showed when its
+  // clock stopped, and no other. Each point stops the clock one cfg_clk cycle
+  // later, so that the points fall on every phase of the status handshake.
+  task automatic status_stopped_clock();
+    logic [31:0] value;
+    logic [31:0] first;
+    realtime     idle_time;
+    bit          zero_seen;
+
+    configure(CASE_RANGE_CULLS);
+    set_ready(100);
+    for (int point = 0; point < 10; point++) begin
+      offer_range(CASE_RANGE_CULLS, 0, case_gaussians[CASE_RANGE_CULLS], -1, EXPECT_EXACT);
+      wait_accepted(16, 64'd10000);
+      to_cfg_phase(0.1);
+      repeat (point) @(posedge cfg_clk);
+      cfg_stop = 1'b1;
+      #(40 * clk_period);
+      offer_queue.delete();
+      gin_withdraw = 1'b1;
+      pulse_core_reset();
+      mark_cut();
+      #(60 * clk_period);
+      cfg_stop = 1'b0;
+
+      zero_seen = 1'b0;
+      for (int n = 0; n < 12; n++) begin
+        reg_access(1'b0, ADDR_RANGE_CULLS, 32'h0, n == 0, value);
+        if (n == 0) begin
+          first = value;
+        end else if (zero_seen ? value != 32'h0 : value != first && value != 32'h0) begin
+          fail($sformatf("point %0d: RANGE_CULLS reads %0d after a core reset with cfg_clk stopped, expected %0d until 0 arrives",
+                         point, value, first));
+        end
+        zero_seen = zero_seen || value == 32'h0;
+      end
+      if (!zero_seen) begin
+        fail($sformatf("point %0d: RANGE_CULLS does not return to 0 after a core reset with cfg_clk stopped", point));
+      end
+      wait_idle(idle_time);
+      run_traffic(1'b0, 0, 64'd20000);
+      check_segment($sformatf("range culls cut by a core reset with cfg_clk stopped, point %0d", point));
+      clear_segment();
+    end
+  endtask
+
+  task automatic run_directed();
+    load_case(CASE_NEAR_MISS);
+    load_case(CASE_GRANT);
+    load_case(CASE_RANGE_CULLS);
+    start_run();
+
+    // sides one unit beyond the cutoff at the first tile of a window
+    configure(CASE_NEAR_MISS);
+    set_ready(100);
+    offer_range(CASE_NEAR_MISS, 0, case_gaussians[CASE_NEAR_MISS], -1, EXPECT_EXACT);
+    run_traffic(1'b0, 0, 64'd20000);
+    check_segment("near misses");
+    clear_segment();
+
+    grant_backlog();
+    status_after_cfg_reset();
+    status_stopped_clock();
+  endtask
+
+  // ==========================================================================
   // Main program
   // ==========================================================================
 
@@ -2156,6 +2323,7 @@ module pcu_tb;
     armed_cfg          = 1'b0;
     color_sparse       = 1'b0;
     clk_stop           = 1'b0;
+    cfg_stop           = 1'b0;
     switch_ack         = '{0.0, 0.0};
     switch_idle        = '{0.0, 0.0};
     foreach (bank_keys[b]) begin
@@ -2238,6 +2406,10 @@ module pcu_tb;
       "reset_sweep": begin
         watchdog_cycles = 1000000;
         run_reset_sweep();
+      end
+      "directed": begin
+        watchdog_cycles = 200000;
+        run_directed();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
