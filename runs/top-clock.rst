@@ -360,7 +360,7 @@ Top's registers    545.6 to 610.1 ps   406.9 to 482.5 ps   323.9 to 407.4 ps
 Skew meets its limit of 100 ps in every mode at every corner on the
 extracted design. Insertion misses its 595 ps limit at SS by 15.1 ps: the
 latest register is a tile's reset register in a channel cluster
-(``g_tile[11].tile_rst_n``, 610.1 ps), then the colour band's first stage
+(``g_tile[11].tile_rst_n``, 610.1 ps), then the color band's first stage
 (``u_color.stage1_data[129]``, 600.8 ps); 249 of the top's registers come
 after the tiles' latest (597.1 ps, ``g_tile[9]``), and the tiles' own latest
 registers are themselves 2.1 ps over the limit. Shift mode fails for the

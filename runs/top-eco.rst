@@ -296,3 +296,87 @@ access step (R10's stored access points, none for the ECO's new cells), it
 failed as it must::
 
   [ERROR PCU-PW] pcu_clk_split_13/CLK has pin access index -1, which its pin does not hold
+
+Round E6 (second round, on E5)
+==============================
+
+E6 repairs E5's ``6_final`` on E5's own extraction (``make top-eco`` reads
+the current final database, so this is a second round; a clean
+``make signoff`` runs one round on the routed database). What changed in
+the round:
+
+- Clock gates' leaves are not split any more (``clock_slew.tcl``). On E5 the
+  gates' leaves met the clock-pin slew limit at TT, where it applies; three
+  nets driven by buffers were split (94.5 ps at SS on the ``u_phase30``
+  leaf that held the three pins over the limit in S7).
+- Two delay buffers ahead of the clock gate of ``u_project.u_in_data``
+  (``PCU_ECO_PORT_PADS``, ``flow/lib/port_clock.tcl``). The color unit's
+  input registers on the north edge were 52.2 ps after the port registers'
+  mean at FF in S7, and their own clock cannot come earlier, since the
+  color inputs' setup at SS has no slack to give (-14.4 ps in S7). The
+  projection unit's 320 input registers, the earliest large group (27 ps
+  before the mean in S7), arrive later instead, which moves the mean.
+- Setup and hold are repaired before the slew, without wire estimates, and
+  the slew repair then plans and times its nets at 0.09 kOhm and 0.2 fF per
+  um of span. The nets that S7 found over the slew limit are the long ones
+  that cross a tile: the tile takes M1 to M5, and the router took them round
+  it on M2 and M3. ``net18365`` (98 um of span) was routed over 219 um,
+  162 um of it on M2 and M3, about 7.9 kOhm in all, and had 526 ps of slew
+  at SS. With the platform's 0.032 kOhm/um the repair saw no need to buffer
+  it. In scratch sessions on E5, ``repair_design`` left 69 of its 76 nets
+  over the limit with the platform's value and 24 with the higher one.
+
+First try (stopped before routing)
+----------------------------------
+
+The first try ran the whole repair with the placement estimate switched on
+and the higher resistance. Every net that ``repair_timing`` touched was
+then timed on the slow model, and setup went the wrong way::
+
+  before  slow  setup WNS   -34.0 ps  TNS    -180.7 ps
+  [INFO RSZ-0094] Found 70 endpoints with setup violations.
+        10* | ... |  -229.194 | ... | clone_1_u_project.u_out_data.u_gate.u_icg/ENA
+      final | ... |  -662.023 | ... | g_tile\[11\].u_tile/stall
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+
+It was stopped in global routing. The extraction's own source
+(``est::set_parasitics_src detailed_routing``) could not stand in for no
+estimate: the next repair stopped on it (``RSZ-0074 Failed to build tree
+from global routes``). The round now repairs setup and hold first, as E5
+did, and the slew last.
+
+Repair
+------
+
+The second try ran the repair in the new order (``eco.tcl``, 17 minutes)::
+
+  before  slow  setup WNS   -34.0 ps  TNS    -180.7 ps  hold WNS     0.8 ps
+  before  fast  setup WNS   132.6 ps  TNS       0.0 ps  hold WNS   -20.1 ps
+  [INFO FLW-0962] 3 clock nets split at 50 ps.
+  [INFO FLW-0986] Port skew before the round, clk at fast: 1116 registers, mean 375.2 ps, -47.9 ps from it at u_project.u_in_data.q[53]$_DFF_P_/CLK.
+  [INFO FLW-0989] 2 delay buffers (BUFx4_ASAP7_75t_L) added ahead of u_project.u_in_data.u_gate.u_icg/CLK.
+  [INFO FLW-0986] Port skew after the delay buffers, clk at fast: 1116 registers, mean 383.2 ps, -44.7 ps from it at u_project.slot_count[1]$_SDFFE_PP0P_/CLK.
+  [INFO RSZ-0051] Resized 80 instances: 5 up, 0 up match, 0 down, 75 VT
+  [INFO RSZ-0032] Inserted 381 hold buffers.
+  [INFO FLW-0952] 241 delay buffers on 290 hold endpoints; 62 of them without setup slack for the whole chain.
+  [INFO RSZ-0038] Inserted 60 buffers in 76 nets.
+  repaired slow  setup WNS     5.6 ps  TNS       0.0 ps  hold WNS    16.5 ps
+  repaired fast  setup WNS   132.6 ps  TNS       0.0 ps  hold WNS    -5.3 ps
+  [INFO FLW-0930] ECO changed 766 cells and unrouted 3672 nets.
+
+The setup repair reached +5.6 ps with 80 resized cells, most of them a
+faster Vt. The two delay buffers moved the port registers' mean arrival by
+8 ps at the fast corner and 14 ps at the slow one in this session, which
+reads one extraction at both corners; sign-off's per-corner figure is the
+one that counts. They also made most of the hold repair's work: 446 hold
+endpoints took 381 hold buffers, and of the 228 endpoints that then got
+delay buffers of their own, 158 are the projection unit's input registers
+(their scan inputs, and their data inputs from ``gin_data``) and 48 the
+crossbar's key data registers. The slack line printed between the hold repair and
+the slew repair read -1,257.9 ps of setup; it was taken while the round's
+new nets had no parasitics (the session warned ``EST-0027 ... Using wire
+load models``), and the line after the slew repair, with estimates for
+every changed net, reads +5.6 ps. The 62 endpoints that the delay buffers
+left short were read in that state too, so some of them may have had the
+setup slack; the hold repair of the next round runs with the estimates on.
+

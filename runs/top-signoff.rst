@@ -124,7 +124,7 @@ read from the reports:
   took 28 minutes against the detailed routing's 38, so on the top about
   two hours); it was not started before this record.
 - clocks: the pin slew misses sit on leaf nets of the tree builder's trees
-  in the projection unit, and the port registers of the colour band are up
+  in the projection unit, and the port registers of the color band are up
   to 53.4 ps from the mean at FF; not yet worked on.
 - ir: the worst points are clock buffers at the west edge (x 3.7 um), west
   of the first M8/M9 strap at 11.7 um, and a tap buffer in the south band.

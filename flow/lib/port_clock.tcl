@@ -4,9 +4,9 @@
 # The sign-off limit on port skew (every register on a path from or to a
 # data port within 50 ps of their mean clock arrival, at each corner) was
 # missed at the fast corner on the routed top E5 by 2.2 ps: 94 of 1,131 port
-# registers, the colour unit's input registers on the north edge, arrive up
+# registers, the color unit's input registers on the north edge, arrive up
 # to 52.2 ps after the mean (record "Top sign-off", run S7). Their own clock
-# cannot come earlier: the colour inputs' setup at the slow corner has no
+# cannot come earlier: the color inputs' setup at the slow corner has no
 # slack to give. The earliest large group, the projection unit's input
 # registers in the west strip (320 registers, 27 ps before the mean), gets
 # delay buffers ahead of its clock gate instead, which moves the mean later.

@@ -133,7 +133,7 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # ----------------------------------------------------------------------------
 # Two delay buffers ahead of the clock gate of the projection unit's 320
 # input registers, the earliest large group of port registers, move the
-# mean clock arrival at the port registers later; the colour unit's input
+# mean clock arrival at the port registers later; the color unit's input
 # registers on the north edge were 52.2 ps after that mean at FF on E5
 # against 50 (flow/lib/port_clock.tcl, record "Top ECO")
 export PCU_ECO_PORT_PADS = u_project.u_in_data.u_gate.u_icg/CLK 2
