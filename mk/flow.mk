@@ -132,10 +132,11 @@ top-image:
 # Repairs 6_final in place of the fill step and rebuilds the final report,
 # netlist, SPEF and GDS from it. The stamp marks a final stage that has had
 # its ECO; make tile-eco or top-eco runs another round. The repair and the
-# global route (eco.tcl, writing 6_eco_grt) and the detailed route
-# (eco_route.tcl, writing 6_1_fill) are stages of their own: make
-# tile-eco-route or top-eco-route starts again from 6_eco_grt.
-.PHONY: tile-eco top-eco tile-eco-route top-eco-route
+# global route (eco.tcl, writing 6_eco_grt), the detailed route
+# (eco_route.tcl, writing 6_eco_route) and the fill (eco_fill.tcl, writing
+# 6_1_fill) are stages of their own: make top-eco-route starts again from
+# 6_eco_grt, make top-eco-fill from 6_eco_route.
+.PHONY: tile-eco top-eco tile-eco-route top-eco-route tile-eco-fill top-eco-fill
 
 tile-eco top-eco: %-eco:
 	$(if $(filter tile,$*),$(TILE_FLOW),$(TOP_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco
@@ -143,6 +144,10 @@ tile-eco top-eco: %-eco:
 
 tile-eco-route top-eco-route: %-eco-route:
 	$(if $(filter tile,$*),$(TILE_FLOW),$(TOP_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	$(MAKE) $*-eco-fill
+
+tile-eco-fill top-eco-fill: %-eco-fill:
+	$(if $(filter tile,$*),$(TILE_FLOW),$(TOP_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_eco_fill
 	$(if $(filter top,$*),$(MAKE) top-eco-grid-stage)
 	$(if $(filter tile,$*),$(TILE_FLOW),$(TOP_FLOW)) do-6_report do-gds
 	touch $(if $(filter tile,$*),$(TILE_RESULTS),$(TOP_RESULTS))/eco.stamp

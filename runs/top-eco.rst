@@ -373,10 +373,38 @@ endpoints took 381 hold buffers, and of the 228 endpoints that then got
 delay buffers of their own, 158 are the projection unit's input registers
 (their scan inputs, and their data inputs from ``gin_data``) and 48 the
 crossbar's key data registers. The slack line printed between the hold repair and
-the slew repair read -1,257.9 ps of setup; it was taken while the round's
-new nets had no parasitics (the session warned ``EST-0027 ... Using wire
-load models``), and the line after the slew repair, with estimates for
-every changed net, reads +5.6 ps. The 62 endpoints that the delay buffers
-left short were read in that state too, so some of them may have had the
-setup slack; the hold repair of the next round runs with the estimates on.
+the slew repair read -1,257.9 ps of setup, and the line after the slew
+repair +5.6 ps. The next round, with placement estimates on for the hold
+repair, read the same -1,257.9 ps there, so the miss does not come from
+missing parasitics: some cell of the hold repair's must drive a long wire
+at a slew that the slew repair then mended (not traced further). The
+delay buffers skipped 62 endpoints for want of setup slack read in that
+state, so some of them may have had the slack.
+
+Detailed routing (14 threads) took the round to no violations in 13
+iterations, 2 h 49 min (E5: 7 iterations, 2 h 15 min), with no antenna
+violation::
+
+  [INFO DRT-0199]   Number of violations = 27871.     (iteration 0)
+  ... 3241, 2156, 552, 231, 92, 66, 12, 6, 5, 4, 4 ...
+  [INFO DRT-0199]   Number of violations = 0.         (iteration 12)
+  [INFO DRT-0267] cpu time = 22:46:40, elapsed time = 02:49:24, memory = 23075.91 (MB), peak = 30216.05 (MB)
+  [INFO ANT-0001] Found 0 pin violations.
+
+The placement check after the fill then stopped the script, and the routed
+database was lost with it, since the script wrote it only at its end::
+
+  [WARNING DPL-0005] Overlap check failed (1).
+   rebuffer19429 (BUFx12f_ASAP7_75t_SL) overlaps place18497 (BUFx3_ASAP7_75t_L)
+  [ERROR DPL-0033] detailed placement checks failed.
+
+The setup repair had upsized ``rebuffer19429`` in place. The round locks
+every existing cell around legalisation, and a resized cell kept its lock,
+so legalisation left the wider cell over its neighbour. Fixes, all in the
+next round: resized cells are released before legalisation, the ECO checks
+the placement right after it (so a failure comes in its first 20 minutes,
+not after routing), the detailed route writes ``6_eco_route`` before the
+fill, and the fill is a stage of its own (``flow/lib/eco_fill.tcl``,
+``make top-eco-fill``). The hold repair and its delay buffers now time the
+changed nets on placement estimates.
 

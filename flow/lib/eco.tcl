@@ -66,12 +66,14 @@ if {[info exists ::env(PCU_ECO_PORT_PADS)]} {
 }
 set setup_margin [expr {[info exists ::env(PCU_ECO_SETUP_MARGIN)] ? $::env(PCU_ECO_SETUP_MARGIN) : 5}]
 set hold_margin  [expr {[info exists ::env(PCU_ECO_HOLD_MARGIN)] ? $::env(PCU_ECO_HOLD_MARGIN) : 5}]
-# Setup and hold first, without wire estimates: a resized cell keeps the
-# extracted wire of its net, and a new net is timed without wire. With the
-# estimates of the slew repair below on, every net that repair_timing
-# touched was timed on that repair's slow wire model, and setup went from
-# -34 to -662 ps (round E6, first try).
+# Setup first, without wire estimates: a resized cell keeps the extracted
+# wire of its net. With the estimates of the slew repair below on, every net
+# that repair_timing touched was timed on that repair's slow wire model, and
+# setup went from -34 to -662 ps (round E6, first try).
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
+# The hold repair and its delay buffers time the changed nets on placement
+# estimates, not on wire load models (EST-0027).
+est::set_parasitics_src placement
 # Hold repair has a budget of buffers, which it ends with an error, and the
 # endpoints it leaves get delay buffers of their own (hold.tcl)
 source $::env(PCU_ROOT)/flow/lib/hold.tcl
@@ -92,15 +94,26 @@ pcu_slack_line "timing repaired"
 # 526 ps of slew at SS against a limit of 320. With the platform's value and
 # no estimate for the changed nets, repair_design found 76 such nets and
 # left 69 over the limit; this way, 24 (scratch sessions on E5). The slack
-# line after it times its new nets on that slow model.
+# line after it times its new nets on that slow model. The tiles' timing
+# views hold their input pins to the same 320 ps (views.tcl), which on E5
+# put 603 of the tiles' 2,580 input pins over the limit.
 set_wire_rc -signal -resistance 0.09 -capacitance 0.2
-est::set_parasitics_src placement
 repair_design -verbose
 pcu_slack_line repaired
 pcu_port_skew "after the repairs" clk
 # Legalised with the existing cells still locked, so that only new and
 # resized cells move. In round E1 they were released first, and legalising
 # moved 5,244 cells and left 7,308 nets to route again (record "Top ECO").
+# A resized cell keeps its lock, so it is released here: in round E6 the
+# upsized rebuffer19429 overlapped its neighbour, which only the placement
+# check after routing found.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"
+        && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 if {[catch {detailed_placement} message]} {
     utl::warn FLW 956 "Legalisation around locked cells failed ($message); all cells released."
     foreach inst [$block getInsts] {
@@ -115,6 +128,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+check_placement -verbose
 
 # Nets to route again
 # Every net on a new, resized or moved cell loses its wires.

@@ -1,9 +1,8 @@
 # ============================================================================
 # eco_route.tcl : detailed route of the ECO's database
 # ============================================================================
-# Reads 6_eco_grt from eco.tcl, routes it in detail with the flow's settings,
-# fills and writes 6_1_fill, from which the flow's final report and GDS
-# steps rebuild 6_final.
+# Reads 6_eco_grt from eco.tcl, routes it in detail with the flow's settings
+# and writes 6_eco_route, which eco_fill.tcl fills.
 #
 # Pins without an access point in a router window. The detailed router
 # works in windows of 7 x 7 routing cells, shifted by 0 to 6 cells from one
@@ -137,9 +136,8 @@ if {![design_is_routed]} {
     utl::error FLW 931 "Nets are left unrouted after the ECO."
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The routed database is kept before fill, so that eco_fill.tcl can start
+# again from it. In round E6 a placement check after the fill stopped the
+# script and took the 2 h 49 min route with it (record "Top ECO").
+orfs_write_db $::env(RESULTS_DIR)/6_eco_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco_route.sdc

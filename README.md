@@ -25,8 +25,13 @@ on that database (S7, record "Top sign-off") ends in SIGNOFF OPEN: 26
 groups pass, among them DRC, LVS and static drop, and three (slack,
 clocks, electrical) are open on the pending list: setup (-34.0 ps at SS on 108 endpoints), hold (-20.1 ps
 at FF on 4 endpoints), slew (152 pins at SS), clock-pin slew (3 pins) and
-port skew at FF (52.2 ps against 50). The next ECO round repairs on this
-database's own extraction. The RTL is frozen at commit
+port skew at FF (52.2 ps against 50). A second ECO round on E5's own
+extraction (E6) routed to no violations but stopped at its placement check
+after the fill, with the routed database lost (record "Top ECO"); the flow
+now keeps the route and checks the placement before routing. The tiles'
+timing views now limit the slew at their inputs, which puts 603 of the
+tiles' 2,580 input pins over 320 ps on E5 (the flow's own timing at the
+slow corner); the next round repairs them with the rest. The RTL is frozen at commit
 `61cb8f7` (section 15 of the specification): later RTL changes need a
 reason from a report, a review or a failing test.
 
@@ -134,9 +139,23 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   width) between two of its buffers; a wide rule or M6 and M7 for the 15
   trunk and H-tree nets is the planned fix, which needs the clock tree and
   routing again.
-- Two tile mutants survive. One (a sign copy in the corner-11 step) changes
-  no output for any input; the other adds 2 to a squared gradient and needs a
-  side that misses the cutoff by one or two units, which no test builds yet.
+- The slew at the tiles' inputs was not seen at the top: the timing views
+  that `write_timing_model` writes carry no slew limit on input pins and
+  setup and hold constraints that do not depend on the slew. On E5 the
+  broadcast nets reach the tiles with up to 992 ps of slew at the slow
+  corner (the flow's own timing), and flat timing reads -60.4 ps through a
+  tile's input hold buffers. The views now
+  carry the kit's 320 ps limit on every input (`flow/lib/views.tcl`).
+- Mutants. A directed bench run (`+test=directed`, both levels) catches four
+  of the seven mutants that survived the last sign-off runs, each seen
+  failing on a scratch copy of the RTL with the mutation applied by hand;
+  the sign-off command's mutants group has not run with it yet. Two of the
+  others are equivalent: bit 54 of the tile's `s5_step_11` only ever copies
+  the sign of a difference below 2^49, and the top's mutant in a corner
+  gradient adder of `g_tile[3]` reaches only carries into bits 20, 28 and
+  36 of a sum of which only the sign is read. The seventh (the grant's
+  `clean[2]` forced to 0) changes only which cycle a third emptied
+  candidate retires in; no bench check is cycle-exact for the crossbar.
 - Shift mode cannot be timed by the own flat scripts: with `scan_en` held at
   1, OpenSTA passes no rising edge through the ICG cells. The sign-off
   command times both modes itself.
@@ -144,6 +163,4 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   of it is the projection unit's FP24 datapath, and the hold buffers of the
   clock tree add 6,964 (C4) or 5,072 (C5).
 - `pcu_fp24_mul` holds a rounding path (the significand rounding up to 4)
-  that no input reaches. Two of the 30 drawn top mutants and three of the 20
-  control mutants survive, in the tile's adder, the range-cull status
-  crossing and the grant.
+  that no input reaches.
