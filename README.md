@@ -53,7 +53,7 @@ records them).
 | Slew, capacitance | Liberty's limits | tile met; top 152 pins over 320 ps at SS (worst 525.9 ps; 217 before the ECO round), capacitance met | S1, S7 |
 | Clock pins, port skew | the sign-off command's clock checks | tile met; top clock-pin slew up to 92.1 ps at TT on 3 pins (limit 60 ps; 55 pins before the leaf split), port registers up to 52.2 ps from their mean at FF (limit 50 ps), met at TT | S1, S7 |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload) |
-| Bench | every run passes | 11 of 11 runs, about 20 s | `--only bench` |
+| Bench | every run passes | 12 of 12 runs at each level, with the directed run | `--only bench` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | `--only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | top 28 and 17; tile 28 and 20 | S5, S2 |
 | Cells, all levels | about 400,000 | 446,677 routed (12 x 31,832 + 64,693, without fill and tap cells) | S1, E5 |
