@@ -375,11 +375,11 @@ delay buffers of their own, 158 are the projection unit's input registers
 crossbar's key data registers. The slack line printed between the hold repair and
 the slew repair read -1,257.9 ps of setup, and the line after the slew
 repair +5.6 ps. The next round, with placement estimates on for the hold
-repair, read the same -1,257.9 ps there, so the miss does not come from
-missing parasitics: some cell of the hold repair's must drive a long wire
-at a slew that the slew repair then mended (not traced further). The
-delay buffers skipped 62 endpoints for want of setup slack read in that
-state, so some of them may have had the slack.
+repair, read the same -1,257.9 ps there, and in a scratch copy of that
+round with reports added, ``report_checks`` right after the line showed no
+violating setup path in any group (worst +5.6 ps in ``clk``). The figure
+that ``worst_slack`` gives there is not traced further. The delay buffers
+skipped 62 endpoints for want of setup slack, read in the same state.
 
 Detailed routing (14 threads) took the round to no violations in 13
 iterations, 2 h 49 min (E5: 7 iterations, 2 h 15 min), with no antenna
@@ -407,4 +407,35 @@ not after routing), the detailed route writes ``6_eco_route`` before the
 fill, and the fill is a stage of its own (``flow/lib/eco_fill.tcl``,
 ``make top-eco-fill``). The hold repair and its delay buffers now time the
 changed nets on placement estimates.
+
+Round E7 (on E5, with the tiles' input slew)
+============================================
+
+E7 is E6 with the fixes above, on E5 again, and with the tiles' timing
+views now limiting the slew at their inputs to 320 ps
+(``flow/lib/views.tcl``). ``write_timing_model`` gives a view's input pins
+no slew limit and setup and hold constraints that do not depend on the
+slew, so neither the top's repair nor sign-off saw the slew at the tiles'
+inputs. Read in the flow's own timing of E5 at the slow corner with the new
+views, 603 of the 2,580 tile input pins were over 320 ps, up to 991.8 ps
+(``g_tile[11].u_tile/bc_data[89]``). Flat timing had read -60.4 ps at SS
+through a tile's input hold buffers for the same reason. The repair (``make top-eco``, 15
+threads)::
+
+  [INFO RSZ-0051] Resized 80 instances: 5 up, 0 up match, 0 down, 75 VT
+  [INFO RSZ-0032] Inserted 381 hold buffers.
+  [INFO FLW-0952] 232 delay buffers on 285 hold endpoints; 62 of them without setup slack for the whole chain.
+  [INFO RSZ-0034] Found 338 slew violations.
+  [INFO RSZ-0038] Inserted 893 buffers in 338 nets.
+  repaired slow  setup WNS  -121.2 ps  TNS    -434.5 ps  hold WNS    16.5 ps
+  repaired fast  setup WNS   132.6 ps  TNS       0.0 ps  hold WNS    -5.3 ps
+  [INFO FLW-0930] ECO changed 1590 cells and unrouted 5015 nets.
+
+With the tiles' inputs limited, the slew repair found 338 nets (76 in E6)
+and put 893 buffers on them, most on the broadcast and stall nets that
+cross the array. Timed on the slow wire model that it plans with, these
+chains miss setup into two tiles: the stall pin of ``g_tile[3]`` by
+121.2 ps and 16 of the broadcast pins of ``g_tile[3]`` and ``g_tile[11]``
+by 1.4 to 69.8 ps (scratch copy of the round). Their real figure comes
+with the route's extraction.
 
