@@ -120,6 +120,10 @@ can be balanced to it. The Liberty views are written from an SDC without a
 driving cell on the clock port, in a session with one corner each, because a
 driving cell would be counted into every arc (about 25 ps on ASAP7) and
 several corners in one session give every view the slow clock-to-output.
+Each input pin of a view carries a slew limit of 320 ps, that of the cells
+behind it. The view's setup and hold constraints at an input do not depend
+on the slew, so they hold only while the top keeps the slew at the pin
+within that limit.
 
 Timing at the top uses the tile's Liberty, so it leaves out the paths inside
 the tiles. A flat timing run of the top and every tile instance, with each
