@@ -214,7 +214,7 @@ View                   Level       Content
 =====================  ==========  ==============================================
 LEF abstract           tile, top   outline, pins, M1 to M5 (tile) or M1 to M9
                                    (top) obstructions, supply pins
-Liberty                tile, top   timing model at SS and at FF, one file each
+Liberty                tile, top   timing model at SS, TT and FF, one file each
 GDS                    tile, top   layout, the top with the tile's GDS merged
 Verilog netlist        tile, top   scan-inserted netlist after routing
 SPEF                   tile, top   extracted parasitics at SS and at FF
