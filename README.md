@@ -31,7 +31,9 @@ after the fill, with the routed database lost (record "Top ECO"); the flow
 now keeps the route and checks the placement before routing. The tiles'
 timing views now limit the slew at their inputs, which puts 603 of the
 tiles' 2,580 input pins over 320 ps on E5 (the flow's own timing at the
-slow corner); the next round repairs them with the rest. The RTL is frozen at commit
+slow corner). Round E7 repairs them with the rest (893 buffers on 338 nets)
+and is repaired and globally routed; no routed result of it is part of the
+figures here. The RTL is frozen at commit
 `61cb8f7` (section 15 of the specification): later RTL changes need a
 reason from a report, a review or a failing test.
 
