@@ -57,7 +57,7 @@ records them).
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload) |
 | Bench | every run passes | 12 of 12 runs at each level, with the directed run | `--only bench` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | top 28 and 17; tile 28 and 20 | S5, S2 |
+| Mutants | 26 of 30, 14 of 20 control | top 29 and 19; tile 29 and 20 (with the directed run) | `make ci` on `c5fc55b` |
 | Cells, all levels | about 400,000 | 446,677 routed (12 x 31,832 + 64,693, without fill and tap cells) | S1, E5 |
 | Top cells | specification figure 36,000 | 48,144 placed, 64,693 routed (clock tree, hold buffers and repair) | P5, E5 |
 | SLVT share | at most 35% per level | tile 0.4%, top 1.0% | `make vt-share` on E5 |
@@ -150,9 +150,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   carry the kit's 320 ps limit on every input (`flow/lib/views.tcl`).
 - Mutants. A directed bench run (`+test=directed`, both levels) catches four
   of the seven mutants that survived the last sign-off runs, each seen
-  failing on a scratch copy of the RTL with the mutation applied by hand;
-  the sign-off command's mutants group has not run with it yet. Two of the
-  others are equivalent: bit 54 of the tile's `s5_step_11` only ever copies
+  failing on a scratch copy of the RTL with the mutation applied by hand,
+  and the sign-off command's mutants group in `make ci` (commit `c5fc55b`)
+  counts them caught. Two of the others are equivalent: bit 54 of the tile's `s5_step_11` only ever copies
   the sign of a difference below 2^49, and the top's mutant in a corner
   gradient adder of `g_tile[3]` reaches only carries into bits 20, 28 and
   36 of a sum of which only the sign is read. The seventh (the grant's
