@@ -131,9 +131,13 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # ----------------------------------------------------------------------------
 # Timing ECO on the routed database (flow/lib/eco.tcl)
 # ----------------------------------------------------------------------------
-# Two delay buffers ahead of the clock gate of the projection unit's 320
-# input registers, the earliest large group of port registers, move the
-# mean clock arrival at the port registers later; the color unit's input
-# registers on the north edge were 52.2 ps after that mean at FF on E5
-# against 50 (flow/lib/port_clock.tcl, record "Top ECO")
-export PCU_ECO_PORT_PADS = u_project.u_in_data.u_gate.u_icg/CLK 2
+# No clock pads for the port registers (flow/lib/port_clock.tcl). Two delay
+# buffers ahead of the clock gate of the projection unit's 320 input
+# registers raised the port registers' mean arrival, but made the gin_data
+# inputs miss hold. Round E7 added 381 hold buffers and 232 delay buffers
+# (152 of its 223 delay chains on those registers' inputs, 26 hold buffers
+# and no chain without the pads), its incremental global route overflowed
+# at the west edge and detoured 58 nets by about 270 um each, and gin_data
+# read -3.0 ns of setup at global route. The port skew at FF stays open
+# (record "Top ECO").
+export PCU_ECO_PORT_PADS =
