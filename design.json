@@ -66,6 +66,7 @@
     "files": [
       "tb/pcu_tb_color.sv",
       "tb/pcu_tb_ports.sv",
+      "tb/pcu_tb_crossbar.sv",
       "tb/pcu_tb.sv"
     ],
     "inc": [],

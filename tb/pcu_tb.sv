@@ -69,6 +69,7 @@ module pcu_tb;
   localparam int RANGE_SETTLE  = 40;
   localparam int DRAIN_QUIET   = 64;
   localparam int ACCEPT_QUIET  = 120;
+  localparam int RELEASE_QUIET = 200;
 
   // ==========================================================================
   // Ports of the design
@@ -159,6 +160,13 @@ module pcu_tb;
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
     .scan_out   (scan_out)
+  );
+
+  pcu_tb_crossbar crossbar (
+    .clk       (clk),
+    .key_valid (key_valid),
+    .key_ready (key_ready),
+    .key_data  (key_data)
   );
 
   // ==========================================================================
@@ -2260,10 +2268,54 @@ module pcu_tb;
     end
   endtask
 
+  // Every port is held while the fill window of the grant case takes all 12
+  // buffer entries and the windows behind it wait in the mask FIFO, below its
+  // full flag. Once every hit is in, the port outputs depend on the grant
+  // rules and key_ready alone, so the crossbar model checks them at every
+  // edge from the release on.
+  task automatic grant_release(input int gaussians [$], input bit random_ready, input string label);
+    logic [63:0] keys [$];
+    int          g;
+
+    set_ready(0);
+    foreach (gaussians[i]) begin
+      add_offer(gaussians[i], -1, EXPECT_EXACT);
+    end
+    wait_offers_taken(64'd5000);
+    repeat (RELEASE_QUIET) @(posedge clk);
+
+    crossbar.clear();
+    foreach (gaussians[i]) begin
+      g = gaussians[i];
+      keys.delete();
+      for (int k = 0; k < count_of(g); k++) begin
+        keys.push_back(key_mem[expect_first[g] + k]);
+      end
+      crossbar.add_gaussian(keys);
+    end
+    crossbar.start(label);
+
+    ready_random = random_ready;
+    set_ready(100);
+    run_traffic(1'b0, 0, 64'd5000);
+    ready_random = 1'b0;
+    if (crossbar.armed && !crossbar.drained()) begin
+      fail($sformatf("%s: the grant model still holds keys after the drain", label));
+    end
+    crossbar.stop();
+    $display("%s: %0d edges and %0d grants followed the grant model", label, crossbar.edges, crossbar.grants);
+    check_segment(label);
+    clear_segment();
+  endtask
+
   task automatic run_directed();
+    int fill;
+
     load_case(CASE_NEAR_MISS);
     load_case(CASE_GRANT);
     load_case(CASE_RANGE_CULLS);
+    load_case(CASE_TILES);
+    load_case(CASE_WORKLOAD);
     start_run();
 
     // sides one unit beyond the cutoff at the first tile of a window
@@ -2275,6 +2327,18 @@ module pcu_tb;
     clear_segment();
 
     grant_backlog();
+
+    // Windows with one or two hits behind the fill, so that one grant
+    // empties the first three candidates
+    fill = case_first[CASE_GRANT];
+    configure(CASE_GRANT);
+    grant_release('{fill, case_first[CASE_TILES] + 53, fill + 1}, 1'b0, "grant release behind the fill, tiles case");
+    grant_release('{fill, case_first[CASE_WORKLOAD] + 117, fill + 1}, 1'b0, "grant release behind the fill, workload case");
+    if (crossbar.three_retired == 0) begin
+      fail("no grant of the release runs emptied and retired the first three candidates at one edge");
+    end
+    grant_release('{fill, fill + 2, fill + 3}, 1'b1, "grant release behind the fill, random key_ready");
+
     status_after_cfg_reset();
     status_stopped_clock();
   endtask
