@@ -47,8 +47,9 @@ S6   pcu_top   full run on G1 (d)          signoff    -12.9        -         -27
 E4   pcu_top   E3, one flop mirrored       6_eco      -12.9 (c)    -74.5     -39.3    -   -    DRT-1231 in iteration 2
 E5   pcu_top   E4, window-edge pins freed  6_final    -34.0        -175.9    -19.9    -   0    64,693 cells, 7 DR iterations
 S7   pcu_top   full run on E5              signoff    -34.0        -         -20.1    -   0    SIGNOFF OPEN (3 groups)
-E6   pcu_top   E5 on its own SPEF, 1st try 6_eco      -34.0 (c)    -180.7    -20.1    -   -    setup repair diverged, stopped
+E6   pcu_top   E5 on own SPEF, 1st try     6_eco      -34.0 (c)    -180.7    -20.1    -   -    setup repair diverged, stopped
 E6   pcu_top   2nd try, slew repair last   6_eco      -34.0 (c)    -180.7    -20.1    -   0    routed, lost at fill check
+E7   pcu_top   E6, tiles' input slew       6_eco      -34.0 (c)    -180.7    -20.1    -   -    GR overflow, route stopped
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by

@@ -49,9 +49,11 @@ Hold FF           +3.6 ps         +3.8 ps
 Cells             31,831          31,831
 Cell area         4,343 um2       4,343 um2
 Utilization       64.9%           64.9%
-Vt mix            LVT 19.7%, RVT 80.0%, SLVT 0.4%
 Route DRC         0               0
 ================  ==============  ==============
+
+The threshold mix is the same in both: LVT 19.7%, RVT 80.0% and SLVT 0.4%
+of the cells.
 
 The views of the top (LEF, and Liberty at slow, typical and fast) were then
 written from this database, one corner a session, from the SDC without the

@@ -439,3 +439,67 @@ chains miss setup into two tiles: the stall pin of ``g_tile[3]`` by
 by 1.4 to 69.8 ps (scratch copy of the round). Their real figure comes
 with the route's extraction.
 
+
+The detailed route of E7 was started twice. The first try (15 threads)
+was cut off with the session at iteration 9 (26 violations after 3 h).
+The second (14 threads, the same 37,100 violations after iteration 0 and
+3,494 after iteration 1) was stopped by hand in iteration 2, once the
+round's global route had been read:
+
+  [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Timed on the global route's parasitics, ``gin_data[106]`` reached
+``u_project.u_in_data.q[106]`` with -3,017.3 ps of setup at SS, through
+hold buffers of 800 to 920 ps each. The buffers stand within 25 um of
+each other, but their nets' routing guides run about 550 um. Of the
+round's 5,015 unrouted nets, 58 got guides more than three times their
+bounding box plus 20 um, nearly all at the west edge on the ``gin_data``
+inputs. The cause is the two clock delay buffers ahead of the clock gate
+of ``u_project.u_in_data`` (the port skew fix of E6): they move the
+clock of the 320 input registers later, so the inputs miss hold, and 152
+of the round's 223 delay chains went onto those inputs, in the most
+crowded corner of the die. The incremental global route, with the routed
+nets around them fixed and five rounds against overflow, could only
+detour them.
+
+The port registers' clock pads are therefore dropped
+(``PCU_ECO_PORT_PADS`` empty in the top's configuration); the port skew
+at FF stays open.
+
+Round E8 (E7 without the port clock pads)
+=========================================
+
+The same round on E5, without the port clock pads (``make top-eco``,
+first read in a scratch copy of the flow's results)::
+
+  [INFO RSZ-0046] Found 138 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 26 hold buffers.
+  [INFO FLW-0952] 0 delay buffers on 25 hold endpoints; 25 of them without setup slack for the whole chain.
+  [INFO RSZ-0034] Found 338 slew violations.
+  [INFO RSZ-0038] Inserted 893 buffers in 338 nets.
+  [INFO FLW-0930] ECO changed 1053 cells and unrouted 2508 nets.
+
+Its incremental global route ends without congestion, and no unrouted net
+has guides longer than three times its bounding box plus 20 um. The
+figures on the global route's parasitics, beside E7's:
+
+========================================  ==========  ==========
+Global route, SS unless noted             E7          E8
+========================================  ==========  ==========
+Cells changed / nets unrouted             1590/5015   1053/2508
+Worst setup                               -3017.3     -129.9
+Stall into ``g_tile[3]``                  -64.9       -67.1
+Broadcast into a tile                     -262.8      -129.9
+Hold at FF                                -20.0       -13.5
+Nets with guides over 3 x box + 20 um     58          0
+========================================  ==========  ==========
+
+The worst broadcast path in E8 (``bc_data[66]`` into ``g_tile[11]``)
+still carries one long net: a slew buffer at (224.9, 124.7) um drives
+the next at (315.6, 129.9) um, 91 um east across ``g_tile[6]``, and the
+global route takes it 190 um round through the channels above the tile
+row (770 ps of slew at the far buffer's input, 256 ps of wire). 27 nets
+are routed more than 1.5 times their box plus 10 um, all of this kind.
+In E5's routed layout the tiles are crossed on M6 by about 50,000 um
+of signal wire, a few percent of that layer's tracks over the tiles, so
+the detour is not for want of M6 there; the cause is not found yet.

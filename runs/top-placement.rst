@@ -58,16 +58,18 @@ P5 is the placement taken forward. Its only failing paths start at
 ``scan_en``, which the flow leaves free so that hold repair sees the shift
 paths, and which sign-off holds by case analysis in both modes.
 
-=================  ==========  ==========  ==========
-Figure             P3          P4          P5
-=================  ==========  ==========  ==========
-West strip         32.4 um     39.7 um     39.7 um
-Cells              49,524      48,640      48,144
-WNS SS, all        -535.7 ps   -89.9 ps    -64.5 ps (scan_en)
-WNS SS, functional -535.7 ps   -89.9 ps    -0.2 ps
-Hold FF            -2.5 ps     -2.5 ps     -2.5 ps, before the tree
-Vt mix             LVT 37.6%, RVT 62.4%    LVT 35.8%, RVT 64.2%
-=================  ==========  ==========  ==========
+==================  ==========  ==========  ==========
+Figure              P3          P4          P5
+==================  ==========  ==========  ==========
+West strip          32.4 um     39.7 um     39.7 um
+Cells               49,524      48,640      48,144
+WNS SS, all         -535.7 ps   -89.9 ps    -64.5 ps (scan_en)
+WNS SS, functional  -535.7 ps   -89.9 ps    -0.2 ps
+Hold FF             -2.5 ps     -2.5 ps     -2.5 ps, before the tree
+==================  ==========  ==========  ==========
+
+The threshold mix is LVT 37.6% and RVT 62.4% of the cells in the first two
+placements, and LVT 35.8% and RVT 64.2% in P5.
 
 The flow's SDC now drops setup checks from ``scan_en`` (its setup is never
 timed at sign-off), so that timing repair no longer spends itself on the
