@@ -54,6 +54,7 @@
       "rtl/pcu_top.sv",
       "tb/pcu_tb_color.sv",
       "tb/pcu_tb_ports.sv",
+      "tb/pcu_tb_crossbar.sv",
       "tb/pcu_tb.sv"
     ],
     "inc": [],

@@ -1001,6 +1001,49 @@ def build_grant():
 
 
 # ============================================================================
+# Three candidates retired at one edge
+# ============================================================================
+
+# The fill's box spans five columns and four rows, so with TILE_ROWS = 3 its
+# window of 12 keys is followed by windows on tiles 4 and 8, on tile 3 and on
+# tile 0. At the first grant after a release these three take the four
+# credits and retire at the same edge. Of the three one-tile windows and the
+# two-tile window behind them, only the first and the last have an eligible
+# bit at the next edge, so that grant reaches the fourth candidate.
+RETIRE_FILL = (440.0, 429.0, 41.0, 15.5, 19.0)
+RETIRE_SINGLES = 3
+
+
+def build_grant_retire():
+    """A fill with three one-hit windows behind it, then one-tile Gaussians and a two-tile one."""
+    case = Case("grant_retire", default_config(), 14)
+    values = case.config_values()
+
+    def window_hits_of(gaussian):
+        return [tuple(hits) for _, hits in window_hits(project(gaussian, case.config).proj, 3)]
+
+    u, v, major, minor, degrees = RETIRE_FILL
+    xx, xy, yy = ellipse_covariance(major / LOG_255, minor / LOG_255, degrees)
+    fill = screen_gaussian(values, u, v, xx, xy, yy)
+    if window_hits_of(fill) != [tuple(range(12)), (4, 8), (3,), (0,)]:
+        raise SystemExit("the retire fill does not give 12 keys and then windows on tiles 4 and 8, 3 and 0")
+
+    single = screen_gaussian(values, 600.0, 200.0, 1.0, 0.0, 1.0)
+    if window_hits_of(single) != [(0,)]:
+        raise SystemExit("the one-tile Gaussian of the retire case hits more than one tile")
+
+    pair = screen_gaussian(values, 608.0, 200.0, 1.0, 0.0, 1.0)
+    if window_hits_of(pair) != [(0, 1)]:
+        raise SystemExit("the two-tile Gaussian of the retire case does not hit tiles 0 and 1 alone")
+
+    case.add(fill, "12 keys, then tiles 4 and 8, tile 3, tile 0")
+    for _ in range(RETIRE_SINGLES):
+        case.add(single, "one tile")
+    case.add(pair, "two tiles")
+    return case
+
+
+# ============================================================================
 # Range culls
 # ============================================================================
 
@@ -1072,7 +1115,7 @@ def main():
              build_screen4096("screen4096", 4096, 4096, 7, fp32_word(0.35)),
              build_screen4096("screen_clamp", 8191, 5000, 8, fp32_word(5.3)), camera_a, camera_b, build_bigbox(),
              build_backpressure(), build_tiles(), build_cutoff(), build_near_miss(), build_grant(),
-             build_range_culls()]
+             build_range_culls(), build_grant_retire()]
 
     header = f"{'case':<13} {'gaussians':>9} {'keys':>6} {'max':>5} {'win3':>5} {'win4':>5}  culls"
     print(header)

@@ -28,7 +28,7 @@ module pcu_tb;
   // Limits and encodings
   // ==========================================================================
 
-  localparam int CASES             = 14;
+  localparam int CASES             = 15;
   localparam int CASE_WORKLOAD     = 0;
   localparam int CASE_RANDOM       = 1;
   localparam int CASE_EXTREMES     = 2;
@@ -43,6 +43,7 @@ module pcu_tb;
   localparam int CASE_NEAR_MISS    = 11;
   localparam int CASE_GRANT        = 12;
   localparam int CASE_RANGE_CULLS  = 13;
+  localparam int CASE_GRANT_RETIRE = 14;
 
   localparam int MAX_GAUSSIANS = 16384;
   localparam int MAX_KEYS      = 1 << 19;
@@ -346,6 +347,7 @@ module pcu_tb;
       CASE_NEAR_MISS:    return "near_miss";
       CASE_GRANT:        return "grant";
       CASE_RANGE_CULLS:  return "range_culls";
+      CASE_GRANT_RETIRE: return "grant_retire";
       default:           return "unknown";
     endcase
   endfunction
@@ -2310,12 +2312,14 @@ module pcu_tb;
 
   task automatic run_directed();
     int fill;
+    int retire;
 
     load_case(CASE_NEAR_MISS);
     load_case(CASE_GRANT);
     load_case(CASE_RANGE_CULLS);
     load_case(CASE_TILES);
     load_case(CASE_WORKLOAD);
+    load_case(CASE_GRANT_RETIRE);
     start_run();
 
     // sides one unit beyond the cutoff at the first tile of a window
@@ -2338,6 +2342,13 @@ module pcu_tb;
       fail("no grant of the release runs emptied and retired the first three candidates at one edge");
     end
     grant_release('{fill, fill + 2, fill + 3}, 1'b1, "grant release behind the fill, random key_ready");
+
+    // Three one-hit windows behind the fill retire at the first grant, and
+    // the next grant needs the fourth candidate behind them
+    retire = case_first[CASE_GRANT_RETIRE];
+    configure(CASE_GRANT_RETIRE);
+    grant_release('{retire, retire + 1, retire + 2, retire + 3, retire + 4}, 1'b0,
+                  "grant release behind the fill, three candidates retired at one edge");
 
     status_after_cfg_reset();
     status_stopped_clock();
