@@ -50,6 +50,9 @@ S7   pcu_top   full run on E5              signoff    -34.0        -         -20
 E6   pcu_top   E5 on own SPEF, 1st try     6_eco      -34.0 (c)    -180.7    -20.1    -   -    setup repair diverged, stopped
 E6   pcu_top   2nd try, slew repair last   6_eco      -34.0 (c)    -180.7    -20.1    -   0    routed, lost at fill check
 E7   pcu_top   E6, tiles' input slew       6_eco      -34.0 (c)    -180.7    -20.1    -   -    GR overflow, route stopped
+E8   pcu_top   E7 without port clock pads  6_eco      -34.0 (c)    -180.7    -20.1    -   -    1,053 cells, 2,508 nets, no OF
+E8   pcu_top   detailed route of E8        6_final    -96.6        -542.9    0 viol.  -   0    7 DR iterations, 1 h 47 min
+S8   pcu_top   full run on E8              signoff    -96.6        -         +3.8     -   (b)  SIGNOFF OPEN (3 groups)
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by

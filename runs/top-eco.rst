@@ -503,3 +503,42 @@ are routed more than 1.5 times their box plus 10 um, all of this kind.
 In E5's routed layout the tiles are crossed on M6 by about 50,000 um
 of signal wire, a few percent of that layer's tracks over the tiles, so
 the detour is not for want of M6 there; the cause is not found yet.
+
+E8 was then routed (``make top-eco-route``, 14 threads). Freeing the pins
+across router window edges unrouted 2,521 more nets, and detailed routing
+reached no violations in 7 iterations, 1 h 47 min, with no antenna
+violation::
+
+  [INFO DRT-0199]   Number of violations = 26987.     (iteration 0)
+  ... 1531, 967, 28, 5, 5 ...
+  [INFO DRT-0199]   Number of violations = 0.         (iteration 6)
+  [INFO DRT-0267] cpu time = 19:20:58, elapsed time = 01:47:27, memory = 23535.59 (MB), peak = 29187.68 (MB)
+  [INFO ANT-0001] Found 0 pin violations.
+
+The flow's final report (SS, extracted), against E5's:
+
+============================  ====================  ====================
+Figure                        E5                    E8
+============================  ====================  ====================
+Setup WNS / TNS, SS           -34.0 / -175.9 ps     -96.6 / -542.9 ps
+Setup violations              10                    17
+Hold violations, FF           8 (-19.9 ps)          0
+Slew violations, SS           152                   88
+Capacitance violations        0                     0
+============================  ====================  ====================
+
+The worst setup path runs from ``u_stall.stall`` to the enable of the clock
+gate copy ``clone_1_u_project.u_phase70.u_gate.u_icg`` at the east edge,
+through ``rebuffer19431``, ``rebuffer19430`` and ``rebuffer19429``: the
+last two nets carry 109 ps and 119 ps of wire delay, with 329 ps and 358 ps
+of slew at their loads. The chain's cells stand where they stood in E5, in
+the channel between the first two tile rows (``rebuffer19431`` at x = 79
+um, ``rebuffer19430`` at 190 um, ``rebuffer19429`` at 310.5 um, the gate at
+410 um), so each hop is 100 to 120 um of wire; the round upsized
+``rebuffer19429`` in place (BUFx10 to BUFx12f). This path's slack in E5 was
+not read. The stall register itself is clocked at 626 ps, late on a tap
+with nine delay buffers. Of the 88 slew violations, 56 are tile inputs
+(``g_tile[7]``, ``g_tile[11]``, ``g_tile[3]``: 55 broadcast bits and one
+scan input); which of their nets the global route took round the tiles has
+not been read. The worst, 838 ps at ``_45130_/A2`` and three other loads of
+its net, read 526 ps at that pin in E5.

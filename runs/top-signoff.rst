@@ -201,3 +201,63 @@ the split leaf ``clknet_3_1__leaf_u_project.u_phase30.gated_clk`` that
 stayed with its driver (4 of its 9 sinks); why that half is still over
 has not been read. The next ECO round repairs on this database's own
 extraction.
+
+S8, full run on the routed top after ECO round E8
+=================================================
+
+``signoff run signoff/pcu_top.toml -j 12 --record`` on the routed database
+of ECO round E8 (E5 with the tiles' input slew repaired, without the port
+clock pads; record "Top ECO"), flow of commit ``8dde4e6``. The run took
+47 minutes. The tool's lines::
+
+  PASS  lock, size, placement, design, structure, crossings, equiv, grid, macros, parasitics
+  OPEN  electrical   7 of 13 items passed, 234 s
+        fail slew/func/SS: 88 pins over; worst _45130_/A2 0.8381 ns (at most 0.32), _41630_/A2 0.838 ns (at most 0.32)
+        fail slew/func/TT: 76 pins over; ...  fail slew/func/FF: 74 pins over; ...
+        (the same in shift mode)
+  OPEN  slack        29 of 30 items passed, 238 s
+        fail setup/func/SS: -0.096553 ns (at least 0), u_stall.stall$_SDFF_PN0_/QN to
+        clone_1_u_project.u_phase70.u_gate.u_icg/ENA; 193 of 19579 endpoints miss, by 1.238 ns in all
+  PASS  corners, bench, coverage, power
+  OPEN  clocks       13 of 16 items passed, 969 s
+        fail port_skew/func/SS/clk: 0.054912 ns (at most 0.05), g_tile[11].tile_rst_n$_DFF_P_/CLK at 0.6262,
+        mean 0.5713; 1 of 1131 port registers over
+        fail port_skew/func/TT/clk: 0.062698 ns (at most 0.05), same register at 0.4969, mean 0.4342; 1 of 1131 over
+        fail port_skew/func/FF/clk: 0.064249 ns (at most 0.05), same register at 0.4193, mean 0.3551; 211 of 1131 over
+  PASS  exceptions, constrained, sdc, lvs, gatesim, routing
+  PASS  ir           2 of 2 items passed, 1386 s
+  PASS  rtl, mutants
+  PASS  drc          3 of 3 items passed, 2825 s
+        note: the deck ran on 258 of the die's 1290 windows; --seed draws others
+  PASS  levels, goals
+  SIGNOFF OPEN pcu_top (not signed off): 26 passed; open: slack, clocks, electrical;
+  not applicable: frozen, antenna, rebuilt, faults, record
+
+The run wrote the top's figures to ``runs/signoff.csv`` (setup slack
+-96.6 ps, hold slack +3.8 ps, 178.9 mW, 931,855 um of wire). Against S7:
+
+===========================  =============================  =============================
+Item                         S7 (E5)                        S8 (E8)
+===========================  =============================  =============================
+setup, SS                    -34.0 ps, 108 endpoints        -96.6 ps, 193 endpoints
+hold, FF                     -20.1 ps, 4 endpoints          +3.8 ps (met)
+hold, TT                     -10.2 ps, 4 endpoints          +9.1 ps (met)
+slew, SS                     152 pins, worst 525.9 ps       88 pins, worst 838.1 ps
+tile input pins over, SS     not limited in the views       56 (55 broadcast, 1 scan)
+capacitance                  met                            met
+clock-pin slew, TT           3 pins, worst 92.1 ps          met
+port skew, SS / TT / FF      met / met / 52.2 ps            54.9 / 62.7 / 64.2 ps
+static drop, VDD / VSS       1.64% / 1.48%                  1.64% / 1.48%
+DRC, LVS                     pass                           pass
+mutants, all / control       pass                           29 of 30 / 20 of 20
+verdict                      SIGNOFF OPEN (3 groups)        SIGNOFF OPEN (3 groups)
+===========================  =============================  =============================
+
+Hold and the clock-pin slew are closed by E8's repairs and leaf splits. The
+setup miss is the stall register's path to a clock gate copy at the east
+edge, over a chain of three buffers 100 to 120 um apart in the channel
+between the first two tile rows (record "Top ECO", round E8). Port skew
+now binds on ``g_tile[11].tile_rst_n``, the reset register of a tile,
+clocked at 626 ps at SS, as late as the stall register; why it stands
+further above the mean than the worst register of S7 has not been read. 55 of the 56 tile input pins over the slew limit are
+broadcast bits into ``g_tile[7]``, ``g_tile[11]`` and ``g_tile[3]``.

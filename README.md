@@ -18,22 +18,18 @@ signed off on its own (`signoff run signoff/pcu_tile.toml` gives SIGNOFF
 PASS, runs S3 and S4). The top level is placed, has the planned clock tree (a
 hand-built trunk and H-tree to the tile pins, with taps for its own
 registers, run C5), and is routed to GDS (run R10, record "Top routing").
-Its timing ECO round (E5, record "Top ECO") split the wire-dominated clock
-leaf nets, repaired slew, setup and hold, routed again with no DRC or
-antenna violation, and added denser M8 and M9 straps. The full sign-off run
-on that database (S7, record "Top sign-off") ends in SIGNOFF OPEN: 26
-groups pass, among them DRC, LVS and static drop, and three (slack,
-clocks, electrical) are open on the pending list: setup (-34.0 ps at SS on 108 endpoints), hold (-20.1 ps
-at FF on 4 endpoints), slew (152 pins at SS), clock-pin slew (3 pins) and
-port skew at FF (52.2 ps against 50). A second ECO round on E5's own
-extraction (E6) routed to no violations but stopped at its placement check
-after the fill, with the routed database lost (record "Top ECO"); the flow
-now keeps the route and checks the placement before routing. The tiles'
-timing views now limit the slew at their inputs, which puts 603 of the
-tiles' 2,580 input pins over 320 ps on E5 (the flow's own timing at the
-slow corner). Round E7 repairs them with the rest (893 buffers on 338 nets)
-and is repaired and globally routed; no routed result of it is part of the
-figures here. The RTL is frozen at commit
+Timing ECO rounds on the routed database (record "Top ECO") split the
+wire-dominated clock leaf nets and repaired slew, setup and hold; the
+latest, E8, also buffers the nets into the tiles' inputs, whose timing
+views now limit their slew to 320 ps. E8 routed to no DRC or antenna
+violation. The full sign-off run on it (S8, record "Top sign-off") ends in
+SIGNOFF OPEN: hold now passes at every corner and mode, and so does the
+clock-pin slew, while three groups stay open on the pending list: setup
+(-96.6 ps at SS on 193 endpoints, from the stall register to a clock
+gate's enable in the east strip), slew (88 pins at SS, 56 of them tile
+inputs, against 603 tile inputs before the round) and port skew (a tile's
+reset register 54.9 ps from the port registers' mean at SS, 64.2 ps at
+FF). The RTL is frozen at commit
 `61cb8f7` (section 15 of the specification): later RTL changes need a
 reason from a report, a review or a failing test.
 
@@ -42,29 +38,28 @@ reason from a report, a review or a failing test.
 The table below gives each target against the figure measured so far, with
 the run that produced it (records in `runs/`). Figures are from the flow and
 sign-off configurations of commit `97f0b3a`, except the top's figures: its
-routed database R10 and first full sign-off run S5 come from commit `955d7bb`
-(clock tree C5 and global routing R9 from `17cb75f`); its ECO round E5, the
-full sign-off run S7 on it and the own checks on its final netlist and SPEF
-come from commit `e1bbfd6` (the sign-off configuration of the commit that
-records them).
+routed database R10 comes from commit `955d7bb` (clock tree C5 and global
+routing R9 from `17cb75f`); its ECO round E8, the full sign-off run S8 on
+it and the own checks on its final netlist and SPEF come from commit
+`8dde4e6` (the bench and mutant figures from `487b24e`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -34.0 ps routed and extracted after its ECO round (108 endpoints; -12.9 ps on 8 before it, S5) | S1, S7 |
-| Hold at FF | WNS >= 0 | tile +5.5 ps; top -20.1 ps at FF and -10.2 ps at TT on 4 endpoints after its ECO round (236 endpoints at FF before it, S5) | S1, S7 |
-| Slew, capacitance | Liberty's limits | tile met; top 152 pins over 320 ps at SS (worst 525.9 ps; 217 before the ECO round), capacitance met | S1, S7 |
-| Clock pins, port skew | the sign-off command's clock checks | tile met; top clock-pin slew up to 92.1 ps at TT on 3 pins (limit 60 ps; 55 pins before the leaf split), port registers up to 52.2 ps from their mean at FF (limit 50 ps), met at TT | S1, S7 |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -96.6 ps routed and extracted after ECO round E8 (193 endpoints; -34.0 ps on 108 after E5, S7) | S1, S8 |
+| Hold at FF | WNS >= 0 | tile +5.5 ps; top +3.8 ps at FF and +9.1 ps at TT (met; -20.1 ps after E5, S7) | S1, S8 |
+| Slew, capacitance | Liberty's limits | tile met; top 88 pins over 320 ps at SS (worst 838.1 ps; 56 of them tile inputs, 603 before E8), capacitance met | S1, S8 |
+| Clock pins, port skew | the sign-off command's clock checks | tile met; top clock-pin slew met, port registers up to 54.9 ps (SS), 62.7 ps (TT) and 64.2 ps (FF) from their mean (limit 50 ps) | S1, S8 |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload) |
-| Bench | every run passes | 12 of 12 runs at each level, with the directed run | `--only bench` |
-| Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | top 29 and 19; tile 29 and 20 (with the directed run) | `make ci` on `c5fc55b` |
-| Cells, all levels | about 400,000 | 446,677 routed (12 x 31,832 + 64,693, without fill and tap cells) | S1, E5 |
-| Top cells | specification figure 36,000 | 48,144 placed, 64,693 routed (clock tree, hold buffers and repair) | P5, E5 |
-| SLVT share | at most 35% per level | tile 0.4%, top 1.0% | `make vt-share` on E5 |
-| Skew, insertion (flat) | 100 ps, 595 ps | routed and extracted: skew 74.8 ps SS, 77.9 ps TT, 84.6 ps FF (met); insertion 615.7 ps at SS (missed by 20.7 ps; 610.1 ps before the ECO round) | `make clock-levels` on E5 |
-| Flat timing | met at every corner | func SS setup -60.4 ps (broadcast into g_tile[3]; -101.1 ps before the ECO round), FF hold -20.1 ps, TT hold -10.2 ps (missed); shift mode not timed | `make flat-timing` on E5 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top 1.64% VDD and 1.48% VSS with the denser M8 and M9 straps (met; 2.88% and 2.62% before them, S5) | S1, S7 |
-| DRC, LVS | clean | tile clean; top clean (DRC on 258 of 1,290 windows, LVS traced to the cells' pins) | S1, S7 |
+| Bench | every run passes | 12 of 12 runs at each level; the directed run checks the key ports edge by edge against a cycle model of the crossbar in four release runs | `--only bench`, S8 |
+| Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | S8, `--only coverage` |
+| Mutants | 26 of 30, 14 of 20 control | top 29 and 20; tile 29 and 20 | `make ci` on `487b24e`, S8 |
+| Cells, all levels | about 400,000 | 447,639 routed (12 x 31,832 + 65,655, without fill and tap cells) | S1, E8 |
+| Top cells | specification figure 36,000 | 48,144 placed, 65,655 routed (clock tree, hold buffers and repair) | P5, E8 |
+| SLVT share | at most 35% per level | tile 0.4%, top 1.1% | `make vt-share` on E8 |
+| Skew, insertion (flat) | 100 ps, 595 ps | routed and extracted: skew 78.9 ps SS, 89.6 ps TT, 95.0 ps FF (met); insertion 626.2 ps at SS (missed by 31.2 ps; 615.7 ps on E5); the same in shift mode | `make clock-levels` on E8 |
+| Flat timing | met at every corner | func SS setup -109.3 ps (broadcast into g_tile[3]), hold met at FF (+3.8 ps) and TT; shift mode setup met, hold -2.7 ps at FF (scan_out[15] against its port budget) | `make flat-timing` on E8 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top 1.64% VDD and 1.48% VSS with the denser M8 and M9 straps (met) | S1, S8 |
+| DRC, LVS | clean | tile clean; top clean (DRC on 258 of 1,290 windows, LVS traced to the cells' pins) | S1, S8 |
 | Scan shift | every chain shifts | tile chain of 3,257 flops and the top's 17 chains (3,764 flops through a tile) shift on the final netlists | `make scan-shift-sim` on E5 |
 | Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on E5 |
 
@@ -118,49 +113,54 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top after its ECO round (E5) ends its full sign-off run (S7) in
-  SIGNOFF OPEN on setup (-34.0 ps at SS, 108 endpoints), hold (-20.1 ps at
-  FF, 4 endpoints), slew (152 pins at SS), clock-pin slew (3 pins) and port
-  skew at FF. The worst setup misses are two clock gate enables at the
-  east edge: the clock leaf split drove the far half of a gate copy's leaf
-  from another copy of the gate, which hung a second load on the enable
-  net (104 to 171 um of wire), and the repair after it timed that on an
-  estimated wire.
-  The next round repairs on E5's own extraction. The ECO's detailed routing
-  first frees the pins that cross a router window edge beyond their last
-  access point (`flow/lib/pin_windows.py`), after three rounds had stopped
-  on DRT-1231 (record "Top ECO").
-- Port skew at FF (52.2 ps against 50) comes from the color input
-  registers, whose taps in the north and south bands are reached late over
-  long wires. The worst hold miss is the scan input of
-  `u_project.u_phase70.q[39]`, on a clock leaf that the ECO round split and
-  now the tree's latest register.
-- Flat insertion delay misses its limit by 20.7 ps at SS (615.7 ps, the
-  same `u_phase70` registers; the tiles' own latest registers are 1.5 ps
-  over it). The trunk runs 85 um on M4 (about 20 ohm a micron at minimum
-  width) between two of its buffers; a wide rule or M6 and M7 for the 15
-  trunk and H-tree nets is the planned fix, which needs the clock tree and
-  routing again.
-- The slew at the tiles' inputs was not seen at the top: the timing views
-  that `write_timing_model` writes carry no slew limit on input pins and
-  setup and hold constraints that do not depend on the slew. On E5 the
-  broadcast nets reach the tiles with up to 992 ps of slew at the slow
-  corner (the flow's own timing), and flat timing reads -60.4 ps through a
-  tile's input hold buffers. The views now
-  carry the kit's 320 ps limit on every input (`flow/lib/views.tcl`).
-- Mutants. A directed bench run (`+test=directed`, both levels) catches four
-  of the seven mutants that survived the last sign-off runs, each seen
-  failing on a scratch copy of the RTL with the mutation applied by hand,
-  and the sign-off command's mutants group in `make ci` (commit `c5fc55b`)
-  counts them caught. Two of the others are equivalent: bit 54 of the tile's `s5_step_11` only ever copies
-  the sign of a difference below 2^49, and the top's mutant in a corner
-  gradient adder of `g_tile[3]` reaches only carries into bits 20, 28 and
-  36 of a sum of which only the sign is read. The seventh (the grant's
-  `clean[2]` forced to 0) changes only which cycle a third emptied
-  candidate retires in; no bench check is cycle-exact for the crossbar.
-- Shift mode cannot be timed by the own flat scripts: with `scan_en` held at
-  1, OpenSTA passes no rising edge through the ICG cells. The sign-off
-  command times both modes itself.
+- The top after ECO round E8 ends its full sign-off run (S8) in SIGNOFF
+  OPEN on setup (-96.6 ps at SS, 193 endpoints), slew (88 pins at SS) and
+  port skew (54.9 ps at SS, 64.2 ps at FF, against 50). The worst setup
+  path runs from the stall register to a clock gate copy at the east edge
+  over three buffers 100 to 120 um apart in the channel between the first
+  two tile rows. Flat timing reads -109.3 ps at SS on a broadcast bit into
+  `g_tile[3]`.
+- Nets that cross the tile array are routed round the tiles. An ECO round
+  plans its buffers for straight wires, but its incremental global route,
+  with every routed net around them fixed, takes such nets through the
+  channels: in E8, 27 nets got guides over 1.5 times their bounding box,
+  one 91-um hop across `g_tile[6]` was routed 190 um round it, and the
+  worst slew is 838 ps. M6 and M7 over the tiles carry little signal wire
+  (a few percent of M6's tracks there in E5). Why the global route does not
+  take the crossing nets over the tiles is not known yet; buffering them in
+  the main flow, before routing, with the tiles' new input limits, is the
+  next step (record "Top ECO").
+- Port skew: the ECO round E6 moved the port registers' mean later with
+  two clock delay buffers ahead of the projection unit's input registers,
+  which made its 320 `gin_data` inputs miss hold; round E7 then put 152
+  delay chains on them and its global route overflowed at the west edge
+  (setup -3.0 ns on `gin_data` at global route, route stopped). The pads
+  are dropped, and the port skew is open until the clock tree balances the
+  port registers itself.
+- Flat insertion delay misses its limit by 31.2 ps at SS (626.2 ps). The
+  trunk runs 85 um on M4 (about 20 ohm a micron at minimum width) between
+  two of its buffers; a wide rule or M6 and M7 for the 15 trunk and H-tree
+  nets is the planned fix, which needs the clock tree and routing again.
+- The slew at the tiles' inputs was not seen at the top until this round:
+  the timing views that `write_timing_model` writes carry no slew limit on
+  input pins and setup and hold constraints that do not depend on the
+  slew. The views now carry the kit's 320 ps limit on every input
+  (`flow/lib/views.tcl`), and E8 brought the tile inputs over it from 603
+  (E5, flow's timing) to 56.
+- Mutants. The sign-off command's mutants group counts top 29 of 30 and 20
+  of 20 control, tile 29 of 30 and 20 of 20 (`make ci` on `487b24e`). The
+  two survivors are equivalent: bit 54 of the tile's `s5_step_11` only ever
+  copies the sign of a difference below 2^49, and the top's mutant in a
+  corner gradient adder of `g_tile[3]` reaches only carries into bits 20,
+  28 and 36 of a sum of which only the sign is read. The grant's `clean[2]`
+  mutant is caught by the directed run's fourth release run, where a cycle
+  model of the crossbar checks the key ports at every edge.
+- Shift mode in the own flat scripts holds `scan_en` at the scan flops' SE
+  pins and leaves the clock gates' test enables free, since OpenSTA passes
+  no clock through an ICG cell whose test enable is held at 1. Flat shift
+  timing then reads hold -2.7 ps at FF on `scan_out[15]` against its port
+  budget, where the sign-off command's shift-mode hold reads +3.8 ps; the
+  difference has not been read.
 - The top's own cell count is above its specification figure of 36,000; most
   of it is the projection unit's FP24 datapath, and the hold buffers of the
   clock tree add 6,964 (C4) or 5,072 (C5).
