@@ -11,7 +11,7 @@ register port and a pass-through color bus, over 12 copies of one hardened
 culling tile `pcu_tile` in a 4 x 3 window. The target is ASAP7 at 1.0 GHz at
 the SS corner (0.63 V, 100 C).
 
-![Routed top level (run E5): 4 x 3 tiles, west and east strips, power straps with the denser M8 and M9 straps](runs/pcu_top_routed.png)
+![Routed top level (run E8): 4 x 3 tiles, west and east strips, power straps with the denser M8 and M9 straps](runs/pcu_top_routed.png)
 
 The block is **not signed off**. The culling tile is routed to GDS and
 signed off on its own (`signoff run signoff/pcu_tile.toml` gives SIGNOFF
