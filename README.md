@@ -60,8 +60,8 @@ it and the own checks on its final netlist and SPEF come from commit
 | Flat timing | met at every corner | func SS setup -109.3 ps (broadcast into g_tile[3]), hold met at FF (+3.8 ps) and TT; shift mode setup met, hold -2.7 ps at FF (scan_out[15] against its port budget) | `make flat-timing` on E8 |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top 1.64% VDD and 1.48% VSS with the denser M8 and M9 straps (met) | S1, S8 |
 | DRC, LVS | clean | tile clean; top clean (DRC on 258 of 1,290 windows, LVS traced to the cells' pins) | S1, S8 |
-| Scan shift | every chain shifts | tile chain of 3,257 flops and the top's 17 chains (3,764 flops through a tile) shift on the final netlists | `make scan-shift-sim` on E5 |
-| Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on E5 |
+| Scan shift | every chain shifts | tile chain of 3,257 flops and the top's 17 chains (3,764 flops through a tile) shift on the final netlists | `make scan-shift-sim` on E8 |
+| Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on E8 |
 
 ## Building and testing
 
