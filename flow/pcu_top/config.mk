@@ -141,3 +141,21 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # read -3.0 ns of setup at global route. The port skew at FF stays open
 # (record "Top ECO").
 export PCU_ECO_PORT_PADS =
+# The stall register's clock comes 160 ps earlier at SS, from the output of
+# a delay buffer upstream on its own tap (flow/lib/clock_moves.tcl). On E8
+# its inputs (the tiles' queue-full flags, through the OR tree) had 221 ps
+# of setup slack at SS and its outputs -96.6 ps (the projection unit's
+# clock gate copies at the east edge) and -12.5 ps (g_tile[3]'s stall pin);
+# hold through its outputs had 145.6 ps at FF (run S8 and scratch sessions
+# on E8). g_tile[11].tile_rst_n, a port register on the reset path, comes
+# 55 ps earlier: it arrived 54.9 ps after the mean at SS and 64.2 ps at FF
+# against 50 ps.
+export PCU_ECO_CLOCK_EARLIER = u_stall.stall$$_SDFF_PN0_/CLK 160 g_tile[11].tile_rst_n$$_DFF_P_/CLK 55
+# One delay buffer less ahead of the north color taps n0, n2 and n3, whose
+# input registers arrived up to 55.6 ps after the mean at FF (211 of 1,131
+# port registers over 50 ps, run S8) and 12 to 34 ps after it at SS: their
+# clock runs to the north edge on long wires, which the fast corner speeds
+# up less than the cells. Their inputs' setup at SS pays for it, and the
+# hold buffers on those inputs go to a faster Vt where it is missed
+# (flow/lib/window.tcl).
+export PCU_ECO_CLOCK_UNPAD = pcu_clk_tap_n0_reg 1 pcu_clk_tap_n2_reg 1 pcu_clk_tap_n3_reg 1
