@@ -1078,6 +1078,21 @@ behind the projection unit's clock gates spread over up to 70 um of the
 west strip, and their slew is set by the wire: 99 ps at the typical corner
 and 101 ps at SS on the worst of them (run R10).
 
+The round also moves single clock pins and takes delay buffers away, where
+sign-off showed the balance to cost a path or a port limit
+(``flow/lib/clock_moves.tcl``; the pins, amounts and reasons stand in
+``flow/pcu_top/config.mk``). The stall register is clocked about 150 ps
+before the top's other registers at SS, from the output of a delay buffer
+upstream on its own tap (useful skew): on the routed top E8 its inputs,
+the tiles' queue-full flags, had 221 ps of setup slack at SS and its
+outputs to the projection unit's clock gates at the east edge -96.6 ps,
+with 145.6 ps of hold slack at FF. ``g_tile[11].tile_rst_n``, a register on
+the reset path from ``rst_n``, is clocked about 50 ps earlier, and the
+north color taps n0, n2 and n3 lose one delay buffer each, since those port
+registers arrived more than 50 ps after the mean at FF. Hold buffers on the
+color inputs whose setup then misses move to a faster threshold voltage
+within the hold margin (``flow/lib/window.tcl``).
+
 At placement, with estimated wires at SS (run C3), the tile pins are reached
 at 284 to 297 ps and the top's 8,049 registers below the taps at 513 to 557
 ps around a target of 532 ps. The tiles' registers then lie at about 510 to
