@@ -53,6 +53,9 @@ E7   pcu_top   E6, tiles' input slew       6_eco      -34.0 (c)    -180.7    -20
 E8   pcu_top   E7 without port clock pads  6_eco      -34.0 (c)    -180.7    -20.1    -   -    1,053 cells, 2,508 nets, no OF
 E8   pcu_top   detailed route of E8        6_final    -96.6        -542.9    0 viol.  -   0    7 DR iterations, 1 h 47 min
 S8   pcu_top   full run on E8              signoff    -96.6        -         +3.8     -   (b)  SIGNOFF OPEN (3 groups)
+E9   pcu_top   E8, clock moves, Vt trade   6_eco      -96.6 (c)    -683.5    +3.8     -   -    43 cells, 210 nets, no OF
+E9   pcu_top   detailed route of E9        6_final    +5.2         0         0 viol.  -   0    9 DR iterations, 2 h 23 min
+S9   pcu_top   full run on E9              signoff    +3.3         -         +3.6     -   (b)  2 open, slack row stale
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by

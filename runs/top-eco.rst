@@ -542,3 +542,125 @@ with nine delay buffers. Of the 88 slew violations, 56 are tile inputs
 scan input); which of their nets the global route took round the tiles has
 not been read. The worst, 838 ps at ``_45130_/A2`` and three other loads of
 its net, read 526 ps at that pin in E5.
+
+Round E9 (on E8: clock moves, Vt trade, a second look on the global route)
+==========================================================================
+
+What S8 and scratch sessions on E8 showed (sign-off's extraction at SS and
+FF, ``report_checks`` on the paths named):
+
+- The worst path, -96.6 ps, leaves ``u_stall.stall``. The stall register
+  sits at the central channel crossing (220.7, 100.4) um on a tap with nine
+  delay buffers and is clocked at 626 ps at SS, the latest of the top. Its
+  inputs (the tiles' queue-full flags through the OR tree) had 221.4 ps of
+  setup slack at SS and 182.2 ps of hold slack; its outputs had 145.6 ps of
+  hold slack at FF. Its enable path runs 200 um west to the projection
+  unit's enable logic at x = 18 um and then 390 um east to the clock gate
+  copies at x = 410 um: the last two hops, ``net19424`` (120 um of span)
+  and ``net19423`` (100 um), are routed over 278 um and 210 um.
+- The port registers that missed the 50 ps of port skew: ``g_tile[11].
+  tile_rst_n`` (on a channel tap behind seven delay buffers, +54.9 ps at
+  SS, +64.2 ps at FF) and, at FF only, the color input registers of the
+  north taps n0, n2 and n3 (+51.8 to +55.6 ps; 211 registers). The sign-off
+  command's mean is that of all the top's registers (571.3 ps at SS,
+  355.1 ps at FF). The north taps reach the north edge on long wires: their
+  registers arrive at 579 to 605 ps at SS and 401 to 411 ps at FF, so the
+  fast corner speeds them up less than the mean.
+- The color inputs' 154 stage-1 registers missed setup at SS by up to 7.2
+  ps through eleven or twelve BUFx2 hold buffers each, with 8.4 ps of hold
+  slack at FF. A hold buffer gives 28 ps at SS for 12 ps at FF.
+
+What went into the round (``flow/lib/clock_moves.tcl``,
+``flow/lib/window.tcl``, ``flow/pcu_top/config.mk``):
+
+- The stall register's clock pin moves to the output of a delay buffer
+  upstream on its own tap, 152 ps earlier at SS on the flow's parasitics
+  (useful skew); ``g_tile[11].tile_rst_n``'s moves 51 ps earlier.
+- One delay buffer less ahead of the north color taps n0, n2 and n3.
+- Hold buffers on paths that miss setup move to a faster threshold voltage
+  one at a time (R to L to SL), and step back where the hold slack through
+  the buffer falls under the 5 ps margin. The Vt variants of every ASAP7
+  cell differ only in the implant layer (212 cells compared in the three
+  LEFs), so a cell that only changed Vt keeps its place and its wires.
+- After the incremental global route, the rerouted nets are timed on their
+  guides, and slew and setup are repaired on them alone where a pin is over
+  320 ps of slew.
+
+The round on E8's ``6_final`` (``make top-eco``, first in a scratch copy of
+the flow's results)::
+
+  before  slow  setup WNS   -96.6 ps  TNS    -683.5 ps  hold WNS    18.1 ps
+  before  fast  setup WNS   128.0 ps  TNS       0.0 ps  hold WNS     3.8 ps
+  [INFO FLW-0963] Clock move: u_stall.stall$_SDFF_PN0_/CLK from net clknet_1_0__leaf_pcu_clk_tap_c0_reg (588.3 ps at slow) to net pcu_clk_pad_180_n (driver output 436.3 ps, pin 436.3 ps); 160.0 ps asked.
+  [INFO FLW-0963] Clock move: g_tile[11].tile_rst_n$_DFF_P_/CLK from net pcu_clk_tap_c2_reg (626.2 ps at slow) to net pcu_clk_pad_195_n (driver output 574.5 ps, pin 574.9 ps); 55.0 ps asked.
+  [INFO FLW-0966] Clock unpad: 1 of 1 delay buffers ahead of pcu_clk_tap_n0_reg taken away (pcu_clk_pad_123).
+  [INFO FLW-0966] Clock unpad: 1 of 3 delay buffers ahead of pcu_clk_tap_n2_reg taken away (pcu_clk_pad_132).
+  [INFO FLW-0966] Clock unpad: 1 of 1 delay buffers ahead of pcu_clk_tap_n3_reg taken away (pcu_clk_pad_128).
+  clock moved slow  setup WNS   -89.1 ps  TNS   -5737.4 ps  hold WNS    16.3 ps
+  clock moved fast  setup WNS   128.0 ps  TNS       0.0 ps  hold WNS    -5.6 ps
+  [INFO FLW-0967] Window trade: 216 endpoints with hold buffers below 5 ps of setup slack, 215 brought to it; 1208 buffers moved to a faster Vt, 0 taken back at the hold margin of 5 ps.
+  window traded slow  setup WNS   -89.1 ps  TNS    -438.2 ps  hold WNS    16.3 ps
+  [INFO RSZ-0094] Found 16 endpoints with setup violations.
+  [INFO RSZ-0051] Resized 40 instances: 17 up, 0 up match, 0 down, 23 VT
+  [INFO RSZ-0032] Inserted 10 hold buffers.
+  timing repaired slow  setup WNS     5.0 ps  TNS       0.0 ps  hold WNS    18.1 ps
+  timing repaired fast  setup WNS   128.0 ps  TNS       0.0 ps  hold WNS     5.1 ps
+  [INFO RSZ-0034] Found 75 slew violations.
+  [INFO RSZ-0038] Inserted 23 buffers in 75 nets.
+  [INFO FLW-0930] First pass: ECO changed 43 cells and unrouted 210 nets.
+  [INFO FLW-0968] First pass: 0 pins of the rerouted nets over 320 ps of slew on the global route's estimate (highest 182.0 ps at _39354_/A).
+
+The clock moves left the clone's enable at -69.0 ps: its worst path then
+starts at ``u_project.beat[3]`` in the west strip and runs through the same
+chain; the setup repair closed it by sizing. The second pass found no pin
+over the limit, so it made no change. In its first try it ran
+``repair_design`` on the global route's estimate with every other net held,
+and stopped on an unchanged net whose guides the session did not hold
+(``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+'_63002_/Y' and net '_28632_'``); it now repairs only where it finds a pin
+over the limit, and reports a failed repair instead of stopping.
+
+E9 was then routed (``make top-eco-route``, 14 threads, with the
+continuous integration run beside it at the lowest priority). Freeing the
+pins across router window edges unrouted 2,535 more nets, and detailed
+routing reached no violations in 9 iterations, 2 h 23 min, with no
+antenna violation::
+
+  [INFO DRT-0199]   Number of violations = 13039.     (iteration 0)
+  ... 1329, 732, 41, 12, 10, 4, 4 ...
+  [INFO DRT-0199]   Number of violations = 0.         (iteration 8)
+  [INFO DRT-0267] cpu time = 22:37:30, elapsed time = 02:23:08, memory = 23979.83 (MB), peak = 29206.18 (MB)
+  [INFO ANT-0001] Found 0 pin violations.
+
+The flow's final report (SS, extracted), against E8's:
+
+============================  ====================  ====================
+Figure                        E8                    E9
+============================  ====================  ====================
+Setup WNS / TNS, SS           -96.6 / -542.9 ps     +5.2 / 0.0 ps
+Setup violations              17                    0
+Hold violations, FF           0                     0
+Slew violations, SS           88                    61
+Capacitance violations        0                     0
+============================  ====================  ====================
+
+Of the 61 slew violations, 49 are tile inputs (``g_tile[7]`` 30,
+``g_tile[11]`` 17, ``g_tile[3]`` 2). The worst, 862 ps at ``_45130_/A2``
+and three other loads of ``net32681``, is not new: ``wire32686`` at (350,
+104) um drives four cells at (410, 137) um over 290 um of M2 and M3 (95 um
+of span). On the extraction the slew repair sees the miss, but it plans
+its buffers on a straight wire at 0.09 kOhm and 0.2 fF per um, which reads
+231 ps at that pin (a scratch session on E9), so it leaves the net as it
+is. Such nets need their route changed, not a buffer on the straight line.
+
+The full sign-off run S9 on E9 (``--record``, record "Top sign-off") and
+the own checks are in the README's status table. Setup and hold pass at
+every corner and mode; the slack group failed only because its pending
+row no longer had a miss under it, and the row was then removed. The own
+clock-level check now fails on skew (169.9 ps at SS against 100 ps): the
+stall register's early clock is an intended skew of about 150 ps, which
+the check counts, as the specification's limit of 100 ps across top and
+tiles does. The next round bounds the move so that the stall register
+stays within 100 ps of the latest register (about 85 ps earlier than the
+balance instead of 152), and takes the rest of the enable path's margin
+from its repeaters.

@@ -261,3 +261,59 @@ now binds on ``g_tile[11].tile_rst_n``, the reset register of a tile,
 clocked at 626 ps at SS, as late as the stall register; why it stands
 further above the mean than the worst register of S7 has not been read. 55 of the 56 tile input pins over the slew limit are
 broadcast bits into ``g_tile[7]``, ``g_tile[11]`` and ``g_tile[3]``.
+
+S9, full run on the routed top after ECO round E9
+=================================================
+
+``signoff run signoff/pcu_top.toml -j 12 --record`` on the routed database
+of ECO round E9 (record "Top ECO": the stall register's useful skew,
+``g_tile[11].tile_rst_n``'s and the north color taps' earlier clock, the
+hold buffers' Vt trade), flow of commit ``fa642b3``. The run took 62
+minutes, beside the own checks. The tool's lines::
+
+  PASS  lock, size, design, placement, structure, crossings, equiv, grid, macros, parasitics
+  OPEN  electrical   7 of 13 items passed, 366 s
+        fail slew/func/SS: 61 pins over; worst _45130_/A2 0.8623 ns (at most 0.32), _41630_/A2 0.8622 ns (at most 0.32)
+        fail slew/func/TT: 60 pins over; ...  fail slew/func/FF: 59 pins over; ...
+        (the same in shift mode)
+  FAIL  slack        30 of 31 items passed, 372 s
+        fail pending/*: nothing fails under the pending row pcu_top:slack: remove the row
+  PASS  corners, bench, coverage, gatesim, power, lvs, exceptions
+  OPEN  clocks       15 of 16 items passed, 1563 s
+        fail port_skew/func/FF/clk: 0.054026 ns (at most 0.05), u_crossbar.g_port[1].u_buffer.key_data[48]$_DFF_P_/CLK
+        at 0.4088, mean 0.3548; 85 of 1131 port registers over
+  PASS  constrained, sdc, routing
+  PASS  ir           2 of 2 items passed, 1864 s
+  PASS  rtl, mutants
+  PASS  drc          3 of 3 items passed, 3699 s
+  PASS  levels, goals
+  SIGNOFF FAIL pcu_top (not signed off): 26 passed; failed: slack; open: clocks, electrical;
+  not applicable: frozen, antenna, rebuilt, faults, record
+
+Every timing item passed: setup +3.3 ps at SS (``color_in_data[157]`` to
+its stage-1 register), hold +3.6 ps at FF and +9.4 ps at TT. The group
+failed only on its pending row, which had no miss left under it; the row
+was removed and ``signoff run signoff/pcu_top.toml --only slack`` (its own
+``--out``) then passed the group. Against S8:
+
+===========================  =============================  =============================
+Item                         S8 (E8)                        S9 (E9)
+===========================  =============================  =============================
+setup, SS                    -96.6 ps, 193 endpoints        +3.3 ps (met)
+hold, FF                     +3.8 ps (met)                  +3.6 ps (met)
+slew, SS                     88 pins, worst 838.1 ps        61 pins, worst 862.3 ps
+capacitance                  met                            met
+clock-pin slew, TT           met                            met
+port skew, SS / TT / FF      54.9 / 62.7 / 64.2 ps          met / met / 54.0 ps
+clock skew (figure)          not read                       169.9 ps at SS
+static drop, VDD / VSS       1.64% / 1.48%                  1.64% / 1.48%
+DRC, LVS                     pass                           pass
+mutants, all / control       29 of 30 / 20 of 20            29 of 30 / 20 of 20
+verdict                      SIGNOFF OPEN (3 groups)        FAIL (slack: stale row), 2 open
+===========================  =============================  =============================
+
+The port skew left at FF is now on the crossbar's port buffer output
+registers in the east strip (``key_data``, 85 registers up to 54.0 ps
+after the mean); at SS and TT it is met. The clock skew figure of 169.9
+ps is the stall register's intended early clock; the command records it
+and does not judge it, the own clock-level check does (README).
