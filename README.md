@@ -11,7 +11,7 @@ register port and a pass-through color bus, over 12 copies of one hardened
 culling tile `pcu_tile` in a 4 x 3 window. The target is ASAP7 at 1.0 GHz at
 the SS corner (0.63 V, 100 C).
 
-![Routed top level (run E8): 4 x 3 tiles, west and east strips, power straps with the denser M8 and M9 straps](runs/pcu_top_routed.png)
+![Routed top level (run E9): 4 x 3 tiles, west and east strips, power straps with the denser M8 and M9 straps](runs/pcu_top_routed.png)
 
 The block is **not signed off**. The culling tile is routed to GDS and
 signed off on its own (`signoff run signoff/pcu_tile.toml` gives SIGNOFF
@@ -19,17 +19,20 @@ PASS, runs S3 and S4). The top level is placed, has the planned clock tree (a
 hand-built trunk and H-tree to the tile pins, with taps for its own
 registers, run C5), and is routed to GDS (run R10, record "Top routing").
 Timing ECO rounds on the routed database (record "Top ECO") split the
-wire-dominated clock leaf nets and repaired slew, setup and hold; the
-latest, E8, also buffers the nets into the tiles' inputs, whose timing
-views now limit their slew to 320 ps. E8 routed to no DRC or antenna
-violation. The full sign-off run on it (S8, record "Top sign-off") ends in
-SIGNOFF OPEN: hold now passes at every corner and mode, and so does the
-clock-pin slew, while three groups stay open on the pending list: setup
-(-96.6 ps at SS on 193 endpoints, from the stall register to a clock
-gate's enable in the east strip), slew (88 pins at SS, 56 of them tile
-inputs, against 603 tile inputs before the round) and port skew (a tile's
-reset register 54.9 ps from the port registers' mean at SS, 64.2 ps at
-FF). The RTL is frozen at commit
+wire-dominated clock leaf nets and repaired slew, setup and hold. The
+latest, E9, clocks the stall register about 150 ps early (useful skew),
+moves a tile reset register and three north color taps earlier for port
+skew, and moves hold buffers on setup misses to a faster Vt; it routed to
+no DRC or antenna violation. The full sign-off run on it (S9, record "Top
+sign-off") passes setup (+3.3 ps at SS) and hold (+3.6 ps at FF) at every
+corner and mode, DRC, LVS and the static drop; its slack group failed only
+on a pending row with no miss left under it, which is removed. Two groups
+stay open on the pending list: slew (61 pins at SS, most of them broadcast
+inputs of `g_tile[7]` and `g_tile[11]` on nets routed round the tiles) and
+port skew at FF (the crossbar's key data registers 54.0 ps after the mean,
+limit 50 ps; met at SS and TT). The own clock-level check fails on skew
+(169.9 ps at SS against 100 ps), set by the stall register's early clock,
+and on insertion (607.9 ps against 595 ps). The RTL is frozen at commit
 `61cb8f7` (section 15 of the specification): later RTL changes need a
 reason from a report, a review or a failing test.
 
@@ -39,29 +42,29 @@ The table below gives each target against the figure measured so far, with
 the run that produced it (records in `runs/`). Figures are from the flow and
 sign-off configurations of commit `97f0b3a`, except the top's figures: its
 routed database R10 comes from commit `955d7bb` (clock tree C5 and global
-routing R9 from `17cb75f`); its ECO round E8, the full sign-off run S8 on
+routing R9 from `17cb75f`); its ECO round E9, the full sign-off run S9 on
 it and the own checks on its final netlist and SPEF come from commit
-`8dde4e6` (the bench and mutant figures from `487b24e`).
+`fa642b3` (`make ci` on the same commit gives the mutant figures).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -96.6 ps routed and extracted after ECO round E8 (193 endpoints; -34.0 ps on 108 after E5, S7) | S1, S8 |
-| Hold at FF | WNS >= 0 | tile +5.5 ps; top +3.8 ps at FF and +9.1 ps at TT (met; -20.1 ps after E5, S7) | S1, S8 |
-| Slew, capacitance | Liberty's limits | tile met; top 88 pins over 320 ps at SS (worst 838.1 ps; 56 of them tile inputs, 603 before E8), capacitance met | S1, S8 |
-| Clock pins, port skew | the sign-off command's clock checks | tile met; top clock-pin slew met, port registers up to 54.9 ps (SS), 62.7 ps (TT) and 64.2 ps (FF) from their mean (limit 50 ps) | S1, S8 |
-| Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload) |
-| Bench | every run passes | 12 of 12 runs at each level; the directed run checks the key ports edge by edge against a cycle model of the crossbar in four release runs | `--only bench`, S8 |
-| Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | S8, `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | top 29 and 20; tile 29 and 20 | `make ci` on `487b24e`, S8 |
-| Cells, all levels | about 400,000 | 447,639 routed (12 x 31,832 + 65,655, without fill and tap cells) | S1, E8 |
-| Top cells | specification figure 36,000 | 48,144 placed, 65,655 routed (clock tree, hold buffers and repair) | P5, E8 |
-| SLVT share | at most 35% per level | tile 0.4%, top 1.1% | `make vt-share` on E8 |
-| Skew, insertion (flat) | 100 ps, 595 ps | routed and extracted: skew 78.9 ps SS, 89.6 ps TT, 95.0 ps FF (met); insertion 626.2 ps at SS (missed by 31.2 ps; 615.7 ps on E5); the same in shift mode | `make clock-levels` on E8 |
-| Flat timing | met at every corner | func SS setup -109.3 ps (broadcast into g_tile[3]), hold met at FF (+3.8 ps) and TT; shift mode setup met, hold -2.7 ps at FF (scan_out[15] against its port budget) | `make flat-timing` on E8 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top 1.64% VDD and 1.48% VSS with the denser M8 and M9 straps (met) | S1, S8 |
-| DRC, LVS | clean | tile clean; top clean (DRC on 258 of 1,290 windows, LVS traced to the cells' pins) | S1, S8 |
-| Scan shift | every chain shifts | tile chain of 3,257 flops and the top's 17 chains (3,764 flops through a tile) shift on the final netlists | `make scan-shift-sim` on E8 |
-| Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on E8 |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top +3.3 ps routed and extracted after ECO round E9 (met; -96.6 ps after E8, S8) | S1, S9 |
+| Hold at FF | WNS >= 0 | tile +5.5 ps; top +3.6 ps at FF and +9.4 ps at TT (met) | S1, S9 |
+| Slew, capacitance | Liberty's limits | tile met; top 61 pins over 320 ps at SS (worst 862.3 ps; 88 after E8), capacitance met | S1, S9 |
+| Clock pins, port skew | the sign-off command's clock checks | tile met; top clock-pin slew met, port registers within 50 ps of their mean at SS and TT, up to 54.0 ps at FF (crossbar key data registers) | S1, S9 |
+| Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload), S9 |
+| Bench | every run passes | 12 of 12 runs at each level; the directed run checks the key ports edge by edge against a cycle model of the crossbar in four release runs | `--only bench`, S9 |
+| Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | S9, `--only coverage` |
+| Mutants | 26 of 30, 14 of 20 control | top 29 and 20; tile 29 and 20 | `make ci` on `fa642b3`, S9 |
+| Cells, all levels | about 400,000 | 447,670 routed (12 x 31,832 + 65,686, without fill and tap cells) | S1, E9 |
+| Top cells | specification figure 36,000 | 48,144 placed, 65,686 routed (clock tree, hold buffers and repair) | P5, E9 |
+| SLVT share | at most 35% per level | tile 0.4%, top 2.0% | `make vt-share` on E9 |
+| Skew, insertion (flat) | 100 ps, 595 ps | routed and extracted: skew 169.9 ps SS, 142.5 ps TT, 127.0 ps FF (missed: the stall register's intended early clock; 60.7 ps at SS without it); insertion 607.9 ps at SS (missed by 12.9 ps; 626.2 ps on E8), met at TT and FF; the same in shift mode | `make clock-levels` on E9 |
+| Flat timing | met at every corner | func SS setup -69.0 ps (broadcast into g_tile[11]; -109.3 ps on E8), hold met at FF (+0.9 ps) and TT; shift mode met at every corner | `make flat-timing` on E9 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top 1.64% VDD and 1.48% VSS with the denser M8 and M9 straps (met) | S1, S9 |
+| DRC, LVS | clean | tile clean; top clean (DRC on 258 of 1,290 windows, LVS traced to the cells' pins) | S1, S9 |
+| Scan shift | every chain shifts | tile chain of 3,257 flops and the top's 17 chains (3,764 flops through a tile) shift on the final netlists | `make scan-shift-sim` on E9 |
+| Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on E9 |
 
 ## Building and testing
 
