@@ -98,8 +98,14 @@ proc pcu_clock_unpad {tap_name count} {
     }
     set iterm [pcu_ct::driver_input $net]
     set pads [pcu_ct::pads_before $iterm]
+    # A rebuild from a clean checkout balances its own tree, which may have
+    # fewer delay buffers here than the round was planned on
     if {[llength $pads] < $count} {
-        utl::error FLW 965 "Clock unpad: $tap_name has [llength $pads] delay buffers ahead of it, $count asked."
+        utl::warn FLW 965 "Clock unpad: $tap_name has [llength $pads] delay buffers ahead of it, $count asked; [llength $pads] taken away."
+        set count [llength $pads]
+    }
+    if {$count == 0} {
+        return {}
     }
     set removed [lrange $pads 0 [expr {$count - 1}]]
     set names [lmap inst $removed {$inst getName}]
