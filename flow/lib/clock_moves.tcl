@@ -89,6 +89,137 @@ proc pcu_clock_earlier {pin_name shift {corner slow}} {
     return [list $old $best]
 }
 
+# Hangs a clock pin on the point of its own clock path whose arrival at
+# the slow corner is nearest target (ps): an output of a buffer upstream,
+# as pcu_clock_earlier, or of a delay buffer (pcu_clk_pad_*) further down
+# the chain that it hangs on, so that a pin moved too early in an earlier
+# round can come later again. The target is absolute, so that a round run
+# again on its own result changes nothing. Returns the nets whose pins
+# changed, or nothing when the pin's own net is nearest.
+proc pcu_clock_at {pin_name target {corner slow}} {
+    sta::worst_slack_cmd max
+    set sta_pin [get_pins $pin_name]
+    if {[llength $sta_pin] != 1} {
+        utl::error FLW 960 "Clock move: no single pin $pin_name."
+    }
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    set now [pcu_cm_arrival $sta_pin $corner]
+    if {$now eq ""} {
+        utl::error FLW 961 "Clock move: $pin_name has no arrival of clk at $corner."
+    }
+    set old [$iterm getNet]
+    set best $old
+    set best_time $now
+    set best_error [expr {abs($now - $target)}]
+    # Upstream, through buffers
+    set net $old
+    for {set level 0} {$level < 40} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            break
+        }
+        set time [pcu_cm_arrival [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"] $corner]
+        if {$time eq ""} {
+            break
+        }
+        if {$level > 0 && abs($time - $target) < $best_error} {
+            set best $net
+            set best_error [expr {abs($time - $target)}]
+            set best_time $time
+        }
+        if {$time < $target - 60.0} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    # Downstream, along the delay buffers that the pin's net drives
+    set net $old
+    for {set level 0} {$level < 40} {incr level} {
+        set next ""
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal] && [string match pcu_clk_pad_* [[$other getInst] getName]]} {
+                set next [$other getInst]
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set net [[$next findITerm Y] getNet]
+        set time [pcu_cm_arrival [sta::find_pin "[$next getName]/Y"] $corner]
+        if {$net eq "NULL" || $time eq ""} {
+            break
+        }
+        if {abs($time - $target) < $best_error} {
+            set best $net
+            set best_error [expr {abs($time - $target)}]
+            set best_time $time
+        }
+        if {$time > $target + 60.0} {
+            break
+        }
+    }
+    if {$best eq $old} {
+        utl::info FLW 980 [format "Clock move: %s stays on net %s (%.1f ps at %s, %.1f ps asked)." \
+            $pin_name [$old getName] $now $corner $target]
+        return {}
+    }
+    $iterm disconnect
+    $iterm connect $best
+    sta::worst_slack_cmd max
+    set after [pcu_cm_arrival $sta_pin $corner]
+    utl::info FLW 963 [format "Clock move: %s from net %s (%.1f ps at %s) to net %s (driver output %.1f ps, pin %.1f ps); %.1f ps asked." \
+        $pin_name [$old getName] $now $corner [$best getName] $best_time $after $target]
+    return [list $old $best]
+}
+
+# Leaves at most keep delay buffers ahead of the tap net tap_name, so that
+# a round run again on its own result takes none more
+proc pcu_clock_pads_at_most {tap_name keep} {
+    set block [ord::get_db_block]
+    set net [$block findNet $tap_name]
+    if {$net eq "NULL"} {
+        utl::error FLW 964 "Clock unpad: no net $tap_name."
+    }
+    set have [llength [pcu_ct::pads_before [pcu_ct::driver_input $net]]]
+    if {$have <= $keep} {
+        utl::info FLW 981 "Clock unpad: $tap_name has $have delay buffers ahead of it, at most $keep asked."
+        return {}
+    }
+    return [pcu_clock_unpad $tap_name [expr {$have - $keep}]]
+}
+
+# Clock buffers moved to the fastest Vt (SL) in place: the variants differ
+# only in the implant layer, so the cells keep their places and their wires
+# (eco.tcl, pcu_same_layout). Used on the trunk that every register of clk
+# shares, so that the insertion delay comes down alike everywhere.
+proc pcu_clock_fastest {names {corner slow}} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 982 "Clock Vt: no instance $name."
+        }
+        set master [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_(R|L|SL)$} $master {_ASAP7_75t_SL} fast]} {
+            utl::error FLW 983 "Clock Vt: $name is $master, not an ASAP7 cell."
+        }
+        if {$fast eq $master} {
+            continue
+        }
+        sta::worst_slack_cmd max
+        set before [pcu_cm_arrival [sta::find_pin "$name/Y"] $corner]
+        $inst swapMaster [[ord::get_db] findMaster $fast]
+        sta::worst_slack_cmd max
+        set after [pcu_cm_arrival [sta::find_pin "$name/Y"] $corner]
+        utl::info FLW 984 [format "Clock Vt: %s from %s to %s, output arrival %.1f to %.1f ps at %s." \
+            $name $master $fast $before $after $corner]
+    }
+}
+
 # Takes count delay buffers away from ahead of the tap net tap_name
 proc pcu_clock_unpad {tap_name count} {
     set block [ord::get_db_block]

@@ -30,6 +30,50 @@ proc pcu_slack_line {label} {
 }
 pcu_slack_line before
 
+# Nets over the slew limit on their extracted wires
+# A net that the detailed router took round a tile can be three times
+# longer than its box: on E9, 61 pins were over the 320 ps limit at SS
+# (run S9), most of them single tile inputs 95 um from a buffer in the
+# channel at x = 225 um (net32681: 95 um of span, 290 um routed on M2 and
+# M3, 862 ps). The first pass plans on straight wires and reads about
+# 230 ps there, so it leaves them. These nets lose their wires here, are
+# routed again globally with the round's other nets, and the second pass
+# below buffers them along their new global route where it is still too
+# long. The threshold (ps, at any corner) lies a little under the limit.
+proc pcu_slew_nets {threshold} {
+    set nets {}
+    set worst 0.0
+    set worst_pin ""
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set sta_net [get_nets -quiet [$net getName]]
+        if {$sta_net eq ""} {
+            continue
+        }
+        set over 0
+        foreach pin [get_pins -quiet -of_objects $sta_net] {
+            set value [get_property $pin slew_max]
+            if {$value ne "" && $value > $threshold} {
+                set over 1
+                if {$value > $worst} {
+                    set worst $value
+                    set worst_pin [get_full_name $pin]
+                }
+            }
+        }
+        if {$over} {
+            lappend nets [$net getName]
+        }
+    }
+    utl::info FLW 991 [format "%d nets with a pin over %.0f ps of slew on their extracted wires (highest %.1f ps at %s); their wires are taken off." \
+        [llength $nets] $threshold $worst $worst_pin]
+    return $nets
+}
+set slew_threshold [expr {[info exists ::env(PCU_ECO_SLEW_REROUTE)] ? $::env(PCU_ECO_SLEW_REROUTE) : 300}]
+set slew_nets [pcu_slew_nets $slew_threshold]
+
 # A cell that only moved to another threshold voltage keeps its place and
 # its wires: the ASAP7 variants of a cell differ only in the implant layer
 # (compared in the R, L and SL LEFs for BUFx2), so its pins stay as they are.
@@ -212,10 +256,34 @@ if {[info exists ::env(PCU_ECO_CLOCK_UNPAD)]} {
         lappend clock_nets {*}[pcu_clock_unpad $tap $count]
     }
 }
-if {[llength $clock_nets]} {
-    pcu_port_skew "after the clock moves" clk
-    pcu_slack_line "clock moved"
+# The same moves with absolute targets (PCU_ECO_CLOCK_AT: clock pin, ps at
+# SS; PCU_ECO_CLOCK_PADS: tap net, delay buffers left at most), which a
+# round run again on its own result leaves as they are
+pcu_register_skew "before the clock moves" clk
+if {[info exists ::env(PCU_ECO_CLOCK_AT)]} {
+    foreach {pin target} $::env(PCU_ECO_CLOCK_AT) {
+        lappend clock_nets {*}[pcu_clock_at $pin $target]
+    }
 }
+if {[info exists ::env(PCU_ECO_CLOCK_PADS)]} {
+    foreach {tap keep} $::env(PCU_ECO_CLOCK_PADS) {
+        lappend clock_nets {*}[pcu_clock_pads_at_most $tap $keep]
+    }
+}
+# Trunk buffers to the fastest Vt (PCU_ECO_CLOCK_VT), in place
+if {[info exists ::env(PCU_ECO_CLOCK_VT)] && [llength $::env(PCU_ECO_CLOCK_VT)]} {
+    pcu_clock_fastest $::env(PCU_ECO_CLOCK_VT)
+}
+if {[info exists ::env(PCU_ECO_CLOCK_AT)]} {
+    sta::worst_slack_cmd max
+    foreach {pin target} $::env(PCU_ECO_CLOCK_AT) {
+        utl::info FLW 992 [format "Clock move: %s at %.1f ps at slow after every move (%.1f ps asked)." \
+            $pin [pcu_cm_arrival [get_pins $pin] slow] $target]
+    }
+}
+pcu_port_skew "after the clock moves" clk
+pcu_register_skew "after the clock moves" clk
+pcu_slack_line "clock moved"
 set setup_margin [expr {[info exists ::env(PCU_ECO_SETUP_MARGIN)] ? $::env(PCU_ECO_SETUP_MARGIN) : 5}]
 set hold_margin  [expr {[info exists ::env(PCU_ECO_HOLD_MARGIN)] ? $::env(PCU_ECO_HOLD_MARGIN) : 5}]
 # Hold buffers on setup misses go to a faster Vt first (window.tcl), so
@@ -227,7 +295,17 @@ pcu_slack_line "window traded"
 # wire of its net. With the estimates of the slew repair below on, every net
 # that repair_timing touched was timed on that repair's slow wire model, and
 # setup went from -34 to -662 ps (round E6, first try).
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
+# The rebuffering builds its trees from the nets' routes, and a route that
+# does not reach every pin stops it: in a scratch round on E9 ([ERROR RSZ-0074] Failed to
+# build tree from global routes for pin '_39304_/Y' and net
+# 'u_project.u_out_data.enable' ... found route to 1 pins, expected 2).
+# The repair then runs again with the trees built on placement.
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose} message]} {
+    utl::warn FLW 993 "Setup repair on the routes ended ($message); it runs again on placement trees."
+    pcu_slack_line "setup stopped"
+    est::set_parasitics_src placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
+}
 # The hold repair and its delay buffers time the changed nets on placement
 # estimates, not on wire load models (EST-0027).
 est::set_parasitics_src placement
@@ -259,7 +337,15 @@ repair_design -verbose
 pcu_slack_line repaired
 pcu_port_skew "after the repairs" clk
 pcu_legalise $before
-set touched [pcu_unroute $before [concat $split_nets $clock_nets] "First pass"]
+# (by name: the repairs above may have taken a net away)
+set slew_dbnets {}
+foreach name $slew_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend slew_dbnets $net
+    }
+}
+set touched [pcu_unroute $before [concat $split_nets $clock_nets $slew_dbnets] "First pass"]
 # At most five rounds against overflow: in round E1 the default fifty kept
 # the router on 7,308 nets for more than 100 minutes (record "Top ECO"), and
 # detailed routing resolves what little is left

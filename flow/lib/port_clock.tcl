@@ -151,3 +151,69 @@ proc pcu_clock_pads {pin_name count master_name} {
     utl::info FLW 989 "[expr {$count - $have}] delay buffers ($master_name) added ahead of $pin_name."
     return $nets
 }
+
+# The same spread taken from the mean of all registers of the clock, which
+# is how the sign-off run S9 put it: at FF its mean was 354.8 ps, about
+# 20 ps below the port registers' own mean, so the crossbar's key data
+# registers stood 54.0 ps after it while this flow's mean above read about
+# 32 ps. Also gives the earliest and the latest register of the top
+# (insertion delay, without the tiles' registers).
+proc pcu_register_skew {label clock_name} {
+    if {![info exists ::pcu_all_registers]} {
+        set ::pcu_all_registers {}
+        foreach inst [get_cells *] {
+            if {[pcu_is_register $inst]} {
+                lappend ::pcu_all_registers [get_full_name $inst]
+            }
+        }
+        set ::pcu_port_register_names [lmap inst [pcu_port_registers] {get_full_name $inst}]
+    }
+    sta::worst_slack_cmd max
+    set by_corner [dict create]
+    foreach name $::pcu_all_registers {
+        set pin [sta::find_pin "$name/CLK"]
+        if {$pin eq "NULL" || $pin eq ""} {
+            continue
+        }
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $found $clock_name]} {
+            continue
+        }
+        dict for {corner seconds} [dict get $found $clock_name] {
+            dict lappend by_corner $corner [list [expr {$seconds * 1e12}] $name]
+        }
+    }
+    set ports [dict create]
+    foreach name $::pcu_port_register_names {
+        dict set ports $name 1
+    }
+    dict for {corner times} $by_corner {
+        set sum 0.0
+        foreach item $times {
+            set sum [expr {$sum + [lindex $item 0]}]
+        }
+        set mean [expr {$sum / [llength $times]}]
+        set worst 0.0
+        set worst_name ""
+        set over 0
+        foreach item $times {
+            lassign $item time name
+            if {![dict exists $ports $name]} {
+                continue
+            }
+            set distance [expr {$time - $mean}]
+            if {abs($distance) > 50.0} {
+                incr over
+            }
+            if {abs($distance) > abs($worst)} {
+                set worst $distance
+                set worst_name $name
+            }
+        }
+        set sorted [lsort -real -index 0 $times]
+        utl::info FLW 990 [format "Register clock %s, %s at %s: %d registers, mean %.1f ps, earliest %.1f (%s), latest %.1f (%s); port registers %+.1f ps from the mean at %s, %d over 50 ps." \
+            $label $clock_name $corner [llength $times] $mean \
+            [lindex $sorted 0 0] [lindex $sorted 0 1] [lindex $sorted end 0] [lindex $sorted end 1] \
+            $worst $worst_name $over]
+    }
+}

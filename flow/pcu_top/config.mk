@@ -141,21 +141,49 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # read -3.0 ns of setup at global route. The port skew at FF stays open
 # (record "Top ECO").
 export PCU_ECO_PORT_PADS =
-# The stall register's clock comes 160 ps earlier at SS, from the output of
-# a delay buffer upstream on its own tap (flow/lib/clock_moves.tcl). On E8
-# its inputs (the tiles' queue-full flags, through the OR tree) had 221 ps
-# of setup slack at SS and its outputs -96.6 ps (the projection unit's
-# clock gate copies at the east edge) and -12.5 ps (g_tile[3]'s stall pin);
-# hold through its outputs had 145.6 ps at FF (run S8 and scratch sessions
-# on E8). g_tile[11].tile_rst_n, a port register on the reset path, comes
-# 55 ps earlier: it arrived 54.9 ps after the mean at SS and 64.2 ps at FF
-# against 50 ps.
-export PCU_ECO_CLOCK_EARLIER = u_stall.stall$$_SDFF_PN0_/CLK 160 g_tile[11].tile_rst_n$$_DFF_P_/CLK 55
-# One delay buffer less ahead of the north color taps n0, n2 and n3, whose
-# input registers arrived up to 55.6 ps after the mean at FF (211 of 1,131
-# port registers over 50 ps, run S8) and 12 to 34 ps after it at SS: their
-# clock runs to the north edge on long wires, which the fast corner speeds
-# up less than the cells. Their inputs' setup at SS pays for it, and the
-# hold buffers on those inputs go to a faster Vt where it is missed
+# Clock moves, with absolute targets so that a round run again on its own
+# result changes nothing (flow/lib/clock_moves.tcl).
+#
+# The stall register's clock pin hangs on the delay-buffer chain of its own
+# tap at the point nearest 515 ps at SS. On E8 it arrived at 626 ps; its
+# inputs (the tiles' queue-full flags through the OR tree) had 221 ps of
+# setup slack at SS and its outputs -96.6 ps (the projection unit's clock
+# gate copies at the east edge), with 145.6 ps of hold at FF (run S8).
+# Round E9 moved it to 438 ps, which met setup, but put it 169.9 ps before
+# the latest register of top and tiles (607.9 ps) against the clock-level
+# limit of 100 ps; 515 ps keeps it within 93 ps of that register, and its
+# outputs keep about 14 ps of the 91 ps that E9 gave them.
+# g_tile[11].tile_rst_n, a port register on the reset path, arrived 54.9 ps
+# after the mean at SS and 64.2 ps at FF on E8 against 50 ps; E9 moved it
+# 55 ps earlier, to about 571 ps at SS, which is kept.
+# The crossbar's four ports come one tree level earlier, each port's head
+# clock gate and its two store clock gates together, so that the scan and
+# data paths inside a port keep their timing: their key data registers
+# arrived up to 54.0 ps after the mean of the top's registers at FF (85 of
+# 1,131 port registers over 50 ps, run S9; met at SS and TT), ports 2 and 3
+# up to about 48 ps. Their taps at the east edge reach them over long
+# wires, which the fast corner speeds up less than the cells. The gates sit
+# on leaf nets of the east taps at 481 to 505 ps at SS; the level above is
+# at 448.6 ps (south tap, ports 0, 2 and 3) and 479.6 ps (north tap,
+# port 1).
+export PCU_ECO_CLOCK_EARLIER =
+export PCU_ECO_CLOCK_AT = u_stall.stall$$_SDFF_PN0_/CLK 515 g_tile[11].tile_rst_n$$_DFF_P_/CLK 571 u_crossbar.g_port[0].u_buffer.u_head_gate.u_icg/CLK 450 u_crossbar.g_port[0].u_buffer.g_store[0].u_gate.u_icg/CLK 450 u_crossbar.g_port[0].u_buffer.g_store[1].u_gate.u_icg/CLK 450 u_crossbar.g_port[1].u_buffer.u_head_gate.u_icg/CLK 480 u_crossbar.g_port[1].u_buffer.g_store[0].u_gate.u_icg/CLK 480 u_crossbar.g_port[1].u_buffer.g_store[1].u_gate.u_icg/CLK 480 u_crossbar.g_port[2].u_buffer.u_head_gate.u_icg/CLK 450 u_crossbar.g_port[2].u_buffer.g_store[0].u_gate.u_icg/CLK 450 u_crossbar.g_port[2].u_buffer.g_store[1].u_gate.u_icg/CLK 450 u_crossbar.g_port[3].u_buffer.u_head_gate.u_icg/CLK 450 u_crossbar.g_port[3].u_buffer.g_store[0].u_gate.u_icg/CLK 450 u_crossbar.g_port[3].u_buffer.g_store[1].u_gate.u_icg/CLK 450
+# At most no, two and no delay buffers ahead of the north color taps n0, n2
+# and n3 (round E9 took one each): their input registers arrived up to
+# 55.6 ps after the mean at FF on E8 (211 of 1,131 port registers over
+# 50 ps, run S8). Their inputs' setup at SS pays for it, and the hold
+# buffers on those inputs go to a faster Vt where it is missed
 # (flow/lib/window.tcl).
-export PCU_ECO_CLOCK_UNPAD = pcu_clk_tap_n0_reg 1 pcu_clk_tap_n2_reg 1 pcu_clk_tap_n3_reg 1
+export PCU_ECO_CLOCK_UNPAD =
+export PCU_ECO_CLOCK_PADS = pcu_clk_tap_n0_reg 0 pcu_clk_tap_n2_reg 2 pcu_clk_tap_n3_reg 0
+# No trunk buffer moves to a faster Vt. On E9 the trunk at SL took 7.9 ps
+# off its last buffer and, with the sharper edge, about 27 ps off every
+# register and tile pin below it (607.9 to 579.9 ps for the latest
+# register at SS), with one delay buffer less on each west tap to keep the
+# west strip with the rest. But every input port's setup loses those 27 ps
+# at SS and every output's hold about 15 ps at FF: a scratch round on E9
+# added 284 hold buffers, ended at +2.0 ps of setup at SS, and the
+# crossbar's ports 2 and 3 then went past 50 ps of port skew at FF, as the
+# mean moved more than their tap. The clock-level insertion delay stays
+# open instead (record "Top ECO").
+export PCU_ECO_CLOCK_VT =
