@@ -1080,18 +1080,26 @@ and 101 ps at SS on the worst of them (run R10).
 
 The round also moves single clock pins and takes delay buffers away, where
 sign-off showed the balance to cost a path or a port limit
-(``flow/lib/clock_moves.tcl``; the pins, amounts and reasons stand in
-``flow/pcu_top/config.mk``). The stall register is clocked about 150 ps
-before the top's other registers at SS, from the output of a delay buffer
-upstream on its own tap (useful skew): on the routed top E8 its inputs,
-the tiles' queue-full flags, had 221 ps of setup slack at SS and its
-outputs to the projection unit's clock gates at the east edge -96.6 ps,
-with 145.6 ps of hold slack at FF. ``g_tile[11].tile_rst_n``, a register on
-the reset path from ``rst_n``, is clocked about 50 ps earlier, and the
-north color taps n0, n2 and n3 lose one delay buffer each, since those port
-registers arrived more than 50 ps after the mean at FF. Hold buffers on the
-color inputs whose setup then misses move to a faster threshold voltage
-within the hold margin (``flow/lib/window.tcl``).
+(``flow/lib/clock_moves.tcl``; the pins, targets and reasons stand in
+``flow/pcu_top/config.mk``). Each move names the arrival at SS that the pin
+is to get, or the number of delay buffers that a tap keeps at most, so that
+a round run again on its own result changes nothing. The stall register is
+clocked early from a point of its own tap's delay-buffer chain (useful
+skew): on the routed top E8 it arrived at 626 ps, its inputs, the tiles'
+queue-full flags, had 221 ps of setup slack at SS and its outputs to the
+projection unit's clock gates at the east edge -96.6 ps, with 145.6 ps of
+hold slack at FF. Round E9 moved it to 438 ps, which put it 169.9 ps before
+the latest register of top and tiles against the 100 ps of skew that the
+clock levels allow; it is now clocked at about 515 ps, within that limit.
+``g_tile[11].tile_rst_n``, a register on the reset path from ``rst_n``, is
+clocked about 50 ps earlier, and the north color taps n0, n2 and n3 lose
+one delay buffer each, since those port registers arrived more than 50 ps
+after the mean at FF. The crossbar's four ports hang one tree level higher
+on their east taps (each port's head and store clock gates together, so
+that the paths inside a port keep their timing), since their key data
+registers arrived up to 54.0 ps after the mean of the top's registers at
+FF. Hold buffers on the color inputs whose setup then misses move to a
+faster threshold voltage within the hold margin (``flow/lib/window.tcl``).
 
 At placement, with estimated wires at SS (run C3), the tile pins are reached
 at 284 to 297 ps and the top's 8,049 registers below the taps at 513 to 557
