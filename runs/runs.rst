@@ -56,6 +56,9 @@ S8   pcu_top   full run on E8              signoff    -96.6        -         +3.
 E9   pcu_top   E8, clock moves, Vt trade   6_eco      -96.6 (c)    -683.5    +3.8     -   -    43 cells, 210 nets, no OF
 E9   pcu_top   detailed route of E9        6_final    +5.2         0         0 viol.  -   0    9 DR iterations, 2 h 23 min
 S9   pcu_top   full run on E9              signoff    +3.3         -         +3.6     -   (b)  2 open, slack row stale
+E10  pcu_top   E9, slew nets, port skew    6_eco      +6.7 (c)     0         -3.4     -   -    231 cells, 1,511 nets, no OF
+E10  pcu_top   detailed route of E10       6_final    +4.4         0         1 viol.  -   0    7 DR iterations, 2 h 18 min
+S10  pcu_top   full run on E10             signoff    -13.7        -         -2.7     -   (b)  FAIL (slack), 2 open
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by

@@ -17,16 +17,16 @@ pcu_tile,wire_length_um,119629
 pcu_top,bench_gaussian_interval_cycles,10
 pcu_top,bench_workload_end_ns,4517.5
 pcu_top,bench_workload_start_ns,348.7
-pcu_top,cell_area_um2,8735.26
+pcu_top,cell_area_um2,8751.88
 pcu_top,core_area_um2,124518
 pcu_top,die_area_um2,124747
 pcu_top,excepted_endpoints,900
 pcu_top,exceptions,10
-pcu_top,hold_slack_ns,0.003565
+pcu_top,hold_slack_ns,-0.002687
 pcu_top,max_delays_ns,16
 pcu_top,period_ns,1
-pcu_top,power_mw,178.946
-pcu_top,setup_slack_ns,0.003296
+pcu_top,power_mw,178.987
+pcu_top,setup_slack_ns,-0.013744
 pcu_top,synth_cells,44233
 pcu_top,timed_endpoints,40294
-pcu_top,wire_length_um,930633
+pcu_top,wire_length_um,931028

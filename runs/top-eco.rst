@@ -664,3 +664,145 @@ tiles does. The next round bounds the move so that the stall register
 stays within 100 ps of the latest register (about 85 ps earlier than the
 balance instead of 152), and takes the rest of the enable path's margin
 from its repeaters.
+
+Round E10 (on E9: slew nets routed again, bounded stall skew, crossbar ports)
+=============================================================================
+
+What S9 and scratch sessions on E9 showed (sign-off's extraction at SS
+and FF):
+
+- Of the 61 pins over the 320 ps slew limit at SS, most are single tile
+  inputs driven from repeaters in the channel at x = 225 um, 95 um from
+  their load (``net32681``: 290 um routed on M2 and M3, 862 ps). Over 300
+  ps there are 91 such nets. The round's slew repair plans on straight
+  wires and leaves them.
+- Port skew: the sign-off mean is that of all 8,111 registers of the top
+  (570.7 ps at SS, 354.8 ps at FF). The flow's own figure took the port
+  registers' mean, 376.7 ps at FF, and read its widest distance, -49.2 ps,
+  at the projection unit's input registers, where sign-off read +54.0 ps
+  at the crossbar's. At FF the crossbar's key data registers of ports 0 and
+  1 stood up to 54.0 ps after it (85 registers), those of ports 2 and 3 up
+  to about 48 ps. Each port's head clock gate and its two store clock
+  gates sit on one leaf net of the east taps (481 to 505 ps at SS); the
+  tree level above arrives at 448.6 ps (south tap) and 479.6 ps (north
+  tap).
+- The stall register at 438.0 ps and the latest register of the top at
+  607.9 ps (``u_crossbar.g_port[0].u_buffer.g_store[1].stored[28]``); the
+  tiles' latest register lies at 602.9 ps. The stall register's own tap
+  chain has delay-buffer outputs about every 25 ps from 438 ps on.
+- The trunk from the clk port at the fastest Vt (a scratch round): 7.9 ps
+  off the trunk's last buffer and, with its sharper edge, 26.5 to 27 ps off
+  every register and tile pin below it at SS. The west strip branches off
+  after the first trunk buffer and gained 4.4 ps only; with one delay
+  buffer less on each of its four taps it moved with the rest (latest
+  register 579.9 ps). But every input port then loses that time in setup
+  at SS and every output in hold at FF: the scratch round added 284 hold
+  buffers, ended at +2.0 ps of setup at SS, and ports 2 and 3 of the
+  crossbar went to +52.3 ps of port skew at FF, since the mean moved more
+  than their tap. The trunk stays as it is.
+
+What went into the round (``flow/lib/eco.tcl``, ``flow/lib/clock_moves.tcl``,
+``flow/lib/port_clock.tcl``, ``flow/pcu_top/config.mk``):
+
+- Every net with a pin over 300 ps of slew on its extraction loses its
+  wires and is routed again globally with the round's other nets; the
+  second pass would buffer it along its new global route if that were
+  still too long.
+- Clock moves name the arrival at SS that a pin is to get, and taps the
+  number of delay buffers they keep at most, so that a round on its own
+  result changes nothing. The stall register goes to 515 ps (the chain's
+  point nearest it, 516.6 ps), within 100 ps of the latest register. The
+  twelve clock gates of the crossbar's four ports go one tree level up
+  (450 and 480 ps).
+- Port skew is also reported from the mean of all registers
+  (``FLW-0990``), which gives sign-off's figures on E9 exactly (570.7 ps,
+  354.8 ps, +54.0 ps, 85 over).
+- The setup repair builds its buffer trees from the nets' routes; in the
+  second scratch round it stopped on one (``[ERROR RSZ-0074] Failed to
+  build tree from global routes for pin '_39304_/Y' and net
+  'u_project.u_out_data.enable' ... found route to 1 pins, expected 2``).
+  It now runs again on placement trees when that happens.
+
+The round on E9's ``6_final`` (in a scratch copy of the flow's results,
+whose ``6_eco_grt`` was then routed)::
+
+  before  slow  setup WNS     6.7 ps  TNS       0.0 ps  hold WNS    18.4 ps
+  before  fast  setup WNS   112.9 ps  TNS       0.0 ps  hold WNS    -3.4 ps
+  [INFO FLW-0991] 91 nets with a pin over 300 ps of slew on their extracted wires (highest 862.3 ps at _45130_/A2); their wires are taken off.
+  [INFO FLW-0990] Register clock before the clock moves, clk at fast: 8111 registers, mean 354.8 ps, earliest 285.9 (u_stall.stall$_SDFF_PN0_), latest 412.9 (u_crossbar.g_port[0].u_buffer.g_store[1].stored[28]$_DFF_P_); port registers +54.0 ps from the mean at u_crossbar.g_port[1].u_buffer.key_data[48]$_DFF_P_, 85 over 50 ps.
+  [INFO FLW-0963] Clock move: u_stall.stall$_SDFF_PN0_/CLK from net pcu_clk_pad_180_n (438.0 ps at slow) to net pcu_clk_pad_214_n (driver output 516.4 ps, pin 516.6 ps); 515.0 ps asked.
+  [INFO FLW-0980] Clock move: g_tile[11].tile_rst_n$_DFF_P_/CLK stays on net pcu_clk_pad_195_n (575.6 ps at slow, 571.0 ps asked).
+  [INFO FLW-0981] Clock unpad: pcu_clk_tap_n2_reg has 2 delay buffers ahead of it, at most 2 asked.
+  [INFO FLW-0990] Register clock after the clock moves, clk at slow: 8111 registers, mean 567.5 ps, earliest 516.6 (u_stall.stall$_SDFF_PN0_), latest 601.4 (u_project.u_phase70.q[39]$_DFF_P_); port registers +23.2 ps from the mean at u_color.out_data[128]$_DFF_P_, 0 over 50 ps.
+  [INFO FLW-0990] Register clock after the clock moves, clk at fast: 8111 registers, mean 352.6 ps, earliest 325.7 (u_project.u_phase37.q[1]$_DFF_P_), latest 400.4 (u_project.u_phase70.q[39]$_DFF_P_); port registers +46.3 ps from the mean at u_color.stage1_data[62]$_DFF_P_, 0 over 50 ps.
+  clock moved slow  setup WNS   -24.3 ps  TNS    -300.5 ps  hold WNS    -5.2 ps
+  clock moved fast  setup WNS   112.9 ps  TNS       0.0 ps  hold WNS   -13.5 ps
+  [INFO FLW-0967] Window trade: 47 endpoints with hold buffers below 5 ps of setup slack, 42 brought to it; 50 buffers moved to a faster Vt, 0 taken back at the hold margin of 5 ps.
+  [INFO RSZ-0051] Resized 19 instances: 4 up, 0 up match, 0 down, 15 VT
+  [INFO RSZ-0032] Inserted 182 hold buffers.
+  timing repaired slow  setup WNS     5.1 ps  TNS       0.0 ps  hold WNS    18.4 ps
+  timing repaired fast  setup WNS   112.9 ps  TNS       0.0 ps  hold WNS     5.1 ps
+  [INFO FLW-0930] First pass: ECO changed 231 cells and unrouted 1511 nets.
+  [INFO FLW-0968] First pass: 0 pins of the rerouted nets over 320 ps of slew on the global route's estimate (highest 143.5 ps at u_status_receive.range_culls[8]$_SDFFE_PN0P_/SE).
+
+The global route took the 91 nets on routes that read at most 143.5 ps
+at any of their pins, so the second pass made no change. The hold buffers
+are on paths out of the crossbar's ports, which now launch one tree level
+earlier at FF. The slew repair on the straight-wire model (0.09 kOhm/um)
+reported 55 nets over the limit and changed none of them.
+
+E10 was then routed (``make top-eco-route``, 14 threads, with the
+continuous integration run beside it at the lowest priority). Freeing the
+pins across router window edges unrouted 2,506 more nets, and detailed
+routing reached no violations in 7 iterations, 2 h 18 min, with no
+antenna violation::
+
+  [INFO DRT-0199]   Number of violations = 15072.     (iteration 0)
+  ... 1231, 643, 24, 1, 1 ...
+  [INFO DRT-0199]   Number of violations = 0.         (iteration 6)
+  [INFO DRT-0267] cpu time = 24:19:27, elapsed time = 02:17:32, memory = 25125.61 (MB), peak = 30370.77 (MB)
+  [INFO ANT-0001] Found 0 pin violations.
+
+The flow's final report (SS, extracted), against E9's:
+
+============================  ====================  ====================
+Figure                        E9                    E10
+============================  ====================  ====================
+Setup WNS / TNS, SS           +5.2 / 0.0 ps         +4.4 / 0.0 ps
+Setup violations              0                     0
+Hold violations               0                     1
+Slew violations, SS           61                    68
+Capacitance violations        0                     0
+============================  ====================  ====================
+
+The slew nets were not mended. ``net32681`` again runs 290 um (M2 121
+um, M3 114 um, M5 45 um) and reads 845 ps at ``_45130_/A2``. Its guides
+in E10's ``6_eco_grt`` already take it west from the driver at (350, 104)
+um to x = 318 um, north up that channel to y = 190 um, east along the
+channel above ``g_tile[7]`` and down at x = 409 um to its loads at (410,
+137) um: the incremental global route, with every routed net around it
+fixed, finds the direct channel full and goes round the tile, as in the
+rounds before. The second pass did not see it, since the global route's
+estimate read at most 143.5 ps on the rerouted nets where the extraction
+after routing reads 845 ps; how that estimate reaches so low a figure on
+a 290 um route has not been read. Such nets need their repeaters placed
+along the route that they get, from its guides, or room made in the
+direct channel.
+
+The full sign-off run S10 on E10 (record "Top sign-off") and the own
+checks are in the README's status table. Port skew now passes at every
+corner (45.1 ps at worst) and the own clock-level skew with it (86.4 ps at
+SS), but setup (-13.7 ps at SS, 127 endpoints) and hold (-2.7 ps at FF,
+one scan path) fail where E9 met them. Most of the setup misses are the
+color inputs: the port budgets count from the register nearest the mean
+clock arrival, the round's moves changed that register, and the round's
+hold repair then put 182 buffers on input paths, most on the color
+inputs. The flow's estimate read +5.1 ps of setup there; the reference
+register that the flow's session chose has not been compared with the
+sign-off's. The hold miss runs from a store register of the crossbar's
+port 2, now clocked one tree level earlier, to the mask FIFO's scan
+input. The next round starts from E10 (E9 is kept beside it) and needs
+repeaters placed along the detour that each slew net's guides take,
+setup on the color inputs and the crossbar's clock gate enables against
+the sign-off's reference register, and one clock leaf at TT (60.148 ps on
+``u_project.u_phase70.q[39]``).

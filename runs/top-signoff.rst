@@ -317,3 +317,66 @@ registers in the east strip (``key_data``, 85 registers up to 54.0 ps
 after the mean); at SS and TT it is met. The clock skew figure of 169.9
 ps is the stall register's intended early clock; the command records it
 and does not judge it, the own clock-level check does (README).
+
+S10, full run on the routed top after ECO round E10
+===================================================
+
+``signoff run signoff/pcu_top.toml -j 12 --record`` on the routed database
+of ECO round E10 (record "Top ECO": the slew nets routed again, the stall
+register's early clock bounded, the crossbar's four ports one clock tree
+level up), flow of commit ``7b4ef23``. The run took 77 minutes, beside the
+own checks. The tool's lines::
+
+  PASS  lock, size, placement, design, structure, crossings, equiv, grid, macros, parasitics
+  OPEN  electrical   7 of 13 items passed, 363 s
+        fail slew/func/SS: 68 pins over; worst _45130_/A2 0.8451 ns (at most 0.32), _41630_/A2 0.8449 ns (at most 0.32)
+        fail slew/func/TT: 59 pins over; ...  fail slew/func/FF: 58 pins over; ...
+        (the same in shift mode)
+  FAIL  slack        27 of 30 items passed, 369 s
+        fail setup/func/SS: -0.013744 ns (at least 0), key_ready[1] to u_crossbar.g_port[1].u_buffer.g_store[1].u_gate.u_icg/ENA; 127 of 19579 endpoints miss, by 0.6333 ns in all
+        fail hold/func/FF: -0.002687 ns (at least 0), u_crossbar.g_port[2].u_buffer.g_store[1].stored[32]$_DFF_P_/QN to u_crossbar.u_mask_fifo.g_back[3].stored[7]$_DFF_P_/SI; 1 of 19386 endpoints miss
+        fail hold/shift/FF: (the same path)
+  PASS  corners, bench, coverage, power, lvs, gatesim, routing, exceptions
+  OPEN  clocks       14 of 16 items passed, 1713 s
+        fail slew/func/TT: 60.148 ps (at most 60), u_project.u_phase70.q[39]$_DFF_P_/CLK; 1 of 8564 pins over
+        fail slew/shift/TT: (the same pin)
+  PASS  constrained, sdc, ir, rtl, mutants
+  PASS  drc          3 of 3 items passed, 4415 s
+  PASS  levels, goals
+  SIGNOFF FAIL pcu_top (not signed off): 26 passed; failed: slack; open: clocks, electrical;
+  not applicable: frozen, antenna, rebuilt, faults, record
+
+The 127 setup misses at SS, grouped by endpoint from the sign-off
+extraction in a scratch session (``report_checks -format end``): 111
+color stage-1 input registers (up to -10.8 ps), three store clock gates'
+and two head clock gates' enables of the crossbar (up to -13.7 ps, from
+``key_ready``), ten crossbar key data registers (up to -5.4 ps) and
+``u_color.stage1_valid`` (-2.6 ps). Against S9:
+
+===========================  =============================  =============================
+Item                         S9 (E9)                        S10 (E10)
+===========================  =============================  =============================
+setup, SS                    +3.3 ps (met)                  -13.7 ps, 127 endpoints
+hold, FF                     +3.6 ps (met)                  -2.7 ps, 1 endpoint
+slew, SS                     61 pins, worst 862.3 ps        68 pins, worst 845.1 ps
+capacitance                  met                            met
+clock-pin slew, TT           met                            60.148 ps on 1 pin (limit 60)
+port skew, SS / TT / FF      met / met / 54.0 ps            met (45.1 ps at worst)
+clock skew (figure)          169.9 ps at SS                 85.2 ps at SS
+static drop                  1.64% / 1.48%                  1.64% (met)
+DRC, LVS                     pass                           pass
+mutants, all / control       29 of 30 / 20 of 20            29 of 30 / 20 of 20
+verdict                      FAIL (stale row), 2 open       FAIL (slack), 2 open
+===========================  =============================  =============================
+
+The port budgets count from the register nearest the mean clock arrival
+(the constraints' ``at_mean_arrival``): in S10 at SS that is
+``u_project.u_dtf.q[0]``; on E9's own extraction, in a scratch session
+with the sign-off libraries, it was ``u_project.u_phase70.q[51]``, and
+``color_in_data[200]`` then had +15.1 ps. The round's moves took the mean
+down by about 3 ps, which chose another reference register and moved every
+port budget with it; the round's hold repair then put 182 buffers, most of
+them on the color inputs, whose window between setup at SS and hold at FF
+is only a few picoseconds wide. The scan path that misses hold at FF runs
+from a store register of port 2, clocked one tree level earlier now, to
+the mask FIFO's scan input.
