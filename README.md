@@ -67,8 +67,8 @@ figures after E9 (S9) come from commit `fa642b3`.
 | Flat timing | met at every corner | func SS setup -72.2 ps (broadcast into g_tile[11]; -69.0 ps on E9), hold -2.7 ps at FF (the scan path above) and +3.8 ps at TT; shift mode: hold -2.7 ps at FF on the same path | `make flat-timing` on E10 |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top 1.64% with the denser M8 and M9 straps (met) | S1, S10 |
 | DRC, LVS | clean | tile clean; top clean (DRC windows, LVS traced to the cells' pins) | S1, S10 |
-| Scan shift | every chain shifts | tile chain of 3,257 flops and the top's 17 chains (3,764 flops through a tile) shift on the final netlists | `make scan-shift-sim` on E9 |
-| Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on E9 |
+| Scan shift | every chain shifts | tile chain of 3,257 flops and the top's 17 chains (3,764 flops through a tile) shift on the final netlists | `make scan-shift-sim` on E10 |
+| Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on E10 |
 
 ## Building and testing
 
