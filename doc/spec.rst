@@ -967,6 +967,16 @@ repeaters of the broadcast and the stall, and the M4 and M5 access to the
 tiles' edge pins. A channel between two columns is 216 sites wide and holds
 243 M5 tracks, and a channel between two rows holds 40 cell rows.
 
+A net that an ECO round routes again finds the others in place, and one that
+crosses a tile from a column channel to the next often finds no room over it
+on M6 and goes round it through a row channel: on the routed top E10, 59 of
+the 62 nets with a pin over the slew limit of 320 ps at SS (run S10) ran 181
+to 331 um on their global routes for 86 to 102 um of span, nearly all
+broadcast bits into ``g_tile[7]`` and ``g_tile[11]`` in the east column. The
+round reads each rerouted net's guides and puts a repeater at the middle of
+the guided path of any net that runs at least 1.5 times its span and over
+150 um (``flow/lib/detour.tcl``).
+
 12. Power grid
 ==============
 
@@ -1069,14 +1079,19 @@ tile pins measured again): a tap or clock gate that comes out late loses
 delay buffers, an early one gains them. The hold repair follows it.
 
 On the routed database, the ECO round splits each leaf net of the tree
-whose register clock pins see more than 50 ps of slew at any corner, against
+whose register clock pins see more than 55 ps of slew at any corner, against
 the limit of 60 ps at the typical corner (``flow/lib/clock_slew.tcl``). The
 half of its sinks away from the driver moves to a copy of the driver (a
 buffer or a clock gate, on the same inputs) placed at that half's centre,
 so the copy stands at the driver's depth. The tree builder's leaf nets
 behind the projection unit's clock gates spread over up to 70 um of the
 west strip, and their slew is set by the wire: 99 ps at the typical corner
-and 101 ps at SS on the worst of them (run R10).
+and 101 ps at SS on the worst of them (run R10). A leaf net driven by a clock
+gate is not split, since a copy of the gate would hang a second load on its
+enable net; the gate moves to SLVT in place instead, whose layout differs
+only in the implant layers (on E10 a copy of the phase70 gate, an ICGx4 at
+RVT over 37 um, gave ``u_project.u_phase70.q[39]`` 60.148 ps at the typical
+corner, run S10).
 
 The round also moves single clock pins and takes delay buffers away, where
 sign-off showed the balance to cost a path or a port limit
@@ -1100,6 +1115,15 @@ that the paths inside a port keep their timing), since their key data
 registers arrived up to 54.0 ps after the mean of the top's registers at
 FF. Hold buffers on the color inputs whose setup then misses move to a
 faster threshold voltage within the hold margin (``flow/lib/window.tcl``).
+
+The insertion delay is trimmed by threshold voltage, in place, so that no
+wire changes: the trunk's last buffer, both level-1 buffers of the H-tree
+and the four level-2 buffers of the north and south tile rows are at SLVT
+(the middle row, reached over the shortest wires, stays at LVT), and every
+register of the top clocked later than 590 ps at SS gets the first clock
+cell above it that is not yet at SLVT moved there
+(``flow/lib/clock_moves.tcl``). On E10 the tiles' latest registers were
+clocked at 602.8 ps and the top's at 601.6 ps at SS, against 595 ps.
 
 At placement, with estimated wires at SS (run C3), the tile pins are reached
 at 284 to 297 ps and the top's 8,049 registers below the taps at 513 to 557

@@ -247,3 +247,66 @@ proc pcu_clock_unpad {tap_name count} {
     utl::info FLW 966 "Clock unpad: $done of [llength $pads] delay buffers ahead of $tap_name taken away ($names)."
     return [list $kept]
 }
+
+# The top's registers clocked later than limit ps at the corner get the
+# clock cell above them at SLVT, in place: the first buffer or clock gate
+# up the tree that is not at SLVT yet (the trunk's buffers excepted), in up
+# to three rounds. The layouts of the three flavours differ only in the
+# implant layers, so no wire changes. On E10 the top's latest registers
+# reached 601.6 ps at SS against the clock-level insertion limit of 595 ps
+# (u_project.u_phase70.q[39]), and 521 registers lay over 588 ps, under
+# leaf buffers and clock gate copies of the projection unit, the crossbar's
+# mask FIFO and the color taps (run S10). Uses the register list of
+# pcu_register_skew (port_clock.tcl).
+proc pcu_insertion_trim {limit {corner slow}} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set swapped 0
+    for {set round 1} {$round <= 3} {incr round} {
+        sta::worst_slack_cmd max
+        set late 0
+        set latest 0.0
+        set cells [dict create]
+        foreach name $::pcu_all_registers {
+            set pin [sta::find_pin "$name/CLK"]
+            if {$pin eq "NULL" || $pin eq ""} {
+                continue
+            }
+            set time [pcu_cm_arrival $pin $corner]
+            if {$time eq "" || $time <= $limit} {
+                continue
+            }
+            incr late
+            set latest [expr {max($latest, $time)}]
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || $driver eq ""} {
+                    break
+                }
+                set inst [$driver getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match pcu_clk_trunk_* [$inst getName]] || ![regexp {^(BUF|ICG)} $master]} {
+                    break
+                }
+                if {![string match *_ASAP7_75t_SL $master]} {
+                    dict set cells [$inst getName] $inst
+                    break
+                }
+                set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+                set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+            }
+        }
+        utl::info FLW 902 [format "Insertion trim, round %d: %d registers over %.1f ps at %s (latest %.1f ps); %d clock cells to SLVT." \
+            $round $late $limit $corner $latest [dict size $cells]]
+        if {![dict size $cells]} {
+            break
+        }
+        dict for {name inst} $cells {
+            regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} fast
+            $inst swapMaster [$db findMaster $fast]
+            incr swapped
+        }
+    }
+    return $swapped
+}

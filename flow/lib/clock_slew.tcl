@@ -69,9 +69,22 @@ proc pcu_split_clock_leaves {limit} {
                 incr inputs
             }
         }
+        # The gate goes to the fastest Vt in place instead: the layouts
+        # differ only in the implant layers, so its wires stay. On E10 the
+        # copy clone_1_u_project.u_phase70.u_gate.u_icg (ICGx4 at RVT, seven
+        # registers over 37 um) gave u_project.u_phase70.q[39] 60.148 ps of
+        # clock slew at the typical corner against 60 (run S10).
         if {$inputs > 1} {
-            utl::warn FLW 963 [format "Clock net %s (%.1f ps) is driven by the clock gate %s; not split." \
-                $name $slew [[$driver getInst] getName]]
+            set gate [$driver getInst]
+            set master [[$gate getMaster] getName]
+            if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fast]} {
+                $gate swapMaster [[ord::get_db] findMaster $fast]
+                utl::info FLW 900 [format "Clock net %s (%.1f ps) is driven by the clock gate %s; not split, gate from %s to %s." \
+                    $name $slew [$gate getName] $master $fast]
+            } else {
+                utl::warn FLW 963 [format "Clock net %s (%.1f ps) is driven by the clock gate %s (%s); not split." \
+                    $name $slew [$gate getName] $master]
+            }
             continue
         }
         # Cut along the longer side at the median; the half on the driver's

@@ -217,3 +217,48 @@ proc pcu_register_skew {label clock_name} {
             $worst $worst_name $over]
     }
 }
+
+# The port budgets count from the register that at_mean_arrival chose when
+# the constraints were read: with both corners loaded, the one whose arrival
+# lies nearest the mean at every corner at once, where sign-off reads one
+# corner at a time and takes the register nearest that corner's mean. This
+# reports how far the chosen register lies from each corner's mean and the
+# register that sign-off would take. A later setup or hold figure on an
+# input or output is off by that distance against sign-off.
+proc pcu_reference_report {clock_name} {
+    lassign [::clock_arrival::measure $clock_name] name pins means
+    set chosen ""
+    foreach key [array names ::clock_arrival::chosen] {
+        if {[string match "$name,*" $key]} {
+            set chosen [string range $key [string length "$name,"] end]
+        }
+    }
+    if {$chosen eq "" || ![dict size $means]} {
+        utl::error FLW 997 "No reference register chosen for the port budgets of $clock_name."
+    }
+    dict for {corner mean} $means {
+        set chosen_time ""
+        set best ""
+        set best_off 1e30
+        dict for {pin corners} $pins {
+            if {![dict exists $corners $corner]} {
+                continue
+            }
+            set time [dict get $corners $corner]
+            set label [sta::get_full_name $pin]
+            if {$label eq $chosen} {
+                set chosen_time $time
+            }
+            if {abs($time - $mean) < $best_off} {
+                set best_off [expr {abs($time - $mean)}]
+                set best [list $label $time]
+            }
+        }
+        if {$chosen_time eq ""} {
+            utl::error FLW 999 "The reference register $chosen of $clock_name has no arrival at $corner."
+        }
+        utl::info FLW 998 [format "Port budgets of %s count from %s: at %s %+.1f ps from the mean (%.1f ps); sign-off takes %s at %+.1f ps." \
+            $name $chosen $corner [expr {($chosen_time - $mean) * 1e12}] [expr {$mean * 1e12}] \
+            [lindex $best 0] [expr {([lindex $best 1] - $mean) * 1e12}]]
+    }
+}

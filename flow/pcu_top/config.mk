@@ -176,14 +176,52 @@ export PCU_ECO_CLOCK_AT = u_stall.stall$$_SDFF_PN0_/CLK 515 g_tile[11].tile_rst_
 # (flow/lib/window.tcl).
 export PCU_ECO_CLOCK_UNPAD =
 export PCU_ECO_CLOCK_PADS = pcu_clk_tap_n0_reg 0 pcu_clk_tap_n2_reg 2 pcu_clk_tap_n3_reg 0
-# No trunk buffer moves to a faster Vt. On E9 the trunk at SL took 7.9 ps
-# off its last buffer and, with the sharper edge, about 27 ps off every
-# register and tile pin below it (607.9 to 579.9 ps for the latest
-# register at SS), with one delay buffer less on each west tap to keep the
-# west strip with the rest. But every input port's setup loses those 27 ps
-# at SS and every output's hold about 15 ps at FF: a scratch round on E9
-# added 284 hold buffers, ended at +2.0 ps of setup at SS, and the
-# crossbar's ports 2 and 3 then went past 50 ps of port skew at FF, as the
-# mean moved more than their tap. The clock-level insertion delay stays
-# open instead (record "Top ECO").
-export PCU_ECO_CLOCK_VT =
+# The H-tree's buffers and the trunk's last buffer go to SLVT, in place
+# (their wires stay): the tiles' latest registers reached 602.8 ps at SS on
+# E10 against the clock-level insertion limit of 595 ps (g_tile[9]: pin
+# 337.5 ps, its own tree 265.3 ps), eight of the twelve tiles over it, those
+# of the north and south rows, which the two level-2 buffers of each half
+# reach over about 93 um of wire. Both level-1 buffers and those four
+# level-2 buffers move; the middle row's two stay, as it arrived about 15 ps
+# before the others. In a first trial round on E10 these took 8.8 to 9.2 ps
+# off the level-1 outputs and 6.3 ps off the level-2 outputs at SS, which
+# left g_tile[9]'s latest register at about 596 ps, so pcu_clk_trunk_4,
+# which feeds both level-1 buffers and the north taps' root, moves too
+# (7.9 ps off its output). Level 1 east also drives the east taps' root, so
+# the crossbar's registers come earlier with the tiles.
+#
+# The trunk's first three buffers stay at LVT: the west strip branches off
+# after the first, and the second and third feed only what the last feeds.
+# On E9 the whole trunk at SL took about 27 ps off every register and tile
+# pin below it (607.9 to 579.9 ps for the latest register at SS), with one
+# delay buffer less on each west tap to keep the west strip with the rest.
+# A scratch round on E9 then read every input port's setup 27 ps worse at SS
+# and every output's hold about 15 ps worse at FF, added 284 hold buffers
+# and put the crossbar's ports 2 and 3 past 50 ps of port skew at FF. That
+# round timed the ports from the reference register of 6_final.sdc, not
+# from the mean (see flow/lib/eco.tcl), so its port figures are not
+# sign-off's; it was not tried again.
+#
+# The top's own registers over 590 ps at SS get the first clock cell above
+# them that is not yet at SLVT moved there (PCU_ECO_INSERTION, see
+# flow/lib/clock_moves.tcl): on E10 521 of them lay over 588 ps, the latest
+# at 601.6 ps (u_project.u_phase70.q[39]), and 596.4 ps after the moves
+# above in the first trial round (u_project.g_mul[2].u_mul.exponent_2_s2[3]).
+export PCU_ECO_CLOCK_VT = pcu_clk_trunk_4 pcu_clk_level1_7 pcu_clk_level1_11 pcu_clk_level2_8 pcu_clk_level2_10 pcu_clk_level2_13 pcu_clk_level2_15
+export PCU_ECO_INSERTION = 590
+# Hold margin of the ECO's repair: 8 ps. E10 routed read -2.7 ps of hold
+# at FF on a crossbar scan path (g_port[2] store register to the mask FIFO's
+# scan input) that the round had left at +5.1 ps on its estimates, 7.8 ps
+# lost in routing the port's moved clock gates (run S10). At 12 ps, a trial
+# round on E10 ran out of its hold buffer budget (387 buffers, RSZ-0060)
+# and left -3.9 ps.
+export PCU_ECO_HOLD_MARGIN = 8
+# Clock leaf nets are split over 55 ps of slew at the worst corner, against
+# the clock-pin limit of 60 ps at TT. At 50 ps, a trial round on E10 split
+# clknet_0_pcu_clk_tap_e_s_icg (51.9 ps at SS), which carries the clock
+# gates of the crossbar's ports 0, 2 and 3, and put port 2's store gates on
+# two nets of different routes; its scan paths inside port 2 then read the
+# least hold of the round, 4.6 ps at FF on the extraction of the unchanged
+# nets. Gate-driven leaves over it get the gate at SLVT
+# (flow/lib/clock_slew.tcl).
+export PCU_ECO_CLOCK_SLEW = 55
