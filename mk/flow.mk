@@ -149,8 +149,22 @@ tile-eco-route top-eco-route: %-eco-route:
 tile-eco-fill top-eco-fill: %-eco-fill:
 	$(if $(filter tile,$*),$(TILE_FLOW),$(TOP_FLOW)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_fill.tcl RUN_LOG_NAME_STEM=6_eco_fill
 	$(if $(filter top,$*),$(MAKE) top-eco-grid-stage)
+	$(if $(filter top,$*),$(MAKE) top-eco-vt-stage)
 	$(if $(filter tile,$*),$(TILE_FLOW),$(TOP_FLOW)) do-6_report do-gds
 	touch $(if $(filter tile,$*),$(TILE_RESULTS),$(TOP_RESULTS))/eco.stamp
+
+# Setup misses left on the top's routed database, mended by threshold voltage
+# alone on the extraction of the same layout (flow/lib/eco_vt.tcl): the final
+# report step writes that extraction first. make top-eco-vt runs it on the
+# present 6_1_fill and rebuilds 6_final and the GDS.
+.PHONY: top-eco-vt-stage top-eco-vt
+top-eco-vt-stage:
+	$(TOP_FLOW) do-6_report
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
+
+top-eco-vt: top-eco-vt-stage
+	$(TOP_FLOW) do-6_report do-gds
+	touch $(TOP_RESULTS)/eco.stamp
 
 # The top's denser M8 and M9 straps (flow/pcu_top/upper_grid.tcl), added to
 # the ECO's database; top-eco-grid also rebuilds 6_final and the GDS from it
