@@ -59,6 +59,10 @@ S9   pcu_top   full run on E9              signoff    +3.3         -         +3.
 E10  pcu_top   E9, slew nets, port skew    6_eco      +6.7 (c)     0         -3.4     -   -    231 cells, 1,511 nets, no OF
 E10  pcu_top   detailed route of E10       6_final    +4.4         0         1 viol.  -   0    7 DR iterations, 2 h 18 min
 S10  pcu_top   full run on E10             signoff    -13.7        -         -2.7     -   (b)  FAIL (slack), 2 open
+E11  pcu_top   E10, fresh SDC, detours     6_eco      -19.0 (c)    -1,374.8  -2.7     -   -    160 cells, 820 nets, no OF
+E11  pcu_top   detailed route of E11       6_final    -61.9        -205.3    0 viol.  -   0    7 DR iterations, 2 h 25 min
+E11  pcu_top   Vt stage on routed E11      6_final    +4.2         0         0 viol.  -   0    10 cells to a faster Vt
+S11  pcu_top   full run on E11             signoff    +4.2         -         +7.7     -   (b)  SIGNOFF PASS
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by

@@ -17,16 +17,16 @@ pcu_tile,wire_length_um,119629
 pcu_top,bench_gaussian_interval_cycles,10
 pcu_top,bench_workload_end_ns,4517.5
 pcu_top,bench_workload_start_ns,348.7
-pcu_top,cell_area_um2,8751.88
+pcu_top,cell_area_um2,8767.54
 pcu_top,core_area_um2,124518
 pcu_top,die_area_um2,124747
 pcu_top,excepted_endpoints,900
 pcu_top,exceptions,10
-pcu_top,hold_slack_ns,-0.002687
+pcu_top,hold_slack_ns,0.007705
 pcu_top,max_delays_ns,16
 pcu_top,period_ns,1
-pcu_top,power_mw,178.987
-pcu_top,setup_slack_ns,-0.013744
+pcu_top,power_mw,179.144
+pcu_top,setup_slack_ns,0.00417
 pcu_top,synth_cells,44233
 pcu_top,timed_endpoints,40294
-pcu_top,wire_length_um,931028
+pcu_top,wire_length_um,930092

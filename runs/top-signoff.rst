@@ -377,6 +377,55 @@ with the sign-off libraries, it was ``u_project.u_phase70.q[51]``, and
 down by about 3 ps, which chose another reference register and moved every
 port budget with it; the round's hold repair then put 182 buffers, most of
 them on the color inputs, whose window between setup at SS and hold at FF
-is only a few picoseconds wide. The scan path that misses hold at FF runs
+is only a few picoseconds wide. (Read again in round E11, record "Top
+ECO": the flow's rounds timed the ports from the reference register named
+in ``6_final.sdc``, fixed before round E1, and not from the mean; that, not
+a change of sign-off's register, put the hold buffers against the wrong
+reference.) The scan path that misses hold at FF runs
 from a store register of port 2, clocked one tree level earlier now, to
 the mask FIFO's scan input.
+
+S11, full run on the routed top after ECO round E11
+===================================================
+
+``signoff run signoff/pcu_top.toml -j 11 --record`` on the routed database
+of ECO round E11 and its Vt stage (record "Top ECO": constraints read on
+the extracted layout, repeaters on the detoured nets, clock gates and
+H-tree buffers at SLVT, ten cells to a faster Vt after routing), flow of
+commits ``a8ea09c`` and ``5a5c9a4``, with the pending rows
+``pcu_top:electrical``, ``pcu_top:clocks`` and ``pcu_top:slack`` taken
+out. A first start with those rows in place read electrical and slack as
+passed except for the rows themselves (``nothing fails under the pending
+row ...: remove the row``) and was stopped after 14 minutes. The run took
+77 minutes, beside the own checks. The tool's lines::
+
+  PASS  lock, size, design, placement, structure, crossings, equiv, grid, macros
+  PASS  electrical   13 of 13 items passed, 447 s
+  PASS  parasitics   3 of 3 items passed, 450 s
+  PASS  slack        30 of 30 items passed, 455 s
+  PASS  corners, coverage, lvs, power, exceptions
+  PASS  clocks       16 of 16 items passed, 1622 s
+  PASS  constrained, sdc, bench, routing, gatesim, ir, rtl, mutants
+  PASS  drc          3 of 3 items passed, 4293 s
+  PASS  levels, goals
+  SIGNOFF PASS pcu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+===========================  =============================  =============================
+Item                         S10 (E10)                      S11 (E11)
+===========================  =============================  =============================
+setup, SS                    -13.7 ps, 127 endpoints        +4.2 ps
+hold, FF                     -2.7 ps, 1 endpoint            +7.7 ps
+slew, SS                     68 pins, worst 845.1 ps        met
+capacitance                  met                            met
+clock-pin slew               60.148 ps on 1 pin (limit 60)  48.6 ps at worst
+port skew                    45.1 ps at worst               43.7 ps at worst
+clock skew (figure)          85.2 ps at SS                  81.4 ps at SS
+static drop                  1.64%                          1.65%
+DRC, LVS                     pass                           pass
+mutants, all / control       29 of 30 / 20 of 20            29 of 30 / 20 of 20
+verdict                      FAIL (slack), 2 open           PASS
+===========================  =============================  =============================
+
+The sign-off command times the tiles through their Liberty views. The own
+flat timing on the same database still misses setup at SS by 53.4 ps on
+broadcast bits into the east column's tiles (README, ``signoff/pending``).

@@ -11,33 +11,33 @@ register port and a pass-through color bus, over 12 copies of one hardened
 culling tile `pcu_tile` in a 4 x 3 window. The target is ASAP7 at 1.0 GHz at
 the SS corner (0.63 V, 100 C).
 
-![Routed top level (run E10): 4 x 3 tiles, west and east strips, power straps with the denser M8 and M9 straps](runs/pcu_top_routed.png)
+![Routed top level (run E11): 4 x 3 tiles, west and east strips, power straps with the denser M8 and M9 straps](runs/pcu_top_routed.png)
 
-The block is **not signed off**. The culling tile is routed to GDS and
-signed off on its own (`signoff run signoff/pcu_tile.toml` gives SIGNOFF
-PASS, runs S3 and S4). The top level is placed, has the planned clock tree (a
-hand-built trunk and H-tree to the tile pins, with taps for its own
-registers, run C5), and is routed to GDS (run R10, record "Top routing").
-Timing ECO rounds on the routed database (record "Top ECO") split the
-wire-dominated clock leaf nets, moved single clock pins and repaired slew,
-setup and hold. Round E9 met setup and hold at every corner and mode in
-its full sign-off run (S9) but left slew (61 pins) and port skew at FF
-(54.0 ps) open, and its stall register's early clock broke the
-specification's 100 ps of skew across top and tiles. The latest round,
-E10, bounds that early clock (skew now 86.4 ps at SS), moves the
-crossbar's four ports one clock tree level up (port skew now met at every
-corner) and routes the nets over the slew limit again; it routed to no
-DRC or antenna violation. Its full sign-off run S10 (record "Top
-sign-off") passes LVS, the static drop, port skew, the bench, coverage and
-mutants, but fails setup (-13.7 ps at SS on 127 endpoints, mostly the
-color unit's input registers) and hold (-2.7 ps at FF on one scan path),
-and keeps slew open: the rerouted nets were taken round the tiles again
-(68 pins). The round's clock moves shifted the register from which the
-port budgets count, and its hold repair put 182 buffers on input paths
-whose setup window is narrow. The own clock-level check still misses
-insertion delay (602.8 ps against 595 ps). The RTL is frozen at commit
-`61cb8f7` (section 15 of the specification): later RTL changes need a
-reason from a report, a review or a failing test.
+Both levels pass the sign-off command. The culling tile is routed to GDS
+and signed off on its own (`signoff run signoff/pcu_tile.toml`, runs S3 and
+S4). The top level, over 12 copies of the tile, gives SIGNOFF PASS in its
+full run S11 (record "Top sign-off") on the routed database of ECO round
+E11 (record "Top ECO"): setup, hold, slew, capacitance, clock-pin slew and
+port skew at every corner and mode, DRC, LVS, the static drop, the bench,
+coverage and mutants. The block is **not yet ready for hand-off**: the own
+flat timing across both levels, which the sign-off command does not
+measure (it times the tiles through their Liberty views), misses setup at
+SS by 53.4 ps on broadcast bits into the east column's tiles, where the
+long broadcast wires reach the tiles' input buffers slowly and the views
+time those inputs without their slew (Open items). The own clock-level
+check now passes (insertion 588.7 ps against 595 ps, skew 81.4 ps at SS).
+
+The top is placed with the planned clock tree (a hand-built trunk and
+H-tree to the tile pins, with taps for its own registers, run C5), routed
+to GDS (run R10, record "Top routing") and repaired in ECO rounds on the
+routed database. Round E11 reads the constraints afresh on the extracted
+layout (the rounds before it had timed the ports from a reference register
+fixed before the first round), puts repeaters on nets whose global routes
+run round the tiles, moves clock gates and H-tree buffers to SLVT in place
+for clock-pin slew and insertion delay, and ends with a Vt stage that
+mends the last setup misses without touching a wire. The RTL is frozen at
+commit `61cb8f7` (section 15 of the specification): later RTL changes need
+a reason from a report, a review or a failing test.
 
 ## Status
 
@@ -45,30 +45,32 @@ The table below gives each target against the figure measured so far, with
 the run that produced it (records in `runs/`). Figures are from the flow and
 sign-off configurations of commit `97f0b3a`, except the top's figures: its
 routed database R10 comes from commit `955d7bb` (clock tree C5 and global
-routing R9 from `17cb75f`); its ECO round E10, the full sign-off run S10
-on it and the own checks on its final netlist and SPEF come from commit
-`7b4ef23` (`make ci` on the same commit gives the mutant figures); the
-figures after E9 (S9) come from commit `fa642b3`.
+routing R9 from `17cb75f`); its ECO round E11 comes from commit `a8ea09c`
+and the round's Vt stage from `5a5c9a4` (whose script reads the extraction
+once more for its last report line; its moves are those of the run); the
+full sign-off run S11 and the own checks on its final netlist and SPEF come
+from the same database (`make ci` on `a8ea09c` gives the mutant figures);
+the figures after E10 (S10) come from commit `7b4ef23`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top -13.7 ps routed and extracted after ECO round E10 (127 endpoints: color inputs and the crossbar's clock gate enables); +3.3 ps after E9 (S9) | S1, S10 |
-| Hold at FF | WNS >= 0 | tile +5.5 ps; top -2.7 ps at FF on one scan path after E10 (+3.6 ps after E9, S9) | S1, S10 |
-| Slew, capacitance | Liberty's limits | tile met; top 68 pins over 320 ps at SS after E10 (worst 845.1 ps; 61 after E9), capacitance met | S1, S10 |
-| Clock pins, port skew | the sign-off command's clock checks | tile met; top port registers within 50 ps of their mean at every corner after E10 (45.1 ps at worst; 54.0 ps at FF after E9); clock-pin slew 60.148 ps at TT on one pin against 60 ps | S1, S10 |
-| Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload), S10 |
-| Bench | every run passes | 12 of 12 runs at each level; the directed run checks the key ports edge by edge against a cycle model of the crossbar in four release runs | `--only bench`, S10 |
-| Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | S10, `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | top 29 and 20; tile 29 and 20 | `make ci` on `7b4ef23`, S10 |
-| Cells, all levels | about 400,000 | 447,897 routed (12 x 31,832 + 65,913, without fill and tap cells) | S1, E10 |
-| Top cells | specification figure 36,000 | 48,144 placed, 65,913 routed (clock tree, hold buffers and repair) | P5, E10 |
-| SLVT share | at most 35% per level | tile 0.4%, top 2.0% | `make vt-share` on E10 |
-| Skew, insertion (flat) | 100 ps, 595 ps | routed and extracted: skew 86.4 ps SS, 81.5 ps TT, 85.9 ps FF (met; 169.9 ps at SS after E9, from the stall register's early clock, now bounded); insertion 602.8 ps at SS (missed by 7.8 ps; g_tile[9]'s latest register), met at TT and FF; the same in shift mode | `make clock-levels` on E10 |
-| Flat timing | met at every corner | func SS setup -72.2 ps (broadcast into g_tile[11]; -69.0 ps on E9), hold -2.7 ps at FF (the scan path above) and +3.8 ps at TT; shift mode: hold -2.7 ps at FF on the same path | `make flat-timing` on E10 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top 1.64% with the denser M8 and M9 straps (met) | S1, S10 |
-| DRC, LVS | clean | tile clean; top clean (DRC windows, LVS traced to the cells' pins) | S1, S10 |
-| Scan shift | every chain shifts | tile chain of 3,257 flops and the top's 17 chains (3,764 flops through a tile) shift on the final netlists | `make scan-shift-sim` on E10 |
-| Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on E10 |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.1 ps signed-off timing (routed, ECO); top +4.2 ps routed and extracted after ECO round E11 and its Vt stage (-13.7 ps after E10, S10) | S1, S11 |
+| Hold at FF | WNS >= 0 | tile +5.5 ps; top +7.7 ps at FF in both modes after E11 (-2.7 ps after E10) | S1, S11 |
+| Slew, capacitance | Liberty's limits | tile met; top met at every corner after E11 (68 pins over 320 ps at SS after E10) | S1, S11 |
+| Clock pins, port skew | the sign-off command's clock checks | tile met; top met after E11: clock-pin slew at most 48.6 ps (60.148 ps at TT on one pin after E10), port registers within 43.7 ps of the mean | S1, S11 |
+| Sustained rate | one Gaussian per 10 cycles | 10.000 cycles | `--only bench` (test=workload), S11 |
+| Bench | every run passes | 12 of 12 runs at each level; the directed run checks the key ports edge by edge against a cycle model of the crossbar in four release runs | `--only bench`, S11 |
+| Coverage | 90% of lines and branches | top 99.9% and 99.7%, tile 100% and 100% | S11, `--only coverage` |
+| Mutants | 26 of 30, 14 of 20 control | top 29 and 20; tile 29 and 20 | `make ci` on `a8ea09c`, S11 |
+| Cells, all levels | about 400,000 | 448,055 routed (12 x 31,832 + 66,071, without fill and tap cells) | S1, E11 |
+| Top cells | specification figure 36,000 | 48,144 placed, 66,071 routed (clock tree, hold buffers, repair and repeaters) | P5, E11 |
+| SLVT share | at most 35% per level | tile 0.4%, top 2.8% | `make vt-share` on E11 |
+| Skew, insertion (flat) | 100 ps, 595 ps | routed and extracted: skew 81.4 ps SS, 70.7 ps TT, 76.9 ps FF; insertion 588.7 ps SS, 465.5 ps TT, 401.3 ps FF (met; 602.8 ps at SS after E10); the same in shift mode | `make clock-levels` on E11 |
+| Flat timing | met at every corner | func SS setup -53.4 ps (broadcast bits into g_tile[3], g_tile[11] and g_tile[7]; -72.2 ps on E10); met at TT and FF (hold +4.7 ps at FF) and in shift mode | `make flat-timing` on E11 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top 1.65% with the denser M8 and M9 straps (met) | S1, S11 |
+| DRC, LVS | clean | tile clean; top clean (DRC windows, LVS traced to the cells' pins) | S1, S11 |
+| Scan shift | every chain shifts | tile chain of 3,257 flops and the top's 17 chains (3,764 flops through a tile) shift on the final netlists | `make scan-shift-sim` on E11 |
+| Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on E11 |
 
 ## Building and testing
 
@@ -87,6 +89,7 @@ floorplan check.
 | `make tile-place`, `tile-cts`, `tile-final` | tile flow to that stage (`top-*` for the top) |
 | `make tile-eco`, `make top-eco` | timing repair on the routed database, then final report and GDS |
 | `make tile-eco-route`, `make top-eco-route` | the ECO's detailed routing again from its global route (`6_eco_grt`) |
+| `make top-eco-vt` | the Vt stage on the routed top (setup by threshold voltage alone), then final report and GDS |
 | `make tile-views`, `make top-views` | LEF and Liberty of the final database, one corner a session |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and both modes' SDC under `build/handoff/` |
 | `make signoff-own` | flat timing, clock levels and SLVT share across the hierarchy |
@@ -120,34 +123,26 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top after ECO round E10 ends its full sign-off run (S10) in SIGNOFF
-  FAIL on setup (-13.7 ps at SS, 127 endpoints) and hold (-2.7 ps at FF,
-  one scan path), and stays open on slew (68 pins at SS) and on one clock
-  pin's slew at TT (60.148 ps against 60). E9 met setup and hold (S9). The
-  port budgets count from the register nearest the mean clock arrival;
-  E10's clock moves took the mean down by about 3 ps, another register
-  became the reference, and every port budget moved with it. The color
-  inputs, whose window between setup at SS and hold at FF is a few
-  picoseconds wide, then got 182 hold buffers in the round and miss setup
-  by up to 10.8 ps. The next round has to hold the reference or trade the
-  color inputs' window on the sign-off's own reference (record "Top
-  sign-off", S10).
-- Nets that cross the tile array are routed round the tiles. E10 took the
-  wires off the 91 nets over 300 ps of slew and routed them again, but the
-  incremental global route, with every other routed net fixed, found the
-  direct channels full and took them round the tiles again (`net32681`:
-  95 um of span, 290 um routed, 845 ps); its estimate read at most 143.5 ps
-  on those nets, so the second pass added no repeater. Repeaters placed
-  along the guides that such a net gets, or room made in the direct
-  channel, are the next step (record "Top ECO").
-- Flat insertion delay misses its limit by 7.8 ps at SS (602.8 ps): the
-  H-tree reaches tiles 4 to 7 about 15 ps before the other eight, whose
-  latest registers lie over 595 ps, and the top's registers are balanced
-  to the tiles. The trunk at the fastest Vt takes about 27 ps off every
-  register (a scratch round on E9), but every input port's setup at SS and
-  every output's hold at FF pay it, since the port budgets count from the
-  registers' mean; that round ended at +2.0 ps of setup on the flow's
-  estimate with 284 hold buffers and was not routed.
+- Flat timing across both levels misses setup at SS by 53.4 ps (TNS
+  -666.3 ps) on broadcast bits into the east column's tiles (`g_tile[3]`,
+  `g_tile[11]`, `g_tile[7]`), while the sign-off command, which times the
+  tiles through their Liberty views, passes. On the worst path, 167 ps
+  pass between the top's last repeater (`wire32371`, a BUFx16f on 34 fF of
+  wire) and the output of the tile's first input hold buffer; the views'
+  setup constraints do not depend on the input slew, and the H-tree at
+  SLVT clocks the tiles about 20 ps earlier than on E10. Stronger or more
+  repeaters on the broadcast into the east column, timed flat, are the
+  next step (records "Top ECO" and "Top sign-off").
+- Until round E11 the ECO rounds timed the ports from the reference
+  register named in `6_final.sdc`, written before the first round, not
+  from the register nearest the mean as sign-off does; the figures of the
+  rounds E1 to E10 at the ports are the flow's, not sign-off's (record
+  "Top ECO").
+- The incremental global route of an ECO round routes a net that crosses a
+  tile round it when the direct way is full; E11 reads each rerouted net's
+  guides and puts a repeater at the middle of a detour (66 nets), whose
+  delay the round's setup repair does not see: its Vt stage mended the
+  seven paths that then missed.
 - The slew at the tiles' inputs was not seen at the top until this round:
   the timing views that `write_timing_model` writes carry no slew limit on
   input pins and setup and hold constraints that do not depend on the
@@ -164,10 +159,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   model of the crossbar checks the key ports at every edge.
 - Shift mode in the own flat scripts holds `scan_en` at the scan flops' SE
   pins and leaves the clock gates' test enables free, since OpenSTA passes
-  no clock through an ICG cell whose test enable is held at 1. On E10 flat
-  shift timing reads hold -2.7 ps at FF on the same scan path that the
-  sign-off command reports (a store register of the crossbar's port 2 to
-  the mask FIFO's scan input).
+  no clock through an ICG cell whose test enable is held at 1. On E11 flat
+  shift timing is met (hold +4.3 ps at FF).
 - The top's own cell count is above its specification figure of 36,000; most
   of it is the projection unit's FP24 datapath, and the hold buffers of the
   clock tree add 6,964 (C4) or 5,072 (C5).
