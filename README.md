@@ -22,9 +22,10 @@ port skew at every corner and mode, DRC, LVS, the static drop, the bench,
 coverage and mutants. The block is **not yet ready for hand-off**: the own
 flat timing across both levels, which the sign-off command does not
 measure (it times the tiles through their Liberty views), misses setup at
-SS by 53.4 ps on broadcast bits into the east column's tiles, where the
-long broadcast wires reach the tiles' input buffers slowly and the views
-time those inputs without their slew (Open items). The own clock-level
+SS by 53.4 ps on broadcast bits into the east column's tiles: on the
+worst path the tile's first input buffer sits behind a long broadcast
+wire, and the tiles' views give setup constraints that do not depend on
+the input slew (Open items). The own clock-level
 check now passes (insertion 588.7 ps against 595 ps, skew 81.4 ps at SS).
 
 The top is placed with the planned clock tree (a hand-built trunk and
