@@ -44,7 +44,8 @@ insertion delay of at most 595 ps (440 ps planned) and at most 100 ps of skew
 across the top and the tiles. The block has no generated clocks. Every
 crossing between the clocks is a two-flop synchronizer or held data of a
 four-phase handshake, and the held data is bounded by a maximum datapath
-delay of 5.0 ns with no hold check.
+delay of the faster clock's period (1.0 ns in ``func``, 10 ns in ``shift``)
+with no hold check.
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and each is
 synchronized inside the block. ``rst_n`` must be low for at least 24 ``clk``
@@ -62,7 +63,7 @@ synchronizers with no hold check.
 The functional budgets at the top's ports are listed in the following table.
 Each is the time that the logic outside the block takes, counted from the
 mean clock arrival at the block's port registers. The block's port registers
-of each interface are balanced within 30 ps of that mean. Every input is
+of each interface are balanced within 50 ps of that mean. Every input is
 modelled as driven by BUFx4_ASAP7_75t_R and every output as loaded with 5 fF.
 The minimum input and output delays are 0.
 
@@ -171,8 +172,9 @@ The source drives ``gin_valid`` and ``gin_data`` from registers within the
 400 ps budget. It need not hold a Gaussian that was not taken, because
 ``gin_ready`` is a register that does not depend on ``gin_valid``.
 ``gin_ready`` stays 0 after a core reset until a configuration has been
-applied, which takes a few ``cfg_clk`` cycles once ``cfg_clk`` runs and the
-register port is out of reset.
+applied. It rises at most 2 ``cfg_clk`` cycles after the core reset ends,
+when ``cfg_clk`` has run through the reset and the register port is out of
+reset.
 
 7.2 Tile sorter
 ---------------

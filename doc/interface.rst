@@ -101,7 +101,7 @@ reset, after a core reset until the core has applied a configuration
 (section 6.3), while the core waits to apply a committed configuration, and
 while the input register holds a Gaussian that the projection unit has not
 taken. The projection unit takes a Gaussian from the input register only on
-a 10-cycle beat, so Gaussians are taken at least 10 cycles apart. The
+a 10-cycle beat, so transfers at the port are at least 10 cycles apart. The
 sustained rate is one Gaussian every 10 cycles while each box spans at
 most ten windows and yields at most 40 keys, with every key port ready. The
 workload run measures it as ``FIGURE gaussian_interval_cycles N``, the number
@@ -190,7 +190,7 @@ Address  Name         Access  Reset           Function
 0x0014   FY           RW      0x44480000      focal length y, FP32 (800.0)
 0x0018   CX           RW      0x44700000      principal point x, FP32 (960.0)
 0x001C   CY           RW      0x44070000      principal point y, FP32 (540.0)
-0x0020   NEAR         RW      0x3E4CCCCD      near plane, FP32 (0.2)
+0x0020   NEAR         RW      0x3E4CCCCD      near plane, FP32 (0.2), must not be negative
 0x0024   SCREEN       RW      0x04380780      [12:0] width and [28:16] height in pixels,
                                               other bits read 0 (1920 x 1080)
 0x0028   RANGE_CULLS  RO      0x00000000      range culls since the core reset, saturating
@@ -314,9 +314,12 @@ in the following table.
 | Two COMMITs with no write between  | Two transfers of the same values. The configuration does not |
 |                                    | change, and ``gin_ready`` pauses during each apply.          |
 +------------------------------------+--------------------------------------------------------------+
-| A register access during a core    | Served as usual. A COMMIT is acknowledged if no transfer is  |
-| reset                              | in progress, and its transfer completes after the core       |
-|                                    | reset. RANGE_CULLS reads the last count received.            |
+| A register access during a core    | Served as usual. The core asks for the configuration from    |
+| reset                              | the start of its reset, so a transfer of the last committed  |
+|                                    | configuration starts during the reset and STATUS reads 1. A  |
+|                                    | COMMIT raised then waits until the core has left reset and   |
+|                                    | applied that configuration. RANGE_CULLS reads the last count |
+|                                    | received.                                                    |
 +------------------------------------+--------------------------------------------------------------+
 | Gaussian traffic during a          | ``gin_ready`` is 0 from the edge after the core sees the     |
 | configuration apply                | transfer until the apply, and no Gaussian is taken at the    |

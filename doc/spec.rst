@@ -24,8 +24,9 @@ whose cell count over both levels comes nearest 400,000. The first placement
 run of the tile placed 27,922 cells, with a worst setup slack of +11.6 ps
 at SS, and the first synthesis of the top gave about 45,000 cells. Twelve
 tiles therefore give about 380,000 cells and sixteen about 490,000, so
-TILE_ROWS is 3. The window is 4 x 3 and the top holds 12 tiles, and every
-figure in this document is for 12 tiles. The estimates before synthesis were
+TILE_ROWS is 3. The window is 4 x 3 and the top holds 12 tiles. TILE_ROWS = 4
+gives the same behaviour at the ports and the same sustained rate. The
+figures of this document are for TILE_ROWS = 3. The estimates before synthesis were
 24,000 cells per tile and 18,000 in the top. The projection unit alone takes
 about 30,000 of the top's cells.
 
@@ -699,7 +700,8 @@ Clock        func        shift       Relationship   Setup unc.    Hold unc.
 Every path between the clocks runs through a two-flop synchronizer
 (``pcu_sync``) or is held data of a four-phase handshake (sections 9.3 and
 9.4). The held data is bounded by ``set_max_delay -ignore_clock_latency`` of
-5.0 ns with its hold check removed. At least 7 ns pass between a change of the
+the faster clock's period (1.0 ns in ``func``, 10 ns in ``shift``) with its
+hold check removed. At least 7 ns pass between a change of the
 held data and the first edge that samples it, so the bound leaves margin.
 
 9.2 Resets
@@ -779,8 +781,10 @@ The core side synchronizes req into req_s and acts as follows.
   ``gin_ready`` and keeps its configuration. The core samples X only at an
   edge where req_s is 1.
 * ack returns to 0 when req_s = 0. ack is 0 in reset.
-* After a core reset the core sets want = 1 and keeps ``gin_ready`` low until
-  it has applied a transfer. want falls at that apply. The ``cfg_clk`` side
+* want is 1 from the start of a core reset, so a transfer of X starts during
+  the reset, STATUS reads 1, and a COMMIT raised then waits until the core
+  has left reset and applied X. The core keeps ``gin_ready`` low until it has
+  applied a transfer, and want falls at that apply. The ``cfg_clk`` side
   answers want_s with a transfer of X unchanged, which is the last committed
   configuration and not the uncommitted shadow.
 
@@ -1142,7 +1146,7 @@ Top's registers                  440        513 to 557
 The limit is 595 ps, at every corner. Skew across both levels is limited to
 100 ps and is planned as 30 ps inside a tile, 20 ps between the tile pins and
 50 ps between the top's flops and the tiles' flops. The port registers of
-each interface are balanced within 30 ps of their mean clock arrival, since
+each interface are balanced within 50 ps of their mean clock arrival, since
 the port budgets count from it. The figures after routing are those of the
 flat measurement in the record "Top clock tree".
 
