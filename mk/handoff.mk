@@ -4,7 +4,7 @@
 
 HANDOFF := $(abspath $(BUILD)/handoff)
 
-.PHONY: handoff tile-handoff top-handoff top-views signoff
+.PHONY: handoff tile-handoff top-handoff top-views signoff clocked-registers clocked-force
 
 # ----------------------------------------------------------------------------
 # Top views
@@ -45,6 +45,72 @@ top-handoff: top-views
 	    pcu_top_slow.lib pcu_top_typical.lib pcu_top_fast.lib $(HANDOFF)/pcu_top/
 
 handoff: tile-handoff top-handoff
+	$(MAKE) --no-print-directory clocked-registers CLOCKED_DIR=$(HANDOFF)/clocked CLOCKED_LEVELS="tile top" \
+	    CLOCKED_TILE_NETLIST=$(HANDOFF)/pcu_tile/6_final.v CLOCKED_TOP_NETLIST=$(HANDOFF)/pcu_top/6_final.v \
+	    CLOCKED_TILE_VIEW=$(HANDOFF)/pcu_tile/pcu_tile_slow.lib \
+	    CLOCKED_TILE_SDC=$(HANDOFF)/pcu_tile/pcu_tile CLOCKED_TOP_SDC=$(HANDOFF)/pcu_top/pcu_top
+
+# ----------------------------------------------------------------------------
+# Clocked registers
+# ----------------------------------------------------------------------------
+# One OpenSTA session for each level and mode, without parasitics. The top
+# reads the tile's slow view, and flat reads the top with every tile as a
+# netlist. A session fails on a register that no active clock edge reaches,
+# on a scan flop whose SE is not at the mode's value (1 in shift) and on an
+# input it cannot read. The hand-off runs it on the SDC that it writes, and
+# CLOCKED_*_SDC names other files (without .MODE.sdc).
+CLOCKED_DIR          ?= $(abspath $(BUILD)/clocked)
+CLOCKED_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+CLOCKED_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+CLOCKED_TILE_VIEW    ?= $(TILE_RESULTS)/pcu_tile_slow.lib
+CLOCKED_TILE_SDC     ?= constraints/pcu_tile
+CLOCKED_TOP_SDC      ?= constraints/pcu_top
+CLOCKED_LEVELS       ?= tile top flat
+CLOCKED_MODES        ?= func shift
+
+CLOCKED_SESSIONS := $(foreach level,$(CLOCKED_LEVELS),$(foreach mode,$(CLOCKED_MODES),$(level)_$(mode)))
+
+clocked_design_tile   = pcu_tile
+clocked_design_top    = pcu_top
+clocked_design_flat   = pcu_top
+clocked_netlists_tile = $(CLOCKED_TILE_NETLIST)
+clocked_netlists_top  = $(CLOCKED_TOP_NETLIST)
+clocked_netlists_flat = $(CLOCKED_TILE_NETLIST) $(CLOCKED_TOP_NETLIST)
+clocked_views_top     = $(CLOCKED_TILE_VIEW)
+clocked_sdc_tile      = $(CLOCKED_TILE_SDC)
+clocked_sdc_top       = $(CLOCKED_TOP_SDC)
+clocked_sdc_flat      = $(CLOCKED_TOP_SDC)
+
+clocked_level = $(firstword $(subst _, ,$*))
+clocked_mode  = $(lastword $(subst _, ,$*))
+
+$(CLOCKED_DIR)/%.status: clocked-force
+	@mkdir -p $(@D)
+	@echo "clocked_registers $*: OpenSTA session, log $(@D)/$*.log"
+	@PCU_SESSION=$* PCU_MODE=$(clocked_mode) PCU_DESIGN=$(clocked_design_$(clocked_level)) \
+	    PCU_NETLISTS="$(clocked_netlists_$(clocked_level))" PCU_VIEWS="$(clocked_views_$(clocked_level))" \
+	    PCU_SDC=$(clocked_sdc_$(clocked_level)).$(clocked_mode).sdc PCU_REPORT=$(@D)/$*.rpt FLOW_HOME=$(FLOW_HOME) \
+	    sta -threads 1 -no_init -no_splash -exit scripts/clocked_registers.tcl > $(@D)/$*.log 2>&1; \
+	echo $$? > $@
+
+clocked-force:
+
+# The summary line of every session, then its failures
+clocked-registers: $(CLOCKED_SESSIONS:%=$(CLOCKED_DIR)/%.status)
+	@status=0; \
+	for session in $(CLOCKED_SESSIONS); do \
+	    log=$(CLOCKED_DIR)/$$session.log; \
+	    if ! grep -h "^clocked_registers " $$log; then \
+	        echo "clocked_registers $$session: no summary, see $$log"; \
+	        status=1; \
+	    fi; \
+	    if [ "$$(cat $(CLOCKED_DIR)/$$session.status)" != 0 ]; then status=1; fi; \
+	done; \
+	for session in $(CLOCKED_SESSIONS); do \
+	    grep -h "^FAIL\|^Error" $(CLOCKED_DIR)/$$session.log | sed "s/^/$$session /"; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "clocked_registers PASS"; else echo "clocked_registers FAIL, reports in $(CLOCKED_DIR)"; fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Full sign-off
