@@ -169,28 +169,6 @@ if {!$without_spef} {
 set ::clock_tree_built 1
 read_sdc constraints/pcu_top.$mode.sdc
 
-# Shift mode
-# OpenSTA disables the clock arc of an ICG cell whose test enable is held at
-# 1, which leaves nearly every register without a clock. This session holds
-# scan_en at the scan flops' own SE pins instead and leaves the clock gates'
-# test enables free, where the clock passes for either value. scan_en drives
-# nothing else, and it is static while shifting, so its paths to the clock
-# gates are false here.
-if {$mode eq "shift"} {
-    set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]
-    set scan_enables {}
-    foreach cell $scan_flops {
-        lappend scan_enables [get_pins [get_full_name $cell]/SE]
-    }
-    if {[llength $scan_enables] == 0} {
-        stop "no scan flop found for shift mode"
-    }
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 $scan_enables
-    set_false_path -from [get_ports scan_en]
-    puts "Shift mode: scan_en held at 1 on [llength $scan_enables] scan flop SE pins, clock gate test enables free"
-}
-
 # ----------------------------------------------------------------------------
 # Clocked registers
 # ----------------------------------------------------------------------------
