@@ -873,6 +873,12 @@ flow, and the RTL ties the top's ``scan_out[k]`` to tile k's ``scan_out`` for
 k = 0 to 11 and every other ``scan_out`` bit to 0. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. In
 ``func`` ``scan_en`` is held at 0.
 
+The ``shift`` constraints hold ``scan_en`` at 1 and the clock gates' SE pins
+at 0. OpenSTA and OpenROAD pass no rising edge through an ICG cell whose SE is
+held at 1, so the registers behind the clock gates would have no clock. With
+SE at 0 and ENA free the clock passes, and ENA's gating check is timed in
+addition.
+
 11. Floorplan
 =============
 
