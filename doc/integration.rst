@@ -225,12 +225,14 @@ Clocked registers      tile, top   registers with and without a clock edge and
                                    the scan flops' SE value, for each mode
 =====================  ==========  ==============================================
 
-Each SDC is the level's constraints as read on its routed database, with
-every name resolved. In ``shift`` it holds ``scan_en`` at 1 on the port and
-the clock gates' SE pins at 0, so that OpenSTA and OpenROAD pass the clock to
-the registers behind the gates (Lancelet-PCU specification, section 10).
-Chip constraints that hold ``scan_en`` at 1 must treat the block's clock gates
-in the same way. The hand-off reads each level's netlist and SDC in OpenSTA,
-the top with the tile's Liberty view, and fails when a register gets no
-active clock edge or a scan flop's SE is not at 1 in ``shift`` and at 0 in
-``func``.
+Each SDC is the level's constraints as read on its routed database, with every
+name resolved. In ``shift`` it holds ``scan_en`` at 1 on the port and the
+clock gates' SE pins at 0, so that OpenSTA and OpenROAD pass the clock to the
+registers behind the gates (Lancelet-PCU specification, section 10). Chip
+constraints that hold ``scan_en`` at 1 must treat the block's clock gates in
+the same way. The top's SDC names only the top's own clock gates, because the
+tiles are macros in its database, so a flat analysis with the tiles' netlists
+must also hold the tiles' clock gate SE pins at 0. The hand-off reads each
+level's netlist and SDC in OpenSTA, the top with the tile's Liberty view, and
+fails when a register gets no active clock edge or a scan flop's SE is not at
+1 in ``shift`` and at 0 in ``func``.
