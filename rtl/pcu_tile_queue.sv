@@ -1,9 +1,9 @@
 // ============================================================================
-// pcu_tile_queue.sv : eight-entry key queue with a head register
+// pcu_tile_queue.sv : twelve-entry key queue with a head register
 // ============================================================================
 
 // The head register holds the oldest key and drives the output. The other
-// seven keys sit in a circular buffer whose entries are clock gated.
+// eleven keys sit in a circular buffer whose entries are clock gated.
 //
 // The stall and pop inputs arrive late in the cycle. Every next state is
 // therefore formed for both values of pop, and the stall only blocks the
@@ -21,12 +21,12 @@ module pcu_tile_queue (
   output logic        full
 );
 
-  localparam int BUFFER_DEPTH = 7;
-  localparam int FULL_LEVEL   = 6;
+  localparam int BUFFER_DEPTH = 11;
+  localparam int FULL_LEVEL   = 10;
 
   logic [3:0]  count;
-  logic [2:0]  read_pointer;
-  logic [2:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [3:0]  write_pointer;
   logic [63:0] head;
   logic [63:0] buffer_head;
 
@@ -57,14 +57,14 @@ module pcu_tile_queue (
   // A push next to a pop of the last key writes the buffer and also loads
   // the head, so the read pointer steps over that copy.
   logic       buffer_write;
-  logic [2:0] read_pointer_step;
-  logic [2:0] read_pointer_popped;
-  logic [2:0] write_pointer_step;
+  logic [3:0] read_pointer_step;
+  logic [3:0] read_pointer_popped;
+  logic [3:0] write_pointer_step;
 
   assign buffer_write        = push && count != 4'd0;
-  assign read_pointer_step   = (read_pointer == 3'(BUFFER_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+  assign read_pointer_step   = (read_pointer == 4'(BUFFER_DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
   assign read_pointer_popped = (count >= 4'd2 || push) ? read_pointer_step : read_pointer;
-  assign write_pointer_step  = (write_pointer == 3'(BUFFER_DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+  assign write_pointer_step  = (write_pointer == 4'(BUFFER_DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -82,7 +82,7 @@ module pcu_tile_queue (
     logic        entry_request;
     logic [63:0] entry;
 
-    assign entry_request = push_request && count != 4'd0 && write_pointer == 3'(e);
+    assign entry_request = push_request && count != 4'd0 && write_pointer == 4'(e);
 
     pcu_clock_gate u_gate (
       .clk         (clk),
