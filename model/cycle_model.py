@@ -38,9 +38,15 @@ cycle before the edge):
                key_ready.
 
 The model checks every key for identity, loss, duplication and overflow.
+A stream within the 10-window, 40-key bound passes only if it never stalls.
+Without a stall the depths change nothing, so one run with unbounded
+queues gives the smallest depths that run a stream without a stall: the
+tile queue must exceed its worst occupancy by 3 and the mask FIFO by 4.
 """
 
 import argparse
+import json
+import math
 import random
 import sys
 from collections import deque
@@ -49,11 +55,13 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
-from pcu_model import project, window_hits
+from pcu_model import Config, Gaussian, project, window_hits
 
-# Chosen depths. Without any stall the sweep needs a tile queue of 8 and a
-# mask FIFO of 9 (at most 5 occupied entries); 12 leaves three entries spare.
-TILE_QUEUE_DEPTH = 8
+SEARCH_FILE = Path(__file__).resolve().parent / "search_streams.json"
+
+# Chosen depths. The worst occupancies without a stall are 7 keys and 6
+# mask entries, so both run every stream from a depth of 10.
+TILE_QUEUE_DEPTH = 12
 MASK_FIFO_DEPTH = 12
 TILE_LATENCY = 9
 TARGET_INTERVAL = 10.0
@@ -64,6 +72,9 @@ PORTS = 4
 PORT_BUFFER = 3
 QUEUE_SKID = 3
 MASK_SKID = 4
+UNBOUNDED = 1000
+MIX_SEEDS = 6
+MIX_LENGTH = 3000
 
 
 class FlowError(Exception):
@@ -321,6 +332,119 @@ def bound_pool(tile_rows, size, seed, low_keys=36):
     return pool
 
 
+# Unit camera: with z = 1 and no z terms the mean lies at (x, y) px and the
+# 2D covariance is the xy block. Gaussians below are the FP32 words of x, y,
+# sxx, sxy and syy, then the opacity.
+UNIT_CAMERA = Config(fx=0x3F800000, fy=0x3F800000, cx=0, cy=0, near=0x3F000000)
+ONE = 0x3F800000
+
+
+def unit_gaussian(entry):
+    x, y, xx, xy, yy, opacity = entry
+    return Gaussian(x, y, ONE, xx, xy, 0, yy, 0, 0, opacity, 0)
+
+
+def unit_entry(u, v, xx, xy, yy, opacity=255):
+    gaussian = gen_cases.screen_gaussian([1.0, 1.0, 0.0, 0.0], u, v, xx, xy, yy)
+    return (gaussian.x, gaussian.y, gaussian.sxx, gaussian.sxy, gaussian.syy, opacity)
+
+
+def within_bound(profile):
+    return 0 < len(profile) <= 10 and key_count(profile) <= 40
+
+
+def needle_pool(tile_rows, size, seed):
+    """Needles one screen tile wide or high, of 5 to 10 windows within 40 keys."""
+    rng = random.Random(seed)
+    pool = []
+    while len(pool) < size:
+        vertical = rng.random() < 0.5
+        length = rng.uniform(64.0, 16.0 * (10 * tile_rows if vertical else 40))
+        xx, xy, yy = gen_cases.ellipse_covariance(length / 2 / gen_cases.LOG_255, rng.uniform(0.2, 1.2),
+                                                  90.0 if vertical else 0.0)
+        u = 16 * rng.randrange(2, 118) + 8 + rng.uniform(-3.0, 3.0)
+        v = 16 * rng.randrange(2, 66) + 8 + rng.uniform(-3.0, 3.0)
+        entry = unit_entry(u, v, xx, xy, yy)
+        result = project(unit_gaussian(entry), UNIT_CAMERA)
+        if result.reason != "kept" or (result.proj.tx0 != result.proj.tx1 and result.proj.ty0 != result.proj.ty1):
+            continue
+        profile = [sum(1 << tile for tile in hits) for _, hits in window_hits(result.proj, tile_rows)]
+        if within_bound(profile) and len(profile) >= 5:
+            pool.append((entry, profile))
+    return pool
+
+
+def ellipse_pool(tile_rows, size, seed, low_keys=30):
+    """Rotated ellipses of 9 or 10 windows and low_keys to 40 keys, thin ones included."""
+    rng = random.Random(seed)
+    pool = []
+    while len(pool) < size:
+        major = rng.uniform(8.0, 70.0)
+        minor = major * math.exp(rng.uniform(math.log(0.01), 0.0))
+        xx, xy, yy = gen_cases.ellipse_covariance(major, minor, rng.uniform(0.0, 180.0))
+        entry = unit_entry(rng.uniform(50, 1870), rng.uniform(50, 1030), xx, xy, yy,
+                           rng.choice((255, 200, 100, 70, 40)))
+        profile = hit_masks(unit_gaussian(entry), UNIT_CAMERA, tile_rows)
+        if within_bound(profile) and len(profile) >= 9 and key_count(profile) >= low_keys:
+            pool.append((entry, profile))
+    return pool
+
+
+def mixed_stream(needles, ellipses, length, seed, needle_share=0.3):
+    rng = random.Random(seed)
+    return [rng.choice(needles if rng.random() < needle_share else ellipses)[1] for _ in range(length)]
+
+
+# A Gaussian of 10 windows leaves keys in the tiles that a needle one tile
+# wide or high, sent right behind it, hits in every window
+BACKLOG_GAUSSIANS = {
+    3: [
+        (0x44EA4AB7, 0x4428E1F3, 0x443572E5, 0xC468A175, 0x449EDB0D, 70),
+        (0x44EB2BD2, 0x44160000, 0x3EB44A58, 0x00000000, 0x45160965, 255),
+        (0x4309A325, 0x43A00000, 0x3E4A5533, 0x00000000, 0x44E0F593, 255),
+        (0x44D961A1, 0x4473AF06, 0x44C85E6B, 0x43B50D64, 0x42A5C7F2, 255),
+        (0x44B2FB0C, 0x44340000, 0x3ED7ED63, 0x00000000, 0x454F5B3D, 255),
+        (0x43C80000, 0x443DC711, 0x461013CF, 0x00000000, 0x3E94259E, 255),
+        (0x44600B57, 0x4429486E, 0x43413A5E, 0x4222FC95, 0x4270E977, 39),
+        (0x44AE0000, 0x4329FA71, 0x45E9222C, 0x00000000, 0x3EBC8916, 255),
+        (0x44F34E09, 0x4471EDFC, 0x44A074EC, 0x416F420E, 0x41E18EF9, 244),
+        (0x448CB2F0, 0x43C824AD, 0x433350BD, 0x43A6B500, 0x441CD385, 255),
+        (0x44E8E0DB, 0x43680000, 0x3EE5C4DC, 0x00000000, 0x44928B31, 255),
+        (0x4401CEFF, 0x43CD8569, 0x434EDADE, 0xC3F1C583, 0x448EC673, 255),
+        (0x44B6083E, 0x44403631, 0x4196D220, 0xC36F9ED7, 0x45499A5D, 255),
+    ],
+    4: [
+        (0x43D62C96, 0x4487F089, 0x44C50E08, 0xC4AE1A10, 0x44A29EEB, 255),
+        (0x44E60E80, 0x43B65F63, 0x438130D6, 0x44264908, 0x44DBB5A6, 167),
+        (0x44340000, 0x44120699, 0x45DE9ED6, 0x00000000, 0x3EBFF826, 255),
+        (0x44A40000, 0x44598903, 0x45E574E5, 0x00000000, 0x3EFDADEE, 255),
+        (0x44071138, 0x4459E052, 0x42B06C32, 0xC2ED95FE, 0x43899443, 60),
+        (0x4327AE2D, 0x444C3F43, 0x42A8BFD6, 0xC13DEFCA, 0x42363E9C, 242),
+        (0x44B8EE87, 0x442254D1, 0x43824EC4, 0x442B93EF, 0x44E3506F, 255),
+        (0x41CF14F1, 0x43D80000, 0x3EA05CB4, 0x00000000, 0x460DB47C, 255),
+        (0x444C0000, 0x441677C6, 0x460E7175, 0x00000000, 0x3E2E2A36, 255),
+        (0x44740000, 0x42B222D1, 0x460A3B00, 0x00000000, 0x3E486064, 255),
+        (0x445C0000, 0x4435AE61, 0x45E87E0B, 0x00000000, 0x3E621FE1, 255),
+        (0x44C7157C, 0x4464FA6F, 0x427EE03C, 0x40C2699B, 0x44020D6B, 255),
+        (0x440C0000, 0x43C4D9E2, 0x460CCAEE, 0x00000000, 0x3EEAC211, 255),
+        (0x4429ED4E, 0x43D00000, 0x3E1768E0, 0x00000000, 0x450776CE, 255),
+    ],
+}
+
+
+def unit_stream(entries, tile_rows):
+    return [hit_masks(unit_gaussian(entry), UNIT_CAMERA, tile_rows) for entry in entries]
+
+
+def search_streams(tile_rows):
+    """Streams written by --search."""
+    if not SEARCH_FILE.exists():
+        raise SystemExit(f"{SEARCH_FILE.name} is missing, run --search first")
+    found = json.loads(SEARCH_FILE.read_text())["streams"][str(tile_rows)]
+    return {name: unit_stream([[int(word, 16) for word in entry] for entry in entries], tile_rows)
+            for name, entries in found.items()}
+
+
 def named_streams(tile_rows, length, pool):
     """Adversarial streams of the review and the random sweep."""
     case = gen_cases.Case("streams", gen_cases.default_config(), 0)
@@ -348,6 +472,87 @@ def named_streams(tile_rows, length, pool):
     return streams
 
 
+def backlog_streams(tile_rows, length):
+    """Needles behind a backlog: the two found streams, the search's and random mixes."""
+    streams = {"needle behind a backlog": unit_stream(BACKLOG_GAUSSIANS[tile_rows], tile_rows)}
+    streams.update(search_streams(tile_rows))
+    for name, stream in streams.items():
+        if not all(within_bound(profile) for profile in stream):
+            raise SystemExit(f"{name}: a Gaussian exceeds 10 windows or 40 keys")
+    needles = needle_pool(tile_rows, 300, 20 + tile_rows)
+    ellipses = ellipse_pool(tile_rows, 300, 30 + tile_rows)
+    for seed in range(MIX_SEEDS):
+        streams[f"needle mix {seed}"] = mixed_stream(needles, ellipses, length, seed)
+    return streams
+
+
+# ============================================================================
+# Search
+# ============================================================================
+
+def occupancy_score(stream):
+    """Worst tile queue occupancy with unbounded queues, then the summed squares of the backlog."""
+    model = CycleModel(stream, queue_depth=UNBOUNDED, mask_depth=UNBOUNDED)
+    backlog = 0
+    while not model.done():
+        model.step()
+        backlog += sum(max(len(queue) - 3, 0) ** 2 for queue in model.queues)
+    return model.max_queue, backlog
+
+
+def search(tile_rows, iterations, seed):
+    """Hill climb from the backlog stream towards the deepest tile queue."""
+    needles = needle_pool(tile_rows, 300, 20 + tile_rows)
+    ellipses = ellipse_pool(tile_rows, 600, 40 + tile_rows, low_keys=20)
+    rng = random.Random(seed)
+
+    def pick():
+        return rng.choice(needles if rng.random() < 0.35 else ellipses)
+
+    stream = list(zip(BACKLOG_GAUSSIANS[tile_rows], unit_stream(BACKLOG_GAUSSIANS[tile_rows], tile_rows)))
+    stream += [pick() for _ in range(4)]
+    best = occupancy_score([profile for _, profile in stream])
+    for step in range(iterations):
+        trial = list(stream)
+        for _ in range(rng.randint(1, 2)):
+            trial[rng.randrange(len(trial))] = pick()
+        score = occupancy_score([profile for _, profile in trial])
+        if score >= best:
+            if score[0] > best[0]:
+                print(f"TILE_ROWS = {tile_rows}, seed {seed}, step {step}: occupancy {score[0]}", flush=True)
+            best, stream = score, trial
+    return best, stream
+
+
+def write_search(tile_rows_list, iterations, seeds):
+    result = {"generator": f"model/cycle_model.py --search {iterations}", "streams": {}}
+    for tile_rows in tile_rows_list:
+        found = {}
+        for seed in seeds:
+            (occupancy, _), stream = search(tile_rows, iterations, seed)
+            found[f"search {seed}"] = [[f"0x{word:08X}" for word in entry[:5]] + [f"0x{entry[5]:02X}"]
+                                       for entry, _ in stream]
+            print(f"TILE_ROWS = {tile_rows}, seed {seed}: worst occupancy {occupancy}")
+        result["streams"][str(tile_rows)] = found
+    write_search_file(result)
+
+
+def write_search_file(result):
+    """One Gaussian per line, as in BACKLOG_GAUSSIANS."""
+    lines = ["{", f' "generator": {json.dumps(result["generator"])},', ' "streams": {']
+    rows = list(result["streams"].items())
+    for row_index, (tile_rows, found) in enumerate(rows):
+        lines.append(f'  "{tile_rows}": {{')
+        for stream_index, (name, entries) in enumerate(found.items()):
+            lines.append(f'   "{name}": [')
+            lines += [f"    {json.dumps(entry)}" + ("," if index + 1 < len(entries) else "")
+                      for index, entry in enumerate(entries)]
+            lines.append("   ]" + ("," if stream_index + 1 < len(found) else ""))
+        lines.append("  }" + ("," if row_index + 1 < len(rows) else ""))
+    lines += [" }", "}"]
+    SEARCH_FILE.write_text("\n".join(lines) + "\n")
+
+
 # ============================================================================
 # Reports
 # ============================================================================
@@ -372,7 +577,7 @@ def run_rate_table(tile_rows, streams, **options):
             model = CycleModel(stream, **options).run()
             interval = model.interval()
             full = model.grant_histogram[PORTS] / max(model.cycle, 1)
-            passed = interval <= TARGET_INTERVAL
+            passed = interval <= TARGET_INTERVAL and model.stall_cycles == 0
             result = "pass" if passed else "MISS"
             print(f"{name:<24} {keys:>6.1f} {windows:>4} {most:>4} {interval:>9.3f} {model.stall_cycles:>7} "
                   f"{model.max_queue:>6} {model.max_mask:>5} {full:>8.2f}  {result}")
@@ -383,24 +588,21 @@ def run_rate_table(tile_rows, streams, **options):
     return failures
 
 
-def run_depth_sweep(tile_rows, streams):
-    print(f"\nTILE_ROWS = {tile_rows}: worst interval over all streams by depth")
-    header = f"{'queue':>6} {'mask':>5} {'worst':>8} {'stalls':>7} {'max queue':>10} {'max mask':>9}"
+def run_depth_table(tile_rows, streams):
+    """Worst occupancies with unbounded queues, and the smallest depths without a stall."""
+    print(f"\nTILE_ROWS = {tile_rows}: worst occupancy with unbounded queues, smallest depths without a stall")
+    header = f"{'stream':<24} {'queue':>6} {'mask':>5} {'tile queue':>11} {'mask FIFO':>10}"
     print(header)
     print("-" * len(header))
-    for queue_depth, mask_depth in ((6, 12), (7, 12), (8, 8), (8, 9), (8, 10), (8, 12), (8, 16)):
-        worst, stalls, max_queue, max_mask = 0.0, 0, 0, 0
-        for stream in streams.values():
-            try:
-                model = CycleModel(stream, queue_depth=queue_depth, mask_depth=mask_depth).run()
-            except FlowError:
-                worst = float("inf")
-                continue
-            worst = max(worst, model.interval())
-            stalls += model.stall_cycles
-            max_queue = max(max_queue, model.max_queue)
-            max_mask = max(max_mask, model.max_mask)
-        print(f"{queue_depth:>6} {mask_depth:>5} {worst:>8.3f} {stalls:>7} {max_queue:>10} {max_mask:>9}")
+    worst_queue, worst_mask = 0, 0
+    for name, stream in streams.items():
+        model = CycleModel(stream, queue_depth=UNBOUNDED, mask_depth=UNBOUNDED).run()
+        worst_queue = max(worst_queue, model.max_queue)
+        worst_mask = max(worst_mask, model.max_mask)
+        print(f"{name:<24} {model.max_queue:>6} {model.max_mask:>5} {model.max_queue + QUEUE_SKID:>11} "
+              f"{model.max_mask + MASK_SKID:>10}")
+    print("-" * len(header))
+    print(f"{'worst':<24} {worst_queue:>6} {worst_mask:>5} {worst_queue + QUEUE_SKID:>11} {worst_mask + MASK_SKID:>10}")
 
 
 def run_latency_sweep(tile_rows, streams):
@@ -455,17 +657,25 @@ def main():
     parser.add_argument("--queue-depth", type=int, default=TILE_QUEUE_DEPTH)
     parser.add_argument("--mask-depth", type=int, default=MASK_FIFO_DEPTH)
     parser.add_argument("--candidates", type=int, default=4, help="candidate windows of the grant")
-    parser.add_argument("--sweep", action="store_true", help="also print the depth and latency sweeps")
+    parser.add_argument("--mix-length", type=int, default=MIX_LENGTH, help="Gaussians per needle mix")
+    parser.add_argument("--sweep", action="store_true", help="also print the depth table and latency sweep")
+    parser.add_argument("--search", type=int, metavar="STEPS",
+                        help=f"hill-climb for the deepest tile queue and write {SEARCH_FILE.name}")
     args = parser.parse_args()
+
+    if args.search:
+        write_search(args.tile_rows, args.search, (1, 2))
+        return
 
     failures = 0
     for tile_rows in args.tile_rows:
         pool = bound_pool(tile_rows, 200, 10 + tile_rows)
         streams = named_streams(tile_rows, args.length, pool)
-        failures += run_rate_table(tile_rows, streams, queue_depth=args.queue_depth, mask_depth=args.mask_depth,
-                                   candidates=args.candidates)
+        every_stream = {**streams, **backlog_streams(tile_rows, args.mix_length)}
+        failures += run_rate_table(tile_rows, every_stream, queue_depth=args.queue_depth,
+                                   mask_depth=args.mask_depth, candidates=args.candidates)
         if args.sweep:
-            run_depth_sweep(tile_rows, streams)
+            run_depth_table(tile_rows, every_stream)
             failures += run_latency_sweep(tile_rows, streams)
         failures += run_backpressure(tile_rows, pool)
 
