@@ -373,7 +373,7 @@ j = k div 4. The tile captures ``bc_valid`` and ``bc_data`` at every edge at
 which ``stall`` was 0 and holds them otherwise. A captured valid window passes
 through a pipeline of nine registered stages, every one of which advances only
 at edges where ``stall`` was 0. With no stall in between, a window captured
-at edge e pushes its key into the eight-entry queue at edge e+9 if the tile
+at edge e pushes its key into the twelve-entry queue at edge e+9 if the tile
 test hits. ``hit`` is loaded at every edge with (this edge pushes a key), and
 ``queue_full`` with (free entries after this edge's push and pop < 3).
 ``key_data`` is the oldest key and is valid while the queue is not empty. The

@@ -568,17 +568,23 @@ The buffers between the units have the depths in the following table.
 Buffer                 Depth             Basis
 =====================  ================  =====================================================
 Projection output      2 Gaussians       decouples the projection unit from the sequencer
-Tile queue             8 keys            head register and 7 entries, skid of 2 and spare
-                                         of 1 (section 6.1)
-Mask FIFO              12 entries        4 candidate slots and 8 entries behind them
+Tile queue             12 keys           worst occupancy of 7, margin of 2, skid of 2 and
+                                         spare of 1 (section 6.1), as a head register and
+                                         11 entries
+Mask FIFO              12 entries        worst occupancy of 6, margin of 2, skid of 3 and
+                                         spare of 1 (section 6.1)
 Port buffer            3 keys per bank   grant loop of three cycles (section 7.3)
 =====================  ================  =====================================================
 
-The depths of the tile queue and the mask FIFO come from the depth sweep of
-the cycle model (``make model-check``). With TILE_ROWS = 3 a tile queue of 7
-or a mask FIFO of 8 stalls on some stream, while a tile queue of 8 with a mask
-FIFO of 9 or more runs every stream without a stall and never holds more than
-5 mask entries. The mask FIFO's 12 entries leave three spare.
+The worst occupancies come from the cycle model (``make model-check``) over
+the streams of section 8, with every key port ready. Without a stall the
+depths change nothing, so the model takes them from one run of each stream
+with unbounded queues. Both are reached with TILE_ROWS = 3 (6 keys and 5
+entries with TILE_ROWS = 4). The tile queue flag rises at 10 keys and the
+mask FIFO flag at 9 entries (section 6.1), which leaves the margins of the
+table. The least depths without a stall are 10 keys and 10 entries. A tile
+queue of 8 stalls for one to four cycles on the needle and search streams
+and on three of the six mixes with TILE_ROWS = 3.
 
 7. Crossbar and key ports
 =========================
@@ -672,10 +678,31 @@ windows. A larger backlog spreads over more windows and tiles and loses fewer
 slots, so the backlog is expected to settle at a level that the queues must
 hold without reaching a stall threshold. A two-window grant lost enough slots
 to stall (DR-2), and the four-window grant with the per-tile eligibility rule
-is the fix. The cycle model (``make model-check``) runs the adversarial
-streams (one tile hit in every window, the Gaussians of DR-2 and DR-2b, and
-random ellipses at the 10-window, 40-key bound), checks that no stall occurs
-and fixes the queue depths (section 6.4). The workload bench run
+is the fix.
+
+A needle one screen tile wide hits positions 0, 4 and 8 (and 12 with
+TILE_ROWS = 4) in each of its windows, and a needle one tile high hits
+positions 0 to 3. Each of these tiles receives one key per cycle and is
+popped at most once per cycle, so a backlog that the Gaussian before the
+needle left there cannot shrink until the needle ends. The backlog grows in
+each cycle in which the four grant slots go to older windows' bits of other
+tiles, and it is deepest behind a Gaussian of 10 windows, whose last window
+the needle follows with no gap.
+
+The cycle model (``make model-check``) runs the following streams, each
+Gaussian within the 10-window, 40-key bound, and fails on any stall.
+
+* One tile hit in every window, and the bars of one row and one column of
+  window positions.
+* The Gaussians of DR-2 and DR-2b, alone and alternating.
+* Random ellipses at the bound, and the workload vectors.
+* Needles one tile wide or high behind a Gaussian of 10 windows.
+* Random mixes of 3,000 Gaussians, 30 % needles and 70 % ellipses of 9 or
+  10 windows and at least 30 keys.
+* Streams from a hill-climbing search for the deepest tile queue
+  (``cycle_model.py --search``).
+
+With the depths of section 6.4 no stream stalls. The workload bench run
 (test=workload) prints ``FIGURE gaussian_interval_cycles N``, the cycles
 between the first and the last Gaussian accepted divided by one less than
 their count. On the RTL it measures 10.000 cycles per Gaussian.
