@@ -62,8 +62,9 @@ tile-views: $(TILE_VIEW_INPUT)
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typical \
 	    CORNERS=typical PCU_VIEW_SOURCE=$(TILE_VIEW_SOURCE)
 
+# The flow's stage target for the view source, for example final for 6_final
 $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb:
-	$(TILE_FLOW) $@
+	$(TILE_FLOW) $(word $(firstword $(subst _, ,$(TILE_VIEW_SOURCE))),synth floorplan place cts route final)
 
 # ----------------------------------------------------------------------------
 # Reports
