@@ -221,9 +221,10 @@ The outcome at the ports is the following.
 * After a core reset the core applies the configuration of the last
   acknowledged COMMIT (or the reset values if there was none since the last
   register-port reset), and ``gin_ready`` stays 0 until it has done so.
-* After a register-port reset the core applies the reset values. Until then
-  it keeps its previous configuration, or applies the one of a COMMIT that the
-  reset interrupted.
+* After a register-port reset the core applies the reset values, also when a
+  register is written before they are applied. Until then it keeps its
+  previous configuration, or applies the one of a COMMIT that the reset
+  interrupted.
 * After both resets asserted together the first configuration that the core
   applies is the reset values.
 

@@ -752,7 +752,7 @@ not reset. The ``cfg_clk`` side runs the steps in the following table.
 ========  =====  =====================================  ==============================
 Step      req    Leaves when                            Action on leaving
 ========  =====  =====================================  ==============================
-START     0      ack_s = 0                              X loaded from the shadow
+START     0      ack_s = 0                              X loaded with the reset values
 IDLE      0      ack_s = 0 and a COMMIT waits, or       X loaded from the shadow on a
                  ack_s = 0 and want_s = 1               COMMIT, else left unchanged
 LOAD      0      next edge                              req raised
@@ -762,7 +762,10 @@ RELEASE   0      ack_s = 0                              none
 
 ack_s and want_s are the synchronized ack and want. The register-port reset
 puts the steps in START, so a transfer of the reset values follows every
-``cfg_rst_n`` and STATUS bit 0 reads 1 until it has finished. A COMMIT is
+``cfg_rst_n`` and STATUS bit 0 reads 1 until it has finished. START loads X
+from the reset constants and not from the shadow. It can wait for ack_s long
+after the reset (while ``clk`` is stopped, for example), and a write accepted
+meanwhile stays in the shadow for the next COMMIT. A COMMIT is
 acknowledged at the edge at which IDLE is left for it, which is also the edge
 that loads X. A COMMIT wins over want_s when both are present, and its
 transfer also serves the core's request. X changes only at an edge where req

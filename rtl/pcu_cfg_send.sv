@@ -10,6 +10,7 @@ module pcu_cfg_send
   input  logic scan_en,
 
   input  cfg_t shadow,
+  input  cfg_t reset_values,
   input  logic commit,
   output logic commit_ready,
   output logic busy,
@@ -88,7 +89,9 @@ module pcu_cfg_send
     end
   end
 
-  // Transfer register X, not reset
+  // Transfer register X, not reset. START loads the reset values rather than
+  // the shadow, because a write accepted while START waits for ack_s belongs
+  // to the next COMMIT.
   logic transfer_clk;
 
   pcu_clock_gate u_transfer_gate (
@@ -99,7 +102,7 @@ module pcu_cfg_send
   );
 
   always_ff @(posedge transfer_clk) begin
-    transfer <= shadow;
+    transfer <= (state == START) ? reset_values : shadow;
   end
 
 endmodule

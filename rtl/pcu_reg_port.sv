@@ -18,6 +18,7 @@ module pcu_reg_port
 
   // Configuration transfer
   output cfg_t        shadow,
+  output cfg_t        reset_values,
   input  logic        commit_ready,
   output logic        commit,
   input  logic        transfer_busy,
@@ -122,6 +123,14 @@ module pcu_reg_port
   assign shadow.near   = shadow_near;
   assign shadow.width  = shadow_width;
   assign shadow.height = shadow_height;
+
+  assign reset_values.fx     = RESET_FX;
+  assign reset_values.fy     = RESET_FY;
+  assign reset_values.cx     = RESET_CX;
+  assign reset_values.cy     = RESET_CY;
+  assign reset_values.near   = RESET_NEAR;
+  assign reset_values.width  = RESET_WIDTH;
+  assign reset_values.height = RESET_HEIGHT;
 
   // --------------------------------------------------------------------------
   // Read data

@@ -70,6 +70,7 @@ module pcu_top
   // ==========================================================================
 
   cfg_t        shadow;
+  cfg_t        reset_values;
   cfg_t        transfer;
   logic        commit;
   logic        commit_ready;
@@ -93,6 +94,7 @@ module pcu_top
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .shadow        (shadow),
+    .reset_values  (reset_values),
     .commit_ready  (commit_ready),
     .commit        (commit),
     .transfer_busy (transfer_busy),
@@ -104,6 +106,7 @@ module pcu_top
     .rst_n        (port_rst_n),
     .scan_en      (scan_en),
     .shadow       (shadow),
+    .reset_values (reset_values),
     .commit       (commit),
     .commit_ready (commit_ready),
     .busy         (transfer_busy),
