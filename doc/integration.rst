@@ -54,7 +54,9 @@ request fall when both resets start together. Both must be asserted at
 power-up.
 Afterwards either can be asserted alone at any time, and the block keeps the
 other domain's state. The reset inputs are bounded by a maximum delay to their
-synchronizers with no hold check.
+synchronizers with no hold check. ``rst_n`` also clears one flop of the
+``cfg_clk`` domain asynchronously (the first flop of the status crossing's
+request synchronizer), under the same bound.
 
 3. Port timing budgets
 ======================

@@ -235,16 +235,20 @@ A Gaussian whose projected mean, rounded to 1/16 pixel, lies outside -32,768
 to 32,767.9375 pixels in x or y is culled and counted in RANGE_CULLS, unless
 an earlier cull (such as the screen cull) removes it first.
 The count crosses to the ``cfg_clk`` domain continuously, and a read returns
-a count that is at most 20 ``cfg_clk`` cycles old. A Gaussian is counted when
-it leaves the projection unit, and a COMMIT can serve as a barrier for that.
-After the last Gaussian of a sequence has been taken, a write to COMMIT, a
-read of STATUS that returns bit 0 = 0 and a wait of 20 ``cfg_clk`` cycles
-ensure that a read of RANGE_CULLS includes every Gaussian of the sequence. A
-COMMIT with the shadow unchanged leaves the configuration as it is.
+a count that is at most 20 ``cfg_clk`` cycles old. A read acknowledged at the
+edge at which a new count arrives already returns that count. A Gaussian is
+counted when it leaves the projection unit, and a COMMIT can serve as a
+barrier for that. After the last Gaussian of a sequence has been taken, a
+write to COMMIT, a read of STATUS that returns bit 0 = 0 and a wait of 20
+``cfg_clk`` cycles ensure that a read of RANGE_CULLS includes every Gaussian
+of the sequence. A COMMIT with the shadow unchanged leaves the configuration
+as it is.
 
 A core reset sets the count to 0, and a read shows the new count within 20
-``cfg_clk`` cycles after the reset ends. A register-port reset makes the
-register read 0 until the next count arrives, within the same time.
+``cfg_clk`` cycles after the reset ends, or after ``cfg_clk`` restarts if it
+was stopped during the reset. Until then a read returns a count from before
+the reset. A register-port reset makes the register read 0 until the next
+count arrives, within the same time.
 
 7. Resets
 =========

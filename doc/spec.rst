@@ -717,6 +717,13 @@ which needs an applied configuration.
 Only control state is reset (valid bits, pointers, counters, state machines),
 plus the shadow registers, which return to their reset values.
 
+One flop is cleared asynchronously instead. ``rst_n`` clears the first flop
+of the status crossing's request synchronizer in the ``cfg_clk`` domain at
+once, also while ``cfg_clk`` is stopped (section 9.4). It is the block's one
+flop with an asynchronous reset (DFFASRHQNx1), which has no scan version, so
+it is on no scan chain. Its release needs no synchronizer, because req2 is 0
+when ``rst_n`` rises and the flop feeds only the second synchronizer flop.
+
 The minimum lengths are 24 ``clk`` cycles for ``rst_n`` and 8 ``cfg_clk``
 cycles for ``cfg_rst_n``, and each clock must run during its own reset. The
 other domain's clock may be stopped meanwhile. A transfer then waits for it,
@@ -798,17 +805,55 @@ RANGE_CULLS is a 32-bit count of range culls, saturating at 2^32 - 1, kept in
 the core and reset to 0 by the core reset. It crosses to ``cfg_clk`` by a
 second four-phase handshake that runs continuously. The core loads a snapshot
 register S from the count and raises req2 at the same edge, but only when req2
-is 0, the synchronized ack2 is 0 and req2 has been 0 for at least 16 ``clk``
-cycles (counted from the end of a core reset as well). The ``cfg_clk`` side
-raises ack2 when it sees req2_s = 1 and lowers it when req2_s = 0. It copies
-S into the readable register at the edge that raises ack2, but only if it has
-seen req2_s = 0 since its own reset. A request that was already up when the
-register-port reset ended is therefore acknowledged but not copied, and the
-first count shown after that reset is a fresh one. S is not reset.
+is 0, the synchronized ack2 is 0, req2 has been 0 for at least 16 ``clk``
+cycles (counted from the end of a core reset as well) and the drain that
+follows every core reset has ended. The ``cfg_clk`` side raises ack2 when it
+sees req2_s = 1 and lowers it when req2_s = 0. It copies S into the readable
+register at the edge that raises ack2, but only if it has seen req2_s = 0
+since its own reset. A request that was already up when the register-port
+reset ended is therefore acknowledged but not copied, and the first count
+shown after that reset is a fresh one. S is not reset, and it is not loaded at
+any edge of the core reset. A read returns the readable register, or S itself
+at an edge that copies S, because S is held then.
 
-The 16-cycle wait is longer than three ``cfg_clk`` periods. It keeps S from
-changing while the ``cfg_clk`` side may still see the request from before a
-core reset, whatever the length of that reset. A read returns a count that is
+A core reset lowers req2 while the ``cfg_clk`` side may still hold the request
+before it, and that side keeps it for as long as ``cfg_clk`` is stopped. The
+following measures keep S from changing while that request can still be
+copied, whatever ``cfg_clk`` does during the core reset.
+
+* ``rst_n`` clears the first flop of the request synchronizer at once
+  (section 9.2). A request from before the reset can then remain only in the
+  second flop, as a copy due at the next ``cfg_clk`` edge, and a read already
+  returns that copy's count.
+* Before the core loads S again, it drains the crossing with the two signals
+  of the following table. Each is 0 in its own domain's reset and passes
+  through a ``pcu_sync``, and req2 stays 0 throughout.
+
+========  ================  ===================================  =======================================
+Signal    Driven by         Rises when                           Falls when
+========  ================  ===================================  =======================================
+drain     core              drained_s = 0, after the core reset  drained_s = 1
+drained   ``cfg_clk`` side  drain_s = 1                          drain_s = 0, req2_s = 0 and ack2 = 0 at
+                                                                 one edge, or in the register-port reset
+========  ================  ===================================  =======================================
+
+The core loads S once it sees drained_s fall. drained falls only at an edge
+after the one at which it rose, and the core saw that rise only after the core
+reset. When drained falls, the request synchronizer therefore holds only
+samples taken after the reset, when req2 was 0, and ack2 is 0, so a copy due
+from before the reset has been made. A fall in the register-port reset is safe
+as well, because that side copies nothing in its reset and samples req2 afresh
+while ``cfg_clk`` runs. From the assertion of ``rst_n`` until the first count
+after the reset, reads therefore return counts from before the reset, each
+whole. The drain needs ``cfg_clk`` to run, and the new count then arrives
+within the time given in the Lancelet-PCU interface specification, section
+6.4.
+
+The 16-cycle wait is longer than three ``cfg_clk`` periods. After a
+register-port reset the ``cfg_clk`` side can acknowledge, without a copy, a
+request that it sampled in its last reset cycles. The wait keeps the core from
+taking that acknowledge for its next request, provided ``cfg_clk`` runs at its
+own period until its logic has left the reset. A read returns a count that is
 at most 20 ``cfg_clk`` cycles old. A register-port reset sets the readable
 register to 0 until the next snapshot arrives.
 

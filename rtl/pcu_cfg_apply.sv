@@ -27,9 +27,10 @@ module pcu_cfg_apply
   logic apply;
 
   pcu_sync u_req_sync (
-    .clk (clk),
-    .d   (req_async),
-    .q   (req_sync)
+    .clk     (clk),
+    .clear_n (1'b1),
+    .d       (req_async),
+    .q       (req_sync)
   );
 
   assign hold = want | (req_sync & ~ack);

@@ -36,15 +36,17 @@ module pcu_cfg_send
   logic   load_transfer;
 
   pcu_sync u_ack_sync (
-    .clk (clk),
-    .d   (ack_async),
-    .q   (ack_sync)
+    .clk     (clk),
+    .clear_n (1'b1),
+    .d       (ack_async),
+    .q       (ack_sync)
   );
 
   pcu_sync u_want_sync (
-    .clk (clk),
-    .d   (want_async),
-    .q   (want_sync)
+    .clk     (clk),
+    .clear_n (1'b1),
+    .d       (want_async),
+    .q       (want_sync)
   );
 
   assign commit_ready  = (state == IDLE) & ~ack_sync;

@@ -12,7 +12,11 @@ module pcu_status_send (
   // Four-phase handshake with the register port
   output logic        req,
   input  logic        ack_async,
-  output logic [31:0] snapshot
+  output logic [31:0] snapshot,
+
+  // Drain handshake after a core reset
+  output logic        drain,
+  input  logic        drained_async
 );
 
   localparam int QUIET_CYCLES = 16;
@@ -21,12 +25,22 @@ module pcu_status_send (
   logic [4:0]  quiet;
   logic        quiet_done;
   logic        ack_sync;
+  logic        drained_sync;
+  logic        drain_done;
   logic        load;
 
   pcu_sync u_ack_sync (
-    .clk (clk),
-    .d   (ack_async),
-    .q   (ack_sync)
+    .clk     (clk),
+    .clear_n (1'b1),
+    .d       (ack_async),
+    .q       (ack_sync)
+  );
+
+  pcu_sync u_drained_sync (
+    .clk     (clk),
+    .clear_n (1'b1),
+    .d       (drained_async),
+    .q       (drained_sync)
   );
 
   // Range-cull count, saturating
@@ -38,11 +52,31 @@ module pcu_status_send (
     end
   end
 
-  // The snapshot changes only after req has been low for 16 cycles, also
-  // after a core reset. A request cut short by the reset may still be seen on
-  // the register-port side for up to three of its cycles.
+  // A copy from before a core reset can still be due on the register-port
+  // side when cfg_clk restarts after a stop, however long the reset. S is
+  // reloaded only once a drain raised after the reset has been answered and
+  // withdrawn, because drained falls only while that side's synchronized
+  // request and acknowledge are both 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain      <= 1'b0;
+      drain_done <= 1'b0;
+    end else if (!drain_done) begin
+      if (!drain && !drained_sync) begin
+        drain <= 1'b1;
+      end else if (drain && drained_sync) begin
+        drain      <= 1'b0;
+        drain_done <= 1'b1;
+      end
+    end
+  end
+
+  // req stays low for 16 cycles between requests, longer than three cfg_clk
+  // periods. After a register-port reset that side can acknowledge, without a
+  // copy, a request it sampled in its last reset cycles, and the wait keeps
+  // the core from taking that acknowledge for its next request.
   assign quiet_done = quiet == 5'(QUIET_CYCLES);
-  assign load       = ~req & ~ack_sync & quiet_done;
+  assign load       = rst_n & drain_done & ~drained_sync & ~req & ~ack_sync & quiet_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -82,6 +82,8 @@ module pcu_top
   logic [31:0] cull_snapshot;
   logic        status_req;
   logic        status_ack;
+  logic        status_drain;
+  logic        status_drained;
 
   pcu_reg_port u_reg_port (
     .clk           (cfg_clk),
@@ -117,12 +119,15 @@ module pcu_top
   );
 
   pcu_status_receive u_status_receive (
-    .clk         (cfg_clk),
-    .rst_n       (port_rst_n),
-    .req_async   (status_req),
-    .snapshot    (cull_snapshot),
-    .ack         (status_ack),
-    .range_culls (range_culls)
+    .clk              (cfg_clk),
+    .rst_n            (port_rst_n),
+    .core_rst_n_async (rst_n),
+    .req_async        (status_req),
+    .snapshot         (cull_snapshot),
+    .ack              (status_ack),
+    .read_count       (range_culls),
+    .drain_async      (status_drain),
+    .drained          (status_drained)
   );
 
   // ==========================================================================
@@ -151,13 +156,15 @@ module pcu_top
   );
 
   pcu_status_send u_status_send (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .range_cull (range_cull),
-    .req        (status_req),
-    .ack_async  (status_ack),
-    .snapshot   (cull_snapshot)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .range_cull    (range_cull),
+    .req           (status_req),
+    .ack_async     (status_ack),
+    .snapshot      (cull_snapshot),
+    .drain         (status_drain),
+    .drained_async (status_drained)
   );
 
   // ==========================================================================

@@ -140,14 +140,20 @@ reason = "reg_addr is a byte address of 32-bit registers; bits [1:0] are ignored
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_apply.ack", "u_cfg_apply.want", "u_cfg_send.req", "u_status_receive.ack", "u_status_send.req"]
-reason = "request and acknowledge of the configuration transfer and of the status crossing, each into a two-flop pcu_sync (sections 9.3 and 9.4)"
+from   = ["u_cfg_apply.ack", "u_cfg_apply.want", "u_cfg_send.req", "u_status_receive.ack", "u_status_send.req", "u_status_send.drain", "u_status_receive.drained"]
+reason = "request and acknowledge of the configuration transfer and of the status crossing, and the status crossing's drain and its answer after a core reset, each into a two-flop pcu_sync (sections 9.3 and 9.4)"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset.stage1"]
 reason = "asynchronous core reset into its two-flop pcu_reset_sync (section 9.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_status_receive.u_req_sync.stage1"]
+reason = "asynchronous clear of the first flop of the status crossing's request synchronizer in the cfg_clk domain, so that no request from before a core reset stays there while cfg_clk is stopped; req2 is 0 when rst_n rises (sections 9.2 and 9.4)"
 
 [[crossing]]
 scheme = "reset"
@@ -164,5 +170,5 @@ reason = "held data of the configuration transfer, loaded in the core when the s
 [[crossing]]
 scheme = "qualified"
 from   = ["u_status_send.snapshot"]
-to     = ["u_status_receive.range_culls"]
-reason = "held data of the status crossing, loaded on the register-port side when the synchronized request rises and stable until the acknowledge returns (section 9.4)"
+to     = ["u_status_receive.range_culls", "u_reg_port.reg_rdata"]
+reason = "held data of the status crossing, which the register-port side copies or returns to a read at the edge after the synchronized request rises; stable until the acknowledge returns (section 9.4)"
