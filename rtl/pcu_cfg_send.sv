@@ -10,6 +10,7 @@ module pcu_cfg_send
   input  logic scan_en,
 
   input  cfg_t shadow,
+  input  cfg_t reset_values,
   input  logic commit,
   output logic commit_ready,
   output logic busy,
@@ -35,15 +36,17 @@ module pcu_cfg_send
   logic   load_transfer;
 
   pcu_sync u_ack_sync (
-    .clk (clk),
-    .d   (ack_async),
-    .q   (ack_sync)
+    .clk     (clk),
+    .clear_n (1'b1),
+    .d       (ack_async),
+    .q       (ack_sync)
   );
 
   pcu_sync u_want_sync (
-    .clk (clk),
-    .d   (want_async),
-    .q   (want_sync)
+    .clk     (clk),
+    .clear_n (1'b1),
+    .d       (want_async),
+    .q       (want_sync)
   );
 
   assign commit_ready  = (state == IDLE) & ~ack_sync;
@@ -88,7 +91,9 @@ module pcu_cfg_send
     end
   end
 
-  // Transfer register X, not reset
+  // Transfer register X, not reset. START loads the reset values rather than
+  // the shadow, because a write accepted while START waits for ack_s belongs
+  // to the next COMMIT.
   logic transfer_clk;
 
   pcu_clock_gate u_transfer_gate (
@@ -99,7 +104,7 @@ module pcu_cfg_send
   );
 
   always_ff @(posedge transfer_clk) begin
-    transfer <= shadow;
+    transfer <= (state == START) ? reset_values : shadow;
   end
 
 endmodule
