@@ -151,8 +151,10 @@ chip's own budget.
 6. Scan
 =======
 
-The block has full scan, clock gates with their test enable on ``scan_en``,
-and 17 chains. Chain k (0 to 11) runs from ``scan_in[k]`` through the top's
+Every flop of the block is on a scan chain except one synchronizer flop of
+the ``cfg_clk`` domain, which ``rst_n`` clears asynchronously and which has no
+scan version. The clock gates take their test enable from ``scan_en``, and
+the block has 17 chains. Chain k (0 to 11) runs from ``scan_in[k]`` through the top's
 own ``clk`` flops of share k and then through tile k to ``scan_out[k]``.
 Chains 12 to 15 hold only the top's ``clk`` flops of their shares, and chain
 16 holds the ``cfg_clk`` flops. Every chain holds flops of one clock

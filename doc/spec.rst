@@ -943,7 +943,8 @@ inverted stall, held open while the tile's reset is asserted so that a stall
 cannot keep a stale valid bit. There are no latches other than those inside
 the ICG cells.
 
-Scan is full. The tile has one chain. The top has 17 chains. Chain k (0 to 11)
+Every flop is on a scan chain except the asynchronously cleared synchronizer
+flop of section 9.2. The tile has one chain. The top has 17 chains. Chain k (0 to 11)
 runs through the top's own ``clk`` flops of share k and then tile k. Chains 12
 to 15 hold only the top's ``clk`` flops of their shares, and chain 16 holds
 the ``cfg_clk`` flops. The shares are equal. Every chain holds flops of one
