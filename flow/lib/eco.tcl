@@ -32,8 +32,9 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(PCU_SDC)
 source $::env(PCU_ROOT)/flow/lib/port_clock.tcl
-pcu_reference_report clk
-pcu_reference_report cfg_clk
+foreach clock [all_clocks] {
+    pcu_reference_report [get_name $clock]
+}
 
 proc pcu_slack_line {label} {
     foreach corner $::env(CORNERS) {
