@@ -354,7 +354,14 @@ pcu_slack_line "timing repaired"
 # views hold their input pins to the same 320 ps (views.tcl), which on E5
 # put 603 of the tiles' 2,580 input pins over the limit.
 set_wire_rc -signal -resistance 0.09 -capacitance 0.2
-repair_design -verbose
+# Its rebuffering also builds trees from the global routes, and on the
+# rebuilt tile it stopped on a net that the slew pass had taken off
+# ([ERROR RSZ-0074] ... net 'net1250' ... found route to 1 pins, expected
+# 4). The round then goes on without it; the final report and sign-off read
+# slew and capacitance on the new layout.
+if {[catch {repair_design -verbose} message]} {
+    utl::warn FLW 916 "Design repair ended ($message); the round goes on without it."
+}
 pcu_slack_line repaired
 pcu_port_skew "after the repairs" clk
 pcu_legalise $before
