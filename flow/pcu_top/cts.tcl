@@ -14,6 +14,12 @@ pcu_ct::balance
 read_sdc $::env(PCU_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold repair ends with an error once it reaches its buffer budget, with
+# the buffers it inserted in place: on the twelve-entry tile's die it
+# stopped at 12,765 (RSZ-0060), most on scan inputs. The misses it leaves
+# get delay buffers at global routing (grt.tcl).
+if {[catch {repair_timing_helper} message]} {
+    utl::warn FLW 917 "Timing repair after the clock tree ended: $message"
+}
 detailed_placement
 check_placement -verbose
