@@ -71,7 +71,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/streams"
     ],
     "seconds": 40,
     "plusargs": [

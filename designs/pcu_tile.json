@@ -59,7 +59,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/streams"
     ],
     "seconds": 40,
     "plusargs": [
