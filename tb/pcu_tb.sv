@@ -14,6 +14,7 @@ module pcu_tb;
   localparam logic [15:0] ADDR_STATUS      = 16'h0004;
   localparam logic [15:0] ADDR_COMMIT      = 16'h0008;
   localparam logic [15:0] ADDR_FX          = 16'h0010;
+  localparam logic [15:0] ADDR_CX          = 16'h0018;
   localparam logic [15:0] ADDR_NEAR        = 16'h0020;
   localparam logic [15:0] ADDR_SCREEN      = 16'h0024;
   localparam logic [15:0] ADDR_RANGE_CULLS = 16'h0028;
@@ -28,7 +29,7 @@ module pcu_tb;
   // Limits and encodings
   // ==========================================================================
 
-  localparam int CASES             = 15;
+  localparam int CASES             = 17;
   localparam int CASE_WORKLOAD     = 0;
   localparam int CASE_RANDOM       = 1;
   localparam int CASE_EXTREMES     = 2;
@@ -44,6 +45,8 @@ module pcu_tb;
   localparam int CASE_GRANT        = 12;
   localparam int CASE_RANGE_CULLS  = 13;
   localparam int CASE_GRANT_RETIRE = 14;
+  localparam int CASE_STREAM_ROWS3 = 15;
+  localparam int CASE_STREAM_ROWS4 = 16;
 
   localparam int MAX_GAUSSIANS = 16384;
   localparam int MAX_KEYS      = 1 << 19;
@@ -62,6 +65,9 @@ module pcu_tb;
 
   // Gaussians offered while the initial resets are held
   localparam int START_GAUSSIANS = 4;
+
+  // clk cycles between Gaussians at the sustained rate
+  localparam int BEAT_CYCLES = 10;
 
   // edges after a reset input falls during which a port may still complete a transfer
   localparam int RESET_EDGES = 3;
@@ -177,12 +183,14 @@ module pcu_tb;
   // run settings
   string  test_name;
   int     seed;
+  int     tile_rows;
   real    clk_period;
   real    cfg_period;
   real    clk_drive;
   real    cfg_drive;
   bit     clk_stop;
   bit     cfg_stop;
+  bit     cfg_park;
   longint watchdog_cycles;
   int     errors;
 
@@ -268,6 +276,11 @@ module pcu_tb;
   realtime switch_ack  [2];
   realtime switch_idle [2];
 
+  // Status crossing as seen inside the design. Only the own bench
+  // (pcu_tb_own) sets these, so test=crossing runs there alone.
+  bit probe_live;
+  bit probe_request;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -296,8 +309,12 @@ module pcu_tb;
         #(0.23 * clk_period);
         forever begin
           #(cfg_period / 2.0);
-          if (!cfg_stop || cfg_clk) begin
+          if (cfg_clk || !(cfg_stop || cfg_park)) begin
             cfg_clk = ~cfg_clk;
+          end
+          // a parked clock rises again half a period after the park ends
+          if (cfg_park && !cfg_clk) begin
+            wait (!cfg_park);
           end
         end
       end
@@ -348,8 +365,17 @@ module pcu_tb;
       CASE_GRANT:        return "grant";
       CASE_RANGE_CULLS:  return "range_culls";
       CASE_GRANT_RETIRE: return "grant_retire";
+      CASE_STREAM_ROWS3: return "stream_rows3";
+      CASE_STREAM_ROWS4: return "stream_rows4";
       default:           return "unknown";
     endcase
+  endfunction
+
+  function automatic string case_prefix(input int c);
+    if (c == CASE_STREAM_ROWS3 || c == CASE_STREAM_ROWS4) begin
+      return {"tests/streams/", case_name(c)};
+    end
+    return {"tests/cases/", case_name(c)};
   endfunction
 
   function automatic logic [31:0] reset_value(input int i);
@@ -381,6 +407,19 @@ module pcu_tb;
     return 1'b1;
   endfunction
 
+  // Integer part of a non-negative FP32 value below 2^31. Verilator's
+  // $bitstoshortreal returns 0, so the word is decoded here.
+  function automatic int fp32_floor(input logic [31:0] word);
+    int     shift;
+    longint significand;
+    if (word[30:23] == 8'd0) begin
+      return 0;
+    end
+    shift       = int'(word[30:23]) - 150;
+    significand = longint'({1'b1, word[22:0]});
+    return int'(shift >= 0 ? significand << shift : significand >> -shift);
+  endfunction
+
   function automatic int count_of(input int g);
     return g < 0 ? 0 : int'(count_mem[g]);
   endfunction
@@ -399,7 +438,7 @@ module pcu_tb;
     if (case_header[c] != 0) begin
       return;
     end
-    prefix = {"tests/cases/", case_name(c)};
+    prefix = case_prefix(c);
     foreach (summary[i]) begin
       summary[i] = '1;
     end
@@ -459,7 +498,7 @@ module pcu_tb;
     if (case_loaded[c] != 0) begin
       return;
     end
-    prefix    = {"tests/cases/", case_name(c)};
+    prefix    = case_prefix(c);
     first     = gaussians_loaded;
     key_first = keys_loaded;
     if (first + case_gaussians[c] + 1 > MAX_GAUSSIANS || key_first + case_keys[c] + 1 > MAX_KEYS) begin
@@ -1176,6 +1215,20 @@ module pcu_tb;
     end
   endtask
 
+  // Waits for the offers to be taken and the key ports to fall quiet, for
+  // Gaussians that may arrive with fewer keys than expected
+  task automatic settle(input longint timeout);
+    longint start;
+    wait_offers_taken(timeout);
+    start = cycle;
+    while (cycle - last_key_cycle < DRAIN_QUIET || cycle - last_accept_cycle < ACCEPT_QUIET) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fatal($sformatf("the key ports did not fall quiet within %0d cycles", timeout));
+      end
+    end
+  endtask
+
   task automatic set_ready(input int percent);
     for (int b = 0; b < 4; b++) begin
       ready_percent[b] = percent;
@@ -1351,6 +1404,32 @@ module pcu_tb;
     end
   endtask
 
+  // Gaussians whose keys all lie within 16 screen tiles of the principal
+  // point's column, so that a CX up to 540 px larger moves their keys
+  // without culling them
+  task automatic offer_central(input int c, input int count);
+    int g;
+    int center;
+    int column;
+    bit central;
+    center = fp32_floor(case_config[c][2]) / 16;
+    for (int i = 0; i < case_gaussians[c] && count > 0; i++) begin
+      g       = case_first[c] + i;
+      central = count_of(g) > 0 && !slot_by_index.exists(index_of(g));
+      for (int k = 0; k < count_of(g) && central; k++) begin
+        column  = int'(key_mem[expect_first[g] + k][55:48]);
+        central = column >= center - 16 && column <= center + 16;
+      end
+      if (central) begin
+        add_offer(g, -1, EXPECT_EXACT);
+        count = count - 1;
+      end
+    end
+    if (count > 0) begin
+      fatal($sformatf("case %s holds too few Gaussians near the principal point", case_name(c)));
+    end
+  endtask
+
   // Zero-key Gaussians of the extremes case hold all its range culls, so
   // offering them raises RANGE_CULLS by the case's count with no key at all.
   task automatic load_zero_key();
@@ -1420,6 +1499,39 @@ module pcu_tb;
       check_range_culls(range_culls, {case_name(c), " range culls"});
       clear_segment();
     end
+  endtask
+
+  // Every Gaussian of a stream stays within 10 windows and 40 keys, so with
+  // gin_valid held and every key port ready each one is taken exactly one
+  // beat after the one before it.
+  task automatic run_stream(input int c);
+    string  gaps;
+    longint gap;
+    int     stream_keys;
+
+    configure(c);
+    set_ready(100);
+    offer_range(c, 0, case_gaussians[c], -1, EXPECT_EXACT);
+    run_traffic(1'b0, 0, 64'd20000);
+    check_segment(case_name(c));
+    if (accepted != case_gaussians[c]) begin
+      fail($sformatf("%s: %0d of %0d Gaussians accepted", case_name(c), accepted, case_gaussians[c]));
+    end
+
+    gaps        = "";
+    stream_keys = slot_keys[0].size();
+    for (int s = 1; s < slots; s++) begin
+      stream_keys = stream_keys + slot_keys[s].size();
+      gap         = slot_accept_cycle[s] - slot_accept_cycle[s - 1];
+      gaps        = {gaps, $sformatf(" %0d", gap)};
+      if (slot_order[s] != s || gap != BEAT_CYCLES) begin
+        fail($sformatf("%s: %s taken %0d cycles after the Gaussian before it, expected %0d", case_name(c),
+                       slot_label(s), gap, BEAT_CYCLES));
+      end
+    end
+    $display("%s: %0d Gaussians at TILE_ROWS = %0d, %0d keys, intervals%s", case_name(c), accepted, tile_rows,
+             stream_keys, gaps);
+    clear_segment();
   endtask
 
   // ==========================================================================
@@ -1874,7 +1986,15 @@ module pcu_tb;
     // until after the register port has seen its ack
     for (int point = 0; point < 5; point++) begin
       stop_delay = (0.4 + 0.8 * point) * cfg_period;
-      stopped_clock_point(stop_delay, $sformatf("cfg reset with clk stopped %0.1f ns after a COMMIT", stop_delay));
+      stopped_clock_point(stop_delay, 1'b0, $sformatf("cfg reset with clk stopped %0.1f ns after a COMMIT", stop_delay));
+    end
+
+    // The same while the core holds ack, with CX written after the reset
+    // and never committed
+    for (int point = 0; point < 6; point++) begin
+      stop_delay = (9.3 + 2.0 * point) * clk_period;
+      stopped_clock_point(stop_delay, 1'b1,
+                          $sformatf("cfg reset with clk stopped %0.1f ns after a COMMIT, CX written after it", stop_delay));
     end
     check_range_culls(case_range_culls[CASE_EXTREMES], "RANGE_CULLS after cfg resets with clk stopped");
   endtask
@@ -1883,8 +2003,9 @@ module pcu_tb;
   // port is reset while it stays stopped, which is allowed because a clock
   // must run only during its own domain's reset. No transfer can finish
   // without the core, so STATUS stays busy, and once clk runs again the
-  // reset values apply.
-  task automatic stopped_clock_point(input real delay_ns, input string label);
+  // reset values apply. A write accepted after the reset goes into the
+  // shadow only, so the reset values apply with it as well.
+  task automatic stopped_clock_point(input real delay_ns, input bit write_after, input string label);
     realtime     idle_time;
     logic [31:0] value;
 
@@ -1905,7 +2026,13 @@ module pcu_tb;
 
     to_cfg_phase(0.1);
     pulse_cfg_reset();
-    read_check(ADDR_ID, 1'b1, {label, ", first access"});
+    if (write_after) begin
+      repeat (2) @(posedge cfg_clk);
+      #(cfg_drive);
+      reg_access(1'b1, ADDR_CX, 32'h44BB_8000, 1'b1, value);
+    end else begin
+      read_check(ADDR_ID, 1'b1, {label, ", first access"});
+    end
     repeat (8) @(posedge cfg_clk);
     reg_read(ADDR_STATUS, value);
     if (!value[0]) begin
@@ -1915,8 +2042,13 @@ module pcu_tb;
     clk_stop = 1'b0;
 
     wait_idle(idle_time);
-    offer_next(reset_case, 2, EXPECT_EXACT, -1);
-    run_traffic(1'b0, 0, 64'd50000);
+    if (write_after) begin
+      offer_central(reset_case, 2);
+      settle(64'd20000);
+    end else begin
+      offer_next(reset_case, 2, EXPECT_EXACT, -1);
+      run_traffic(1'b0, 0, 64'd50000);
+    end
     check_segment(label);
     clear_segment();
     active_case = reset_case;
@@ -2355,10 +2487,100 @@ module pcu_tb;
   endtask
 
   // ==========================================================================
+  // Status crossing across a core reset with cfg_clk stopped
+  // ==========================================================================
+
+  localparam int CROSSING_FIRST = 4;
+  localparam int CROSSING_LAST  = 26;
+  localparam int CROSSING_CULLS = 8;
+
+  // cfg_clk stops right after the edge that takes the core's request into
+  // the register side's first synchronizer flop, and the core is reset while
+  // it is stopped. About 16 cycles after the reset the core loads the
+  // snapshot again. Each point restarts cfg_clk one clk cycle later than the
+  // one before, from well before that load until after it. The own bench
+  // checks inside the design that the snapshot holds while the register side
+  // can still copy it. At the port every read shows the count from before
+  // the reset or 0.
+  task automatic run_crossing();
+    logic [31:0] value;
+    realtime     idle_time;
+    realtime     restart_time;
+    bit          seen_low;
+    bit          zero_seen;
+    int          edges;
+    string       label;
+
+    load_case(CASE_RANGE_CULLS);
+    start_run();
+    if (!probe_live) begin
+      fatal("test=crossing needs the own bench, which sees the status crossing inside the design");
+    end
+    configure(CASE_RANGE_CULLS);
+    set_ready(100);
+
+    for (int offset = CROSSING_FIRST; offset <= CROSSING_LAST; offset++) begin
+      label = $sformatf("cfg_clk restarted %0d clk cycles after a core reset", offset);
+
+      // a count for the reset to clear
+      offer_range(CASE_RANGE_CULLS, 0, CROSSING_CULLS, -1, EXPECT_EXACT);
+      run_traffic(1'b0, 0, 64'd20000);
+      check_segment({label, ", range culls"});
+      clear_segment();
+      check_range_culls(CROSSING_CULLS, {label, ", RANGE_CULLS before the reset"});
+
+      // stop on the next request taken into the first flop
+      seen_low = 1'b0;
+      edges    = 0;
+      forever begin
+        @(posedge cfg_clk);
+        #0.01;
+        edges = edges + 1;
+        if (seen_low && probe_request) begin
+          break;
+        end
+        seen_low = seen_low || !probe_request;
+        if (edges > 400) begin
+          fatal("no status request reached the register side's first synchronizer flop within 400 cfg_clk cycles");
+        end
+      end
+      cfg_park = 1'b1;
+
+      // core reset, then the first cfg_clk edge offset clk cycles after it ends
+      to_clk_phase(0.3);
+      pulse_core_reset();
+      @(posedge clk);
+      restart_time = $realtime + (offset - 1 + 0.23) * clk_period;
+      if (restart_time - cfg_period / 2.0 <= $realtime) begin
+        fatal($sformatf("%s: the restart falls before the reset ends", label));
+      end
+      #(restart_time - cfg_period / 2.0 - $realtime);
+      cfg_park = 1'b0;
+
+      zero_seen = 1'b0;
+      for (int n = 0; n < 12; n++) begin
+        reg_access(1'b0, ADDR_RANGE_CULLS, 32'h0, 1'b0, value);
+        if (zero_seen ? value != 32'h0 : value != 32'(CROSSING_CULLS) && value != 32'h0) begin
+          fail($sformatf("%s: RANGE_CULLS reads %0d, expected %0d until 0 arrives", label, value, CROSSING_CULLS));
+        end
+        zero_seen = zero_seen || value == 32'h0;
+      end
+      if (!zero_seen) begin
+        fail($sformatf("%s: RANGE_CULLS does not return to 0", label));
+      end
+      wait_idle(idle_time);
+    end
+    $display("crossing: %0d restart points from %0d to %0d clk cycles after the reset", CROSSING_LAST - CROSSING_FIRST + 1,
+             CROSSING_FIRST, CROSSING_LAST);
+  endtask
+
+  // ==========================================================================
   // Main program
   // ==========================================================================
 
   initial begin : main_program
+    int streams [$];
+
     errors             = 0;
     cycle              = 0;
     cfg_high_edges     = 0;
@@ -2399,6 +2621,7 @@ module pcu_tb;
     color_sparse       = 1'b0;
     clk_stop           = 1'b0;
     cfg_stop           = 1'b0;
+    cfg_park           = 1'b0;
     switch_ack         = '{0.0, 0.0};
     switch_idle        = '{0.0, 0.0};
     foreach (bank_keys[b]) begin
@@ -2429,16 +2652,33 @@ module pcu_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+
+    // TILE_ROWS of the design, which the bench cannot read
+    if (!$value$plusargs("tile_rows=%d", tile_rows)) begin
+      tile_rows = 3;
+    end
+    if (tile_rows != 3 && tile_rows != 4) begin
+      fatal($sformatf("+tile_rows=%0d, expected 3 or 4", tile_rows));
+    end
     void'($urandom(seed));
     #0.01;
-    $display("run %s seed %0d, clk %0.3f ns, cfg_clk %0.3f ns", test_name, seed, clk_period, cfg_period);
+    $display("run %s seed %0d, clk %0.3f ns, cfg_clk %0.3f ns, TILE_ROWS %0d", test_name, seed, clk_period, cfg_period,
+             tile_rows);
 
     case (test_name)
       "workload": begin
         watchdog_cycles = 200000;
         color_sparse    = 1'b1;
         gin_idle_random = 1'b0;
+        // the second stream exceeds 10 windows at TILE_ROWS = 3
+        streams = (tile_rows == 4) ? '{CASE_STREAM_ROWS3, CASE_STREAM_ROWS4} : '{CASE_STREAM_ROWS3};
+        foreach (streams[i]) begin
+          load_case(streams[i]);
+        end
         run_cases('{CASE_WORKLOAD}, 1'b0, 0);
+        foreach (streams[i]) begin
+          run_stream(streams[i]);
+        end
       end
       "random": begin
         watchdog_cycles = 400000;
@@ -2485,6 +2725,10 @@ module pcu_tb;
       "directed": begin
         watchdog_cycles = 200000;
         run_directed();
+      end
+      "crossing": begin
+        watchdog_cycles = 200000;
+        run_crossing();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

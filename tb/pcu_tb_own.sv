@@ -1,0 +1,59 @@
+// ============================================================================
+// pcu_tb_own.sv : own bench top with checks inside the design
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module pcu_tb_own;
+
+  pcu_tb bench ();
+
+  // ==========================================================================
+  // Names inside the design
+  // ==========================================================================
+
+  // Status crossing: the snapshot S, the register side's request
+  // synchronizer and its copy enable
+  wire [31:0] snapshot       = bench.dut.u_status_send.snapshot;
+  wire        request_first  = bench.dut.u_status_receive.u_req_sync.stage1;
+  wire        request_second = bench.dut.u_status_receive.u_req_sync.stage2;
+  wire        copy_enable    = bench.dut.u_status_receive.req_sync & ~bench.dut.u_status_receive.ack
+                               & bench.dut.u_status_receive.armed;
+
+  wire [31:0] design_rows    = bench.dut.TILE_ROWS;
+
+  // ==========================================================================
+  // Probes for test=crossing
+  // ==========================================================================
+
+  initial begin
+    bench.probe_live = 1'b1;
+  end
+
+  always @(request_first) begin
+    bench.probe_request = request_first;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The run's +tile_rows must match the build
+  initial begin
+    #0.02;
+    if (design_rows != 32'(bench.tile_rows)) begin
+      bench.fatal($sformatf("the design is built with TILE_ROWS = %0d, the run gives +tile_rows=%0d", design_rows,
+                            bench.tile_rows));
+    end
+  end
+
+  // RTL simulation copies only whole values, so a copy that overlaps a
+  // change of S shows only as this order of events.
+  always @(snapshot) begin
+    if (request_first === 1'b1 || request_second === 1'b1 || copy_enable === 1'b1) begin
+      bench.fail($sformatf("the range-cull snapshot changed to %0d while the register side could still copy it (request synchronizer %b%b, copy enable %b)",
+                           snapshot, request_first, request_second, copy_enable));
+    end
+  end
+
+endmodule
