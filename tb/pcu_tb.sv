@@ -2354,20 +2354,25 @@ module pcu_tb;
   endtask
 
   // Range culls flow while cfg_clk stops, the core is reset and cfg_clk runs
-  // again. The core's request falls with its reset, so the first count the
-  // register port copies afterwards is one from after the reset (0, as the
-  // offers are withdrawn). Until then it shows the count it showed when its
-  // clock stopped, and no other. Each point stops the clock one cfg_clk cycle
-  // later, so that the points fall on every phase of the status handshake.
+  // again. The first read shows the count shown when the clock stopped. A
+  // request taken just before the stop may still be copied once the clock
+  // runs, so a larger count from before the reset can follow, never more
+  // than the count before the point plus the Gaussians it took. Then 0
+  // arrives, as the offers are withdrawn. Each point stops the clock one
+  // cfg_clk cycle later, so that the points fall on every phase of the
+  // status handshake.
   task automatic status_stopped_clock();
     logic [31:0] value;
-    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] limit;
     realtime     idle_time;
     bit          zero_seen;
 
     configure(CASE_RANGE_CULLS);
     set_ready(100);
     for (int point = 0; point < 10; point++) begin
+      repeat (RANGE_SETTLE) @(posedge cfg_clk);
+      reg_read(ADDR_RANGE_CULLS, limit);
       offer_range(CASE_RANGE_CULLS, 0, case_gaussians[CASE_RANGE_CULLS], -1, EXPECT_EXACT);
       wait_accepted(16, 64'd10000);
       to_cfg_phase(0.1);
@@ -2378,6 +2383,7 @@ module pcu_tb;
       gin_withdraw = 1'b1;
       pulse_core_reset();
       mark_cut();
+      limit = limit + 32'(accepted);
       #(60 * clk_period);
       cfg_stop = 1'b0;
 
@@ -2385,10 +2391,13 @@ module pcu_tb;
       for (int n = 0; n < 12; n++) begin
         reg_access(1'b0, ADDR_RANGE_CULLS, 32'h0, n == 0, value);
         if (n == 0) begin
-          first = value;
-        end else if (zero_seen ? value != 32'h0 : value != first && value != 32'h0) begin
-          fail($sformatf("point %0d: RANGE_CULLS reads %0d after a core reset with cfg_clk stopped, expected %0d until 0 arrives",
-                         point, value, first));
+          last = value;
+        end else if (zero_seen ? value != 32'h0 : value != 32'h0 && (value < last || value > limit)) begin
+          fail($sformatf("point %0d: RANGE_CULLS reads %0d after a core reset with cfg_clk stopped, expected %0d to %0d until 0 arrives",
+                         point, value, last, limit));
+        end
+        if (!zero_seen && value != 32'h0) begin
+          last = value;
         end
         zero_seen = zero_seen || value == 32'h0;
       end
