@@ -54,6 +54,10 @@ tile_mutants_pid=$!
 
 step model_check make model-check
 
+# Own bench builds at TILE_ROWS = 3 and 4, with the checks inside the design
+step bench_own make bench-own
+grep -h "^FAIL  " "$out/bench_own.log" || true
+
 # ----------------------------------------------------------------------------
 # Flow of the tile through placement, then the top's synthesis
 # ----------------------------------------------------------------------------
