@@ -67,6 +67,11 @@ step tile_place make tile-place
 step tile_views make tile-views TILE_VIEW_SOURCE=4_cts
 step top_synth make top-synth
 
+# Every register of both levels has a clock in both modes under the
+# constraints as written (OpenSTA, synthesized netlists)
+step clocked_registers make clocked-registers CLOCKED_DIR="$PWD/$out/clocked" \
+    CLOCKED_TILE_NETLIST="$TILE_RESULTS/1_2_yosys.v" CLOCKED_TOP_NETLIST="$TOP_RESULTS/1_2_yosys.v"
+
 # ----------------------------------------------------------------------------
 # Early sign-off on each level, floorplan and scan targets
 # ----------------------------------------------------------------------------
