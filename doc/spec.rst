@@ -1274,4 +1274,20 @@ coverage are 99.9% and 99.7% at the top and 100% at the tile, and the top's
 mutants pass their bar. The open items of the physical design (the top's
 clock tree, the tile's mutant survivors) call for layout and tests, not RTL.
 A later RTL change needs a reason from a report, a review or a failing test,
-and is recorded with it.
+and is recorded with it. The changes since the freeze are listed in the
+following table, each with the testbench run that failed before it.
+
+==============================================  ==============================  ========
+Change                                          Failing run                     Sections
+==============================================  ==============================  ========
+START loads X with the reset constants          ``test=reset_cfg``: ``clk``     9.3
+(``pcu_cfg_send``)                              stopped across a register-port
+                                                reset, a write before it
+                                                restarts
+Tile queue of 12 keys, full at 10, from 8 and   ``test=workload``: a stream     6.4, 8
+6 (``pcu_tile_queue``)                          within the bound took a
+                                                Gaussian 12 cycles late
+Drain of the status crossing after a core       ``test=crossing`` (own runs):   9.2, 9.4
+reset, and the request synchronizer's first     S changed while the
+flop cleared by ``rst_n``                       ``cfg_clk`` side could copy it
+==============================================  ==============================  ========
