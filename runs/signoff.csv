@@ -2,18 +2,18 @@ name,figure,value
 pcu_tile,bench_gaussian_interval_cycles,10
 pcu_tile,bench_workload_end_ns,4517.5
 pcu_tile,bench_workload_start_ns,348.7
-pcu_tile,cell_area_um2,4343.02
-pcu_tile,core_area_um2,6692.8
-pcu_tile,die_area_um2,6737.13
+pcu_tile,cell_area_um2,4498.21
+pcu_tile,core_area_um2,7050.89
+pcu_tile,die_area_um2,7096.38
 pcu_tile,excepted_endpoints,0
-pcu_tile,exceptions,2
-pcu_tile,hold_slack_ns,0.005505
+pcu_tile,exceptions,3
+pcu_tile,hold_slack_ns,0.005397
 pcu_tile,period_ns,1
-pcu_tile,power_mw,12.7328
-pcu_tile,setup_slack_ns,0.010114
-pcu_tile,synth_cells,28166
-pcu_tile,timed_endpoints,13194
-pcu_tile,wire_length_um,119629
+pcu_tile,power_mw,12.5309
+pcu_tile,setup_slack_ns,0.010174
+pcu_tile,synth_cells,29025
+pcu_tile,timed_endpoints,14234
+pcu_tile,wire_length_um,122257
 pcu_top,bench_gaussian_interval_cycles,10
 pcu_top,bench_workload_end_ns,4517.5
 pcu_top,bench_workload_start_ns,348.7
