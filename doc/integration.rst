@@ -162,9 +162,8 @@ only, so no lockup latches are needed at the block's boundary. In ``shift``
 both clocks run at 100 MHz and ``scan_en`` is 1, and in ``func`` ``scan_en``
 must be held at 0. The two color stages are scan flops of the ``clk`` chains,
 so ``color_out_*`` shows shift data while ``scan_en`` is 1. The chain lengths
-are reported by the scan insertion. They are estimated at about 3,800 flops
-for chains 0 to 11, of which 3,257 are in the tile (first placement run of
-the tile), and about 500 for chains 12 to 15.
+are reported by the scan insertion. Chains 0 to 11 hold about 4,000 flops, of
+which 3,515 are in the tile, chains 12 to 15 about 500 and chain 16 455.
 
 7. Neighbours
 =============

@@ -949,7 +949,8 @@ runs through the top's own ``clk`` flops of share k and then tile k. Chains 12
 to 15 hold only the top's ``clk`` flops of their shares, and chain 16 holds
 the ``cfg_clk`` flops. The shares are equal. Every chain holds flops of one
 clock only, so no lockup latches are needed. The chains are inserted by the
-flow, and the RTL ties the top's ``scan_out[k]`` to tile k's ``scan_out`` for
+flow, the top's in location order after its global placement so that the
+chain nets move no flop, and the RTL ties the top's ``scan_out[k]`` to tile k's ``scan_out`` for
 k = 0 to 11 and every other ``scan_out`` bit to 0. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. In
 ``func`` ``scan_en`` is held at 0.
 

@@ -91,6 +91,7 @@ export IO_PLACER_V           = M5 M7
 # Placement
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PCU_ROOT)/flow/pcu_top/place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PCU_ROOT)/flow/pcu_top/chains.tcl
 export PRE_IO_PLACEMENT_TCL          = $(PCU_ROOT)/flow/pcu_top/pins.tcl
 # The top's cells cover about an eighth of the area outside the tiles. A
 # high target density keeps each unit compact next to its pins instead of
