@@ -63,6 +63,17 @@ E11  pcu_top   E10, fresh SDC, detours     6_eco      -19.0 (c)    -1,374.8  -2.
 E11  pcu_top   detailed route of E11       6_final    -61.9        -205.3    0 viol.  -   0    7 DR iterations, 2 h 25 min
 E11  pcu_top   Vt stage on routed E11      6_final    +4.2         0         0 viol.  -   0    10 cells to a faster Vt
 S11  pcu_top   full run on E11             signoff    +4.2         -         +7.7     -   (b)  SIGNOFF PASS
+T4   pcu_tile  12-key queue, 84.24 um      6_final    +11.7        0         +5.4     0   0    32,738 / 4,498 um2
+T4   pcu_tile  same, ECO round             6_final    +11.7        0         +5.4     0   0    no cell changed, 1 net
+S12  pcu_tile  full run on T4              signoff    +10.2        -         +5.4     -   0    record failed (T3's figures)
+S13  pcu_tile  S12 with --record           signoff    +10.2        -         +5.4     -   0    SIGNOFF PASS
+P6   pcu_top   12-key tile, CTS views      3_place    -76.1        -1,170.9  -2.5     -   -    49,968 / 6,936 um2
+C6   pcu_top   clock tree on P6            4_cts      -93.7        -219.7    +5.3     -   -    64,733, 12,765 hold buffers
+C6   pcu_top   again, routed tile views    4_cts      -56.3 (e)    -         -        -   -    843 hold buffers
+R11  pcu_top   global route of C6          5_1_grt    -67.4 (grt)  -         -1.8     0   -    3,512 hold delay buffers
+P7   pcu_top   chains after placement      3_place    -78.1        -3,631.7  -4.9     -   -    48,756 / 6,813 um2
+C7   pcu_top   clock tree on P7            4_cts      -8.8         -8.8      +6.0     -   -    62,744, no gate copies
+R12  pcu_top   global route of C7          5_1_grt    -35.2 (grt)  -         +1.4     0   -    2,304 hold delay buffers
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by
@@ -75,7 +86,10 @@ case analysis. The worst functional path is -0.2 ps.
 (d) Through a scratch copy of the top's configuration that pointed at G1,
 without ``--record``.
 
+(e) The repair's last line in the stage's log; no report was run on it.
+
 Records: ``tile-placement.rst``, ``top-placement.rst``, ``sizing.rst``,
 ``projection-timing.rst``, ``tile-route.rst``, ``tile-signoff.rst``,
-``top-clock.rst``, ``top-route.rst``, ``top-signoff.rst``, ``top-eco.rst``.
+``top-clock.rst``, ``top-route.rst``, ``top-signoff.rst``, ``top-eco.rst``,
+``mended-rtl.rst``.
 

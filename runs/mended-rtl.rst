@@ -1,0 +1,219 @@
+==========================================
+Layout of the mended RTL, T4, S12 to R12
+==========================================
+
+Three RTL changes followed failing testbench runs after the freeze
+(specification, section 15): the reset-value transfer loads the reset
+constants, the tile queue holds 12 keys and flags full at 10, and the
+status crossing drains its request after a core reset, with the first
+request synchronizer flop cleared by ``rst_n``. The tile and the top are
+therefore laid out again from an empty build folder, with the flow of this
+commit. The top's earlier results (ECO round E11, sign-off run S11) are of
+the RTL before these changes.
+
+Tile, T4
+========
+
+The deeper queue adds 258 flops and four clock gates to the tile. The
+floorplan script sized the outline one step larger::
+
+  [INFO FLW-0903] Cell area 4095.9 um2, tile 84.24 um square, 58.1% utilization.
+
+The 82.08 um tile of T3 had 3,952.9 um^2. The tile routed in 10 detailed
+routing iterations (25 minutes on 8 threads, 11.4 GB) to no violations.
+
+The ECO round stopped twice before it ran. ``eco.tcl`` reported the port
+reference of ``cfg_clk``, which the tile does not have::
+
+  [ERROR STA-0138] clock arg 'cfg_clk' clock not found.
+
+It now reports every clock of the constraints. The design repair then
+stopped on the one net that the slew pass had taken off::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place1252/Y'
+  and net 'net1250' at grid (61275, 47025): found route to 1 pins, expected 4
+
+The round now goes on without the design repair when it stops
+(FLW-0916). The routed tile already met timing at both corners, so the
+round changed no cell and routed the one net again::
+
+  before  slow  setup WNS    11.7 ps  TNS       0.0 ps  hold WNS    21.7 ps
+  before  fast  setup WNS   103.2 ps  TNS       0.0 ps  hold WNS     5.4 ps
+  [INFO FLW-0930] First pass: ECO changed 0 cells and unrouted 1 nets.
+
+A clean ``make tile-views`` asked the flow for the file
+``6_final.odb``, which has no rule there, and stopped. The view source is
+now built by its stage target.
+
+.. image:: pcu_tile_t4.png
+
+Tile sign-off, S12 and S13
+==========================
+
+S12, the full run on T4, passed 26 groups and failed only ``record``,
+whose figures were those of T3 (14,234 timed endpoints against 13,194).
+S13 is the same run with ``--record``::
+
+  SIGNOFF PASS pcu_tile: 26 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, goals, faults, record
+
+The following table compares the recorded figures. The third exception is
+the shift constraints' case analysis on the clock gates' SE pins.
+
+==================  ==============  ==============
+Figure              T3 (S3)         T4 (S13)
+==================  ==============  ==============
+Setup, SS           +10.1 ps        +10.2 ps
+Hold, FF            +5.5 ps         +5.4 ps
+Synthesized cells   28,166          29,025
+Die                 82.08 um        84.24 um
+Cell area           4,343 um^2      4,498 um^2
+Timed endpoints     13,194          14,234
+Exceptions          2               3
+==================  ==============  ==============
+
+Top, P6 and C6
+==============
+
+The top was synthesized and placed first with the views of the tile's
+clock-tree stage, then again from synthesis once the routed tile's views
+were written (the flow rebuilds a stage whose inputs are newer). The die is
+432.86 x 300.24 um with the larger tile::
+
+  [INFO FLW-0905] Array of 4 x 3 tiles at 95.90 x 95.04 um, die 432.86 x 300.24 um.
+
+The bump sites were written again for it (``make top-bumps``). The first
+placement (tile views of the clock-tree stage) read -76.1 ps at SS, on the
+projection unit's beat counter before the flow's repair::
+
+  cells 49968  area 6935.5 um2  core 129729.3 um2  utilization 5.3%
+  slow  setup WNS    -76.1 ps  TNS    -1170.9 ps   hold WNS     5.7 ps
+  fast  setup WNS    257.2 ps  TNS        0.0 ps   hold WNS    -2.5 ps
+
+In the first clock-tree stage the hold repair reached its buffer budget
+and ended the stage::
+
+  [INFO RSZ-0032] Inserted 12765 hold buffers.
+  [ERROR RSZ-0060] Max buffer count reached.
+
+``cts.tcl`` now lets the stage go on (FLW-0917), since the hold chains at
+global routing take what is left; the report of that tree read hold
++5.3 ps at FF. The tile pins arrive later than on C5, with the H-tree
+spanning the larger array::
+
+  [INFO FLW-0944] Clock arrival tile pins   12 pins  min 295.1  mean 319.7  max 332.1 ps
+  [INFO FLW-0944] Clock arrival top registers 8090 pins  min 540.9  mean 556.7  max 578.9 ps
+
+C5 had 284.1 to 297.1 ps at the tile pins. The worst setup path after the
+tree (first tree, -93.7 ps at SS) runs from ``u_project.beat[0]`` in the
+west strip to the enable of ``clone_1_u_project.u_phase60.u_gate.u_icg``,
+one of the six clock-gate copies that the tree builder hangs on chains of
+their own from the root. Its clock arrives at 492.3 ps against the beat
+register's 596.9 ps, and the enable crosses the die through three long
+repeater stages (156 ps, 157 ps and 174 ps)::
+
+  596.9  u_project.beat[0]$_SDFFE_PN0P_/CLK
+  856.7  place20189/Y (BUFx16f_ASAP7_75t_SL)
+  1013.9 place20187/Y (BUFx12f_ASAP7_75t_SL)
+  1479.9 rebuffer21791/Y (BUFx12f_ASAP7_75t_SL)
+  1508.7 clone_1_u_project.u_phase60.u_gate.u_icg/ENA   slack -93.7
+
+Top, R11
+========
+
+R11 routed C6 globally with no overflow (1,033,517 um). The setup repair
+ended at -125.0 ps on the same clock-gate copy, and the second clock
+balance and the hold chains (3,512 delay buffers on 2,384 endpoints) left::
+
+  worst slack min -1.77
+  worst slack max -67.40
+
+On the router's estimate the tile pins now spread over 54 ps and arrive up
+to 370.9 ps, so the tiles' latest registers would lie near 636 ps against
+the clock-level limit of 595 ps::
+
+  [INFO FLW-0944] Clock arrival tile pins     12 pins  min 316.5  mean 353.7  max 370.9 ps (global-route estimate)
+  [INFO FLW-0944] Clock arrival top, after  8115 pins  min 556.3  mean 589.0  max 651.3 ps (global-route estimate)
+
+R9 had 312.9 to 342.7 ps at the tile pins. The E11 round's SLVT H-tree
+buffers (``PCU_ECO_CLOCK_VT``) are not applied before the ECO.
+
+Chains after global placement, P7 to R12
+========================================
+
+The copies come from the scan chains. The chains were stitched after the
+first placement, before the main global placement, and each chain's
+shares of flops in the west and east strips joined there: the two flops of
+each such link were drawn towards each other, about 30 of the projection
+unit's and the queue's flops ended in the east strip, ``u_project.beat[0]``
+among them (x = 419 um), and the tree builder copied the clock gates of
+the registers there. ``u_queue.entry[157]`` drove the scan input of
+``u_crossbar.g_port[1].u_buffer.key_data[4]``, and ``u_project.beat[0]``
+that of ``u_crossbar.g_port[2].u_buffer.g_store[1].stored[4]``.
+
+The chains are now stitched after the main global placement
+(``flow/pcu_top/chains.tcl``, the flow's POST_GLOBAL_PLACE hook), so that
+they move no flop. Run in a flow variant from the same floorplan, the clock
+tree stage made no copy and its repair met setup::
+
+  [INFO FLW-0950] 0 copies of clock gates moved to chains of their own from the root.
+      final | ... |    0.132 | ... | u_crossbar.u_mask_fifo.candidate\[27\]$_SDFF_PN0_/D
+  [INFO RSZ-0032] Inserted 7168 hold buffers.
+
+The following table compares the two placements' stages (flow reports,
+SS setup and FF hold).
+
+=====================  =========================  ========================
+Stage                  Chains before (P6 to R11)  Chains after (P7 to R12)
+=====================  =========================  ========================
+3_place setup          -76.1 ps (beat counter)    -78.1 ps (mask FIFO)
+Clock-gate copies      6                          0
+4_cts setup, hold      -93.7 ps, +5.3 ps          -8.8 ps, +6.0 ps
+Hold buffers at CTS    12,765 (budget reached)    7,168
+5_1_grt setup, hold    -67.4 ps, -1.8 ps          -35.2 ps, +1.4 ps
+Hold delay buffers     3,512 on 2,384 pins        2,304 on 1,605 pins
+Top cells after CTS    64,733                     62,744
+=====================  =========================  ========================
+
+R12 left -31.2 ps after its setup repair on ``scan_out[3]``. Its global
+routing has no overflow and uses 17.2% of the resources (R11: 18.5%).
+
+The clock tree is the next problem. On the router's estimate the tile pins
+of R12 arrive at 316.2 to 412.0 ps (mean 357.3)::
+
+  [INFO FLW-0944] Clock arrival tile pins   12 pins  min 316.2  mean 357.3  max 412.0 ps (global-route estimate)
+  [INFO FLW-0944] Clock arrival top, after  8115 pins  min 580.8  mean 600.9  max 643.8 ps (global-route estimate)
+
+With the tile's own tree of about 265 ps to its latest register, that is
+far over the clock-level insertion limit of 595 ps. The route guides show
+the cause: ``pcu_clk_level1_15_n``, the east level-1 net that also feeds
+the east taps' root, is guided over 254 um for a box of 19 x 139 um, on M1
+to M7 (R11: 127 um, on a box of 7 x 96 um), and R11's
+``pcu_clk_level2_19_n`` over 199 um for 96 um. The H-tree's nets have no
+layer range of their own and run round the tiles (M1 to M5) on the lower
+layers. The next step is to keep the H-tree on M6 and M7 over the tiles
+and to take the H-tree and trunk buffers to SLVT in the clock tree stage,
+as round E11 did on the routed database, before detailed routing.
+
+P7 to R12 ran in the flow variant ``chains`` of the same floorplan, whose
+results were then copied over those of P6 to R11.
+
+The floorplan check (``make top-check``) on P7 passes every target but
+one::
+
+  FAIL  83 logic cells in the channels or bands
+  pass  17 scan chains (target 17)
+  pass  0 of 8570 scan flops on no chain
+  CHECK FAIL pcu_top 3_place: 1 misses
+
+The 83 cells are the tie cells of the tiles' position pins (72), seven of
+the per-tile reset registers and four gates of the stall register's OR tree
+beyond 10 um of it. P6 had 86.
+
+Not run
+=======
+
+The top's detailed routing, ECO rounds, sign-off and the own flat-timing,
+clock-level, scan-shift and four-state checks have not been run on the
+mended RTL. The own shift constraints were checked on the synthesized
+netlists only (``make clocked-registers``).
