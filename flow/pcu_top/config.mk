@@ -117,6 +117,9 @@ export POST_CTS_TCL           = $(PCU_ROOT)/flow/pcu_top/cts.tcl
 # Hold misses at global routing get delay buffers in front of their own pins
 # (grt.tcl), since the flow's hold repair did not converge there
 export PRE_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/pcu_top/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PCU_ROOT)/flow/pcu_top/grt_post.tcl
+# The H-tree's nets on M6 and M7, over the tiles (htree_layers.tcl)
+export PCU_HTREE_LAYERS    ?= M6-M7
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------

@@ -232,7 +232,12 @@ proc pcu_pins::repair_setup { } {
   report_worst_slack -min
 }
 
+# The H-tree stays on the upper layers in this global routing too
+# (htree_layers.tcl)
+source $::env(PCU_ROOT)/flow/pcu_top/htree_layers.tcl
 set moved [pcu_pins::clear_straps]
+pcu_htree_layers_begin
 pcu_pins::route
 pcu_pins::check_guides $moved
 pcu_pins::repair_setup
+pcu_htree_layers_end

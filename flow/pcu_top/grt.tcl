@@ -38,3 +38,8 @@ proc ::repair_timing_helper {args} {
     report_worst_slack -min
     report_worst_slack -max
 }
+
+# H-tree on the upper layers while the router runs (CLOCK again in
+# grt_post.tcl)
+source $::env(PCU_ROOT)/flow/pcu_top/htree_layers.tcl
+pcu_htree_layers_begin
