@@ -1,5 +1,5 @@
 ==========================================
-Layout of the mended RTL, T4, S12 to R12
+Layout of the mended RTL, T4, S12 to R13
 ==========================================
 
 Three RTL changes followed failing testbench runs after the freeze
@@ -176,7 +176,7 @@ Top cells after CTS    64,733                     62,744
 =====================  =========================  ========================
 
 R12 left -31.2 ps after its setup repair on ``scan_out[3]``. Its global
-routing has no overflow and uses 17.2% of the resources (R11: 18.5%).
+routing has no overflow and uses 17.2% of the resources (R11: 18.5%), with 966,488 um of wire.
 
 The clock tree is the next problem. On the router's estimate the tile pins
 of R12 arrive at 316.2 to 412.0 ps (mean 357.3)::
@@ -198,6 +198,39 @@ as round E11 did on the routed database, before detailed routing.
 P7 to R12 ran in the flow variant ``chains`` of the same floorplan, whose
 results were then copied over those of P6 to R11.
 
+H-tree on M6 and M7, R13
+========================
+
+R13 routes C7 globally again with the H-tree's nets on M6 and M7
+(``flow/pcu_top/htree_layers.tcl``, in the global-routing stage and in the
+global routing before detailed routing). The router gives its clock layer
+range to nets of the CLOCK type, so while it runs the taps' and leaves'
+nets are typed SIGNAL, and the clock range is M6 to M7::
+
+  [INFO FLW-0918] 18 H-tree nets routed on M6-M7; 1442 other clock nets routed as signals.
+  [INFO FLW-0944] Clock arrival tile pins     12 pins  min 290.3  mean 315.9  max 329.3 ps (global-route estimate)
+  [INFO FLW-0944] Clock arrival top, after  8115 pins  min 539.6  mean 559.5  max 585.3 ps (global-route estimate)
+  worst slack min 8.64
+  worst slack max -21.85
+
+The east level-1 net is now guided over 115.7 um (R12: 254.2 um). The
+following table compares the two global routings.
+
+======================  ==================  ==================
+Figure                  R12                 R13
+======================  ==================  ==================
+Tile pins (estimate)    316.2 to 412.0 ps   290.3 to 329.3 ps
+Top registers           580.8 to 643.8 ps   539.6 to 585.3 ps
+Setup, SS               -35.2 ps            -21.9 ps
+Hold, FF                +1.4 ps             +8.6 ps
+Hold delay buffers      2,304               1,813
+Wire length             966,488 um          974,674 um
+======================  ==================  ==================
+
+With the tile's own tree of about 265 ps, the tiles' latest registers come
+to about 594 ps against the limit of 595 ps, before the H-tree's buffers
+go to SLVT in the ECO round.
+
 The floorplan check (``make top-check``) on P7 passes every target but
 one::
 
@@ -209,6 +242,15 @@ one::
 The 83 cells are the tie cells of the tiles' position pins (72), seven of
 the per-tile reset registers and four gates of the stall register's OR tree
 beyond 10 um of it. P6 had 86.
+
+The early sign-off run on P7 (``signoff run signoff/pcu_top.toml --early``
+on its ``3_place.odb``) passes its groups::
+
+  PASS  placement    2 of 2 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  sdc          21 of 21 items passed
+  SIGNOFF PARTIAL pcu_top (not signed off): 5 passed
 
 Not run
 =======

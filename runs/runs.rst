@@ -74,6 +74,7 @@ R11  pcu_top   global route of C6          5_1_grt    -67.4 (grt)  -         -1.
 P7   pcu_top   chains after placement      3_place    -78.1        -3,631.7  -4.9     -   -    48,756 / 6,813 um2
 C7   pcu_top   clock tree on P7            4_cts      -8.8         -8.8      +6.0     -   -    62,744, no gate copies
 R12  pcu_top   global route of C7          5_1_grt    -35.2 (grt)  -         +1.4     0   -    2,304 hold delay buffers
+R13  pcu_top   C7, H-tree on M6 and M7     5_1_grt    -21.9 (grt)  -         +8.6     0   -    1,813 hold delay buffers
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by

@@ -21,7 +21,7 @@ section 15): the reset-value transfer of the register port, a tile queue of
 levels are therefore being laid out again from an empty build. The culling
 tile, now 84.24 um square, is routed and gives SIGNOFF PASS on its own
 (`signoff run signoff/pcu_tile.toml`, run S13). The top is placed, its clock
-tree is built and it is routed globally (runs P7, C7 and R12), but it is not
+tree is built and it is routed globally (runs P7, C7 and R13), but it is not
 yet routed in detail. The block is therefore **not signed off** and **not
 ready for hand-off**: the top's sign-off, flat timing, clock levels, scan
 shift and four-state checks have not been run on the present RTL (record
@@ -41,16 +41,17 @@ scan chains now stitched after its global placement.
 The table below gives each target against the figure measured on the
 present RTL, with the run that produced it (records in `runs/`). The tile's
 figures come from the flow and sign-off configurations of commit `a322cac`;
-the top's placement, clock tree and global routing (P7 to R12) from the
-commit that moved its scan chains after global placement (record "Layout of
-the mended RTL").
+the top's placement and clock tree (P7, C7) from the commit that moved its
+scan chains after global placement, and its global routing (R13) from the
+commit that keeps the H-tree on M6 and M7 (record "Layout of the mended
+RTL").
 Where the present design has no figure yet, the previous RTL's figure is
 given in brackets with its run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top not routed (-35.2 ps at global routing; [+4.2 ps, S11]) | S13, R12 |
-| Hold at FF | WNS >= 0 | tile +5.4 ps; top not routed (+1.4 ps at global routing; [+7.7 ps, S11]) | S13, R12 |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top not routed (-21.9 ps at global routing; [+4.2 ps, S11]) | S13, R13 |
+| Hold at FF | WNS >= 0 | tile +5.4 ps; top not routed (+8.6 ps at global routing; [+7.7 ps, S11]) | S13, R13 |
 | Slew, capacitance | Liberty's limits | tile met at every corner; top not routed | S13 |
 | Clock pins, port skew | the sign-off command's clock checks | tile met (clock-pin slew 46.0 ps at TT, port registers within 19.9 ps of the mean); top not routed ([48.6 ps, 43.7 ps, S11]) | S13 |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles in the workload run, and exactly 10 cycles between Gaussians on the two streams of the bound that stalled the 8-key queue (TILE_ROWS = 3 and 4) | `--only bench`, `make bench-own` |
@@ -60,7 +61,7 @@ given in brackets with its run.
 | Cells, all levels | about 400,000 | not routed: tile 32,738 routed, top 62,744 after its clock tree, about 455,600 in all | T4, C7 |
 | Top cells | specification figure 36,000 | 48,756 placed, 62,744 after the clock tree (hold buffers) | P7, C7 |
 | SLVT share | at most 35% per level | tile 0.7%, top 0.3% after the clock tree | T4, C7 |
-| Skew, insertion (flat) | 100 ps, 595 ps | not measured on the present RTL; the tile pins arrive up to 412.0 ps on the global route's estimate, about 677 ps at the tiles' latest registers with their own tree of about 265 ps ([81.4 ps, 588.7 ps at SS, E11]) | R12 |
+| Skew, insertion (flat) | 100 ps, 595 ps | not measured on the present RTL; on the global route's estimate the tile pins arrive at 290.3 to 329.3 ps, about 594 ps at the tiles' latest registers with their own tree of about 265 ps, and the top's registers at 539.6 to 585.3 ps ([81.4 ps, 588.7 ps at SS, E11]) | R13 |
 | Flat timing | met at every corner | not measured on the present RTL ([func SS setup -53.4 ps, E11]) | - |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top not routed ([1.65%, S11]) | S13 |
 | DRC, LVS | clean | tile clean; top not routed | S13 |
@@ -125,16 +126,15 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 
 - The top is not yet routed in detail on the present RTL, so its sign-off
   and the own flat-timing, clock-level, scan-shift and four-state checks
-  have not been run on it. Its global routing (R12) has no overflow and
-  reads -35.2 ps of setup at SS and +1.4 ps of hold at FF on the router's
+  have not been run on it. Its global routing (R13) has no overflow and
+  reads -21.9 ps of setup at SS and +8.6 ps of hold at FF on the router's
   estimate (record "Layout of the mended RTL").
-- The H-tree is late on the present die: on the global route's estimate
-  the tile pins arrive at 316 to 412 ps, because the H-tree's nets have no
-  layer range of their own and their routes run round the tiles on the
-  lower layers (the east level-1 net is guided over 254 um for a box of
-  19 x 139 um). The next step is to keep the H-tree on M6 and M7 and to
-  take its buffers to SLVT in the clock tree stage, before detailed
-  routing.
+- The H-tree's nets used to take the clock nets' layer range and ran round
+  the tiles on the lower layers: on R12 the tile pins arrived at 316 to
+  412 ps on the router's estimate. They are now routed on M6 and M7 (R13:
+  290 to 329 ps), which leaves the tiles' latest registers at about 594 ps
+  against the clock-level limit of 595 ps before the ECO round's SLVT
+  H-tree buffers.
 - The scan chains of the top used to be stitched before its main global
   placement, and each chain's jump between the west and east strips drew
   about 30 of the projection unit's and the queue's flops across the die,
