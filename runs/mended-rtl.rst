@@ -198,6 +198,8 @@ as round E11 did on the routed database, before detailed routing.
 P7 to R12 ran in the flow variant ``chains`` of the same floorplan, whose
 results were then copied over those of P6 to R11.
 
+.. image:: pcu_top_c7.png
+
 H-tree on M6 and M7, R13
 ========================
 
@@ -230,6 +232,50 @@ Wire length             966,488 um          974,674 um
 With the tile's own tree of about 265 ps, the tiles' latest registers come
 to about 594 ps against the limit of 595 ps, before the H-tree's buffers
 go to SLVT in the ECO round.
+
+Detailed routing of R13
+=======================
+
+Before detailed routing, 26 signal pins moved clear of the supply straps,
+the design was routed globally again (the H-tree again on M6 and M7) and
+setup was repaired on it (``drt_pre.tcl``)::
+
+  PCU-PIN: 26 pins moved clear of the supply straps
+  PCU-DRT: before repair
+  worst slack max -224.47
+  PCU-DRT: after repair
+  worst slack max -9.38
+  worst slack min -4.95
+
+Detailed routing (14 threads) reached no violations in 9 iterations
+(22,895, 5,409, 4,760, 334, 39, 11, 11, 1, 0) in 1 h 16 min, at a peak of
+29.1 GB, with 891,644 um of wire. R10 took 2 h 36 min.
+
+The flow's final report on the extracted layout, before any ECO round,
+reads::
+
+  tns max -90.84
+  wns max -24.70
+  max slew violation count 198
+  max cap violation count 0
+  setup violation count 8
+  hold violation count 50
+
+The project's report (``make top-report REPORT_STAGE=6_final``), which reads
+the constraints afresh on the extraction, agrees on setup and reads hold
+worse than the final report, which times the ports from the reference
+register of the constraints it wrote at the start of the stage::
+
+  cells 65123  area 8538.3 um2  core 129729.3 um2  utilization 6.6%
+  threshold mix  LVT 28.9%  RVT 70.5%  SLVT 0.6%
+  slow  setup WNS    -24.7 ps  TNS      -90.8 ps   hold WNS     3.0 ps
+  fast  setup WNS    136.7 ps  TNS        0.0 ps   hold WNS   -34.1 ps  TNS  -3815.9 ps
+
+The worst setup path is a broadcast bit (``u_sequencer.bc_data[8]``) into
+``g_tile[11]``, the final report's worst hold path ``key_ready[3]`` into
+port 3's buffer (-9.96 ps at FF), and the worst slew pins (up to 725 ps) sit on nets that
+run round the tiles, as the ECO rounds of the previous RTL found. The
+routed database is the start of the next ECO round.
 
 The floorplan check (``make top-check``) on P7 passes every target but
 one::

@@ -75,6 +75,8 @@ P7   pcu_top   chains after placement      3_place    -78.1        -3,631.7  -4.
 C7   pcu_top   clock tree on P7            4_cts      -8.8         -8.8      +6.0     -   -    62,744, no gate copies
 R12  pcu_top   global route of C7          5_1_grt    -35.2 (grt)  -         +1.4     0   -    2,304 hold delay buffers
 R13  pcu_top   C7, H-tree on M6 and M7     5_1_grt    -21.9 (grt)  -         +8.6     0   -    1,813 hold delay buffers
+R13  pcu_top   detailed route of R13       5_2_route  -9.4 (grt)   -         -5.0     0   0    9 iterations, 1 h 16 min
+R13  pcu_top   same, final report          6_final    -24.7        -90.8     -34.1    0   0    before any ECO, 198 slew pins
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by

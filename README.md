@@ -13,7 +13,7 @@ the SS corner (0.63 V, 100 C).
 
 ![Culling tile routed (run T4): 84.24 um square, M5 straps](runs/pcu_tile_t4.png)
 
-![Top level after its clock tree (run C7): 4 x 3 tiles, west and east strips](runs/pcu_top_c7.png)
+![Top level routed (run R13, before its ECO round): 4 x 3 tiles, west and east strips, M8 and M9 straps](runs/pcu_top_r13.png)
 
 The RTL changed after its freeze for three failing tests (specification,
 section 15): the reset-value transfer of the register port, a tile queue of
@@ -21,11 +21,13 @@ section 15): the reset-value transfer of the register port, a tile queue of
 levels are therefore being laid out again from an empty build. The culling
 tile, now 84.24 um square, is routed and gives SIGNOFF PASS on its own
 (`signoff run signoff/pcu_tile.toml`, run S13). The top is placed, its clock
-tree is built and it is routed globally (runs P7, C7 and R13), but it is not
-yet routed in detail. The block is therefore **not signed off** and **not
-ready for hand-off**: the top's sign-off, flat timing, clock levels, scan
-shift and four-state checks have not been run on the present RTL (record
-"Layout of the mended RTL").
+tree is built and it is routed to GDS with no routing violations (runs P7,
+C7 and R13), but no ECO round has run on it: on its extraction it reads
+-24.7 ps of setup at SS, -34.1 ps of hold at FF and 198 pins over the slew
+limit. The block is therefore **not signed off** and **not ready for
+hand-off**: the top's sign-off, flat timing, clock levels, scan shift and
+four-state checks have not been run on the present RTL (record "Layout of
+the mended RTL").
 
 The previous RTL (commit `794975f`) was routed through ECO round E11 and
 gave SIGNOFF PASS for the top in run S11, with its own flat timing missing
@@ -43,28 +45,28 @@ present RTL, with the run that produced it (records in `runs/`). The tile's
 figures come from the flow and sign-off configurations of commit `a322cac`;
 the top's placement and clock tree (P7, C7) from the commit that moved its
 scan chains after global placement, and its global routing (R13) from the
-commit that keeps the H-tree on M6 and M7 (record "Layout of the mended
-RTL").
+commit that keeps the H-tree on M6 and M7, as is its detailed routing and
+final report (record "Layout of the mended RTL").
 Where the present design has no figure yet, the previous RTL's figure is
 given in brackets with its run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top not routed (-21.9 ps at global routing; [+4.2 ps, S11]) | S13, R13 |
-| Hold at FF | WNS >= 0 | tile +5.4 ps; top not routed (+8.6 ps at global routing; [+7.7 ps, S11]) | S13, R13 |
-| Slew, capacitance | Liberty's limits | tile met at every corner; top not routed | S13 |
-| Clock pins, port skew | the sign-off command's clock checks | tile met (clock-pin slew 46.0 ps at TT, port registers within 19.9 ps of the mean); top not routed ([48.6 ps, 43.7 ps, S11]) | S13 |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top routed before any ECO round: -24.7 ps (TNS -90.8 ps, 8 endpoints, `make top-report` on the extraction) ([+4.2 ps, S11]) | S13, R13 |
+| Hold at FF | WNS >= 0 | tile +5.4 ps; top routed before any ECO round: -34.1 ps (TNS -3,815.9 ps) ([+7.7 ps, S11]) | S13, R13 |
+| Slew, capacitance | Liberty's limits | tile met at every corner; top before any ECO round: 198 pins over the slew limit, capacitance met | S13, R13 |
+| Clock pins, port skew | the sign-off command's clock checks | tile met (clock-pin slew 46.0 ps at TT, port registers within 19.9 ps of the mean); top not measured ([48.6 ps, 43.7 ps, S11]) | S13 |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles in the workload run, and exactly 10 cycles between Gaussians on the two streams of the bound that stalled the 8-key queue (TILE_ROWS = 3 and 4) | `--only bench`, `make bench-own` |
 | Bench | every run passes | 12 of 12 sign-off runs; own runs at TILE_ROWS = 3 (13) and 4 (12) pass | `--only bench`, S13, `make bench-own` |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% and 99.7% | S13, `make ci` |
 | Mutants | 26 of 30, 14 of 20 control | tile 29 and 20; top 29 and 20 | S13, `make ci` |
-| Cells, all levels | about 400,000 | not routed: tile 32,738 routed, top 62,744 after its clock tree, about 455,600 in all | T4, C7 |
-| Top cells | specification figure 36,000 | 48,756 placed, 62,744 after the clock tree (hold buffers) | P7, C7 |
-| SLVT share | at most 35% per level | tile 0.7%, top 0.3% after the clock tree | T4, C7 |
+| Cells, all levels | about 400,000 | 457,979 routed before the top's ECO (12 x 32,738 + 65,123, without fill and tap cells) | T4, R13 |
+| Top cells | specification figure 36,000 | 48,756 placed, 62,744 after the clock tree, 65,123 routed (hold buffers and repair) | P7, C7, R13 |
+| SLVT share | at most 35% per level | tile 0.7%, top 0.6% routed | T4, R13 |
 | Skew, insertion (flat) | 100 ps, 595 ps | not measured on the present RTL; on the global route's estimate the tile pins arrive at 290.3 to 329.3 ps, about 594 ps at the tiles' latest registers with their own tree of about 265 ps, and the top's registers at 539.6 to 585.3 ps ([81.4 ps, 588.7 ps at SS, E11]) | R13 |
 | Flat timing | met at every corner | not measured on the present RTL ([func SS setup -53.4 ps, E11]) | - |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top not routed ([1.65%, S11]) | S13 |
-| DRC, LVS | clean | tile clean; top not routed | S13 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top not measured ([1.65%, S11]) | S13 |
+| DRC, LVS | clean | tile clean; top routed with no router violations, not judged by sign-off | S13, R13 |
 | Scan shift | every chain shifts | not run on the present RTL ([every chain, E11]) | - |
 | Four-state reset | control outputs known after reset | not run on the present RTL ([known, E11]) | - |
 | Floorplan, scan targets | the specification's | tile met; top: 83 logic cells in the channels (tie cells of the tiles' position pins, per-tile reset registers, stall OR gates), every other target met, 17 chains | `make tile-check`, `make top-check` on P7 |
@@ -124,11 +126,13 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top is not yet routed in detail on the present RTL, so its sign-off
-  and the own flat-timing, clock-level, scan-shift and four-state checks
-  have not been run on it. Its global routing (R13) has no overflow and
-  reads -21.9 ps of setup at SS and +8.6 ps of hold at FF on the router's
-  estimate (record "Layout of the mended RTL").
+- The top of the present RTL is routed (R13: 9 detailed-routing
+  iterations, 1 h 16 min, no violations) but has had no ECO round, so its
+  sign-off and the own flat-timing, clock-level, scan-shift and four-state
+  checks have not been run on it. On its extraction it reads -24.7 ps of
+  setup at SS (a broadcast bit into `g_tile[11]`), -34.1 ps of hold at FF
+  and 198 pins over the slew limit on nets that run round the tiles (record "Layout of the mended RTL"). The ECO round
+  (`make top-eco`) on this database is the next step.
 - The H-tree's nets used to take the clock nets' layer range and ran round
   the tiles on the lower layers: on R12 the tile pins arrived at 316 to
   412 ps on the router's estimate. They are now routed on M6 and M7 (R13:
