@@ -277,6 +277,8 @@ port 3's buffer (-9.96 ps at FF), and the worst slew pins (up to 725 ps) sit on 
 run round the tiles, as the ECO rounds of the previous RTL found. The
 routed database is the start of the next ECO round.
 
+.. image:: pcu_top_r13.png
+
 The floorplan check (``make top-check``) on P7 passes every target but
 one::
 
