@@ -25,9 +25,11 @@ TOP = "pcu_top"
 TILE_COUNT = 12
 CLOCKS = ("clk", "cfg_clk")
 
-# Flops left off the chains on purpose, as (name pattern, reason). The flow
-# stitches every scan flop at both levels, so there are none.
-UNCHAINED = []
+# Flops left off the chains on purpose, as (name pattern, reason)
+UNCHAINED = [
+    ("u_status_receive.u_req_sync.stage1*",
+     "rst_n clears it asynchronously, and the kit has no scan flop with an asynchronous clear"),
+]
 
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
