@@ -277,6 +277,38 @@ port 3's buffer (-9.96 ps at FF), and the worst slew pins (up to 725 ps) sit on 
 run round the tiles, as the ECO rounds of the previous RTL found. The
 routed database is the start of the next ECO round.
 
+Own checks on R13
+=================
+
+The own clock-level check (``make clock-levels``, both levels' final
+netlists and extraction, every corner and mode) reads the routed tree
+before any ECO round::
+
+  clock_levels func  slow    clk insertion  597.8 skew   90.8  FAIL
+  clock_levels func  fast    clk insertion  395.7 skew   76.1  PASS
+  clock_levels func  typical clk insertion  470.4 skew   75.4  PASS
+
+The latest registers are the crossbar's mask FIFO entries (597.8 ps at SS);
+the tiles' registers lie between 507.0 ps (``g_tile[4]``) and 592.5 ps
+(``g_tile[10]``), the top's between 536.2 and 597.8 ps. Shift mode reads
+the same. The four-state reset run (``make four-state-sim``) passes on both
+levels' final netlists::
+
+  PASS  every control output is known after the resets
+
+The scan shift run (``make scan-shift-sim``) first stopped on the new
+flop, for which its two-state models had no entry::
+
+  FAIL  no model for DFFASRHQNx1_ASAP7_75t_L
+
+With the model, it found that flop on no chain, as specification 9.2 has
+it, and it is now listed with its reason among the flops left off the
+chains. Every chain then shifts: the tile's chain of 3,515 flops and the
+top's 17 chains (4,023 flops through a tile)::
+
+  4343 shift cycles, Verilator build 491 s, simulation 2 s
+  PASS  every chain shifts its pattern after its traced length
+
 .. image:: pcu_top_r13.png
 
 The floorplan check (``make top-check``) on P7 passes every target but

@@ -25,9 +25,9 @@ tree is built and it is routed to GDS with no routing violations (runs P7,
 C7 and R13), but no ECO round has run on it: on its extraction it reads
 -24.7 ps of setup at SS, -34.1 ps of hold at FF and 198 pins over the slew
 limit. The block is therefore **not signed off** and **not ready for
-hand-off**: the top's sign-off, flat timing, clock levels, scan shift and
-four-state checks have not been run on the present RTL (record "Layout of
-the mended RTL").
+hand-off**: the top's sign-off and the own flat timing have not been run
+on the present RTL, and its clock insertion is 2.8 ps over the limit at SS
+(record "Layout of the mended RTL").
 
 The previous RTL (commit `794975f`) was routed through ECO round E11 and
 gave SIGNOFF PASS for the top in run S11, with its own flat timing missing
@@ -63,12 +63,12 @@ given in brackets with its run.
 | Cells, all levels | about 400,000 | 457,979 routed before the top's ECO (12 x 32,738 + 65,123, without fill and tap cells) | T4, R13 |
 | Top cells | specification figure 36,000 | 48,756 placed, 62,744 after the clock tree, 65,123 routed (hold buffers and repair) | P7, C7, R13 |
 | SLVT share | at most 35% per level | tile 0.7%, top 0.6% routed | T4, R13 |
-| Skew, insertion (flat) | 100 ps, 595 ps | not measured on the present RTL; on the global route's estimate the tile pins arrive at 290.3 to 329.3 ps, about 594 ps at the tiles' latest registers with their own tree of about 265 ps, and the top's registers at 539.6 to 585.3 ps ([81.4 ps, 588.7 ps at SS, E11]) | R13 |
+| Skew, insertion (flat) | 100 ps, 595 ps | routed and extracted before any ECO round: skew 90.8 ps SS, 75.4 ps TT, 76.1 ps FF; insertion 597.8 ps SS (over, on the crossbar's mask FIFO registers), 470.4 ps TT, 395.7 ps FF; the same in shift mode ([81.4 ps, 588.7 ps at SS, E11]) | `make clock-levels` on R13 |
 | Flat timing | met at every corner | not measured on the present RTL ([func SS setup -53.4 ps, E11]) | - |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top not measured ([1.65%, S11]) | S13 |
 | DRC, LVS | clean | tile clean; top routed with no router violations, not judged by sign-off | S13, R13 |
-| Scan shift | every chain shifts | not run on the present RTL ([every chain, E11]) | - |
-| Four-state reset | control outputs known after reset | not run on the present RTL ([known, E11]) | - |
+| Scan shift | every chain shifts | tile chain of 3,515 flops and the top's 17 chains (4,023 flops through a tile) shift on the final netlists; the synchronizer flop of specification 9.2 is on no chain | `make scan-shift-sim` on R13 |
+| Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on R13 |
 | Floorplan, scan targets | the specification's | tile met; top: 83 logic cells in the channels (tie cells of the tiles' position pins, per-tile reset registers, stall OR gates), every other target met, 17 chains | `make tile-check`, `make top-check` on P7 |
 | Shift constraints | every register clocked | both levels and flat, both modes, on the synthesized netlists (50,751 registers flat) | `make clocked-registers` |
 
@@ -128,11 +128,13 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 
 - The top of the present RTL is routed (R13: 9 detailed-routing
   iterations, 1 h 16 min, no violations) but has had no ECO round, so its
-  sign-off and the own flat-timing, clock-level, scan-shift and four-state
-  checks have not been run on it. On its extraction it reads -24.7 ps of
-  setup at SS (a broadcast bit into `g_tile[11]`), -34.1 ps of hold at FF
-  and 198 pins over the slew limit on nets that run round the tiles (record "Layout of the mended RTL"). The ECO round
-  (`make top-eco`) on this database is the next step.
+  sign-off and the own flat timing have not been run on it. Its clock
+  levels miss the insertion limit at SS by 2.8 ps, while scan shift and
+  the four-state reset pass. On its extraction it reads -24.7 ps of setup
+  at SS (a broadcast bit into `g_tile[11]`), -34.1 ps of hold at FF and
+  198 pins over the slew limit on nets that run round the tiles (record
+  "Layout of the mended RTL"). The ECO round (`make top-eco`) on this
+  database is the next step.
 - The H-tree's nets used to take the clock nets' layer range and ran round
   the tiles on the lower layers: on R12 the tile pins arrived at 316 to
   412 ps on the router's estimate. They are now routed on M6 and M7 (R13:
