@@ -309,6 +309,19 @@ top's 17 chains (4,023 flops through a tile)::
   4343 shift cycles, Verilator build 491 s, simulation 2 s
   PASS  every chain shifts its pattern after its traced length
 
+The own flat timing (``make flat-timing``) reads, before any ECO round::
+
+  flat_timing func  slow    setup WNS  -87.5 TNS -897.7  hold WNS   7.4  FAIL
+  flat_timing func  fast    setup WNS  162.3 TNS    0.0  hold WNS -11.0  FAIL
+  flat_timing func  typical setup WNS  102.3 TNS    0.0  hold WNS  -3.5  FAIL
+  flat_timing shift slow    setup WNS 7005.6 TNS    0.0  hold WNS   7.4  PASS
+  flat_timing shift fast    setup WNS 7427.6 TNS    0.0  hold WNS -11.0  FAIL
+  func_slow FAIL: setup -87.5 ps through g_tile[11].u_tile/bc_data
+  func_slow FAIL: setup -8.8 ps through g_tile[8].u_tile/key_data
+
+The shift sessions now read the constraints as handed off, with every
+register clocked.
+
 .. image:: pcu_top_r13.png
 
 The floorplan check (``make top-check``) on P7 passes every target but

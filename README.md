@@ -25,9 +25,10 @@ tree is built and it is routed to GDS with no routing violations (runs P7,
 C7 and R13), but no ECO round has run on it: on its extraction it reads
 -24.7 ps of setup at SS, -34.1 ps of hold at FF and 198 pins over the slew
 limit. The block is therefore **not signed off** and **not ready for
-hand-off**: the top's sign-off and the own flat timing have not been run
-on the present RTL, and its clock insertion is 2.8 ps over the limit at SS
-(record "Layout of the mended RTL").
+hand-off**: the top's sign-off has not been run on the present RTL, its own
+flat timing misses setup at SS by 87.5 ps and hold at FF by 11.0 ps, and
+its clock insertion is 2.8 ps over the limit at SS (record "Layout of the
+mended RTL").
 
 The previous RTL (commit `794975f`) was routed through ECO round E11 and
 gave SIGNOFF PASS for the top in run S11, with its own flat timing missing
@@ -64,7 +65,7 @@ given in brackets with its run.
 | Top cells | specification figure 36,000 | 48,756 placed, 62,744 after the clock tree, 65,123 routed (hold buffers and repair) | P7, C7, R13 |
 | SLVT share | at most 35% per level | tile 0.7%, top 0.6% routed | T4, R13 |
 | Skew, insertion (flat) | 100 ps, 595 ps | routed and extracted before any ECO round: skew 90.8 ps SS, 75.4 ps TT, 76.1 ps FF; insertion 597.8 ps SS (over, on the crossbar's mask FIFO registers), 470.4 ps TT, 395.7 ps FF; the same in shift mode ([81.4 ps, 588.7 ps at SS, E11]) | `make clock-levels` on R13 |
-| Flat timing | met at every corner | not measured on the present RTL ([func SS setup -53.4 ps, E11]) | - |
+| Flat timing | met at every corner | routed and extracted before any ECO round: func SS setup -87.5 ps (broadcast inputs of `g_tile[11]`), hold -11.0 ps at FF and -3.5 ps at TT in both modes ([func SS setup -53.4 ps, E11]) | `make flat-timing` on R13 |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top not measured ([1.65%, S11]) | S13 |
 | DRC, LVS | clean | tile clean; top routed with no router violations, not judged by sign-off | S13, R13 |
 | Scan shift | every chain shifts | tile chain of 3,515 flops and the top's 17 chains (4,023 flops through a tile) shift on the final netlists; the synchronizer flop of specification 9.2 is on no chain | `make scan-shift-sim` on R13 |
@@ -128,11 +129,12 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 
 - The top of the present RTL is routed (R13: 9 detailed-routing
   iterations, 1 h 16 min, no violations) but has had no ECO round, so its
-  sign-off and the own flat timing have not been run on it. Its clock
+  sign-off has not been run on it. Its clock
   levels miss the insertion limit at SS by 2.8 ps, while scan shift and
   the four-state reset pass. On its extraction it reads -24.7 ps of setup
   at SS (a broadcast bit into `g_tile[11]`), -34.1 ps of hold at FF and
-  198 pins over the slew limit on nets that run round the tiles (record
+  198 pins over the slew limit, and the own flat timing -87.5 ps of setup
+  at SS through the same tile's broadcast inputs on nets that run round the tiles (record
   "Layout of the mended RTL"). The ECO round (`make top-eco`) on this
   database is the next step.
 - The H-tree's nets used to take the clock nets' layer range and ran round
@@ -156,8 +158,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - On the previous RTL's layout (E11) the own flat timing missed setup at SS
   by 53.4 ps on broadcast bits into the east column's tiles, where the
   tiles' views give setup constraints that do not depend on the input slew
-  (records "Top ECO" and "Top sign-off"). The same check is due on the new
-  layout.
+  (records "Top ECO" and "Top sign-off"). The new layout misses there
+  too, by 87.5 ps before any ECO round: the broadcast into the east column
+  needs repair timed flat, not only through the tiles' views.
 - The relaxed read check of the directed run's `cfg_clk`-stop points (a
   count from before the core reset may follow the one shown at the stop,
   up to the count before the point plus the Gaussians taken) was seen to
