@@ -180,8 +180,55 @@ if {$level eq "pcu_top"} {
     verdict [expr {$intruders == 0}] "$intruders cells within 1.08 um of a tile"
 
     # Logic keeps to the strips: in the channels and bands only repeaters,
-    # fixed registers, taps and the stall register's OR tree (within 10 um of
-    # the stall register) may stand
+    # fixed registers, taps, fill and decap cells (from the routing stages
+    # on) and the stall register's OR tree (within 10 um of
+    # the stall register) may stand, and two kinds of cell that the design
+    # puts beside a tile:
+    # - tie cells whose every load is a pin of one tile (the tile position
+    #   is an input tied at the top, as the architecture's tile port table
+    #   states), within 10 um of that tile;
+    # - the per-tile copy of the core reset, g_tile[k].tile_rst_n, which the
+    #   RTL registers once more beside each tile to split its fanout, within
+    #   10 um of tile k.
+    proc pcu_near_tile {inst tile} {
+        global dbu
+        set box [$inst getBBox]
+        set keep [$tile getBBox]
+        set reach [expr {10 * $dbu}]
+        return [expr {[$box xMax] > [$keep xMin] - $reach && [$box xMin] < [$keep xMax] + $reach &&
+                      [$box yMax] > [$keep yMin] - $reach && [$box yMin] < [$keep yMax] + $reach}]
+    }
+    proc pcu_beside_tile {inst block} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^TIE(HI|LO)} $master]} {
+            set tile ""
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                foreach load [$net getITerms] {
+                    if {[$load getInst] eq $inst} {
+                        continue
+                    }
+                    set other [$load getInst]
+                    if {![[$other getMaster] isBlock] || ($tile ne "" && $other ne $tile)} {
+                        return 0
+                    }
+                    set tile $other
+                }
+            }
+            return [expr {$tile ne "" && [pcu_near_tile $inst $tile]}]
+        }
+        if {[regexp {^g_tile\\?\[(\d+)\\?\]\.tile_rst_n} [$inst getName] -> k]} {
+            foreach tile [$block getInsts] {
+                if {[[$tile getMaster] isBlock] && [regexp "^g_tile\\\\?\\\[$k\\\\?\\\]\\." [$tile getName]]} {
+                    return [pcu_near_tile $inst $tile]
+                }
+            }
+        }
+        return 0
+    }
     set array_x0 [tcl::mathfunc::min {*}[lmap tile $tiles {[$tile getBBox] xMin}]]
     set array_x1 [tcl::mathfunc::max {*}[lmap tile $tiles {[$tile getBBox] xMax}]]
     set stall_box ""
@@ -191,10 +238,11 @@ if {$level eq "pcu_top"} {
         }
     }
     set strays 0
+    set beside 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$inst getPlacementStatus] eq "FIRM" ||
-            [regexp {^(BUF|INV|HB|TAPCELL)} [$master getName]]} {
+            [regexp {^(BUF|INV|HB|TAPCELL|FILLER|DECAP)} [$master getName]]} {
             continue
         }
         set box [$inst getBBox]
@@ -206,8 +254,16 @@ if {$level eq "pcu_top"} {
         if {$stall_box ne "" && abs($x - [$stall_box xMin]) < 10 * $dbu && abs($y - [$stall_box yMin]) < 10 * $dbu} {
             continue
         }
+        if {[pcu_beside_tile $inst $block]} {
+            incr beside
+            continue
+        }
         incr strays
+        if {$strays <= 20} {
+            puts [format "      stray %s (%s) at %.2f %.2f um" [$inst getName] [$master getName] [um $x] [um $y]]
+        }
     }
+    puts "info  $beside tie cells and per-tile reset registers beside their own tile"
     verdict [expr {$strays == 0}] "$strays logic cells in the channels or bands"
 
     # Color stages in the bands, each flop within 3 um of its own pin

@@ -239,6 +239,14 @@ remove_fillers
 global_route -start_incremental
 pcu_lock
 set_dont_use $::env(DONT_USE_CELLS)
+# Cells that the placer left off the floorplan go where it puts them
+# (PCU_ECO_GATHER names a script with a procedure pcu_gather, which returns
+# the number of cells it moved); they are legalised and routed again with
+# the round's other changes
+if {[info exists ::env(PCU_ECO_GATHER)] && $::env(PCU_ECO_GATHER) ne ""} {
+    source $::env(PCU_ECO_GATHER)
+    utl::info FLW 929 "Gather: [pcu_gather] cells moved."
+}
 # Clock leaf nets over the clock-pin slew limit (60 ps at the typical corner)
 # are split first, so that the repairs below time the new clock arrivals.
 # Their slew is wire dominated, nearly equal at every corner, so the worst
@@ -305,6 +313,13 @@ if {[info exists ::env(PCU_ECO_CLOCK_AT)]} {
 pcu_port_skew "after the clock moves" clk
 pcu_register_skew "after the clock moves" clk
 pcu_slack_line "clock moved"
+# Repeaters ahead of the tiles' inputs whose output slew at SS is over
+# PCU_ECO_DRIVE ps go up in size (flow/pcu_top/drive.tcl)
+if {[info exists ::env(PCU_ECO_DRIVE)] && $::env(PCU_ECO_DRIVE) ne ""} {
+    source $::env(PCU_ROOT)/flow/pcu_top/drive.tcl
+    pcu_drive_tile_inputs $::env(PCU_ECO_DRIVE) 3
+    pcu_slack_line "driven"
+}
 set setup_margin [expr {[info exists ::env(PCU_ECO_SETUP_MARGIN)] ? $::env(PCU_ECO_SETUP_MARGIN) : 5}]
 set hold_margin  [expr {[info exists ::env(PCU_ECO_HOLD_MARGIN)] ? $::env(PCU_ECO_HOLD_MARGIN) : 5}]
 # Hold buffers on setup misses go to a faster Vt first (window.tcl), so

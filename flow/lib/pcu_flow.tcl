@@ -286,3 +286,62 @@ proc pcu_rename_clashing_nets {} {
     utl::info FLW 955 "$count nets renamed that were named as instances."
     return $count
 }
+
+# Output ports that a logic cell drives directly get a buffer at the port,
+# which then drives the port alone. The scan chain that the placement
+# stitches last (chains.tcl) ends on a register's output, after the
+# placement's port buffering has run; sign-off's electrical check wants a
+# buffer between every port and logic. Returns the ports buffered.
+proc pcu_port_buffers {buffer_cell} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    if {$master eq "NULL"} {
+        utl::error FLW 803 "Port buffers: no cell $buffer_cell."
+    }
+    set buffered {}
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "OUTPUT" || [$port getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set net [$port getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set driver_master [[$driver getInst] getMaster]
+        if {[$driver_master isBlock] || [regexp {^BUF} [$driver_master getName]]} {
+            continue
+        }
+        set name [regsub -all {[^A-Za-z0-9_]} [$port getName] _]
+        set buffer [odb::dbInst_create $block $master "pcu_port_buffer_$name"]
+        set port_net [odb::dbNet_create $block "pcu_port_net_$name"]
+        $port disconnect
+        $port connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "POWER"} {
+                [$buffer findITerm [$mterm getName]] connect [$block findNet VDD]
+            } elseif {[$mterm getSigType] eq "GROUND"} {
+                [$buffer findITerm [$mterm getName]] connect [$block findNet VSS]
+            }
+        }
+        set box [$port getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend buffered [$port getName]
+        utl::info FLW 804 "Port buffer: [$port getName] was driven by [[$driver getInst] getName] ([$driver_master getName]); $buffer_cell added at the port."
+    }
+    return $buffered
+}

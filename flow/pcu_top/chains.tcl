@@ -88,3 +88,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set flops [pcu_chain_end [pcu_chain_to $port_flops $west_middle]]
 pcu_scan_output "scan_out\[16\]" [pcu_scan_chain [[$block findBTerm "scan_in\[16\]"] getNet] $flops]
 utl::info FLW 910 "Chain 16: [llength $flops] cfg_clk flops."
+
+# The last chain ends on a register's output after the placement's port
+# buffering: a buffer at its port (pcu_flow.tcl)
+pcu_port_buffers BUFx4_ASAP7_75t_L

@@ -146,72 +146,29 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # (record "Top ECO").
 export PCU_ECO_PORT_PADS =
 # Clock moves, with absolute targets so that a round run again on its own
-# result changes nothing (flow/lib/clock_moves.tcl).
-#
-# The stall register's clock pin hangs on the delay-buffer chain of its own
-# tap at the point nearest 515 ps at SS. On E8 it arrived at 626 ps; its
-# inputs (the tiles' queue-full flags through the OR tree) had 221 ps of
-# setup slack at SS and its outputs -96.6 ps (the projection unit's clock
-# gate copies at the east edge), with 145.6 ps of hold at FF (run S8).
-# Round E9 moved it to 438 ps, which met setup, but put it 169.9 ps before
-# the latest register of top and tiles (607.9 ps) against the clock-level
-# limit of 100 ps; 515 ps keeps it within 93 ps of that register, and its
-# outputs keep about 14 ps of the 91 ps that E9 gave them.
-# g_tile[11].tile_rst_n, a port register on the reset path, arrived 54.9 ps
-# after the mean at SS and 64.2 ps at FF on E8 against 50 ps; E9 moved it
-# 55 ps earlier, to about 571 ps at SS, which is kept.
-# The crossbar's four ports come one tree level earlier, each port's head
-# clock gate and its two store clock gates together, so that the scan and
-# data paths inside a port keep their timing: their key data registers
-# arrived up to 54.0 ps after the mean of the top's registers at FF (85 of
-# 1,131 port registers over 50 ps, run S9; met at SS and TT), ports 2 and 3
-# up to about 48 ps. Their taps at the east edge reach them over long
-# wires, which the fast corner speeds up less than the cells. The gates sit
-# on leaf nets of the east taps at 481 to 505 ps at SS; the level above is
-# at 448.6 ps (south tap, ports 0, 2 and 3) and 479.6 ps (north tap,
-# port 1).
+# result changes nothing (flow/lib/clock_moves.tcl): single clock pins to a
+# point of their tap's delay chain (PCU_ECO_CLOCK_AT: pin, ps at SS), at
+# most so many delay buffers ahead of a tap (PCU_ECO_CLOCK_PADS: tap net,
+# count), clock buffers to SLVT in place (PCU_ECO_CLOCK_VT: instances), and
+# earlier or unpadded pins and taps by a step (PCU_ECO_CLOCK_EARLIER,
+# PCU_ECO_CLOCK_UNPAD). The routed top R13 needs none of them: sign-off's
+# timing checks on it met the port skew at every corner (clk 34.4 ps at SS,
+# 44.5 at TT, 48.9 at FF against 50 ps, on the crossbar's port 3 key
+# registers), and the tiles' latest registers arrive at 592.5 ps at SS
+# against the clock-level insertion limit of 595 ps (make clock-levels).
+# Only the top's own late registers move (PCU_ECO_INSERTION below).
 export PCU_ECO_CLOCK_EARLIER =
-export PCU_ECO_CLOCK_AT = u_stall.stall$$_SDFF_PN0_/CLK 515 g_tile[11].tile_rst_n$$_DFF_P_/CLK 571 u_crossbar.g_port[0].u_buffer.u_head_gate.u_icg/CLK 450 u_crossbar.g_port[0].u_buffer.g_store[0].u_gate.u_icg/CLK 450 u_crossbar.g_port[0].u_buffer.g_store[1].u_gate.u_icg/CLK 450 u_crossbar.g_port[1].u_buffer.u_head_gate.u_icg/CLK 480 u_crossbar.g_port[1].u_buffer.g_store[0].u_gate.u_icg/CLK 480 u_crossbar.g_port[1].u_buffer.g_store[1].u_gate.u_icg/CLK 480 u_crossbar.g_port[2].u_buffer.u_head_gate.u_icg/CLK 450 u_crossbar.g_port[2].u_buffer.g_store[0].u_gate.u_icg/CLK 450 u_crossbar.g_port[2].u_buffer.g_store[1].u_gate.u_icg/CLK 450 u_crossbar.g_port[3].u_buffer.u_head_gate.u_icg/CLK 450 u_crossbar.g_port[3].u_buffer.g_store[0].u_gate.u_icg/CLK 450 u_crossbar.g_port[3].u_buffer.g_store[1].u_gate.u_icg/CLK 450
-# At most no, two and no delay buffers ahead of the north color taps n0, n2
-# and n3 (round E9 took one each): their input registers arrived up to
-# 55.6 ps after the mean at FF on E8 (211 of 1,131 port registers over
-# 50 ps, run S8). Their inputs' setup at SS pays for it, and the hold
-# buffers on those inputs go to a faster Vt where it is missed
-# (flow/lib/window.tcl).
+export PCU_ECO_CLOCK_AT =
 export PCU_ECO_CLOCK_UNPAD =
-export PCU_ECO_CLOCK_PADS = pcu_clk_tap_n0_reg 0 pcu_clk_tap_n2_reg 2 pcu_clk_tap_n3_reg 0
-# The H-tree's buffers and the trunk's last buffer go to SLVT, in place
-# (their wires stay): the tiles' latest registers reached 602.8 ps at SS on
-# E10 against the clock-level insertion limit of 595 ps (g_tile[9]: pin
-# 337.5 ps, its own tree 265.3 ps), eight of the twelve tiles over it, those
-# of the north and south rows, which the two level-2 buffers of each half
-# reach over about 93 um of wire. Both level-1 buffers and those four
-# level-2 buffers move; the middle row's two stay, as it arrived about 15 ps
-# before the others. In a first trial round on E10 these took 8.8 to 9.2 ps
-# off the level-1 outputs and 6.3 ps off the level-2 outputs at SS, which
-# left g_tile[9]'s latest register at about 596 ps, so pcu_clk_trunk_4,
-# which feeds both level-1 buffers and the north taps' root, moves too
-# (7.9 ps off its output). Level 1 east also drives the east taps' root, so
-# the crossbar's registers come earlier with the tiles.
-#
-# The trunk's first three buffers stay at LVT: the west strip branches off
-# after the first, and the second and third feed only what the last feeds.
-# On E9 the whole trunk at SL took about 27 ps off every register and tile
-# pin below it (607.9 to 579.9 ps for the latest register at SS), with one
-# delay buffer less on each west tap to keep the west strip with the rest.
-# A scratch round on E9 then read every input port's setup 27 ps worse at SS
-# and every output's hold about 15 ps worse at FF, added 284 hold buffers
-# and put the crossbar's ports 2 and 3 past 50 ps of port skew at FF. That
-# round timed the ports from the reference register of 6_final.sdc, not
-# from the mean (see flow/lib/eco.tcl), so its port figures are not
-# sign-off's; it was not tried again.
-#
-# The top's own registers over 590 ps at SS get the first clock cell above
-# them that is not yet at SLVT moved there (PCU_ECO_INSERTION, see
-# flow/lib/clock_moves.tcl): on E10 521 of them lay over 588 ps, the latest
-# at 601.6 ps (u_project.u_phase70.q[39]), and 596.4 ps after the moves
-# above in the first trial round (u_project.g_mul[2].u_mul.exponent_2_s2[3]).
-export PCU_ECO_CLOCK_VT = pcu_clk_trunk_4 pcu_clk_level1_7 pcu_clk_level1_11 pcu_clk_level2_8 pcu_clk_level2_10 pcu_clk_level2_13 pcu_clk_level2_15
+export PCU_ECO_CLOCK_PADS =
+export PCU_ECO_CLOCK_VT =
+# The top's own registers over PCU_ECO_INSERTION ps at SS get the first
+# clock cell above them that is not yet at SLVT moved there
+# (flow/lib/clock_moves.tcl): on R13, 233 of the top's registers (the
+# crossbar's mask FIFO and port buffers) arrived after the tiles' latest,
+# up to 597.8 ps against the limit of 595 ps. Their arrival coming earlier
+# also lowers the port skew at FF, where those port registers are the
+# latest.
 export PCU_ECO_INSERTION = 590
 # Hold margin of the ECO's repair: 8 ps. E10 routed read -2.7 ps of hold
 # at FF on a crossbar scan path (g_port[2] store register to the mask FIFO's
@@ -229,3 +186,17 @@ export PCU_ECO_HOLD_MARGIN = 8
 # nets. Gate-driven leaves over it get the gate at SLVT
 # (flow/lib/clock_slew.tcl).
 export PCU_ECO_CLOCK_SLEW = 55
+# Cells off the floorplan moved back before the repairs, and a buffer for an
+# output port that logic drives (flow/pcu_top/gather.tcl): on R13, four
+# gates of the stall register's OR tree and one per-tile reset register in
+# the channels (make top-check), and scan_out[16] driven by a register
+# (sign-off's electrical check)
+export PCU_ECO_GATHER = $(PCU_ROOT)/flow/pcu_top/gather.tcl
+# Repeaters ahead of the tiles' inputs with more than PCU_ECO_DRIVE ps of
+# output slew at SS go up in size (flow/pcu_top/drive.tcl). On R13 the
+# broadcast trees' BUFx2 repeaters left 1,864 of the 2,376 bc_data pins over
+# 100 ps, which the tile's views do not time; a trial on R13's extraction
+# took 1,165 repeaters up (1,530 over 100 ps before, 3 over 120 ps after)
+# and the broadcast into g_tile[11] from -24.7 to +12.0 ps through the
+# views.
+export PCU_ECO_DRIVE ?= 120
