@@ -345,10 +345,75 @@ on its ``3_place.odb``) passes its groups::
   PASS  sdc          21 of 21 items passed
   SIGNOFF PARTIAL pcu_top (not signed off): 5 passed
 
+Sign-off timing checks on R13
+=============================
+
+Sign-off's timing group alone (``signoff run signoff/pcu_top.toml --only
+timing``) on R13, before any ECO round, with the tile's views::
+
+  FAIL  slack        setup/func/SS -24.7 ps (bc_data[8] into g_tile[11]),
+                     8 endpoints; hold/func/FF -20.4 ps (key_ready[3] into
+                     port 3's key register), 181 endpoints; hold/func/TT -3.5 ps
+  FAIL  clocks       clock-pin slew at TT 68.3 ps against 60 ps, 10 pins
+                     (u_project.u_phase30)
+  FAIL  electrical   198 pins over the slew limit at SS; scan_out[16] meets
+                     logic with no buffer
+  PASS  corners, parasitics, exceptions, constrained, sdc
+
+The port registers' clock met the port-skew limit of 50 ps at every corner:
+34.4 ps at SS, 44.5 ps at TT and 48.9 ps at FF, all on
+``u_crossbar.g_port[3].u_buffer.key_data[13]``. The clock moves that the
+ECO rounds of the previous die set by absolute target (stall register,
+``g_tile[11]``'s reset register, the crossbar's port clock gates, the north
+taps' delay buffers and seven H-tree buffers at SLVT, three of which no
+longer exist) were therefore left out of the round below.
+
+``scan_out[16]`` ends the cfg_clk chain on ``u_reg_port.reg_rdata[15]``:
+since the chains are stitched after global placement, the placement's port
+buffering has already run when the chain reaches the port.
+
+The broadcast bus reached the tiles' ``bc_data`` pins with up to 629 ps of
+slew at SS, 1,864 of the 2,376 pins over 100 ps, through trees of BUFx2
+repeaters of up to 193 ps each. The tile's views time these inputs with
+constraints that do not depend on the slew; flat, the tile's first input
+buffer took 167.8 ps at 212 ps of slew, which is most of the gap between
+-24.7 ps through the views and -87.5 ps flat.
+
+ECO round E13
+=============
+
+The round (``make top-eco``, commit ``da6c4ca``) on R13 moved back the cells
+that the floorplan check found in the channels (the stall register's four
+OR-tree gates, ``g_tile[1]``'s reset register), buffered ``scan_out[16]``,
+took the repeaters ahead of the tiles' inputs with over 120 ps of output
+slew at SS one size up (``drive.tcl``), split six clock leaf nets over
+55 ps of slew and moved the clock cells of the top's registers over 590 ps
+at SS to SLVT. Its repair session read::
+
+  before        slow  setup WNS  -24.7 ps  TNS -90.8 ps  hold WNS   7.4 ps
+  before        fast  setup WNS  154.7 ps  TNS   0.0 ps  hold WNS -21.4 ps
+  Drive: 1165 repeaters resized, 3 still over 120 ps.
+  driven        slow  setup WNS  -20.8 ps  TNS -42.7 ps
+  timing repaired slow setup WNS   0.5 ps  TNS   0.0 ps  hold WNS  18.0 ps
+  timing repaired fast setup WNS 154.7 ps  TNS   0.0 ps  hold WNS   1.4 ps
+  First pass: ECO changed 1915 cells and unrouted 6036 nets.
+  Detours, round 1: ECO changed 230 cells and unrouted 528 nets.
+
+The latest of the top's registers came from 597.8 to 589.8 ps at SS, and
+the port registers' skew at FF from 49.0 to 46.5 ps. Hold repair used its
+budget of 385 buffers (RSZ-0060) and the stragglers got delay buffers of
+their own. A second round without the repeater sizing (E13a, 806 cells
+changed, 4,137 nets unrouted) ran beside it; both detailed routes grew to
+about 20 GB, so E13a was stopped at 20% of its first iteration and its
+global route kept.
+
+The detailed route of E13 (6 threads) left 31,915 violations after its
+first iteration, more than R13's full route (22,895): the resized
+repeaters and their neighbours unrouted about a tenth of the top's nets.
+
 Not run
 =======
 
-The top's detailed routing, ECO rounds, sign-off and the own flat-timing,
-clock-level, scan-shift and four-state checks have not been run on the
-mended RTL. The own shift constraints were checked on the synthesized
-netlists only (``make clocked-registers``).
+No full sign-off run of the top has been made on the present RTL: R13 had
+no ECO round, and E13's detailed route was still running when this record
+was written.
