@@ -71,8 +71,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases",
-      "tests/streams"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

@@ -80,10 +80,8 @@ set_output_delay {*}$cfg_clk_reference -min 0                    [get_ports {sca
 set clk_period     [get_property [get_clocks clk] period]
 set cfg_clk_period [get_property [get_clocks cfg_clk] period]
 
-# rst_n has no clock. It reaches its two-flop synchronizer and the clear pin
-# of the first flop of the status request synchronizer (cfg_clk), whose input
-# req2 is 0 when rst_n rises. Its delay is bounded to one clk period and it
-# has no hold check.
+# rst_n has no clock and reaches only its two-flop synchronizer, so its delay
+# is bounded to one clk period and it has no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]

@@ -54,10 +54,9 @@ clock running. The longer core reset lets the core see the configuration
 request fall when both resets start together. Both must be asserted at
 power-up.
 Afterwards either can be asserted alone at any time, and the block keeps the
-other domain's state. The reset inputs are bounded by a maximum delay to their
-synchronizers with no hold check. ``rst_n`` also clears one flop of the
-``cfg_clk`` domain asynchronously (the first flop of the status crossing's
-request synchronizer), under the same bound.
+other domain's state, also when the other clock is stopped during the reset.
+The reset inputs are bounded by a maximum delay to their synchronizers with no
+hold check.
 
 3. Port timing budgets
 ======================
@@ -151,10 +150,8 @@ chip's own budget.
 6. Scan
 =======
 
-Every flop of the block is on a scan chain except one synchronizer flop of
-the ``cfg_clk`` domain, which ``rst_n`` clears asynchronously and which has no
-scan version. The clock gates take their test enable from ``scan_en``, and
-the block has 17 chains. Chain k (0 to 11) runs from ``scan_in[k]`` through the top's
+Every flop of the block is on a scan chain. The clock gates take their test
+enable from ``scan_en``, and the block has 17 chains. Chain k (0 to 11) runs from ``scan_in[k]`` through the top's
 own ``clk`` flops of share k and then through tile k to ``scan_out[k]``.
 Chains 12 to 15 hold only the top's ``clk`` flops of their shares, and chain
 16 holds the ``cfg_clk`` flops. Every chain holds flops of one clock
@@ -163,7 +160,7 @@ both clocks run at 100 MHz and ``scan_en`` is 1, and in ``func`` ``scan_en``
 must be held at 0. The two color stages are scan flops of the ``clk`` chains,
 so ``color_out_*`` shows shift data while ``scan_en`` is 1. The chain lengths
 are reported by the scan insertion. Chains 0 to 11 hold about 4,000 flops, of
-which 3,515 are in the tile, chains 12 to 15 about 500 and chain 16 455.
+which 3,515 are in the tile, chains 12 to 15 about 500 and chain 16 about 460.
 
 7. Neighbours
 =============

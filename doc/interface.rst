@@ -224,7 +224,8 @@ The outcome at the ports is the following.
 * After a register-port reset the core applies the reset values, also when a
   register is written before they are applied. Until then it keeps its
   previous configuration, or applies the one of a COMMIT that the reset
-  interrupted.
+  interrupted. This holds also when ``clk`` is stopped during the reset, and
+  the transfer of the reset values then starts only after ``clk`` runs again.
 * After both resets asserted together the first configuration that the core
   applies is the reset values.
 

@@ -746,13 +746,6 @@ which needs an applied configuration.
 Only control state is reset (valid bits, pointers, counters, state machines),
 plus the shadow registers, which return to their reset values.
 
-One flop is cleared asynchronously instead. ``rst_n`` clears the first flop
-of the status crossing's request synchronizer in the ``cfg_clk`` domain at
-once, also while ``cfg_clk`` is stopped (section 9.4). It is the block's one
-flop with an asynchronous reset (DFFASRHQNx1), which has no scan version, so
-it is on no scan chain. Its release needs no synchronizer, because req2 is 0
-when ``rst_n`` rises and the flop feeds only the second synchronizer flop.
-
 The minimum lengths are 24 ``clk`` cycles for ``rst_n`` and 8 ``cfg_clk``
 cycles for ``cfg_rst_n``, and each clock must run during its own reset. The
 other domain's clock may be stopped meanwhile. A transfer then waits for it,
@@ -764,10 +757,11 @@ After a core reset of 24 cycles the core acts again no earlier than 26 ns
 after the assertion, so it has seen req fall and cannot apply the transfer
 register left from before the resets. With 8 cycles it could, and Gaussians
 then ran under the previous configuration until the reset values arrived
-(D-2). The register-port reset holds req low for at least 40 ns, far longer
-than the core's request synchronizer takes, so the core sees req fall before
-X can change. The status crossing has its own rule for a core reset
-(section 9.4).
+(D-2). A register-port reset alone cannot tell whether the core has seen req
+fall, because the core's request synchronizer keeps a request from before the
+reset for as long as ``clk`` is stopped. The ``cfg_clk`` side therefore drains
+the crossing before it changes X (section 9.3), and the status crossing drains
+in the same way after a core reset (section 9.4).
 
 While its logic is in reset a port accepts nothing, so ``gin_ready`` and
 ``key_valid`` are 0 during the core reset and ``reg_ack`` is 0 during the
@@ -788,7 +782,7 @@ not reset. The ``cfg_clk`` side runs the steps in the following table.
 ========  =====  =====================================  ==============================
 Step      req    Leaves when                            Action on leaving
 ========  =====  =====================================  ==============================
-START     0      ack_s = 0                              X loaded with the reset values
+START     0      drain ended, drained_s = 0, ack_s = 0  X loaded with the reset values
 IDLE      0      ack_s = 0 and a COMMIT waits, or       X loaded from the shadow on a
                  ack_s = 0 and want_s = 1               COMMIT, else left unchanged
 LOAD      0      next edge                              req raised
@@ -796,12 +790,37 @@ REQUEST   1      ack_s = 1                              req lowered
 RELEASE   0      ack_s = 0                              none
 ========  =====  =====================================  ==============================
 
-ack_s and want_s are the synchronized ack and want. The register-port reset
-puts the steps in START, so a transfer of the reset values follows every
-``cfg_rst_n`` and STATUS bit 0 reads 1 until it has finished. START loads X
-from the reset constants and not from the shadow. It can wait for ack_s long
-after the reset (while ``clk`` is stopped, for example), and a write accepted
-meanwhile stays in the shadow for the next COMMIT. A COMMIT is
+ack_s, want_s and drained_s are the synchronized ack, want and drained. The
+register-port reset puts the steps in START, so a transfer of the reset values
+follows every ``cfg_rst_n`` and STATUS bit 0 reads 1 until it has finished.
+START loads X from the reset constants and not from the shadow. It can wait
+long after the reset (while ``clk`` is stopped, for example), and a write
+accepted meanwhile stays in the shadow for the next COMMIT.
+
+A register-port reset lowers req while the core's request synchronizer may
+still hold the request before it, and the core keeps that request for as long
+as ``clk`` is stopped. Before START loads X, the ``cfg_clk`` side therefore
+drains the crossing with the two signals of the following table. Each is 0 in
+its own domain's reset and passes through a ``pcu_sync``, and req stays 0
+throughout.
+
+========  ================  ===================================  =====================================
+Signal    Driven by         Rises when                           Falls when
+========  ================  ===================================  =====================================
+drain     ``cfg_clk`` side  drained_s = 0, after its reset       drained_s = 1
+drained   core              drain_s = 1                          drain_s = 0, req_s = 0 and ack = 0 at
+                                                                 one edge, or in the core reset
+========  ================  ===================================  =====================================
+
+drained falls only at an edge after the one at which it rose, and the
+``cfg_clk`` side saw that rise only after its reset. When drained falls, the
+core's request synchronizer therefore holds only samples taken after the
+reset, when req was 0, and ack is 0, so an apply due from before the reset has
+been made or given up. A fall in the core reset is safe as well, because
+``clk`` runs during its own reset and the synchronizer then samples req
+afresh. X changes only after that, so the core never samples X within the
+7 ns of section 9.1 after a change. The drain needs ``clk`` to run, and STATUS
+bit 0 stays 1 until the transfer that follows has been applied. A COMMIT is
 acknowledged at the edge at which IDLE is left for it, which is also the edge
 that loads X. A COMMIT wins over want_s when both are present, and its
 transfer also serves the core's request. X changes only at an edge where req
@@ -848,17 +867,13 @@ any edge of the core reset. A read returns the readable register, or S itself
 at an edge that copies S, because S is held then.
 
 A core reset lowers req2 while the ``cfg_clk`` side may still hold the request
-before it, and that side keeps it for as long as ``cfg_clk`` is stopped. The
-following measures keep S from changing while that request can still be
-copied, whatever ``cfg_clk`` does during the core reset.
-
-* ``rst_n`` clears the first flop of the request synchronizer at once
-  (section 9.2). A request from before the reset can then remain only in the
-  second flop, as a copy due at the next ``cfg_clk`` edge, and a read already
-  returns that copy's count.
-* Before the core loads S again, it drains the crossing with the two signals
-  of the following table. Each is 0 in its own domain's reset and passes
-  through a ``pcu_sync``, and req2 stays 0 throughout.
+before it, and that side keeps it for as long as ``cfg_clk`` is stopped. To
+keep S from changing while that request can still be copied, whatever
+``cfg_clk`` does during the core reset, the core drains the crossing before it
+loads S again, as the ``cfg_clk`` side does for the configuration transfer
+(section 9.3). The two signals are given in the following table. Each is 0 in
+its own domain's reset and passes through a ``pcu_sync``, and req2 stays 0
+throughout.
 
 ========  ================  ===================================  =======================================
 Signal    Driven by         Rises when                           Falls when
@@ -927,7 +942,9 @@ last acknowledged COMMIT, or the reset values if there was none since the last
 
 After ``rst_n`` alone the core always ends with X. After ``cfg_rst_n`` alone it
 always ends with the reset values, and in between uses either its previous
-configuration or the one of the interrupted COMMIT, each whole. After both
+configuration or the one of the interrupted COMMIT, each whole. This holds
+when ``clk`` is stopped during the register-port reset as well, because X
+changes only after the drain of section 9.3. After both
 resets started together the first configuration it applies is the reset
 values (section 9.2). A transfer
 started for want_s while a COMMIT arrives carries the same X, so extra
@@ -943,8 +960,7 @@ inverted stall, held open while the tile's reset is asserted so that a stall
 cannot keep a stale valid bit. There are no latches other than those inside
 the ICG cells.
 
-Every flop is on a scan chain except the asynchronously cleared synchronizer
-flop of section 9.2. The tile has one chain. The top has 17 chains. Chain k (0 to 11)
+Every flop is on a scan chain. The tile has one chain. The top has 17 chains. Chain k (0 to 11)
 runs through the top's own ``clk`` flops of share k and then tile k. Chains 12
 to 15 hold only the top's ``clk`` flops of their shares, and chain 16 holds
 the ``cfg_clk`` flops. The shares are equal. Every chain holds flops of one
@@ -1289,6 +1305,11 @@ Tile queue of 12 keys, full at 10, from 8 and   ``test=workload``: a stream     
 6 (``pcu_tile_queue``)                          within the bound took a
                                                 Gaussian 12 cycles late
 Drain of the status crossing after a core       ``test=crossing`` (own runs):   9.2, 9.4
-reset, and the request synchronizer's first     S changed while the
-flop cleared by ``rst_n``                       ``cfg_clk`` side could copy it
+reset (``pcu_status_send``,                     S changed while the
+``pcu_status_receive``)                         ``cfg_clk`` side could copy it
+Drain of the configuration crossing after a     ``test=cfg_crossing`` (own      9.2, 9.3
+register-port reset (``pcu_cfg_send``,          runs): X changed while the
+``pcu_cfg_apply``)                              core could still apply it
+No asynchronous clear in ``pcu_sync``, so       ``make scan-shift-sim``: a      9.2, 10
+every flop is on a scan chain                   flop on no chain
 ==============================================  ==============================  ========

@@ -2,7 +2,7 @@
 # bench.mk : own bench builds and runs beside the sign-off bench
 # ============================================================================
 
-.PHONY: bench-own bench-streams
+.PHONY: bench-own
 
 BENCH_DIR  := $(abspath $(BUILD)/bench)
 BENCH_JOBS ?= 3
@@ -54,19 +54,13 @@ $(BENCH_DIR)/rows4/obj/bench: $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_OWN_FILES) 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-# Every run of the sign-off bench and test=crossing on each build, except
-# those that do not apply at TILE_ROWS = 4. Each build's runs go on when
-# one fails.
+# Every run of the sign-off bench and the two crossing tests on each build,
+# except those that do not apply at TILE_ROWS = 4. Each build's runs go on
+# when one fails.
 bench-own: $(BENCH_DIR)/rows3/obj/bench $(BENCH_DIR)/rows4/obj/bench
 	@test -n "$(BENCH_RUNS)" || { echo "FAIL: no runs from design.json"; exit 1; }
 	@status=0; \
-	bash scripts/bench_own.sh $(BENCH_DIR)/rows3 "" $(BENCH_RUNS) test=crossing || status=1; \
-	bash scripts/bench_own.sh $(BENCH_DIR)/rows4 "+tile_rows=4" $(BENCH_RUNS_ROWS4) test=crossing || status=1; \
+	bash scripts/bench_own.sh $(BENCH_DIR)/rows3 "" $(BENCH_RUNS) test=crossing test=cfg_crossing || status=1; \
+	bash scripts/bench_own.sh $(BENCH_DIR)/rows4 "+tile_rows=4" $(BENCH_RUNS_ROWS4) test=crossing test=cfg_crossing || status=1; \
 	if [ $$status -eq 0 ]; then echo "bench-own PASS"; else echo "bench-own FAIL"; fi; \
 	exit $$status
-
-# ----------------------------------------------------------------------------
-# Stream vectors
-# ----------------------------------------------------------------------------
-bench-streams:
-	$(PYTHON) -B tests/streams/gen_streams.py

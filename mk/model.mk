@@ -27,3 +27,4 @@ cases:
 	rm -f $(CASES_DIR)/*_sum.hex $(CASES_DIR)/*_cfg.hex $(CASES_DIR)/*_gin.hex \
 	  $(CASES_DIR)/*_keys.hex $(CASES_DIR)/*_count.hex
 	$(PYTHON) -B $(MODEL_DIR)/gen_cases.py --out $(CASES_DIR)
+	$(PYTHON) -B $(MODEL_DIR)/gen_streams.py --out $(CASES_DIR)

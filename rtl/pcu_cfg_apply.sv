@@ -15,6 +15,10 @@ module pcu_cfg_apply
   output logic ack,
   output logic want,
 
+  // Drain handshake after a register-port reset
+  input  logic drain_async,
+  output logic drained,
+
   // Projection unit
   input  logic project_busy,
   input  logic queue_empty,
@@ -24,13 +28,19 @@ module pcu_cfg_apply
 );
 
   logic req_sync;
+  logic drain_sync;
   logic apply;
 
   pcu_sync u_req_sync (
-    .clk     (clk),
-    .clear_n (1'b1),
-    .d       (req_async),
-    .q       (req_sync)
+    .clk (clk),
+    .d   (req_async),
+    .q   (req_sync)
+  );
+
+  pcu_sync u_drain_sync (
+    .clk (clk),
+    .d   (drain_async),
+    .q   (drain_sync)
   );
 
   assign hold = want | (req_sync & ~ack);
@@ -50,6 +60,20 @@ module pcu_cfg_apply
       end else if (!req_sync) begin
         ack <= 1'b0;
       end
+    end
+  end
+
+  // drained falls only at an edge where req_sync and ack are 0. The
+  // register-port side holds req at 0 while it drains, so the request
+  // synchronizer and ack are then empty of any request from before that
+  // side's reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= 1'b0;
+    end else if (drain_sync) begin
+      drained <= 1'b1;
+    end else if (!req_sync && !ack) begin
+      drained <= 1'b0;
     end
   end
 

@@ -19,7 +19,11 @@ module pcu_cfg_send
   output logic req,
   input  logic ack_async,
   input  logic want_async,
-  output cfg_t transfer
+  output cfg_t transfer,
+
+  // Drain handshake after a register-port reset
+  output logic drain,
+  input  logic drained_async
 );
 
   typedef enum logic [2:0] {
@@ -33,25 +37,52 @@ module pcu_cfg_send
   state_t state;
   logic   ack_sync;
   logic   want_sync;
+  logic   drained_sync;
+  logic   drain_done;
+  logic   start_done;
   logic   load_transfer;
 
   pcu_sync u_ack_sync (
-    .clk     (clk),
-    .clear_n (1'b1),
-    .d       (ack_async),
-    .q       (ack_sync)
+    .clk (clk),
+    .d   (ack_async),
+    .q   (ack_sync)
   );
 
   pcu_sync u_want_sync (
-    .clk     (clk),
-    .clear_n (1'b1),
-    .d       (want_async),
-    .q       (want_sync)
+    .clk (clk),
+    .d   (want_async),
+    .q   (want_sync)
   );
 
+  pcu_sync u_drained_sync (
+    .clk (clk),
+    .d   (drained_async),
+    .q   (drained_sync)
+  );
+
+  // The core's request synchronizer can keep a request from before a
+  // register-port reset for as long as clk is stopped, and the core may still
+  // apply X on it. START loads X only once a drain raised after the reset has
+  // been answered and withdrawn, because drained falls only at an edge where
+  // the core's synchronized request and ack are both 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain      <= 1'b0;
+      drain_done <= 1'b0;
+    end else if (!drain_done) begin
+      if (!drain && !drained_sync) begin
+        drain <= 1'b1;
+      end else if (drain && drained_sync) begin
+        drain      <= 1'b0;
+        drain_done <= 1'b1;
+      end
+    end
+  end
+
+  assign start_done    = drain_done & ~drained_sync & ~ack_sync;
   assign commit_ready  = (state == IDLE) & ~ack_sync;
   assign busy          = state != IDLE;
-  assign load_transfer = (rst_n & (state == START) & ~ack_sync) | commit;
+  assign load_transfer = (rst_n & (state == START) & start_done) | commit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,7 +91,7 @@ module pcu_cfg_send
     end else begin
       case (state)
         START: begin
-          if (!ack_sync) begin
+          if (start_done) begin
             state <= LOAD;
           end
         end
@@ -92,8 +123,8 @@ module pcu_cfg_send
   end
 
   // Transfer register X, not reset. START loads the reset values rather than
-  // the shadow, because a write accepted while START waits for ack_s belongs
-  // to the next COMMIT.
+  // the shadow, because a write accepted while START waits for the drain
+  // belongs to the next COMMIT.
   logic transfer_clk;
 
   pcu_clock_gate u_transfer_gate (

@@ -5,7 +5,6 @@
 module pcu_status_receive (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_rst_n_async,
 
   input  logic        req_async,
   input  logic [31:0] snapshot,
@@ -23,20 +22,16 @@ module pcu_status_receive (
   logic        copy;
   logic [31:0] range_culls;
 
-  // The core reset empties the first stage at once, also while cfg_clk is
-  // stopped, so that a request from before it is not taken in afterwards.
   pcu_sync u_req_sync (
-    .clk     (clk),
-    .clear_n (core_rst_n_async),
-    .d       (req_async),
-    .q       (req_sync)
+    .clk (clk),
+    .d   (req_async),
+    .q   (req_sync)
   );
 
   pcu_sync u_drain_sync (
-    .clk     (clk),
-    .clear_n (1'b1),
-    .d       (drain_async),
-    .q       (drain_sync)
+    .clk (clk),
+    .d   (drain_async),
+    .q   (drain_sync)
   );
 
   // A request raised before this side left reset carries an old count. It is

@@ -30,17 +30,15 @@ module pcu_status_send (
   logic        load;
 
   pcu_sync u_ack_sync (
-    .clk     (clk),
-    .clear_n (1'b1),
-    .d       (ack_async),
-    .q       (ack_sync)
+    .clk (clk),
+    .d   (ack_async),
+    .q   (ack_sync)
   );
 
   pcu_sync u_drained_sync (
-    .clk     (clk),
-    .clear_n (1'b1),
-    .d       (drained_async),
-    .q       (drained_sync)
+    .clk (clk),
+    .d   (drained_async),
+    .q   (drained_sync)
   );
 
   // Range-cull count, saturating

@@ -4,7 +4,6 @@
 
 module pcu_sync (
   input  logic clk,
-  input  logic clear_n,
   input  logic d,
   output logic q
 );
@@ -12,18 +11,8 @@ module pcu_sync (
   logic stage1;
   logic stage2;
 
-  // clear_n empties the first stage at once, also while clk is stopped. The
-  // second stage has no such clear, because its output drives logic that an
-  // asynchronous clear would race at an edge.
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
-      stage1 <= 1'b0;
-    end else begin
-      stage1 <= d;
-    end
-  end
-
   always_ff @(posedge clk) begin
+    stage1 <= d;
     stage2 <= stage1;
   end
 

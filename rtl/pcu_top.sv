@@ -78,6 +78,8 @@ module pcu_top
   logic        cfg_req;
   logic        cfg_ack;
   logic        cfg_want;
+  logic        cfg_drain;
+  logic        cfg_drained;
   logic [31:0] range_culls;
   logic [31:0] cull_snapshot;
   logic        status_req;
@@ -104,30 +106,31 @@ module pcu_top
   );
 
   pcu_cfg_send u_cfg_send (
-    .clk          (cfg_clk),
-    .rst_n        (port_rst_n),
-    .scan_en      (scan_en),
-    .shadow       (shadow),
-    .reset_values (reset_values),
-    .commit       (commit),
-    .commit_ready (commit_ready),
-    .busy         (transfer_busy),
-    .req          (cfg_req),
-    .ack_async    (cfg_ack),
-    .want_async   (cfg_want),
-    .transfer     (transfer)
+    .clk           (cfg_clk),
+    .rst_n         (port_rst_n),
+    .scan_en       (scan_en),
+    .shadow        (shadow),
+    .reset_values  (reset_values),
+    .commit        (commit),
+    .commit_ready  (commit_ready),
+    .busy          (transfer_busy),
+    .req           (cfg_req),
+    .ack_async     (cfg_ack),
+    .want_async    (cfg_want),
+    .transfer      (transfer),
+    .drain         (cfg_drain),
+    .drained_async (cfg_drained)
   );
 
   pcu_status_receive u_status_receive (
-    .clk              (cfg_clk),
-    .rst_n            (port_rst_n),
-    .core_rst_n_async (rst_n),
-    .req_async        (status_req),
-    .snapshot         (cull_snapshot),
-    .ack              (status_ack),
-    .read_count       (range_culls),
-    .drain_async      (status_drain),
-    .drained          (status_drained)
+    .clk         (cfg_clk),
+    .rst_n       (port_rst_n),
+    .req_async   (status_req),
+    .snapshot    (cull_snapshot),
+    .ack         (status_ack),
+    .read_count  (range_culls),
+    .drain_async (status_drain),
+    .drained     (status_drained)
   );
 
   // ==========================================================================
@@ -148,6 +151,8 @@ module pcu_top
     .transfer     (transfer),
     .ack          (cfg_ack),
     .want         (cfg_want),
+    .drain_async  (cfg_drain),
+    .drained      (cfg_drained),
     .project_busy (project_busy),
     .queue_empty  (queue_empty),
     .gin_ready    (gin_ready),

@@ -25,11 +25,9 @@ TOP = "pcu_top"
 TILE_COUNT = 12
 CLOCKS = ("clk", "cfg_clk")
 
-# Flops left off the chains on purpose, as (name pattern, reason)
-UNCHAINED = [
-    ("u_status_receive.u_req_sync.stage1*",
-     "rst_n clears it asynchronously, and the kit has no scan flop with an asynchronous clear"),
-]
+# Flops left off the chains on purpose, as (name pattern, reason). Scan is
+# full, so there are none: every flop off a traced chain is an error.
+UNCHAINED = []
 
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")

@@ -138,22 +138,24 @@ reason = "reg_addr is a byte address of 32-bit registers; bits [1:0] are ignored
 # ----------------------------------------------------------------------------
 # Clock-domain crossings (specification, section 9)
 # ----------------------------------------------------------------------------
+# In shift every flop takes its chain's scan input, so the handshakes carry
+# nothing, and the chain order decides what each synchronizer stage feeds.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["u_cfg_apply.ack", "u_cfg_apply.want", "u_cfg_send.req", "u_cfg_send.drain", "u_cfg_apply.drained", "u_status_receive.ack", "u_status_send.req", "u_status_send.drain", "u_status_receive.drained", "u_cfg_send.transfer", "u_status_send.snapshot"]
+reason = "scan shift: scan_en is 1, every flop shifts its chain's scan input, each chain holds the flops of one clock only, and no handshake runs (section 10)"
+
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_apply.ack", "u_cfg_apply.want", "u_cfg_send.req", "u_status_receive.ack", "u_status_send.req", "u_status_send.drain", "u_status_receive.drained"]
-reason = "request and acknowledge of the configuration transfer and of the status crossing, and the status crossing's drain and its answer after a core reset, each into a two-flop pcu_sync (sections 9.3 and 9.4)"
+from   = ["u_cfg_apply.ack", "u_cfg_apply.want", "u_cfg_send.req", "u_cfg_send.drain", "u_cfg_apply.drained", "u_status_receive.ack", "u_status_send.req", "u_status_send.drain", "u_status_receive.drained"]
+reason = "request and acknowledge of the configuration transfer and of the status crossing, and each crossing's drain and its answer after a reset of the sending side, each into a two-flop pcu_sync (sections 9.3 and 9.4)"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset.stage1"]
 reason = "asynchronous core reset into its two-flop pcu_reset_sync (section 9.2)"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_status_receive.u_req_sync.stage1"]
-reason = "asynchronous clear of the first flop of the status crossing's request synchronizer in the cfg_clk domain, so that no request from before a core reset stays there while cfg_clk is stopped; req2 is 0 when rst_n rises (sections 9.2 and 9.4)"
 
 [[crossing]]
 scheme = "reset"

@@ -189,6 +189,7 @@ module pcu_tb;
   real    clk_drive;
   real    cfg_drive;
   bit     clk_stop;
+  bit     clk_park;
   bit     cfg_stop;
   bit     cfg_park;
   longint watchdog_cycles;
@@ -276,10 +277,15 @@ module pcu_tb;
   realtime switch_ack  [2];
   realtime switch_idle [2];
 
-  // Status crossing as seen inside the design. Only the own bench
-  // (pcu_tb_own) sets these, so test=crossing runs there alone.
-  bit probe_live;
-  bit probe_request;
+  // Both crossings as seen inside the design. Only the own bench
+  // (pcu_tb_own) sets these, so test=crossing and test=cfg_crossing run there
+  // alone.
+  bit       probe_live;
+  bit       probe_request;
+  bit [2:0] probe_apply;
+
+  // point of a sweep, for the own bench's messages
+  string point_label;
 
   // ==========================================================================
   // Clocks
@@ -300,8 +306,12 @@ module pcu_tb;
       forever begin
         #(clk_period / 2.0);
         // a stopped clock parks low
-        if (!clk_stop || clk) begin
+        if (clk || !(clk_stop || clk_park)) begin
           clk = ~clk;
+        end
+        // a parked clock rises again half a period after the park ends
+        if (clk_park && !clk) begin
+          wait (!clk_park);
         end
       end
       begin
@@ -372,9 +382,6 @@ module pcu_tb;
   endfunction
 
   function automatic string case_prefix(input int c);
-    if (c == CASE_STREAM_ROWS3 || c == CASE_STREAM_ROWS4) begin
-      return {"tests/streams/", case_name(c)};
-    end
     return {"tests/cases/", case_name(c)};
   endfunction
 
@@ -1114,6 +1121,15 @@ module pcu_tb;
   task automatic to_cfg_phase(input real fraction);
     @(posedge cfg_clk);
     #(fraction * cfg_period);
+  endtask
+
+  // Ends a park of clk so that its first edge rises at edge_time
+  task automatic restart_clk(input realtime edge_time);
+    if (edge_time - clk_period / 2.0 < $realtime) begin
+      fatal($sformatf("clk cannot restart with an edge at %0.3f ns, half a period after %0.3f ns", edge_time, $realtime));
+    end
+    #(edge_time - clk_period / 2.0 - $realtime);
+    clk_park = 1'b0;
   endtask
 
   // Random inputs, then both resets at their minimum length, with the first
@@ -2584,6 +2600,143 @@ module pcu_tb;
   endtask
 
   // ==========================================================================
+  // Configuration crossing across a register-port reset with clk stopped
+  // ==========================================================================
+
+  localparam int          CFG_CROSSING_STOPS = 25;
+  localparam logic [31:0] CFG_CROSSING_CX    = 32'h44BB_8000;
+
+  // A COMMIT of CX alone, clk stopped a whole number of clk cycles after its
+  // reg_ack, and a register-port reset while clk stays stopped. The stops run
+  // from the reg_ack until the core's ack has fallen again, so they leave the
+  // core's request synchronizer and ack in every state of a transfer. For
+  // each stop clk restarts at several offsets from the cfg_clk edge at which
+  // the port logic leaves reset, the edge at which START could first load X.
+  // The own bench checks inside the design that X holds while the core can
+  // still apply it. At the ports STATUS returns to idle and a Gaussian near
+  // the principal point shows that the core ends with the reset values.
+  task automatic run_cfg_crossing();
+    real         offsets [8];
+    int          states [8];
+    int          required [$];
+    int          points;
+    int          polls;
+    int          waited;
+    int          s;
+    int          missing;
+    int          extra;
+    realtime     reset_end;
+    logic [31:0] value;
+    string       restart;
+    string       label;
+    string       summary;
+
+    offsets  = '{-4.0, -0.5, 0.0, 0.01, 0.3, 0.6, 0.9, 3.0};
+    required = '{3'b000, 3'b100, 3'b110, 3'b111, 3'b011, 3'b001};
+    foreach (states[i]) begin
+      states[i] = 0;
+    end
+    points = 0;
+
+    find_reset_case();
+    start_run();
+    if (!probe_live) begin
+      fatal("test=cfg_crossing needs the own bench, which sees the configuration crossing inside the design");
+    end
+    set_ready(100);
+
+    for (int stop = 0; stop < CFG_CROSSING_STOPS; stop++) begin
+      foreach (offsets[i]) begin
+        if (offsets[i] < 0.0) begin
+          restart = $sformatf("%0.2f ns before", -offsets[i]);
+        end else if (offsets[i] > 0.0) begin
+          restart = $sformatf("%0.2f ns after", offsets[i]);
+        end else begin
+          restart = "at";
+        end
+        label       = $sformatf("clk stopped %0d cycles after a COMMIT, restarted %s the edge at which the cfg reset ends", stop,
+                                restart);
+        point_label = label;
+
+        // clk edges 0.23 clk periods ahead of cfg_clk's, as from the start
+        clk_park = 1'b1;
+        #(clk_period);
+        @(posedge cfg_clk);
+        restart_clk($realtime + (1.0 - 0.23) * clk_period);
+
+        // COMMIT of CX, clk stopped after stop clk cycles
+        reg_write(ADDR_CX, CFG_CROSSING_CX);
+        fork
+          reg_access(1'b1, ADDR_COMMIT, $urandom, 1'b0, value);
+          begin
+            @(posedge reg_ack);
+            #(stop * clk_period);
+            clk_park = 1'b1;
+          end
+        join
+        #(clk_period);
+        states[probe_apply] = states[probe_apply] + 1;
+
+        // The port logic leaves reset at the third edge that samples
+        // cfg_rst_n high, CFG_RESET_CYCLES + 3 edges after the one before
+        // the reset.
+        to_cfg_phase(0.1);
+        reset_end = $realtime + (CFG_RESET_CYCLES + 3 - 0.1) * cfg_period;
+        pulse_cfg_reset();
+        restart_clk(reset_end + offsets[i]);
+
+        // STATUS back to idle
+        polls = 0;
+        do begin
+          reg_read(ADDR_STATUS, value);
+          polls = polls + 1;
+        end while (value[0] && polls < 40);
+        if (value[0]) begin
+          fatal($sformatf("%s: STATUS still reads busy after %0d reads", label, polls));
+        end
+
+        // One Gaussian under the reset values. Its keys must be in before the
+        // next COMMIT, so that the core is empty when that one is due.
+        offer_central(reset_case, 1);
+        s = slots - 1;
+        wait_accepted(slots, 64'd2000);
+        waited = 0;
+        while (!slot_settled(s) && waited < 400) begin
+          @(posedge clk);
+          waited = waited + 1;
+        end
+        slot_keys[s].sort();
+        diff_keys(s, slot_gaussian[s], 1'b0, missing, extra);
+        if (missing != 0 || extra != 0) begin
+          report_slot(s, slot_gaussian[s], label);
+        end
+        points = points + 1;
+      end
+
+      // late or repeated keys
+      point_label = "";
+      drain(64'd20000);
+      check_segment($sformatf("cfg crossing, clk stopped %0d cycles after a COMMIT", stop));
+      clear_segment();
+    end
+
+    // core states the stops left behind, as request synchronizer flops and ack
+    summary = "";
+    foreach (states[i]) begin
+      if (states[i] != 0) begin
+        summary = {summary, $sformatf(" %03b x%0d", i[2:0], states[i])};
+      end
+    end
+    foreach (required[i]) begin
+      if (states[required[i]] == 0) begin
+        fail($sformatf("no stop left the core's request synchronizer and ack at %03b", required[i][2:0]));
+      end
+    end
+    $display("cfg_crossing: %0d points, %0d stops by %0d restarts, core states at the stops:%s", points,
+             CFG_CROSSING_STOPS, $size(offsets), summary);
+  endtask
+
+  // ==========================================================================
   // Main program
   // ==========================================================================
 
@@ -2629,6 +2782,7 @@ module pcu_tb;
     armed_cfg          = 1'b0;
     color_sparse       = 1'b0;
     clk_stop           = 1'b0;
+    clk_park           = 1'b0;
     cfg_stop           = 1'b0;
     cfg_park           = 1'b0;
     switch_ack         = '{0.0, 0.0};
@@ -2738,6 +2892,10 @@ module pcu_tb;
       "crossing": begin
         watchdog_cycles = 200000;
         run_crossing();
+      end
+      "cfg_crossing": begin
+        watchdog_cycles = 200000;
+        run_cfg_crossing();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

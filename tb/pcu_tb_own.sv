@@ -22,8 +22,17 @@ module pcu_tb_own;
 
   wire [31:0] design_rows    = bench.dut.TILE_ROWS;
 
+  // Configuration crossing: X, the core's request synchronizer, its ack and
+  // its apply
+  wire [$bits(pcu_pkg::cfg_t) - 1:0] transfer = bench.dut.u_cfg_send.transfer;
+
+  wire apply_first  = bench.dut.u_cfg_apply.u_req_sync.stage1;
+  wire apply_second = bench.dut.u_cfg_apply.u_req_sync.stage2;
+  wire apply_ack    = bench.dut.u_cfg_apply.ack;
+  wire apply_now    = bench.dut.u_cfg_apply.apply;
+
   // ==========================================================================
-  // Probes for test=crossing
+  // Probes for test=crossing and test=cfg_crossing
   // ==========================================================================
 
   initial begin
@@ -32,6 +41,10 @@ module pcu_tb_own;
 
   always @(request_first) begin
     bench.probe_request = request_first;
+  end
+
+  always @(apply_first or apply_second or apply_ack) begin
+    bench.probe_apply = {apply_first, apply_second, apply_ack};
   end
 
   // ==========================================================================
@@ -53,6 +66,17 @@ module pcu_tb_own;
     if (request_first === 1'b1 || request_second === 1'b1 || copy_enable === 1'b1) begin
       bench.fail($sformatf("the range-cull snapshot changed to %0d while the register side could still copy it (request synchronizer %b%b, copy enable %b)",
                            snapshot, request_first, request_second, copy_enable));
+    end
+  end
+
+  // X is not reset and holds no defined value before the first register-port
+  // reset, so the check starts when that reset is released.
+  always @(transfer) begin
+    if (bench.cfg_release_time > 0
+        && (apply_first === 1'b1 || (apply_second === 1'b1 && apply_ack === 1'b0) || apply_now === 1'b1)) begin
+      bench.fail($sformatf("the transfer register changed while the core could still apply it (request synchronizer %b%b, ack %b, apply %b)%s",
+                           apply_first, apply_second, apply_ack, apply_now,
+                           bench.point_label == "" ? "" : {", ", bench.point_label}));
     end
   end
 

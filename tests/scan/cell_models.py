@@ -30,15 +30,6 @@ endmodule
   always @(posedge CLK) QN <= ~D;
 endmodule
 """,
-    "DFFASRHQN": """module {name} (QN, D, RESETN, SETN, CLK);
-  output reg QN;
-  input D, RESETN, SETN, CLK;
-  always @(posedge CLK or negedge RESETN or negedge SETN)
-    if (!RESETN) QN <= 1'b1;
-    else if (!SETN) QN <= 1'b0;
-    else QN <= ~D;
-endmodule
-""",
     "ICG": """module {name} (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;

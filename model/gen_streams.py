@@ -2,9 +2,9 @@
 # ============================================================================
 # gen_streams.py : sustained-rate streams for the testbench
 # ============================================================================
-"""Writes tests/streams/NAME_{sum,cfg,gin,keys,count}.hex for the streams.
+"""Writes tests/cases/NAME_{sum,cfg,gin,keys,count}.hex for the streams.
 
-The files have the layout of the case files (see model/gen_cases.py). Each
+The files have the layout of the other case files (see gen_cases.py). Each
 stream is a list of Gaussians at z = 1 under FX = FY = 1 and CX = CY = 0, so
 a Gaussian's mean lands at (x, y) px and its 2D covariance is the xy block
 of the 3D one. Every Gaussian stays within the sustained-rate bound of 10
@@ -12,11 +12,9 @@ windows and 40 keys at the TILE_ROWS values that the stream lists.
 """
 
 import argparse
-import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
-sys.path.insert(0, str(ROOT / "model"))
+ROOT = Path(__file__).resolve().parents[1]
 
 from gen_cases import Case, write_case
 from pcu_model import Config, Gaussian, keys, project, windows
@@ -86,7 +84,7 @@ def build(name, rows_list, seed_index, entries):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default=str(Path(__file__).resolve().parent))
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     args = parser.parse_args()
     directory = Path(args.out)
     directory.mkdir(parents=True, exist_ok=True)
@@ -98,7 +96,7 @@ def main():
 
         # $readmemh skips comments
         for path in directory.glob(f"{name}_*.hex"):
-            path.write_text(f"// written by tests/streams/gen_streams.py\n{path.read_text()}")
+            path.write_text(f"// written by model/gen_streams.py\n{path.read_text()}")
 
 
 if __name__ == "__main__":
