@@ -414,6 +414,6 @@ repeaters and their neighbours unrouted about a tenth of the top's nets.
 Not run
 =======
 
-No full sign-off run of the top has been made on the present RTL: R13 had
-no ECO round, and E13's detailed route was still running when this record
-was written.
+R13 had no sign-off run of its own beyond the timing group. E13's detailed
+route, its sign-off run S14 and its own checks are in the record "Crossing
+drains and full scan", which also gives the RTL changes that followed.

@@ -77,6 +77,14 @@ R12  pcu_top   global route of C7          5_1_grt    -35.2 (grt)  -         +1.
 R13  pcu_top   C7, H-tree on M6 and M7     5_1_grt    -21.9 (grt)  -         +8.6     0   -    1,813 hold delay buffers
 R13  pcu_top   detailed route of R13       5_2_route  -9.4 (grt)   -         -5.0     0   0    9 iterations, 1 h 16 min
 R13  pcu_top   same, final report          6_final    -24.7        -90.8     -34.1    0   0    before any ECO, 198 slew pins
+E13  pcu_top   ECO on R13, drive, gather   6_eco      -24.7 (c)    -90.8     -21.4    -   -    1,915 cells, 6,036 nets, no OF
+E13  pcu_top   detailed route of E13       6_final    -167.6       -         -        -   0    7 DR iterations, 1 h 50 min
+E13  pcu_top   Vt stage on routed E13      6_final    -10.3        -10.3     -20.2    -   0    66,097 cells, 84 to faster Vt
+S14  pcu_top   full run on E13             signoff    +2.2         -         -2.8     -   0    FAIL (4 groups), see (f)
+S15  pcu_tile  T4, drains, full scan       signoff    +10.2        -         +5.4     -   0    SIGNOFF PASS
+P8   pcu_top   drains, full scan           3_place    -26.7        -430.6    -5.5     -   -    48,528 / 6,788 um2
+C8   pcu_top   clock tree on P8            4_cts      -4.6         -4.6      +5.6     -   -    62,812, no gate copies
+R14  pcu_top   global route of C8          5_1_grt    -61.9 (grt)  -         +0.4     0   -    1,753 hold delay buffers
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by
@@ -91,8 +99,11 @@ without ``--record``.
 
 (e) The repair's last line in the stage's log; no report was run on it.
 
+(f) Crossings in shift mode, hold at FF, port skew at FF and slew; see the
+record "Crossing drains and full scan".
+
 Records: ``tile-placement.rst``, ``top-placement.rst``, ``sizing.rst``,
 ``projection-timing.rst``, ``tile-route.rst``, ``tile-signoff.rst``,
 ``top-clock.rst``, ``top-route.rst``, ``top-signoff.rst``, ``top-eco.rst``,
-``mended-rtl.rst``.
+``mended-rtl.rst``, ``crossing-drains.rst``.
 
