@@ -139,5 +139,36 @@ gathers. The global route placed 1,753 hold delay buffers on 1,440
 endpoints; setup repair had reached -12.8 ps before them. Ahead of detailed
 routing, 22 pins moved clear of the supply straps and setup repair on the
 new global route read -229.7 ps before and -49.9 ps after it, with -43.4 ps
-of hold (R13: -9.4 ps and -5.0 ps). Detailed routing started with 27,232
-violations after its first iteration (R13: 22,895), at 25 GB.
+of hold (R13: -9.4 ps and -5.0 ps). Detailed routing (10 threads) left these violations after each of its 20
+iterations::
+
+  27232 8319 7451 1117 654 517 454 328 233 210 180 176 164 166 89 77 49 136 117 114 81
+
+R13 reached none after 9. The stage, with its pre-route repair, took
+3 h 34 min at up to 29.1 GB.
+After iteration 5, 422 of the 517 violations lay within 14 um of the west
+edge at y = 100 to 120 um, next to the register port's pins, where the
+placement held 330 of 336 um^2 of cells: 928 hold buffers from the clock
+tree step and 162 from the global route, 336 of them on ``gin_data``
+inputs and the rest on the projection unit's scan hops. The 81 left at the
+end are on M3, M4 and V3 at that spot (15) and at the east edge by the key
+ports (66), where the narrow east strip is 70% full. The final report on
+the extraction read::
+
+  cells 65193  area 8549.3 um2  core 129599.9 um2  utilization 6.6%
+  threshold mix  LVT 29.0%  RVT 70.3%  SLVT 0.7%
+  slow  setup WNS   -110.6 ps  TNS     -724.8 ps   hold WNS    -0.7 ps
+  fast  setup WNS    154.0 ps  TNS        0.0 ps   hold WNS   -30.2 ps  TNS  -2067.7 ps
+
+with 260 pins over the slew limit (up to 732 ps on broadcast nets round
+the tiles) and the worst setup path a broadcast bit into ``g_tile[3]``.
+R13 read -24.7 ps and -34.1 ps. The routed database is the start of ECO
+round E14, whose repair session, like E13's, first read::
+
+  before        slow  setup WNS  -110.6 ps  TNS  -801.4 ps  hold WNS  -0.7 ps
+  before        fast  setup WNS   165.4 ps  TNS     0.0 ps  hold WNS -31.4 ps
+  Drive: 1129 repeaters resized, 9 still over 120 ps.
+  timing repaired slow setup WNS   5.7 ps  TNS   0.0 ps  hold WNS  18.9 ps
+  timing repaired fast setup WNS 165.4 ps  TNS   0.0 ps  hold WNS   8.0 ps
+
+.. image:: pcu_top_r14.png

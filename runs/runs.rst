@@ -85,6 +85,9 @@ S15  pcu_tile  T4, drains, full scan       signoff    +10.2        -         +5.
 P8   pcu_top   drains, full scan           3_place    -26.7        -430.6    -5.5     -   -    48,528 / 6,788 um2
 C8   pcu_top   clock tree on P8            4_cts      -4.6         -4.6      +5.6     -   -    62,812, no gate copies
 R14  pcu_top   global route of C8          5_1_grt    -61.9 (grt)  -         +0.4     0   -    1,753 hold delay buffers
+R14  pcu_top   detailed route of R14       5_2_route  -49.9 (grt)  -         -43.4    0   81   20 iterations, 3 h 34 min
+R14  pcu_top   same, final report          6_final    -110.6       -724.8    -30.2    0   81   65,193 cells, 260 slew pins
+E14  pcu_top   ECO on R14, drive, gather   6_eco      -110.6 (c)   -801.4    -31.4    -   -    repaired +5.7 ps on estimate
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by

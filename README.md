@@ -13,65 +13,68 @@ the SS corner (0.63 V, 100 C).
 
 ![Culling tile routed (run T4): 84.24 um square, M5 straps](runs/pcu_tile_t4.png)
 
-![Top level routed (run R13, before its ECO round): 4 x 3 tiles, west and east strips, M8 and M9 straps](runs/pcu_top_r13.png)
+![Top level routed (run R14, before its ECO round): 4 x 3 tiles, west and east strips, M8 and M9 straps](runs/pcu_top_r14.png)
 
-The RTL changed after its freeze for three failing tests (specification,
+The RTL changed after its freeze for five failing tests (specification,
 section 15): the reset-value transfer of the register port, a tile queue of
-12 keys, and the drain of the status crossing after a core reset. Both
-levels are therefore being laid out again from an empty build. The culling
-tile, now 84.24 um square, is routed and gives SIGNOFF PASS on its own
-(`signoff run signoff/pcu_tile.toml`, run S13). The top is placed, its clock
-tree is built and it is routed to GDS with no routing violations (runs P7,
-C7 and R13), but no ECO round has run on it: on its extraction it reads
--24.7 ps of setup at SS, -34.1 ps of hold at FF and 198 pins over the slew
-limit. The block is therefore **not signed off** and **not ready for
-hand-off**: the top's sign-off has not been run on the present RTL, its own
-flat timing misses setup at SS by 87.5 ps and hold at FF by 11.0 ps, and
-its clock insertion is 2.8 ps over the limit at SS (record "Layout of the
-mended RTL").
+12 keys, the drain of the status crossing after a core reset, the drain of
+the configuration crossing after a register-port reset, and a synchronizer
+without an asynchronous clear, so that every flop is on a scan chain. The
+last two changes touch only the top. The culling tile, 84.24 um square, is
+routed and gives SIGNOFF PASS on its own on the present RTL
+(`signoff run signoff/pcu_tile.toml`, run S15). The top of the present RTL
+is placed, its clock tree is built and it is routed to GDS (runs P8, C8 and
+R14), with 81 router violations left after 20 iterations, -110.6 ps of
+setup at SS, -30.2 ps of hold at FF and 260 pins over the slew limit on its
+extraction. Its ECO round E14 is running. The block is therefore **not
+signed off** and **not ready for hand-off** (record "Crossing drains and
+full scan").
 
-The previous RTL (commit `794975f`) was routed through ECO round E11 and
-gave SIGNOFF PASS for the top in run S11, with its own flat timing missing
-setup at SS by 53.4 ps on broadcast bits into the east column's tiles. Those
-figures describe that RTL and its layout, not the present design, and are
-kept in the records "Top ECO" and "Top sign-off". Their flow (a hand-built
-trunk and H-tree, ECO rounds on the routed database with repeaters on
-detoured nets, SLVT clock cells and a final Vt stage) is kept, with the top's
-scan chains now stitched after its global placement.
+The top of the previous RTL (commit `da6c4ca`, before the configuration
+drain) was routed through ECO round E13 and signed off in run S14, which
+failed four groups: crossings in shift mode (since covered by a shift-mode
+entry of the sign-off configuration), hold at FF by 2.8 ps on 46 color
+inputs, port skew at FF (53.2 ps against 50 ps) and slew on 4 pins (worst
+356.5 ps against 320 ps). Setup, DRC, LVS, IR drop (1.51%), power, the
+bench on the netlists and the mutants passed. Its own flat timing missed
+setup at SS by 35.9 ps and its clock insertion was 607.1 ps at SS. The RTL
+before that (commit `794975f`) gave SIGNOFF PASS for the top in run S11
+after ECO round E11. These figures describe earlier RTL and layouts, not
+the present design. The flow (a hand-built trunk and H-tree, ECO rounds on
+the routed database with repeaters on detoured nets, SLVT clock cells and a
+final Vt stage) is kept, with the top's scan chains stitched after its
+global placement.
 
 ## Status
 
 The table below gives each target against the figure measured on the
 present RTL, with the run that produced it (records in `runs/`). The tile's
-figures come from the flow and sign-off configurations of commit `a322cac`;
-the top's placement and clock tree (P7, C7) from the commit that moved its
-scan chains after global placement, and its global routing (R13) from the
-commit that keeps the H-tree on M6 and M7, as is its detailed routing and
-final report (record "Layout of the mended RTL").
-Where the present design has no figure yet, the previous RTL's figure is
-given in brackets with its run.
+layout comes from the flow of commit `a322cac` and its sign-off S15 from
+commit `088f7eb`; the top's runs P8, C8 and R14 are of commit `088f7eb`.
+Where the present design has no figure yet, the figure of the previous
+RTL's top (E13 and S14, commit `da6c4ca`) is given in brackets.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top routed before any ECO round: -24.7 ps (TNS -90.8 ps, 8 endpoints, `make top-report` on the extraction) ([+4.2 ps, S11]) | S13, R13 |
-| Hold at FF | WNS >= 0 | tile +5.4 ps; top routed before any ECO round: -20.4 ps, 181 endpoints (sign-off's timing group; `make top-report` reads -34.1 ps) ([+7.7 ps, S11]) | S13, R13 (`--only timing`) |
-| Slew, capacitance | Liberty's limits | tile met at every corner; top before any ECO round: 198 pins over the slew limit, capacitance met | S13, R13 |
-| Clock pins, port skew | the sign-off command's clock checks | tile met (clock-pin slew 46.0 ps at TT, port registers within 19.9 ps of the mean); top routed before any ECO round: clock-pin slew 68.3 ps at TT on 10 pins (over 60), port skew 48.9 ps at FF (met) | S13, R13 (`--only timing`) |
-| Sustained rate | one Gaussian per 10 cycles | 10.000 cycles in the workload run, and exactly 10 cycles between Gaussians on the two streams of the bound that stalled the 8-key queue (TILE_ROWS = 3 and 4) | `--only bench`, `make bench-own` |
-| Bench | every run passes | 12 of 12 sign-off runs; own runs at TILE_ROWS = 3 (13) and 4 (12) pass | `--only bench`, S13, `make bench-own` |
-| Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% and 99.7% | S13, `make ci` |
-| Mutants | 26 of 30, 14 of 20 control | tile 29 and 20; top 29 and 20 | S13, `make ci` |
-| Cells, all levels | about 400,000 | 457,979 routed before the top's ECO (12 x 32,738 + 65,123, without fill and tap cells) | T4, R13 |
-| Top cells | specification figure 36,000 | 48,756 placed, 62,744 after the clock tree, 65,123 routed (hold buffers and repair) | P7, C7, R13 |
-| SLVT share | at most 35% per level | tile 0.7%, top 0.6% routed | T4, R13 |
-| Skew, insertion (flat) | 100 ps, 595 ps | routed and extracted before any ECO round: skew 90.8 ps SS, 75.4 ps TT, 76.1 ps FF; insertion 597.8 ps SS (over, on the crossbar's mask FIFO registers), 470.4 ps TT, 395.7 ps FF; the same in shift mode ([81.4 ps, 588.7 ps at SS, E11]) | `make clock-levels` on R13 |
-| Flat timing | met at every corner | routed and extracted before any ECO round: func SS setup -87.5 ps (broadcast inputs of `g_tile[11]`), hold -11.0 ps at FF and -3.5 ps at TT in both modes ([func SS setup -53.4 ps, E11]) | `make flat-timing` on R13 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top not measured ([1.65%, S11]) | S13 |
-| DRC, LVS | clean | tile clean; top routed with no router violations, not judged by sign-off | S13, R13 |
-| Scan shift | every chain shifts | tile chain of 3,515 flops and the top's 17 chains (4,023 flops through a tile) shift on the final netlists; the synchronizer flop of specification 9.2 is on no chain | `make scan-shift-sim` on R13 |
-| Four-state reset | control outputs known after reset | known at both levels on the final netlists | `make four-state-sim` on R13 |
-| Floorplan, scan targets | the specification's | tile met; top: 5 logic cells in the channels (stall OR-tree gates, one per-tile reset register), which the ECO round moves; every other target met, 17 chains | `make tile-check`, `make top-check` on P7 |
-| Shift constraints | every register clocked | both levels and flat, both modes, on the synthesized netlists (50,751 registers flat) | `make clocked-registers` |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top routed before any ECO round: -110.6 ps (TNS -724.8 ps, a broadcast bit into `g_tile[3]`, `make top-report` on the extraction) ([+2.2 ps after ECO round E13, S14]) | S15, R14 |
+| Hold at FF | WNS >= 0 | tile +5.4 ps; top routed before any ECO round: -30.2 ps (TNS -2067.7 ps) ([-2.8 ps on 46 color inputs, S14]) | S15, R14 |
+| Slew, capacitance | Liberty's limits | tile met at every corner; top routed before any ECO round: 260 pins over the slew limit (up to 732 ps), capacitance met ([4 pins over, worst 356.5 ps, S14]) | S15, R14 |
+| Clock pins, port skew | the sign-off command's clock checks | tile met (clock-pin slew 46.0 ps at TT, port registers within 19.9 ps of the mean); top not yet measured on R14 ([clock-pin slew 59.2 ps at TT, met; port skew 53.2 ps at FF against 50, S14]) | S15 |
+| Sustained rate | one Gaussian per 10 cycles | 10.000 cycles in the workload run, and exactly 10 cycles between Gaussians on the two streams of the bound that stalled the 8-key queue (TILE_ROWS = 3 and 4) | S15, `make bench-own` |
+| Bench | every run passes | 12 of 12 sign-off runs; own runs at TILE_ROWS = 3 (14) and 4 (13) pass | S15, `make ci` on `088f7eb` |
+| Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% (1,479 of 1,481 lines) and 99.7% (660 of 662 branches) | S15, `make ci` on `088f7eb` |
+| Mutants | 26 of 30, 14 of 20 control | tile 29 and 20; top 29 and 20 | S15, `make ci` on `088f7eb` |
+| Cells, all levels | about 400,000 | 458,049 routed before the top's ECO round (12 x 32,738 + 65,193, without fill and tap cells) | T4, R14 |
+| Top cells | specification figure 36,000 | 48,528 placed, 62,812 after the clock tree, 65,193 routed (hold buffers and repair) | P8, C8, R14 |
+| SLVT share | at most 35% per level | tile 0.7%, top 0.7% routed | T4, R14 |
+| Skew, insertion (flat) | 100 ps, 595 ps | not run on R14 ([skew 87.7 ps, insertion 607.1 ps at SS, over; 405.1 ps at FF, E13]) | `make clock-levels` |
+| Flat timing | met at every corner | not run on R14 ([func SS setup -35.9 ps into `g_tile[3]`'s broadcast inputs, hold -8.0 ps at FF on `g_tile[0]`'s reset input, E13]) | `make flat-timing` |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top not yet measured on R14 ([1.51%, S14]) | S15 |
+| DRC, LVS | clean | tile clean; top routed with 81 router violations (M3, M4, V3) at the west and east edges, not judged by sign-off yet ([clean, S14]) | S15, R14 |
+| Scan shift | every chain shifts, every flop on a chain | tile chain of 3,515 flops; top not routed. On E13's netlist the run fails on the one flop then off the chains, which the present RTL no longer has | `make scan-shift-sim` |
+| Four-state reset | control outputs known after reset | tile known; top not routed ([known, E13]) | `make four-state-sim` |
+| Floorplan, scan targets | the specification's | tile met; top on P8: 5 logic cells in the channels (stall OR-tree gates, one per-tile reset register), which the ECO round moves; every other target met, 17 chains, 8,578 scan flops | `make tile-check`, `make top-check` on P8 |
+| Shift constraints | every register clocked | both levels and flat, both modes, on the synthesized netlists | `make clocked-registers` in `make ci` on `088f7eb` |
 
 ## Building and testing
 
@@ -87,7 +90,7 @@ and the floorplan check.
 | `make ci` | the checks above |
 | `make signoff` | every level from its RTL to GDS with the ECO round, the hand-off views, the sign-off command on both levels and the own checks below |
 | `make model-check` | FP24 and tile-test self-checks, cycle model of the flow control |
-| `make bench-own` | the testbench built at TILE_ROWS = 3 and 4 (Verilator), with the crossing run that checks the status snapshot inside the design |
+| `make bench-own` | the testbench built at TILE_ROWS = 3 and 4 (Verilator), with the two crossing runs that check the status snapshot and the transfer register inside the design |
 | `make clocked-registers` | every register of tile, top and flat clocked in both modes under the constraints (OpenSTA) |
 | `make cases` | regenerates `tests/cases/` and `rtl/pcu_cutoff_rom.sv` |
 | `make tile-place`, `tile-cts`, `tile-final` | tile flow to that stage (`top-*` for the top) |
@@ -116,7 +119,7 @@ NumPy. All are read in place; no kit file is copied into the repository.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | bit-exact reference model, cycle model, vector and table generators |
-| `tests/cases/` | test vectors written by `model/gen_cases.py` |
+| `tests/cases/` | test vectors written by `model/gen_cases.py` and `model/gen_streams.py` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library: setup, floorplan, power grid, placement, clock and view files per level |
 | `signoff/` | sign-off configurations, locked limits, pending list |
@@ -127,20 +130,24 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top of the present RTL is routed (R13: 9 detailed-routing
-  iterations, 1 h 16 min, no violations); no full sign-off run has been
-  made on it. Sign-off's timing group alone on R13 read -24.7 ps of setup
-  at SS (a broadcast bit into `g_tile[11]`), -20.4 ps of hold at FF
-  (`key_ready[3]` into port 3's key register), a clock-pin slew of 68.3 ps
-  at TT on 10 pins, 198 pins over the slew limit and `scan_out[16]`
-  without a port buffer; port skew met at every corner (48.9 ps of 50 at
-  FF). Its clock levels miss the insertion limit at SS by 2.8 ps, and the
-  own flat timing reads -87.5 ps of setup at SS through the same tile's
-  broadcast inputs. The ECO round E13 (`make top-eco`: cells moved out of
-  the channels, the port buffer, stronger repeaters ahead of the tiles'
-  inputs, clock leaf splits and SLVT clock cells for the latest registers)
-  met setup and hold on its own estimates and is being routed in detail
-  (record "Layout of the mended RTL").
+- The top of the present RTL is routed (R14), but its detailed route
+  ended after its 20 iterations with 81 violations (27,232 after the
+  first; R13 reached none after 9). After the fifth, 422 of 517 lay within
+  14 um of the west edge beside the register port's pins, where the rows
+  are 98% full, 1,090 of the cells there being hold buffers (336 on
+  `gin_data` inputs, the rest on the projection unit's scan hops); the last
+  81 are there and at the east edge by the key ports. Before any ECO round
+  it reads -110.6 ps of setup at SS, -30.2 ps of hold at FF and 260 pins
+  over the slew limit. Its ECO round E14 (`make top-eco`) read +5.7 ps of
+  setup and +8.0 ps of hold on its own estimates and is being routed;
+  its sign-off run and own checks follow.
+- On the previous RTL's top, sign-off S14 failed hold at FF by 2.8 ps on
+  46 color inputs, port skew at FF (53.2 ps against 50 ps) and slew on 4
+  pins, all after the ECO round E13, and the crossings check in shift mode,
+  where each synchronizer's first stage feeds the next flop of its scan
+  chain. The sign-off configuration now covers the crossings in shift mode
+  with an entry of scheme other and its reason (record "Crossing drains and
+  full scan").
 - The ECO settings that moved single clock pins, delay buffers ahead of
   taps and H-tree buffers by absolute target were tuned on the previous
   die; they ran with the flow of commit `4a5e6fc` and earlier and are
@@ -165,7 +172,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   per-tile reset register within 10 um of its own tile, as the RTL places
   them. On P7 it fails on five cells: three OR-tree gates in the vertical
   channel, the tree's last gate 93.6 um from the stall register, and
-  `g_tile[1]`'s reset register beside tile 0. The ECO round moves them;
+  `g_tile[1]`'s reset register beside tile 0. P8 has the same five. The
+  ECO round moves them;
   the check on the routed result runs with `CHECK_STAGE=6_final`.
 - On the previous RTL's layout (E11) the own flat timing missed setup at SS
   by 53.4 ps on broadcast bits into the east column's tiles, where the
@@ -178,9 +186,6 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   up to the count before the point plus the Gaussians taken) was seen to
   fail on a bad input: with the captured count biased by 7, point 0 read 7
   where it expected 61 to 75.
-- One flop is on no scan chain: the first flop of the status crossing's
-  request synchronizer, which `rst_n` clears asynchronously and which has no
-  scan version in the kit (specification, section 9.2).
 - The shift constraints that a level hands off name only that level's clock
   gates; a flat analysis must hold the tiles' clock gates' SE pins at 0 as
   well (integration notes, section 8).
