@@ -172,3 +172,57 @@ round E14, whose repair session, like E13's, first read::
   timing repaired fast setup WNS 165.4 ps  TNS   0.0 ps  hold WNS   8.0 ps
 
 .. image:: pcu_top_r14.png
+
+Own checks on R14
+=================
+
+The scan shift run on the routed netlists of the tile and of R14 traces
+every flop onto a chain and shifts every chain::
+
+  pcu_top: 8578 own flops on 17 chains
+  PASS  every chain shifts its pattern after its traced length
+
+The four-state reset run passes on both levels::
+
+  PASS  every control output is known after the resets
+
+The ECO round does not restitch the chains, so its result keeps them. The
+flat timing and clock-level checks wait for the round's routed database.
+
+Sign-off of R14, S16
+====================
+
+R14 was signed off before its ECO round, through a scratch copy of the
+top's configuration that pointed at a copy of its results
+(``signoff run ... -j 6``, without ``--record``, so the record group failed
+for want of its rows). It took 70 minutes. 22 groups passed, among them
+crossings (10 of 10, with the shift-mode entry), equivalence, the bench on
+the netlists, coverage, mutants, power (174.8 mW at TT) and port skew
+(37.1 ps at FF). Seven failed::
+
+  FAIL  slack        setup/func/SS -110.6 ps, u_sequencer.bc_data[186] to
+                     g_tile[3].u_tile/bc_data[186], 28 endpoints;
+                     hold/func/FF -31.4 ps, a scan hop in u_project, 192 endpoints
+  FAIL  electrical   slew/func/SS 260 pins over; worst 732.0 ps
+  FAIL  clocks       clock-pin slew at TT 180.3 ps on 38 pins (u_phase60)
+  FAIL  ir           drop/VDD 2.77%, drop/VSS 2.80% (at most 2.25%)
+  FAIL  routing      the router's violations: VSS and key_data pins at
+                     x = 432.33 um on M3, M4 and V3, VDD and nets at the
+                     west edge on M3
+  FAIL  lvs          2 shorts: VSS to key_data[137], key_data[171] and
+                     key_data[1]; VDD to cfg_clk and net20907
+  FAIL  drc          M4.AUX.3 (32), M4.S.1 (30), V3.S.1 (3), at the same spots
+
+The drop is over because the denser M8 and M9 straps of
+``flow/pcu_top/upper_grid.tcl`` go in during the ECO round (E13 read 1.51%
+with them). Timing, slew and the clock pins are what the ECO round
+repairs. The routing, LVS and DRC failures are the router's 81 violations:
+the east key_data pins at the die edge meet a VSS shape on the layers below
+their M6 pin, and the west spot is the full rows beside the register port.
+
+Not run
+=======
+
+ECO round E14 was in its detailed route when this record was written, so
+no sign-off run, flat timing or clock-level check has been made on a
+layout of the present RTL after an ECO round.

@@ -88,6 +88,7 @@ R14  pcu_top   global route of C8          5_1_grt    -61.9 (grt)  -         +0.
 R14  pcu_top   detailed route of R14       5_2_route  -49.9 (grt)  -         -43.4    0   81   20 iterations, 3 h 34 min
 R14  pcu_top   same, final report          6_final    -110.6       -724.8    -30.2    0   81   65,193 cells, 260 slew pins
 E14  pcu_top   ECO on R14, drive, gather   6_eco      -110.6 (c)   -801.4    -31.4    -   -    repaired +5.7 ps on estimate
+S16  pcu_top   full run on R14 (d)         signoff    -110.6       -         -31.4    -   65   FAIL (7 groups), see (f)
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by
@@ -97,13 +98,12 @@ case analysis. The worst functional path is -0.2 ps.
 
 (c) The ECO rounds' figures are those read before the repair.
 
-(d) Through a scratch copy of the top's configuration that pointed at G1,
-without ``--record``.
+(d) Through a scratch copy of the top's configuration that pointed at that
+layout, without ``--record``.
 
 (e) The repair's last line in the stage's log; no report was run on it.
 
-(f) Crossings in shift mode, hold at FF, port skew at FF and slew; see the
-record "Crossing drains and full scan".
+(f) See the record "Crossing drains and full scan".
 
 Records: ``tile-placement.rst``, ``top-placement.rst``, ``sizing.rst``,
 ``projection-timing.rst``, ``tile-route.rst``, ``tile-signoff.rst``,

@@ -26,7 +26,10 @@ routed and gives SIGNOFF PASS on its own on the present RTL
 is placed, its clock tree is built and it is routed to GDS (runs P8, C8 and
 R14), with 81 router violations left after 20 iterations, -110.6 ps of
 setup at SS, -30.2 ps of hold at FF and 260 pins over the slew limit on its
-extraction. Its ECO round E14 is running. The block is therefore **not
+extraction. Its sign-off run before any ECO round (S16) failed seven groups
+(slack, slew, clock-pin slew, IR drop, and routing, LVS and DRC at the
+router's violations) and passed the other 22. Its ECO round E14 is
+running. The block is therefore **not
 signed off** and **not ready for hand-off** (record "Crossing drains and
 full scan").
 
@@ -59,7 +62,7 @@ RTL's top (E13 and S14, commit `da6c4ca`) is given in brackets.
 | Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top routed before any ECO round: -110.6 ps (TNS -724.8 ps, a broadcast bit into `g_tile[3]`, `make top-report` on the extraction) ([+2.2 ps after ECO round E13, S14]) | S15, R14 |
 | Hold at FF | WNS >= 0 | tile +5.4 ps; top routed before any ECO round: -30.2 ps (TNS -2067.7 ps) ([-2.8 ps on 46 color inputs, S14]) | S15, R14 |
 | Slew, capacitance | Liberty's limits | tile met at every corner; top routed before any ECO round: 260 pins over the slew limit (up to 732 ps), capacitance met ([4 pins over, worst 356.5 ps, S14]) | S15, R14 |
-| Clock pins, port skew | the sign-off command's clock checks | tile met (clock-pin slew 46.0 ps at TT, port registers within 19.9 ps of the mean); top not yet measured on R14 ([clock-pin slew 59.2 ps at TT, met; port skew 53.2 ps at FF against 50, S14]) | S15 |
+| Clock pins, port skew | the sign-off command's clock checks | tile met (clock-pin slew 46.0 ps at TT, port registers within 19.9 ps of the mean); top routed before any ECO round: clock-pin slew 180.3 ps at TT on 38 pins (over 60), port skew 37.1 ps at FF (met) | S15, S16 |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles in the workload run, and exactly 10 cycles between Gaussians on the two streams of the bound that stalled the 8-key queue (TILE_ROWS = 3 and 4) | S15, `make bench-own` |
 | Bench | every run passes | 12 of 12 sign-off runs; own runs at TILE_ROWS = 3 (14) and 4 (13) pass | S15, `make ci` on `088f7eb` |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% (1,479 of 1,481 lines) and 99.7% (660 of 662 branches) | S15, `make ci` on `088f7eb` |
@@ -69,10 +72,10 @@ RTL's top (E13 and S14, commit `da6c4ca`) is given in brackets.
 | SLVT share | at most 35% per level | tile 0.7%, top 0.7% routed | T4, R14 |
 | Skew, insertion (flat) | 100 ps, 595 ps | not run on R14 ([skew 87.7 ps, insertion 607.1 ps at SS, over; 405.1 ps at FF, E13]) | `make clock-levels` |
 | Flat timing | met at every corner | not run on R14 ([func SS setup -35.9 ps into `g_tile[3]`'s broadcast inputs, hold -8.0 ps at FF on `g_tile[0]`'s reset input, E13]) | `make flat-timing` |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top not yet measured on R14 ([1.51%, S14]) | S15 |
-| DRC, LVS | clean | tile clean; top routed with 81 router violations (M3, M4, V3) at the west and east edges, not judged by sign-off yet ([clean, S14]) | S15, R14 |
-| Scan shift | every chain shifts, every flop on a chain | tile chain of 3,515 flops; top not routed. On E13's netlist the run fails on the one flop then off the chains, which the present RTL no longer has | `make scan-shift-sim` |
-| Four-state reset | control outputs known after reset | tile known; top not routed ([known, E13]) | `make four-state-sim` |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top routed before the ECO round's denser M8 and M9 straps: 2.77% (VDD), 2.80% (VSS) ([1.51% with them, S14]) | S15, S16 |
+| DRC, LVS | clean | tile clean; top routed before any ECO round: 65 DRC markers (M4.AUX.3, M4.S.1, V3.S.1) and 2 shorts at the router's 81 violations on the west and east edges ([clean, S14]) | S15, S16 |
+| Scan shift | every chain shifts, every flop on a chain | tile chain of 3,515 flops and the top's 17 chains (8,578 top flops, 4,023 flops through a tile) shift on the routed netlists, with no flop off a chain (on E13's netlist the run failed on the one flop then left off) | `make scan-shift-sim` on R14 |
+| Four-state reset | control outputs known after reset | known at both levels on the routed netlists | `make four-state-sim` on R14 |
 | Floorplan, scan targets | the specification's | tile met; top on P8: 5 logic cells in the channels (stall OR-tree gates, one per-tile reset register), which the ECO round moves; every other target met, 17 chains, 8,578 scan flops | `make tile-check`, `make top-check` on P8 |
 | Shift constraints | every register clocked | both levels and flat, both modes, on the synthesized netlists | `make clocked-registers` in `make ci` on `088f7eb` |
 
@@ -138,9 +141,14 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   `gin_data` inputs, the rest on the projection unit's scan hops); the last
   81 are there and at the east edge by the key ports. Before any ECO round
   it reads -110.6 ps of setup at SS, -30.2 ps of hold at FF and 260 pins
-  over the slew limit. Its ECO round E14 (`make top-eco`) read +5.7 ps of
-  setup and +8.0 ps of hold on its own estimates and is being routed;
-  its sign-off run and own checks follow.
+  over the slew limit, and its sign-off run S16 (a scratch copy of the
+  configuration on a copy of R14) failed slack, slew, clock-pin slew,
+  IR drop (2.77%, before the ECO round's denser upper straps), routing,
+  LVS and DRC, the last three at the router's violations: the east
+  `key_data` pins at the die edge meet a VSS shape below their M6 pins.
+  Its ECO round E14 (`make top-eco`) read +5.7 ps of setup and +8.0 ps of
+  hold on its own estimates and is being routed; its sign-off run, flat
+  timing and clock levels follow.
 - On the previous RTL's top, sign-off S14 failed hold at FF by 2.8 ps on
   46 color inputs, port skew at FF (53.2 ps against 50 ps) and slew on 4
   pins, all after the ECO round E13, and the crossings check in shift mode,
