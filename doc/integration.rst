@@ -5,10 +5,10 @@ Lancelet-PCU integration notes
 1. Block
 ========
 
-``pcu_top`` is a hardened block of 406.51 x 293.76 um in ASAP7, built for
+``pcu_top`` is a hardened block of 433.296 x 300.24 um in ASAP7, built for
 1.0 GHz at SS (0.63 V, 100 C). It holds 12 instances of the hardened tile
-``pcu_tile`` and about 380,000 cells in all (27,922 per tile in the first
-placement run of the tile and about 45,000 in the top's first synthesis).
+``pcu_tile`` and about 458,000 cells in all (32,738 per routed tile and
+about 65,000 in the routed top).
 Signals route on M1 to M7, and M8 and M9 carry power only. The pins are
 placed by side as in the following table.
 

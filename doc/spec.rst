@@ -991,8 +991,11 @@ cells, which at the required 60% starting utilization gives a square of
 The first placement run of the tile placed 27,922 cells, 3,257 of them scan
 flops, with 3,952.9 um^2 of cells in its netlist. At the 60% starting
 utilization the outline is therefore a square of 82.08 um (59.1%), which is
-304 rows of 0.27 um and 1,520 sites of 0.054 um. The side is a whole number
-of 2.16 um steps. The tile routes on M1 to M5 with its supply straps on M5.
+304 rows of 0.27 um and 1,520 sites of 0.054 um. The queue of 12 keys
+(section 15) raised the cell area to 4,095.9 um^2, and the tile is now a
+square of 84.24 um (58.1%), 312 rows and 1,560 sites. The side is a whole
+number of 2.16 um steps. The tile routes on M1 to M5 with its supply straps
+on M5.
 
 Data enters at the west edge and leaves at the east edge, so the tile's
 pipeline runs west to east. The pins are placed as in the following table.
@@ -1006,17 +1009,17 @@ Pins                                                             Edge     Layer
 ``scan_en``, ``scan_in``, ``scan_out``                           south    M5
 ===============================================================  =======  =======
 
-The west edge holds 205 pins in 82.08 um, one per 0.40 um (eight M4 tracks).
+The west edge holds 205 pins in 84.24 um, one per 0.41 um.
 
 11.2 Top outline
 ----------------
 
-The 12 tiles stand in a 4 x 3 array, all in R0, at a pitch of 93.744 um
-horizontally and 92.88 um vertically. The pitches are whole multiples of
+The 12 tiles stand in a 4 x 3 array, all in R0, at a pitch of 95.904 um
+horizontally and 95.04 um vertically. The pitches are whole multiples of
 0.432 um and 2.16 um, so every tile's sites, rows and M1 to M5 tracks line up
 with the top's. The channels are 11.664 um wide between the columns and
 10.8 um high between the rows, within the 12 um limit, and the array is
-363.31 x 267.84 um. The regions of the top are given in the following table
+371.952 x 274.32 um. The regions of the top are given in the following table
 (origin at the south-west corner).
 
 ====================  =============================  ==============================================
@@ -1025,18 +1028,22 @@ Region                Extent (um)                    Contents
 West strip            x 0 to 39.744                  register port, input register, projection
                                                      unit, queue, sequencer, broadcast register
                                                      (mid-height)
-Array                 x 39.744 to 403.06,            12 tiles, channels with clock tree nodes and
-                      y 12.96 to 280.8               repeaters, stall register at the crossing
+Array                 x 39.744 to 411.696,           12 tiles, channels with clock tree nodes and
+                      y 12.96 to 287.28              repeaters, stall register at the crossing
                                                      of the channels east of column 1 and north
                                                      of row 0
-East strip            x 403.06 to 424.66             crossbar, mask FIFO, port buffers (middle
+East strip            x 411.696 to 433.296           crossbar, mask FIFO, port buffers (middle
                                                      half of the height), ``key_pop`` register
 South band            y 0 to 12.96                   second color stage, bit order of the pins
-North band            y 280.8 to 293.76              first color stage, bit order of the pins
+North band            y 287.28 to 300.24             first color stage, bit order of the pins
 ====================  =============================  ==============================================
 
-The die is 424.66 x 293.76 um. The west strip is sized by the floorplan
-script for 45% fill by the cell area of its units in the scan netlist. At
+The die is 433.296 x 300.24 um. The west strip is sized by the floorplan
+script for 45% fill by the cell area of its units in the scan netlist, and
+then widened by whole sites until the east edge lies at least 1 um past the
+start of an M5 strap pair and 0.4 um short of the next (section 12), so
+that no strap runs along the east pins. With the present netlist that adds
+two sites. At
 55% the placer's routability pass pushed about 240 of their flops into the
 east strip, and paths then crossed the die (record "Top placement, P1 to P5"). The
 ``key_pop`` register is fixed beside the grant logic, so the wire to each
@@ -1099,7 +1106,8 @@ M8       horizontal            top        1.6         16.67 (8.33 apart)
 M9       vertical              top        1.6         16.67 (8.33 apart)
 =======  ====================  =========  ==========  ==========================
 
-The tile's M5 straps are its supply pins. The top's M6 straps cross every tile
+The top's M5 pairs start 0.24 um from the west edge, VSS first. The tile's M5
+straps are its supply pins. The top's M6 straps cross every tile
 and drop onto those straps, and M7 joins M6 to M8. M8 and M9 carry power only.
 Supply enters at bump sites on M9 on a regular grid with a pitch of 50 um for
 each rail, VDD and VSS offset by 25 um. The power grid step draws one M8 and

@@ -220,6 +220,30 @@ repairs. The routing, LVS and DRC failures are the router's 81 violations:
 the east key_data pins at the die edge meet a VSS shape on the layers below
 their M6 pin, and the west spot is the full rows beside the register port.
 
+East edge and the M5 straps
+===========================
+
+R13's die was 432.864 um wide and R14's 432.432 um: the west strip's cell
+area came out 9 um^2 smaller (5,248 against 5,257 um^2), and the strip lost
+one site. The top's M5 strap pairs repeat every 5.4 um from 0.24 um, so on
+R14 the last VSS strap (x = 432.240 to 432.360 um) overlaps the ends of the
+east M4 pins (x = 432.348 to 432.432 um), which stand on neighbouring tracks
+(80 ``key_data`` pins between y = 100 and 108 um). On R13 the same strap lay
+0.42 um short of the pins. The router's last violations on the east edge
+are that strap against those pins. The floorplan script now widens the
+west strip by whole sites until the east edge lies at least 1 um past the
+start of a strap pair and 0.4 um short of the next. On the present netlist
+(floorplan stage alone, in a scratch results folder)::
+
+  [INFO FLW-0937] East edge 1.056 um past an M5 strap pair, west strip 39.744 um (2 sites added).
+  [INFO FLW-0905] Array of 4 x 3 tiles at 95.90 x 95.04 um, die 433.30 x 300.24 um.
+
+The last pair then ends at 432.552 um, 0.66 um short of the pins. The bump
+sites do not change (``make top-bumps`` on that floorplan rewrites the same
+file). R14 and E14 keep the die of commit ``088f7eb``; the next layout of
+the top takes the new outline. The west spot is a matter of density, not of
+straps, and is not changed here.
+
 Not run
 =======
 

@@ -48,6 +48,21 @@ dict with geometry {
     set die_width  [expr {$west_width + 3 * $pitch_x + $width + $::env(PCU_EAST_STRIP)}]
     set die_height [expr {2 * $y0 + ($rows - 1) * $pitch_y + $height}]
 }
+
+# East edge clear of the M5 straps
+# The M5 strap pairs repeat every 5.4 um from 0.24 um (pdn.tcl), and the east
+# pins end at the die edge. On R14 the edge fell 0.072 um past a VSS strap,
+# and the router left violations between that strap and the key_data pins on
+# M3, M4 and V3. The west strip grows by whole sites until the edge lies at
+# least 1 um past a strap pair's start and 0.4 um short of the next.
+set edge_steps 0
+while {[set strap_phase [expr {fmod($die_width - 0.24, 5.4)}]] < 1.0 || $strap_phase > 5.0} {
+    set west_width [expr {$west_width + 0.432}]
+    set die_width  [expr {$die_width + 0.432}]
+    incr edge_steps
+}
+utl::info FLW 937 [format "East edge %.3f um past an M5 strap pair, west strip %.3f um (%d sites added)." \
+    $strap_phase $west_width $edge_steps]
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "0 0.270 %.3f %.3f" $die_width [expr {$die_height - 0.27}]]
 utl::info FLW 905 [format "Array of 4 x %d tiles at %.2f x %.2f um, die %.2f x %.2f um." \

@@ -145,7 +145,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   configuration on a copy of R14) failed slack, slew, clock-pin slew,
   IR drop (2.77%, before the ECO round's denser upper straps), routing,
   LVS and DRC, the last three at the router's violations: the east
-  `key_data` pins at the die edge meet a VSS shape below their M6 pins.
+  `key_data` pins at the die edge meet the last M5 VSS strap, which the
+  one-site narrower die of R14 brought onto their ends. The floorplan
+  script now keeps the east edge clear of the M5 straps (two sites more
+  for the west strip); R14 and E14 keep the outline of `088f7eb`.
   Its ECO round E14 (`make top-eco`) read +5.7 ps of setup and +8.0 ps of
   hold on its own estimates and is being routed; its sign-off run, flat
   timing and clock levels follow.
