@@ -244,6 +244,19 @@ file). R14 and E14 keep the die of commit ``088f7eb``; the next layout of
 the top takes the new outline. The west spot is a matter of density, not of
 straps, and is not changed here.
 
+Top with the new outline, P9 and C9
+===================================
+
+The top was placed again on that outline (4 threads, from the same
+synthesis) while E14 routed. The project's report reads, against P8 and
+C8::
+
+  Stage      P8 / C8                       P9 / C9
+  3_place    -26.7 ps, hold -5.5 ps (FF)   -18.8 ps, hold -6.2 ps (FF)
+  4_cts      -4.6 ps, hold +5.6 ps (FF)    +1.9 ps, hold +0.6 ps (FF)
+
+Its global route had started when this record was written.
+
 Not run
 =======
 

@@ -148,7 +148,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   `key_data` pins at the die edge meet the last M5 VSS strap, which the
   one-site narrower die of R14 brought onto their ends. The floorplan
   script now keeps the east edge clear of the M5 straps (two sites more
-  for the west strip); R14 and E14 keep the outline of `088f7eb`.
+  for the west strip); R14 and E14 keep the outline of `088f7eb`. On the
+  new outline the top is placed and has its clock tree (P9: -18.8 ps of
+  setup at SS; C9: +1.9 ps of setup at SS and +0.6 ps of hold at FF), and
+  its global route is running.
   Its ECO round E14 (`make top-eco`) read +5.7 ps of setup and +8.0 ps of
   hold on its own estimates and is being routed; its sign-off run, flat
   timing and clock levels follow.
