@@ -260,6 +260,9 @@ Its global route had started when this record was written.
 Not run
 =======
 
-ECO round E14 was in its detailed route when this record was written, so
-no sign-off run, flat timing or clock-level check has been made on a
-layout of the present RTL after an ECO round.
+ECO round E14 was stopped in its detailed route after four iterations
+(48,906, 7,746, 6,039 and 2,922 violations; E13 had 31,915, 2,331, 1,548
+and 95), because its outline still has the strap conflict and its memory
+was needed for the new outline's route. Its global route (``6_eco_grt``)
+is kept. No sign-off run, flat timing or clock-level check has therefore
+been made on a layout of the present RTL after an ECO round.

@@ -88,6 +88,7 @@ R14  pcu_top   global route of C8          5_1_grt    -61.9 (grt)  -         +0.
 R14  pcu_top   detailed route of R14       5_2_route  -49.9 (grt)  -         -43.4    0   81   20 iterations, 3 h 34 min
 R14  pcu_top   same, final report          6_final    -110.6       -724.8    -30.2    0   81   65,193 cells, 260 slew pins
 E14  pcu_top   ECO on R14, drive, gather   6_eco      -110.6 (c)   -801.4    -31.4    -   -    repaired +5.7 ps on estimate
+E14  pcu_top   detailed route of E14       6_eco      -            -         -        -   -    stopped at 2,922 violations
 S16  pcu_top   full run on R14 (d)         signoff    -110.6       -         -31.4    -   65   FAIL (7 groups), see (f)
 P9   pcu_top   east edge off M5 straps     3_place    -18.8        -158.8    -6.2     -   -    48,496 / 6,784 um2
 C9   pcu_top   clock tree on P9            4_cts      +1.9         0         +0.6     -   -    62,774, die 433.296 um

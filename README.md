@@ -28,8 +28,9 @@ R14), with 81 router violations left after 20 iterations, -110.6 ps of
 setup at SS, -30.2 ps of hold at FF and 260 pins over the slew limit on its
 extraction. Its sign-off run before any ECO round (S16) failed seven groups
 (slack, slew, clock-pin slew, IR drop, and routing, LVS and DRC at the
-router's violations) and passed the other 22. Its ECO round E14 is
-running. The block is therefore **not
+router's violations) and passed the other 22. The east violations came
+from the outline, which the floorplan script now corrects, and the top is
+being laid out again on the corrected outline (P9, C9). The block is therefore **not
 signed off** and **not ready for hand-off** (record "Crossing drains and
 full scan").
 
@@ -153,8 +154,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   setup at SS; C9: +1.9 ps of setup at SS and +0.6 ps of hold at FF), and
   its global route is running.
   Its ECO round E14 (`make top-eco`) read +5.7 ps of setup and +8.0 ps of
-  hold on its own estimates and is being routed; its sign-off run, flat
-  timing and clock levels follow.
+  hold on its own estimates; its detailed route was stopped after four
+  iterations (2,922 violations left, E13 had 95), since that outline keeps
+  the strap conflict.
 - On the previous RTL's top, sign-off S14 failed hold at FF by 2.8 ps on
   46 color inputs, port skew at FF (53.2 ps against 50 ps) and slew on 4
   pins, all after the ECO round E13, and the crossings check in shift mode,
