@@ -759,9 +759,10 @@ register left from before the resets. With 8 cycles it could, and Gaussians
 then ran under the previous configuration until the reset values arrived
 (D-2). A register-port reset alone cannot tell whether the core has seen req
 fall, because the core's request synchronizer keeps a request from before the
-reset for as long as ``clk`` is stopped. The ``cfg_clk`` side therefore drains
-the crossing before it changes X (section 9.3), and the status crossing drains
-in the same way after a core reset (section 9.4).
+reset for as long as ``clk`` is stopped. The ``cfg_clk`` side therefore
+changes X only once it has seen the core in reset or has drained the crossing
+(section 9.3), and the status crossing drains in the same way after a core
+reset (section 9.4).
 
 While its logic is in reset a port accepts nothing, so ``gin_ready`` and
 ``key_valid`` are 0 during the core reset and ``reg_ack`` is 0 during the
@@ -782,7 +783,8 @@ not reset. The ``cfg_clk`` side runs the steps in the following table.
 ========  =====  =====================================  ==============================
 Step      req    Leaves when                            Action on leaving
 ========  =====  =====================================  ==============================
-START     0      drain ended, drained_s = 0, ack_s = 0  X loaded with the reset values
+START     0      ack_s = 0, and core_rst_s = 0 or the    X loaded with the reset values
+                 drain ended with drained_s = 0
 IDLE      0      ack_s = 0 and a COMMIT waits, or       X loaded from the shadow on a
                  ack_s = 0 and want_s = 1               COMMIT, else left unchanged
 LOAD      0      next edge                              req raised
@@ -790,7 +792,8 @@ REQUEST   1      ack_s = 1                              req lowered
 RELEASE   0      ack_s = 0                              none
 ========  =====  =====================================  ==============================
 
-ack_s, want_s and drained_s are the synchronized ack, want and drained. The
+ack_s, want_s, drained_s and core_rst_s are the synchronized ack, want,
+drained and the core's synchronized reset (0 in reset). The
 register-port reset puts the steps in START, so a transfer of the reset values
 follows every ``cfg_rst_n`` and STATUS bit 0 reads 1 until it has finished.
 START loads X from the reset constants and not from the shadow. It can wait
@@ -800,9 +803,22 @@ accepted meanwhile stays in the shadow for the next COMMIT.
 A register-port reset lowers req while the core's request synchronizer may
 still hold the request before it, and the core keeps that request for as long
 as ``clk`` is stopped. Before START loads X, the ``cfg_clk`` side therefore
-drains the crossing with the two signals of the following table. Each is 0 in
-its own domain's reset and passes through a ``pcu_sync``, and req stays 0
-throughout.
+needs one of two signs that the core can no longer apply such a request.
+
+The first is the core's own reset. START reads core_rst_s at edges after the
+register-port reset, so a 0 was sampled after req fell. The core is then in
+reset at its next edge, which samples req afresh into its request
+synchronizer, and the core applies nothing at the first edge after its reset
+ends. Its first possible apply therefore acts on a request raised after X was
+loaded, at least 7 ns later (section 9.1). This holds when ``clk`` stops with
+the core in reset as well. When both resets overlap and the core's ends last,
+X is loaded at the first edge that START can act on, and the core applies the
+reset values as soon as its reset ends, within the 2 ``cfg_clk`` cycles of the
+Lancelet-PCU integration notes, section 7.1.
+
+Otherwise the ``cfg_clk`` side drains the crossing with the two signals of the
+following table. Each is 0 in its own domain's reset and passes through a
+``pcu_sync``, and req stays 0 throughout.
 
 ========  ================  ===================================  =====================================
 Signal    Driven by         Rises when                           Falls when
@@ -831,7 +847,8 @@ The core side synchronizes req into req_s and acts as follows.
 * When req_s = 1 and ack = 0, the core holds ``gin_ready`` low and waits until
   the projection unit, its queue and the sequencer are empty and
   ``gin_ready`` is 0. It then loads its active configuration from X and sets
-  ack = 1 at the same edge. Because ``gin_ready`` is already 0, no Gaussian is
+  ack = 1 at the same edge. The first edge after a core reset is never such
+  an edge. Because ``gin_ready`` is already 0, no Gaussian is
   taken at the edge that changes the configuration.
 * If req_s falls while the core waits, the core gives up the wait, releases
   ``gin_ready`` and keeps its configuration. The core samples X only at an
@@ -944,7 +961,8 @@ After ``rst_n`` alone the core always ends with X. After ``cfg_rst_n`` alone it
 always ends with the reset values, and in between uses either its previous
 configuration or the one of the interrupted COMMIT, each whole. This holds
 when ``clk`` is stopped during the register-port reset as well, because X
-changes only after the drain of section 9.3. After both
+changes only after the core has been seen in reset or the drain of section 9.3
+has ended. After both
 resets started together the first configuration it applies is the reset
 values (section 9.2). A transfer
 started for want_s while a COMMIT arrives carries the same X, so extra
@@ -1320,4 +1338,8 @@ register-port reset (``pcu_cfg_send``,          runs): X changed while the
 ``pcu_cfg_apply``)                              core could still apply it
 No asynchronous clear in ``pcu_sync``, so       ``make scan-shift-sim``: a      9.2, 10
 every flop is on a scan chain                   flop on no chain
+START also leaves when the core reads as in     ``test=reset_overlap``:         9.2, 9.3
+reset, and the core applies nothing at the      ``gin_ready`` rose 7
+first edge after its reset (``pcu_cfg_send``,   ``cfg_clk`` cycles after a
+``pcu_cfg_apply``)                              core reset that ended last
 ==============================================  ==============================  ========

@@ -29,6 +29,7 @@ module pcu_cfg_apply
 
   logic req_sync;
   logic drain_sync;
+  logic rst_settled;
   logic apply;
 
   pcu_sync u_req_sync (
@@ -45,9 +46,18 @@ module pcu_cfg_apply
 
   assign hold = want | (req_sync & ~ack);
 
+  // The register-port side may load X while it reads this side's reset as 0
+  // (pcu_cfg_send). The first edge after the reset is then not an apply
+  // edge, so that the request synchronizer has been refilled by an edge that
+  // was in reset before anything is applied. rst_settled is the reset as it
+  // was at the previous edge.
+  always_ff @(posedge clk) begin
+    rst_settled <= rst_n;
+  end
+
   // gin_ready must already be low, so that no Gaussian is taken at the edge
   // that changes the configuration.
-  assign apply = rst_n & req_sync & ~ack & ~project_busy & queue_empty & ~gin_ready;
+  assign apply = rst_n & rst_settled & req_sync & ~ack & ~project_busy & queue_empty & ~gin_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -23,7 +23,10 @@ module pcu_cfg_send
 
   // Drain handshake after a register-port reset
   output logic drain,
-  input  logic drained_async
+  input  logic drained_async,
+
+  // The core's synchronized reset
+  input  logic core_rst_n_async
 );
 
   typedef enum logic [2:0] {
@@ -38,6 +41,8 @@ module pcu_cfg_send
   logic   ack_sync;
   logic   want_sync;
   logic   drained_sync;
+  logic   core_rst_n_sync;
+  logic   core_in_reset;
   logic   drain_done;
   logic   start_done;
   logic   load_transfer;
@@ -60,11 +65,28 @@ module pcu_cfg_send
     .q   (drained_sync)
   );
 
+  pcu_sync u_core_reset_sync (
+    .clk (clk),
+    .d   (core_rst_n_async),
+    .q   (core_rst_n_sync)
+  );
+
   // The core's request synchronizer can keep a request from before a
   // register-port reset for as long as clk is stopped, and the core may still
-  // apply X on it. START loads X only once a drain raised after the reset has
-  // been answered and withdrawn, because drained falls only at an edge where
-  // the core's synchronized request and ack are both 0.
+  // apply X on it. START loads X only once one of two things shows that the
+  // core can no longer apply such a request:
+  // - a drain raised after the reset has been answered and withdrawn, because
+  //   drained falls only at an edge where the core's synchronized request and
+  //   ack are both 0;
+  // - the core's synchronized reset, sampled in START, reads 0. Every START
+  //   sample is taken after this side's reset began and so after req fell.
+  //   The core is then in reset at its next edge, which refills its request
+  //   synchronizer with req as it is from then on, and it applies nothing
+  //   before the second edge after its reset (pcu_cfg_apply). This lets X be
+  //   loaded during an overlapping core reset, so that the core applies it
+  //   as soon as its reset ends.
+  assign core_in_reset = ~core_rst_n_sync;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain      <= 1'b0;
@@ -79,7 +101,7 @@ module pcu_cfg_send
     end
   end
 
-  assign start_done    = drain_done & ~drained_sync & ~ack_sync;
+  assign start_done    = ((drain_done & ~drained_sync) | core_in_reset) & ~ack_sync;
   assign commit_ready  = (state == IDLE) & ~ack_sync;
   assign busy          = state != IDLE;
   assign load_transfer = (rst_n & (state == START) & start_done) | commit;
@@ -123,8 +145,8 @@ module pcu_cfg_send
   end
 
   // Transfer register X, not reset. START loads the reset values rather than
-  // the shadow, because a write accepted while START waits for the drain
-  // belongs to the next COMMIT.
+  // the shadow, because a write accepted while START waits belongs to the
+  // next COMMIT.
   logic transfer_clk;
 
   pcu_clock_gate u_transfer_gate (

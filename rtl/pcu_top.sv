@@ -106,20 +106,21 @@ module pcu_top
   );
 
   pcu_cfg_send u_cfg_send (
-    .clk           (cfg_clk),
-    .rst_n         (port_rst_n),
-    .scan_en       (scan_en),
-    .shadow        (shadow),
-    .reset_values  (reset_values),
-    .commit        (commit),
-    .commit_ready  (commit_ready),
-    .busy          (transfer_busy),
-    .req           (cfg_req),
-    .ack_async     (cfg_ack),
-    .want_async    (cfg_want),
-    .transfer      (transfer),
-    .drain         (cfg_drain),
-    .drained_async (cfg_drained)
+    .clk              (cfg_clk),
+    .rst_n            (port_rst_n),
+    .scan_en          (scan_en),
+    .shadow           (shadow),
+    .reset_values     (reset_values),
+    .commit           (commit),
+    .commit_ready     (commit_ready),
+    .busy             (transfer_busy),
+    .req              (cfg_req),
+    .ack_async        (cfg_ack),
+    .want_async       (cfg_want),
+    .transfer         (transfer),
+    .drain            (cfg_drain),
+    .drained_async    (cfg_drained),
+    .core_rst_n_async (core_rst_n)
   );
 
   pcu_status_receive u_status_receive (

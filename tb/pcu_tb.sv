@@ -2280,6 +2280,299 @@ module pcu_tb;
   endtask
 
   // ==========================================================================
+  // Both resets overlapping, the core reset ending last
+  // ==========================================================================
+
+  localparam int OVERLAP_RISE_LIMIT = 200;
+
+  typedef struct {
+    int  hold;
+    real skew;
+    real phase;
+    int  cycles;
+    bit  traffic;
+  } overlap_t;
+
+  // worst rise of gin_ready over the points
+  real overlap_worst;
+  int  overlap_worst_point;
+  real overlap_lead_min;
+  real overlap_lead_max;
+
+  // Edge m+2 of cfg_clk for cfg_rst_n, and how many edges sampled it low
+  task automatic watch_cfg_reset(output realtime end_time, output int low_edges);
+    low_edges = 0;
+    do begin
+      @(posedge cfg_clk);
+    end while (cfg_rst_n);
+    do begin
+      low_edges = low_edges + 1;
+      @(posedge cfg_clk);
+    end while (!cfg_rst_n);
+    repeat (2) @(posedge cfg_clk);
+    end_time = $realtime;
+  endtask
+
+  // Edge m+2 of clk for rst_n, the first edge from there on that loads
+  // gin_ready with 1, and the first edge from k+2 to m+1 that does. gin_ready
+  // is read just after each edge, so it shows what that edge loaded.
+  task automatic watch_core_reset(output realtime end_time, output realtime rise_time, output realtime early_time,
+                                  output int low_edges);
+    int      edges;
+    int      high_edge;
+    realtime edge_time;
+
+    do begin
+      @(posedge clk);
+    end while (rst_n);
+    edges      = 0;
+    high_edge  = -1;
+    low_edges  = 0;
+    end_time   = -1.0;
+    rise_time  = -1.0;
+    early_time = -1.0;
+
+    forever begin
+      if (high_edge < 0 && rst_n) begin
+        high_edge = edges;
+      end else if (high_edge < 0) begin
+        low_edges = low_edges + 1;
+      end
+      edge_time = $realtime;
+      #0.01;
+      if (high_edge >= 0 && edges == high_edge + 2) begin
+        end_time = edge_time;
+      end
+      if (gin_ready === 1'b1 && end_time >= 0.0) begin
+        rise_time = edge_time;
+        break;
+      end
+      if (gin_ready === 1'b1 && edges >= 2 && early_time < 0.0) begin
+        early_time = edge_time;
+      end
+      if (high_edge >= 0 && edges >= high_edge + 2 + OVERLAP_RISE_LIMIT) begin
+        break;
+      end
+      @(posedge clk);
+      edges = edges + 1;
+    end
+  endtask
+
+  // One point: camera_b committed and clk moved so that cfg_clk's edges
+  // follow clk's by phase clk periods. cfg_rst_n is held for hold cycles,
+  // rst_n falls skew ns after it and rises so that the core reset ends
+  // cycles less phase clk periods after the register port's. With traffic,
+  // camera_b Gaussians run into the resets and reset-value Gaussians wait at
+  // gin through them.
+  task automatic overlap_point(input int point, input overlap_t row);
+    realtime edge_time;
+    realtime cfg_assert;
+    realtime core_assert;
+    realtime core_release;
+    realtime port_plan;
+    realtime port_end;
+    realtime core_end;
+    realtime rise_time;
+    realtime early_time;
+    realtime idle_time;
+    real     lead_plan;
+    real     lead;
+    real     delay;
+    int      cfg_low;
+    int      core_low;
+    string   order;
+    string   traffic;
+    string   label;
+
+    lead_plan = (row.cycles - row.phase) * clk_period;
+    if (row.skew > 0.0) begin
+      order = $sformatf("rst_n %0.1f ns after it", row.skew);
+    end else if (row.skew < 0.0) begin
+      order = $sformatf("rst_n %0.1f ns before it", -row.skew);
+    end else begin
+      order = "rst_n with it";
+    end
+    traffic = "idle";
+    if (row.traffic) begin
+      traffic = "with traffic";
+    end
+    label = $sformatf("point %0d (cfg_rst_n %0d cfg_clk cycles, %s, cfg_clk %0.2f clk periods behind clk, register port out of reset %0.2f ns before the core, %s)",
+                      point, row.hold, order, row.phase, lead_plan, traffic);
+    point_label = label;
+
+    configure(CASE_CAMERA_B);
+    set_ready(100);
+
+    // clk phase
+    clk_park = 1'b1;
+    #(clk_period);
+    @(posedge cfg_clk);
+    restart_clk($realtime + (2.0 - row.phase) * clk_period);
+
+    if (row.traffic) begin
+      offer_next(CASE_CAMERA_B, 12, EXPECT_EXACT, -1);
+      wait_accepted(2 + point % 3, 64'd10000);
+      repeat ($urandom_range(8, 0)) @(posedge clk);
+    end
+
+    // Each reset input changes midway between two edges of its clock, so
+    // that k and m follow from the times alone.
+    @(posedge cfg_clk);
+    edge_time    = $realtime;
+    cfg_assert   = edge_time + cfg_period + (1.5 - row.phase) * clk_period;
+    core_assert  = cfg_assert + row.skew;
+    port_plan    = edge_time + (row.hold + 4) * cfg_period;
+    core_release = port_plan + lead_plan - 2.5 * clk_period;
+    if (core_release - core_assert < (CORE_RESET_CYCLES + 1) * clk_period) begin
+      fatal($sformatf("%s holds rst_n for less than %0d clk cycles", label, CORE_RESET_CYCLES));
+    end
+
+    fork
+      begin
+        #(cfg_assert - $realtime);
+        cfg_rst_n  = 1'b0;
+        armed_cfg  = 1'b1;
+        reg_random = 1'b1;
+        reset_shadow_model();
+        #(row.hold * cfg_period);
+        reg_random       = 1'b0;
+        reg_req          = 1'b0;
+        cfg_rst_n        = 1'b1;
+        cfg_release_time = $realtime;
+        resets_done      = resets_done + 1;
+        read_check(ADDR_FX, 1'b1, {label, ", first access after the register-port reset"});
+      end
+      begin
+        #(core_assert - $realtime);
+        rst_n            = 1'b0;
+        armed_core       = 1'b1;
+        core_reset_cycle = cycle;
+        #(core_release - $realtime);
+        rst_n       = 1'b1;
+        resets_done = resets_done + 1;
+      end
+      watch_cfg_reset(port_end, cfg_low);
+      watch_core_reset(core_end, rise_time, early_time, core_low);
+      begin
+        if (row.traffic) begin
+          wait (rst_n == 1'b0);
+          repeat (RESET_EDGES + 1) @(posedge clk);
+          offer_queue.delete();
+          gin_withdraw = 1'b1;
+          @(posedge clk);
+          offer_next(reset_case, 3, EXPECT_EXACT, -1);
+        end
+      end
+    join
+    mark_cut();
+
+    // the point as the ports saw it
+    lead = core_end - port_end;
+    if (cfg_low != row.hold || core_low < CORE_RESET_CYCLES) begin
+      fail($sformatf("%s: cfg_rst_n sampled low at %0d cfg_clk edges and rst_n at %0d clk edges", label, cfg_low, core_low));
+    end
+    if (lead <= 0.0) begin
+      fail($sformatf("%s: the core reset ended %0.3f ns before the register port's, not after it", label, -lead));
+    end else if (lead < lead_plan - 0.001 || lead > lead_plan + 0.001) begin
+      fail($sformatf("%s: the register port left reset %0.3f ns before the core", label, lead));
+    end
+    overlap_lead_min = (lead < overlap_lead_min) ? lead : overlap_lead_min;
+    overlap_lead_max = (lead > overlap_lead_max) ? lead : overlap_lead_max;
+
+    // rise of gin_ready
+    if (early_time >= 0.0) begin
+      fail($sformatf("%s: gin_ready rose at %0.3f ns, %0.3f ns before the core reset ended", label, early_time,
+                     core_end - early_time));
+    end
+    if (rise_time < 0.0) begin
+      fail($sformatf("%s: gin_ready did not rise within %0d clk cycles after the core reset ended", label,
+                     OVERLAP_RISE_LIMIT));
+    end else begin
+      delay = (rise_time - core_end) / cfg_period;
+      if (delay > overlap_worst) begin
+        overlap_worst       = delay;
+        overlap_worst_point = point;
+      end
+      if (rise_time - core_end > 2.0 * cfg_period + 0.001) begin
+        fail($sformatf("%s: gin_ready rose %0.2f cfg_clk cycles (%0.1f ns) after the core reset ended at %0.3f ns, expected at most 2",
+                       label, delay, rise_time - core_end, core_end));
+      end
+      $display("reset_overlap point %0d: gin_ready rose %0.2f cfg_clk cycles after the core reset ended, %0.2f ns after the register port's",
+               point, delay, rise_time - port_end);
+    end
+
+    // reset values in use
+    wait_idle(idle_time);
+    read_shadow({label, ", shadow"});
+    offer_central(reset_case, 1);
+    offer_next(reset_case, 1, EXPECT_EXACT, -1);
+    run_traffic(1'b0, 0, 64'd50000);
+    check_segment(label);
+    if (count_whole() == 0) begin
+      fail($sformatf("%s: no Gaussian was accepted after the resets", label));
+    end
+    clear_segment();
+    point_label = "";
+    active_case = reset_case;
+  endtask
+
+  // The register port leaves reset from under 1 ns to about 320 ns before the
+  // core, at six phases of clk against cfg_clk. gin_ready must stay 0 until
+  // edge m+2 of rst_n and rise within 2 cfg_clk cycles of it, and the
+  // Gaussians after the resets must use the reset values.
+  task automatic run_reset_overlap();
+    overlap_t points [$];
+
+    points = '{
+      //  hold  skew   phase  cycles  traffic
+      '{  8,     0.0,  0.23,    1,    1'b0},
+      '{ 11,    -0.2,  0.90,    2,    1'b1},
+      '{  9,     0.3,  0.50,    2,    1'b0},
+      '{ 10,    -0.4,  0.70,    3,    1'b1},
+      '{  8,     0.0,  0.50,    3,    1'b1},
+      '{ 11,     0.0,  0.30,    4,    1'b0},
+      '{ 11,     0.0,  0.10,    4,    1'b1},
+      '{  8,     1.2,  0.90,    6,    1'b1},
+      '{  9,     0.0,  0.23,    8,    1'b0},
+      '{  8,     0.0,  0.30,   11,    1'b1},
+      '{ 10,    -2.2,  0.30,   11,    1'b0},
+      '{  9,     0.0,  0.70,   16,    1'b1},
+      '{ 11,     2.4,  0.70,   16,    1'b0},
+      '{  8,     0.0,  0.50,   25,    1'b0},
+      '{ 10,     0.6,  0.90,   52,    1'b1},
+      '{  9,     0.0,  0.23,  100,    1'b1},
+      '{ 11,    -3.6,  0.50,  160,    1'b0},
+      '{  8,     0.0,  0.30,  253,    1'b1},
+      '{ 11,    -3.8,  0.90,  254,    1'b1},
+      '{ 10,     0.0,  0.70,  254,    1'b0},
+      '{  9,     1.7,  0.90,  310,    1'b1},
+      '{  8,     0.0,  0.23,  320,    1'b0}
+    };
+    overlap_worst       = -1.0;
+    overlap_worst_point = -1;
+    overlap_lead_min    = 1.0e9;
+    overlap_lead_max    = -1.0e9;
+
+    check_camera_pair();
+    find_reset_case();
+    need_camera_reset_case();
+    find_usable(1'b1);
+    start_run();
+    active_case = reset_case;
+
+    foreach (points[i]) begin
+      overlap_point(i, points[i]);
+    end
+
+    if (overlap_worst < 0.0) begin
+      fail("reset_overlap: gin_ready rose after no point");
+    end else begin
+      $display("reset_overlap: %0d points, register port out of reset %0.2f to %0.2f ns before the core, worst rise of gin_ready %0.2f cfg_clk cycles after the core reset ended at point %0d, limit 2",
+               points.size(), overlap_lead_min, overlap_lead_max, overlap_worst, overlap_worst_point);
+    end
+  endtask
+
+  // ==========================================================================
   // Directed cases: near misses, a grant backlog and the status crossing
   // ==========================================================================
 
@@ -2884,6 +3177,10 @@ module pcu_tb;
       "reset_sweep": begin
         watchdog_cycles = 1000000;
         run_reset_sweep();
+      end
+      "reset_overlap": begin
+        watchdog_cycles = 400000;
+        run_reset_overlap();
       end
       "directed": begin
         watchdog_cycles = 200000;

@@ -26,10 +26,20 @@ module pcu_tb_own;
   // its apply
   wire [$bits(pcu_pkg::cfg_t) - 1:0] transfer = bench.dut.u_cfg_send.transfer;
 
-  wire apply_first  = bench.dut.u_cfg_apply.u_req_sync.stage1;
-  wire apply_second = bench.dut.u_cfg_apply.u_req_sync.stage2;
-  wire apply_ack    = bench.dut.u_cfg_apply.ack;
-  wire apply_now    = bench.dut.u_cfg_apply.apply;
+  wire apply_first   = bench.dut.u_cfg_apply.u_req_sync.stage1;
+  wire apply_second  = bench.dut.u_cfg_apply.u_req_sync.stage2;
+  wire apply_ack     = bench.dut.u_cfg_apply.ack;
+  wire apply_now     = bench.dut.u_cfg_apply.apply;
+  wire core_running  = bench.dut.core_rst_n;
+  wire core_settled  = bench.dut.u_cfg_apply.rst_settled;
+
+  // A request now in the core's synchronizer can be applied at the next edge
+  // (second flop, ack 0, out of reset a whole edge) or at the one after
+  // (first flop, out of reset). In reset now, the next edge is in reset and
+  // the one after cannot apply, so by then both flops hold fresh samples.
+  wire apply_pending = core_running === 1'b1
+                       && (apply_first === 1'b1
+                           || (core_settled === 1'b1 && apply_second === 1'b1 && apply_ack === 1'b0));
 
   // ==========================================================================
   // Probes for test=crossing and test=cfg_crossing
@@ -72,10 +82,9 @@ module pcu_tb_own;
   // X is not reset and holds no defined value before the first register-port
   // reset, so the check starts when that reset is released.
   always @(transfer) begin
-    if (bench.cfg_release_time > 0
-        && (apply_first === 1'b1 || (apply_second === 1'b1 && apply_ack === 1'b0) || apply_now === 1'b1)) begin
-      bench.fail($sformatf("the transfer register changed while the core could still apply it (request synchronizer %b%b, ack %b, apply %b)%s",
-                           apply_first, apply_second, apply_ack, apply_now,
+    if (bench.cfg_release_time > 0 && (apply_pending || apply_now === 1'b1)) begin
+      bench.fail($sformatf("the transfer register changed while the core could still apply it (request synchronizer %b%b, ack %b, apply %b, core reset %b, settled %b)%s",
+                           apply_first, apply_second, apply_ack, apply_now, ~core_running, core_settled,
                            bench.point_label == "" ? "" : {", ", bench.point_label}));
     end
   end
