@@ -143,12 +143,12 @@ reason = "reg_addr is a byte address of 32-bit registers; bits [1:0] are ignored
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]
-from   = ["u_cfg_apply.ack", "u_cfg_apply.want", "u_cfg_send.req", "u_cfg_send.drain", "u_cfg_apply.drained", "u_core_reset.stage2", "u_status_receive.ack", "u_status_send.req", "u_status_send.drain", "u_status_receive.drained", "u_cfg_send.transfer", "u_status_send.snapshot"]
+from   = ["u_cfg_apply.ack", "u_cfg_apply.want", "u_cfg_send.req", "u_cfg_send.drain", "u_cfg_apply.drained", "u_core_reset.rst_n_sync", "u_status_receive.ack", "u_status_send.req", "u_status_send.drain", "u_status_receive.drained", "u_cfg_send.transfer", "u_status_send.snapshot"]
 reason = "scan shift: scan_en is 1, every flop shifts its chain's scan input, each chain holds the flops of one clock only, and no handshake runs (section 10)"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_apply.ack", "u_cfg_apply.want", "u_cfg_send.req", "u_cfg_send.drain", "u_cfg_apply.drained", "u_core_reset.stage2", "u_status_receive.ack", "u_status_send.req", "u_status_send.drain", "u_status_receive.drained"]
+from   = ["u_cfg_apply.ack", "u_cfg_apply.want", "u_cfg_send.req", "u_cfg_send.drain", "u_cfg_apply.drained", "u_core_reset.rst_n_sync", "u_status_receive.ack", "u_status_send.req", "u_status_send.drain", "u_status_receive.drained"]
 reason = "request and acknowledge of the configuration transfer and of the status crossing, each crossing's drain and its answer after a reset of the sending side, and the core's synchronized reset read by the configuration transfer's START, each into a two-flop pcu_sync (sections 9.3 and 9.4)"
 
 [[crossing]]
