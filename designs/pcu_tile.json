@@ -74,7 +74,6 @@
       "+test=reset_cfg +seed=4",
       "+test=reset_both +seed=5",
       "+test=reset_sweep",
-      "+test=reset_overlap",
       "+test=directed"
     ],
     "timescale": "1ns/1ps",

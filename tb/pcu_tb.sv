@@ -2136,6 +2136,8 @@ module pcu_tb;
       clear_segment();
       active_case = reset_case;
     end
+
+    overlap_points();
   endtask
 
   // ==========================================================================
@@ -2497,7 +2499,7 @@ module pcu_tb;
         fail($sformatf("%s: gin_ready rose %0.2f cfg_clk cycles (%0.1f ns) after the core reset ended at %0.3f ns, expected at most 2",
                        label, delay, rise_time - core_end, core_end));
       end
-      $display("reset_overlap point %0d: gin_ready rose %0.2f cfg_clk cycles after the core reset ended, %0.2f ns after the register port's",
+      $display("overlapping resets, point %0d: gin_ready rose %0.2f cfg_clk cycles after the core reset ended, %0.2f ns after the register port's",
                point, delay, rise_time - port_end);
     end
 
@@ -2520,7 +2522,7 @@ module pcu_tb;
   // core, at six phases of clk against cfg_clk. gin_ready must stay 0 until
   // edge m+2 of rst_n and rise within 2 cfg_clk cycles of it, and the
   // Gaussians after the resets must use the reset values.
-  task automatic run_reset_overlap();
+  task automatic overlap_points();
     overlap_t points [$];
 
     points = '{
@@ -2552,22 +2554,16 @@ module pcu_tb;
     overlap_worst_point = -1;
     overlap_lead_min    = 1.0e9;
     overlap_lead_max    = -1.0e9;
-
-    check_camera_pair();
-    find_reset_case();
-    need_camera_reset_case();
-    find_usable(1'b1);
-    start_run();
-    active_case = reset_case;
+    active_case         = reset_case;
 
     foreach (points[i]) begin
       overlap_point(i, points[i]);
     end
 
     if (overlap_worst < 0.0) begin
-      fail("reset_overlap: gin_ready rose after no point");
+      fail("overlapping resets: gin_ready rose after no point");
     end else begin
-      $display("reset_overlap: %0d points, register port out of reset %0.2f to %0.2f ns before the core, worst rise of gin_ready %0.2f cfg_clk cycles after the core reset ended at point %0d, limit 2",
+      $display("overlapping resets: %0d points, register port out of reset %0.2f to %0.2f ns before the core, worst rise of gin_ready %0.2f cfg_clk cycles after the core reset ended at point %0d, limit 2",
                points.size(), overlap_lead_min, overlap_lead_max, overlap_worst, overlap_worst_point);
     end
   endtask
@@ -3177,10 +3173,6 @@ module pcu_tb;
       "reset_sweep": begin
         watchdog_cycles = 1000000;
         run_reset_sweep();
-      end
-      "reset_overlap": begin
-        watchdog_cycles = 400000;
-        run_reset_overlap();
       end
       "directed": begin
         watchdog_cycles = 200000;

@@ -71,6 +71,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # East strip and band widths in um, in whole steps of the 0.432 um site grid
 # and the 2.16 um row grid. The west strip is sized from the netlist.
 export PCU_EAST_STRIP      = 21.6
+# Fill of the west strip by its units' cell area in the scan netlist
+export PCU_WEST_FILL      ?= 0.45
 export PCU_BAND            = 12.96
 export PRE_FLOORPLAN_TCL   = $(PCU_ROOT)/flow/pcu_top/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PCU_ROOT)/flow/pcu_top/array.tcl

@@ -36,7 +36,7 @@ dict with geometry {
     set array_height [expr {($rows - 1) * $pitch_y + $height}]
 }
 set west_area [expr {$cell_area * $west_flops / $flops}]
-set west_width [expr {ceil($west_area / 0.45 / ($array_height + 2 * $::env(PCU_BAND)) / 0.432) * 0.432}]
+set west_width [expr {ceil($west_area / $::env(PCU_WEST_FILL) / ($array_height + 2 * $::env(PCU_BAND)) / 0.432) * 0.432}]
 set west_width [expr {max($west_width, $::env(PCU_EAST_STRIP))}]
 utl::info FLW 914 [format "West units %.0f um2 of %.0f um2, west strip %.3f um." $west_area $cell_area $west_width]
 
