@@ -92,6 +92,14 @@ E14  pcu_top   detailed route of E14       6_eco      -            -         -  
 S16  pcu_top   full run on R14 (d)         signoff    -110.6       -         -31.4    -   65   FAIL (7 groups), see (f)
 P9   pcu_top   east edge off M5 straps     3_place    -18.8        -158.8    -6.2     -   -    48,496 / 6,784 um2
 C9   pcu_top   clock tree on P9            4_cts      +1.9         0         +0.6     -   -    62,774, die 433.296 um
+R15  pcu_top   global route of C9          5_1_grt    -143 (grt)   -         -16.3    0   -    stopped in drt_pre (g)
+P10  pcu_top   reset-overlap RTL           3_place    -66.1        -1,300.6  -6.0     -   -    48,418 / 6,785 um2
+C10  pcu_top   clock tree on P10           4_cts      -6.3         -6.3      +0.6     -   -    62,910 / 8,250 um2
+R16  pcu_top   global route of C10         5_1_grt    -109 (grt)   -         +9.5     0   -    1,258 hold delay buffers
+R16  pcu_top   detailed route of R16       5_2_route  -192 (grt)   -         -        -   -    GRT-0228 in drt_pre (h)
+P11  pcu_top   west strip at 36% fill      3_place    -24.5        -134.8    -3.0     -   -    48,561, die 442.368 um
+C11  pcu_top   clock tree on P11           4_cts      -4.1         -4.1      -3.5     -   -    63,110 / 8,282 um2
+R17  pcu_top   global route of C11         5_1_grt    -264 (grt)   -         +6.3     0   -    not routed further (i)
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by
@@ -108,8 +116,17 @@ layout, without ``--record``.
 
 (f) See the record "Crossing drains and full scan".
 
+(g) Stopped for the RTL of commit ``a614ae0``; see the record "Overlapping
+resets".
+
+(h) The setup repair before detailed routing stopped on a router error;
+see the record "Overlapping resets".
+
+(i) A trial of a wider west strip, judged at global routing against R16;
+see the record "Overlapping resets".
+
 Records: ``tile-placement.rst``, ``top-placement.rst``, ``sizing.rst``,
 ``projection-timing.rst``, ``tile-route.rst``, ``tile-signoff.rst``,
 ``top-clock.rst``, ``top-route.rst``, ``top-signoff.rst``, ``top-eco.rst``,
-``mended-rtl.rst``, ``crossing-drains.rst``.
+``mended-rtl.rst``, ``crossing-drains.rst``, ``overlapping-resets.rst``.
 

@@ -223,7 +223,10 @@ proc pcu_pins::repair_setup { } {
   report_worst_slack -max
   report_worst_slack -min
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -verbose
+  # No buffer removal: on R16 the router's incremental update stopped the
+  # repair with GRT-0228 (edge usage 65535, an underflow) after removals had
+  # been undone
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

@@ -1,0 +1,113 @@
+================================================
+Overlapping resets, P10 to R16
+================================================
+
+The drain of the configuration crossing (record "Crossing drains and full
+scan") made ``gin_ready`` late after overlapping resets. The RTL was mended
+in ``pcu_cfg_send`` and ``pcu_cfg_apply`` (commit ``a614ae0``), and the top
+was laid out again from its synthesis. The tile's RTL and layout are
+unchanged.
+
+Late gin_ready after overlapping resets
+=======================================
+
+With ``rst_n`` and ``cfg_rst_n`` asserted together and the core reset
+ending last, ``gin_ready`` rose 6.8 to 7.6 ``cfg_clk`` cycles after the core
+reset ended, against the 2 cycles of the integration notes, section 7.1.
+START waited for its drain, and the core held drained at 0 for the whole
+core reset, so the drain, two crossings back and one forward, ran only
+after the core reset. Only then was X loaded and req raised.
+
+START now also leaves when the synchronized copy of the core's reset
+(``u_core_reset.rst_n_sync``) reads 0. Each such sample is taken after the
+register-port reset began, so after req fell, and the core is in reset at
+its next edge, which refills its request synchronizer. The core applies
+nothing at the first edge after its reset (``rst_settled``), so a request
+held in the synchronizer's first flop from before can never be applied.
+X is therefore loaded during an overlapping core reset, as before the
+drain existed, and applied as soon as the core reset ends. The drain still
+serves a register-port reset alone.
+
+``test=reset_both`` now ends with 22 points of overlapping resets: the
+register port out of reset 0.77 to 319.77 ns before the core, ``cfg_rst_n``
+held 8 to 11 cycles, ``rst_n`` up to 3.8 ns before or after it, six clock
+phases, half of them with traffic. Each point measures ``gin_ready``
+against edge m+2 of the core reset and checks the keys of the reset values.
+A first version ran as a thirteenth bench run, which the sign-off command
+refuses (CI on ``a614ae0``: "fail bench/runs: 13 runs (at most 12)"). On
+the RTL of ``088f7eb``::
+
+  ERROR reset_both cycle 4092 (4096510): point 0 (cfg_rst_n 8 cfg_clk
+  cycles, rst_n with it, cfg_clk 0.23 clk periods behind clk, register port
+  out of reset 0.77 ns before the core, idle): gin_ready rose 7.60 cfg_clk
+  cycles (38.0 ns) after the core reset ended
+  BENCH FAIL: 22 errors
+
+After the mend::
+
+  overlapping resets: 22 points, register port out of reset 0.77 to 319.77
+  ns before the core, worst rise of gin_ready 1.60 cfg_clk cycles after the
+  core reset ended at point 0, limit 2
+
+``make bench-own`` passes all 27 runs at TILE_ROWS = 3 and 4, among them
+``test=cfg_crossing``. Its check that X does not change while the core can
+still apply it now counts a request as dead once the core is in reset at
+its next edge. The crossing check of the sign-off command passes 10 of 10
+items on the new top after its clock tree (C10, through a scratch copy of
+the configuration).
+
+Top of the mended RTL, P10 to R16
+=================================
+
+The top was synthesized again and placed on the outline of the record
+"Crossing drains and full scan" (die 433.296 x 300.24 um, two sites added
+for the strap clearance), on 3 threads. The project's report
+(``make top-report``) reads::
+
+  Stage      P9 / C9 (previous RTL)        P10 / C10
+  3_place    -18.8 ps, hold -6.2 ps (FF)   -66.1 ps, hold -6.0 ps (FF)
+  4_cts      +1.9 ps, hold +0.6 ps (FF)    -6.3 ps, hold +0.6 ps (FF)
+
+The global route R16 had no overflow. Its setup repair ended at -117.7 ps
+on a scan input (``scan_in[7]`` into ``u_crossbar.u_mask_fifo``'s first
+chain flop, 400 um east of the pin), a shift path that the flow times at
+the functional period because it leaves ``scan_en`` free, and 1,258 hold
+delay buffers went in on 1,093 endpoints. With ``scan_en`` held at 0 and
+placement parasitics, the functional paths of R16 read -37.7 ps at SS (the
+crossbar's port 0 key register) and +1.6 ps of hold at FF.
+
+The stage before detailed routing (``drt_pre.tcl``) routes globally again
+after its pin moves and repairs setup. On R16 that routing read -217.5 ps
+at SS (a broadcast bit into ``g_tile[11]``, then the crossbar's key
+registers), and the repair stopped after 340 iterations, at -191.7 ps::
+
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
+  (238, 357) usage=65535 limit=3300
+  Error: detail_route.tcl, 4 GRT-0228
+
+A usage of 65535 is an unsigned underflow in the router's incremental
+update. The repair had removed buffers and undone some of the removals
+shortly before. The repair now runs with ``-skip_buffer_removal``, and the
+stage was run again from R16's global route.
+
+A wider west strip, P11 to R17
+==============================
+
+The west strip of R14, R15 and R16 is 80 to 100% full at global routing
+(cells by 4 x 10 um bins), and its congestion reports name the strip at
+mid-height (x 0 to 40 um, y 160 to 180 um). As a trial, the strip was sized
+for 36% fill instead of 45% (``PCU_WEST_FILL``, die 442.368 um, one more
+column of VDD bumps) and placed from the same synthesis::
+
+  Stage       P10 / C10 / R16 (45%)         P11 / C11 / R17 (36%)
+  3_place     -66.1 ps, TNS -1,300.6 ps     -24.5 ps, TNS -134.8 ps
+  4_cts       -6.3 ps, hold +0.6 ps (FF)    -4.1 ps, hold -3.5 ps (FF)
+  5_1_grt     -109.2 ps, hold +9.5 ps       -264.2 ps, hold +6.3 ps
+  functional  -37.7 ps, hold +1.6 ps        -82.3 ps, hold -0.6 ps
+
+The functional figures are those of ``scan_en`` held at 0 with placement
+parasitics on the global-routing database. The wider strip was better at
+placement but not at global routing, where the worst paths of both lie in
+the east strip (the crossbar's port key registers and mask FIFO), which the
+trial does not change, and the top's latest clock pin rose from 589.7 to
+629.8 ps. The default stays at 45%, and R16 is routed.
