@@ -111,3 +111,22 @@ placement but not at global routing, where the worst paths of both lie in
 the east strip (the crossbar's port key registers and mask FIFO), which the
 trial does not change, and the top's latest clock pin rose from 589.7 to
 629.8 ps. The default stays at 45%, and R16 is routed.
+
+Tile sign-off, S17
+==================
+
+The tile's sign-off bench runs the whole testbench, so the tile was signed
+off again on commit ``c1b838f`` (``signoff run signoff/pcu_tile.toml -j 4
+--record``, T4's layout)::
+
+  SIGNOFF PASS pcu_tile: 26 passed
+
+Its figures equal those of S15: setup +10.2 ps and hold +22.1 ps at SS,
+port skew 19.9 ps, clock-pin slew 46.0 ps at TT, IR drop 0.38%. CI on the
+same commit passed 14 of 14 checks in 42 minutes, beside routing.
+
+The floorplan check on P10 (``make top-check``) finds 15 logic cells in the
+channels or bands, against 5 on P8: four gates of the stall register's OR
+tree, three per-tile reset registers beside other tiles, the mask FIFO's
+full flag in the vertical channel and seven tie cells of tile position
+pins away from their tile. The 17 chains hold all 8,580 scan flops.

@@ -100,6 +100,7 @@ R16  pcu_top   detailed route of R16       5_2_route  -192 (grt)   -         -  
 P11  pcu_top   west strip at 36% fill      3_place    -24.5        -134.8    -3.0     -   -    48,561, die 442.368 um
 C11  pcu_top   clock tree on P11           4_cts      -4.1         -4.1      -3.5     -   -    63,110 / 8,282 um2
 R17  pcu_top   global route of C11         5_1_grt    -264 (grt)   -         +6.3     0   -    not routed further (i)
+S17  pcu_tile  T4, overlapping resets      signoff    +10.2        -         +5.4     -   0    SIGNOFF PASS
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by

@@ -15,24 +15,27 @@ the SS corner (0.63 V, 100 C).
 
 ![Top level routed (run R14, before its ECO round): 4 x 3 tiles, west and east strips, M8 and M9 straps](runs/pcu_top_r14.png)
 
-The RTL changed after its freeze for five failing tests (specification,
+The RTL changed after its freeze for six failing tests (specification,
 section 15): the reset-value transfer of the register port, a tile queue of
 12 keys, the drain of the status crossing after a core reset, the drain of
-the configuration crossing after a register-port reset, and a synchronizer
-without an asynchronous clear, so that every flop is on a scan chain. The
-last two changes touch only the top. The culling tile, 84.24 um square, is
-routed and gives SIGNOFF PASS on its own on the present RTL
-(`signoff run signoff/pcu_tile.toml`, run S15). The top of the present RTL
-is placed, its clock tree is built and it is routed to GDS (runs P8, C8 and
-R14), with 81 router violations left after 20 iterations, -110.6 ps of
-setup at SS, -30.2 ps of hold at FF and 260 pins over the slew limit on its
-extraction. Its sign-off run before any ECO round (S16) failed seven groups
-(slack, slew, clock-pin slew, IR drop, and routing, LVS and DRC at the
-router's violations) and passed the other 22. The east violations came
-from the outline, which the floorplan script now corrects, and the top is
-being laid out again on the corrected outline (P9, C9). The block is therefore **not
-signed off** and **not ready for hand-off** (record "Crossing drains and
-full scan").
+the configuration crossing after a register-port reset, a synchronizer
+without an asynchronous clear, so that every flop is on a scan chain, and
+a second way out of the configuration crossing's START while the core is in
+reset, so that `gin_ready` follows overlapping resets within 2 `cfg_clk`
+cycles again. The last three changes touch only the top. The culling tile,
+84.24 um square, is routed and gives SIGNOFF PASS on its own on the present
+RTL (`signoff run signoff/pcu_tile.toml`, run S17). The top of the present
+RTL is placed (P10), its clock tree is built (C10) and it is routed
+globally (R16, no overflow); its detailed route and ECO round are not
+finished (record "Overlapping resets"). The block is therefore **not
+signed off** and **not ready for hand-off**.
+
+The top of the RTL before the last change (commit `088f7eb`) was routed to
+GDS as R14, with 81 router violations left after 20 iterations, -110.6 ps
+of setup at SS, -30.2 ps of hold at FF and 260 pins over the slew limit on
+its extraction; its sign-off run before any ECO round (S16) failed seven
+groups and passed 22. Its east violations came from the outline, which the
+floorplan script now corrects (record "Crossing drains and full scan").
 
 The top of the previous RTL (commit `da6c4ca`, before the configuration
 drain) was routed through ECO round E13 and signed off in run S14, which
@@ -51,34 +54,36 @@ global placement.
 
 ## Status
 
-The table below gives each target against the figure measured on the
-present RTL, with the run that produced it (records in `runs/`). The tile's
-layout comes from the flow of commit `a322cac` and its sign-off S15 from
-commit `088f7eb`; the top's runs P8, C8 and R14 are of commit `088f7eb`.
-Where the present design has no figure yet, the figure of the previous
-RTL's top (E13 and S14, commit `da6c4ca`) is given in brackets.
+The table below gives each target against the figure measured, with the
+run that produced it (records in `runs/`). The tile's layout comes from the
+flow of commit `a322cac` and its sign-off S17 from commit `c1b838f` (the
+present RTL). The top's runs P10, C10 and R16 are of the present RTL
+(`c1b838f`). Its routed figures come from R14 and S16 (commit `088f7eb`,
+whose top differs only in the configuration crossing's START), marked
+"R14"; where even those are missing, the figure of the older RTL's top (E13
+and S14, commit `da6c4ca`) is given in brackets.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top routed before any ECO round: -110.6 ps (TNS -724.8 ps, a broadcast bit into `g_tile[3]`, `make top-report` on the extraction) ([+2.2 ps after ECO round E13, S14]) | S15, R14 |
-| Hold at FF | WNS >= 0 | tile +5.4 ps; top routed before any ECO round: -30.2 ps (TNS -2067.7 ps) ([-2.8 ps on 46 color inputs, S14]) | S15, R14 |
-| Slew, capacitance | Liberty's limits | tile met at every corner; top routed before any ECO round: 260 pins over the slew limit (up to 732 ps), capacitance met ([4 pins over, worst 356.5 ps, S14]) | S15, R14 |
-| Clock pins, port skew | the sign-off command's clock checks | tile met (clock-pin slew 46.0 ps at TT, port registers within 19.9 ps of the mean); top routed before any ECO round: clock-pin slew 180.3 ps at TT on 38 pins (over 60), port skew 37.1 ps at FF (met) | S15, S16 |
-| Sustained rate | one Gaussian per 10 cycles | 10.000 cycles in the workload run, and exactly 10 cycles between Gaussians on the two streams of the bound that stalled the 8-key queue (TILE_ROWS = 3 and 4) | S15, `make bench-own` |
-| Bench | every run passes | 12 of 12 sign-off runs; own runs at TILE_ROWS = 3 (14) and 4 (13) pass | S15, `make ci` on `088f7eb` |
-| Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% (1,479 of 1,481 lines) and 99.7% (660 of 662 branches) | S15, `make ci` on `088f7eb` |
-| Mutants | 26 of 30, 14 of 20 control | tile 29 and 20; top 29 and 20 | S15, `make ci` on `088f7eb` |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top after its clock tree -6.3 ps (C10), at global routing -37.7 ps on its functional paths (R16, placement parasitics); R14 routed before any ECO round: -110.6 ps (TNS -724.8 ps, a broadcast bit into `g_tile[3]`, `make top-report` on the extraction) ([+2.2 ps after ECO round E13, S14]) | S17, C10, R16, R14 |
+| Hold at FF | WNS >= 0 | tile +5.4 ps; top at global routing +1.6 ps (R16, placement parasitics); R14 routed before any ECO round: -30.2 ps (TNS -2067.7 ps) ([-2.8 ps on 46 color inputs, S14]) | S17, R16, R14 |
+| Slew, capacitance | Liberty's limits | tile met at every corner; R14 routed before any ECO round: 260 pins over the slew limit (up to 732 ps), capacitance met ([4 pins over, worst 356.5 ps, S14]) | S17, R14 |
+| Clock pins, port skew | the sign-off command's clock checks | tile met (clock-pin slew 46.0 ps at TT, port registers within 19.9 ps of the mean); R14 routed before any ECO round: clock-pin slew 180.3 ps at TT on 38 pins (over 60), port skew 37.1 ps at FF (met) | S17, S16 |
+| Sustained rate | one Gaussian per 10 cycles | 10.000 cycles in the workload run, and exactly 10 cycles between Gaussians on the two streams of the bound that stalled the 8-key queue (TILE_ROWS = 3 and 4) | S17, `make bench-own` |
+| Bench | every run passes | 12 of 12 sign-off runs (the overlapping-reset points inside `test=reset_both`); own runs at TILE_ROWS = 3 (14) and 4 (13) pass | S17, `make ci` on `c1b838f` |
+| Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% of lines and 99.7% of branches | S17, `make ci` on `c1b838f` |
+| Mutants | 26 of 30, 14 of 20 control | tile 29 and 20; top 29 and 20 | S17, `make ci` on `c1b838f` |
 | Cells, all levels | about 400,000 | 458,049 routed before the top's ECO round (12 x 32,738 + 65,193, without fill and tap cells) | T4, R14 |
-| Top cells | specification figure 36,000 | 48,528 placed, 62,812 after the clock tree, 65,193 routed (hold buffers and repair) | P8, C8, R14 |
+| Top cells | specification figure 36,000 | 48,418 placed, 62,910 after the clock tree (P10, C10); R14: 65,193 routed (hold buffers and repair) | P10, C10, R14 |
 | SLVT share | at most 35% per level | tile 0.7%, top 0.7% routed | T4, R14 |
 | Skew, insertion (flat) | 100 ps, 595 ps | not run on R14 ([skew 87.7 ps, insertion 607.1 ps at SS, over; 405.1 ps at FF, E13]) | `make clock-levels` |
 | Flat timing | met at every corner | not run on R14 ([func SS setup -35.9 ps into `g_tile[3]`'s broadcast inputs, hold -8.0 ps at FF on `g_tile[0]`'s reset input, E13]) | `make flat-timing` |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; top routed before the ECO round's denser M8 and M9 straps: 2.77% (VDD), 2.80% (VSS) ([1.51% with them, S14]) | S15, S16 |
-| DRC, LVS | clean | tile clean; top routed before any ECO round: 65 DRC markers (M4.AUX.3, M4.S.1, V3.S.1) and 2 shorts at the router's 81 violations on the west and east edges ([clean, S14]) | S15, S16 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; R14 routed before the ECO round's denser M8 and M9 straps: 2.77% (VDD), 2.80% (VSS) ([1.51% with them, S14]) | S17, S16 |
+| DRC, LVS | clean | tile clean; R14 routed before any ECO round: 65 DRC markers (M4.AUX.3, M4.S.1, V3.S.1) and 2 shorts at the router's 81 violations on the west and east edges ([clean, S14]) | S17, S16 |
 | Scan shift | every chain shifts, every flop on a chain | tile chain of 3,515 flops and the top's 17 chains (8,578 top flops, 4,023 flops through a tile) shift on the routed netlists, with no flop off a chain (on E13's netlist the run failed on the one flop then left off) | `make scan-shift-sim` on R14 |
 | Four-state reset | control outputs known after reset | known at both levels on the routed netlists | `make four-state-sim` on R14 |
-| Floorplan, scan targets | the specification's | tile met; top on P8: 5 logic cells in the channels (stall OR-tree gates, one per-tile reset register), which the ECO round moves; every other target met, 17 chains, 8,578 scan flops | `make tile-check`, `make top-check` on P8 |
-| Shift constraints | every register clocked | both levels and flat, both modes, on the synthesized netlists | `make clocked-registers` in `make ci` on `088f7eb` |
+| Floorplan, scan targets | the specification's | tile met; top on P10: 15 logic cells in the channels or bands (stall OR-tree gates, three per-tile reset registers, a mask FIFO flop, seven tie cells of tile position pins); every other target met, 17 chains, 8,580 scan flops | `make tile-check`, `make top-check` on P10 |
+| Shift constraints | every register clocked | both levels and flat, both modes, on the synthesized netlists | `make clocked-registers` in `make ci` on `c1b838f` |
 
 ## Building and testing
 
@@ -134,29 +139,25 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top of the present RTL is routed (R14), but its detailed route
-  ended after its 20 iterations with 81 violations (27,232 after the
-  first; R13 reached none after 9). After the fifth, 422 of 517 lay within
-  14 um of the west edge beside the register port's pins, where the rows
-  are 98% full, 1,090 of the cells there being hold buffers (336 on
-  `gin_data` inputs, the rest on the projection unit's scan hops); the last
-  81 are there and at the east edge by the key ports. Before any ECO round
-  it reads -110.6 ps of setup at SS, -30.2 ps of hold at FF and 260 pins
-  over the slew limit, and its sign-off run S16 (a scratch copy of the
-  configuration on a copy of R14) failed slack, slew, clock-pin slew,
-  IR drop (2.77%, before the ECO round's denser upper straps), routing,
-  LVS and DRC, the last three at the router's violations: the east
-  `key_data` pins at the die edge meet the last M5 VSS strap, which the
-  one-site narrower die of R14 brought onto their ends. The floorplan
-  script now keeps the east edge clear of the M5 straps (two sites more
-  for the west strip); R14 and E14 keep the outline of `088f7eb`. On the
-  new outline the top is placed and has its clock tree (P9: -18.8 ps of
-  setup at SS; C9: +1.9 ps of setup at SS and +0.6 ps of hold at FF), and
-  its global route is running.
-  Its ECO round E14 (`make top-eco`) read +5.7 ps of setup and +8.0 ps of
-  hold on its own estimates; its detailed route was stopped after four
-  iterations (2,922 violations left, E13 had 95), since that outline keeps
-  the strap conflict.
+- The top of the present RTL is placed (P10), has its clock tree (C10:
+  -6.3 ps of setup at SS, +0.6 ps of hold at FF) and is routed globally
+  (R16, no overflow, 1,258 hold delay buffers). With `scan_en` held at 0
+  and placement parasitics its functional paths read -37.7 ps at SS on the
+  crossbar's key registers. The stage before detailed routing routes
+  globally again and read -608.9 ps before its setup repair, which stopped
+  on a router error (GRT-0228); the repair now runs without buffer removal
+  and the stage is being run again. No detailed route, ECO round,
+  sign-off run, flat timing or clock-level check exists yet for this RTL's
+  top (record "Overlapping resets").
+- The top of the RTL before the last change (R14, commit `088f7eb`) ended
+  its detailed route with 81 violations: in a spot within 14 um of the west
+  edge beside the register port's pins, where the rows are 98% full, most
+  of the cells there being hold buffers, and at the east edge, where the
+  last M5 VSS strap of that one-site narrower die met the ends of the
+  `key_data` pins. The floorplan script now keeps the east edge clear of
+  the M5 straps. A west strip sized for 36% fill instead of 45% was tried
+  on the present RTL (P11 to R17) and was worse at global routing, where
+  the worst paths lie in the east strip.
 - On the previous RTL's top, sign-off S14 failed hold at FF by 2.8 ps on
   46 color inputs, port skew at FF (53.2 ps against 50 ps) and slew on 4
   pins, all after the ECO round E13, and the crossings check in shift mode,
