@@ -130,3 +130,43 @@ channels or bands, against 5 on P8: four gates of the stall register's OR
 tree, three per-tile reset registers beside other tiles, the mask FIFO's
 full flag in the vertical channel and seven tie cells of tile position
 pins away from their tile. The 17 chains hold all 8,580 scan flops.
+
+Detailed route of R16
+=====================
+
+Run again from R16's global route with the repair change, the stage before
+detailed routing read -608.9 ps of setup at SS before its repair (on
+``u_project.add_operand_a[6]``, the router's estimate after the new global
+routing) and -39.3 ps after it (1,458 iterations, 809 cells resized, 89
+buffers). Hold at FF stayed at -105.8 ps; its repair is the ECO round's.
+The detailed route then took 1 h 41 min on 14 threads at up to 31 GB, with
+24,836, 5,531, 5,123, 278, 16, 1, 1 and 0 violations after its 8
+iterations. The strap-clear outline left nothing at the east pins, and the
+west edge converged too. The project's report on the extraction
+(``make top-report REPORT_STAGE=6_final``, on a copy in variant ``r16``)::
+
+  cells 64886  area 8535.0 um2  core 129858.8 um2  utilization 6.6%
+  threshold mix  LVT 28.9%  RVT 70.1%  SLVT 1.0%
+  slow  setup WNS   -103.1 ps  TNS    -3098.2 ps   hold WNS   -40.3 ps
+  fast  setup WNS    160.4 ps  TNS        0.0 ps   hold WNS   -95.8 ps
+
+The worst setup paths end in the projection unit (``add_operand_a[63]``,
+``u_phase20``), and 368 pins exceed the slew limit, the worst at 1.30 ns on
+projection-unit register inputs, 7 outputs exceed their capacitance limit.
+The ECO round's detour search found 242 nets of the west strip and the
+channels running 170 to 400 um on their guides between pins 30 to 100 um
+apart (x 53 to 70 um, y 120 to 150 um for most), the congestion that the
+global routing reports named.
+
+The ECO round E16 (``make top-eco``) read, on its own estimates::
+
+  before    slow  setup WNS  -103.1 ps   hold WNS   -40.3 ps
+  before    fast  setup WNS   143.3 ps   hold WNS   -95.6 ps
+  repaired  slow  setup WNS    -2.7 ps   hold WNS    13.0 ps
+  repaired  fast  setup WNS   142.6 ps   hold WNS    -9.7 ps
+
+Its insertion trim found 840 of the top's registers over 590 ps at SS, the
+latest at 685.5 ps, and after three rounds (52 clock cells to SLVT) still
+557, the latest at 670.2 ps, against the clock-level limit of 595 ps. It
+changed 2,294 cells and unrouted 7,516 nets, then 242 repeaters on the
+detoured nets.

@@ -101,6 +101,8 @@ P11  pcu_top   west strip at 36% fill      3_place    -24.5        -134.8    -3.
 C11  pcu_top   clock tree on P11           4_cts      -4.1         -4.1      -3.5     -   -    63,110 / 8,282 um2
 R17  pcu_top   global route of C11         5_1_grt    -264 (grt)   -         +6.3     0   -    not routed further (i)
 S17  pcu_tile  T4, overlapping resets      signoff    +10.2        -         +5.4     -   0    SIGNOFF PASS
+R16  pcu_top   drt_pre without removal     5_2_route  -39.3 (grt)  -         -105.8   0   0    8 iterations, 1 h 41 min
+R16  pcu_top   same, final report          6_final    -103.1       -3,098.2  -95.8    0   0    64,886 cells, 368 slew pins
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by

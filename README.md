@@ -13,7 +13,7 @@ the SS corner (0.63 V, 100 C).
 
 ![Culling tile routed (run T4): 84.24 um square, M5 straps](runs/pcu_tile_t4.png)
 
-![Top level routed (run R14, before its ECO round): 4 x 3 tiles, west and east strips, M8 and M9 straps](runs/pcu_top_r14.png)
+![Top level routed (run R16, present RTL, before its ECO round): 4 x 3 tiles, west and east strips, M8 and M9 straps](runs/pcu_top_r16.png)
 
 The RTL changed after its freeze for six failing tests (specification,
 section 15): the reset-value transfer of the register port, a tile queue of
@@ -25,9 +25,11 @@ reset, so that `gin_ready` follows overlapping resets within 2 `cfg_clk`
 cycles again. The last three changes touch only the top. The culling tile,
 84.24 um square, is routed and gives SIGNOFF PASS on its own on the present
 RTL (`signoff run signoff/pcu_tile.toml`, run S17). The top of the present
-RTL is placed (P10), its clock tree is built (C10) and it is routed
-globally (R16, no overflow); its detailed route and ECO round are not
-finished (record "Overlapping resets"). The block is therefore **not
+RTL is placed (P10), its clock tree is built (C10) and it is routed to
+GDS (R16) with no router violation left after 8 iterations; before any ECO
+round its extraction reads -103.1 ps of setup at SS, -95.8 ps of hold at
+FF and 368 pins over the slew limit. Its ECO round E16 is not finished
+and no sign-off run exists on it (record "Overlapping resets"). The block is therefore **not
 signed off** and **not ready for hand-off**.
 
 The top of the RTL before the last change (commit `088f7eb`) was routed to
@@ -65,17 +67,17 @@ and S14, commit `da6c4ca`) is given in brackets.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top after its clock tree -6.3 ps (C10), at global routing -37.7 ps on its functional paths (R16, placement parasitics); R14 routed before any ECO round: -110.6 ps (TNS -724.8 ps, a broadcast bit into `g_tile[3]`, `make top-report` on the extraction) ([+2.2 ps after ECO round E13, S14]) | S17, C10, R16, R14 |
-| Hold at FF | WNS >= 0 | tile +5.4 ps; top at global routing +1.6 ps (R16, placement parasitics); R14 routed before any ECO round: -30.2 ps (TNS -2067.7 ps) ([-2.8 ps on 46 color inputs, S14]) | S17, R16, R14 |
-| Slew, capacitance | Liberty's limits | tile met at every corner; R14 routed before any ECO round: 260 pins over the slew limit (up to 732 ps), capacitance met ([4 pins over, worst 356.5 ps, S14]) | S17, R14 |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top routed before any ECO round: -103.1 ps (TNS -3,098.2 ps, R16, `make top-report` on the extraction); R14 (previous RTL) routed before any ECO round: -110.6 ps (TNS -724.8 ps, a broadcast bit into `g_tile[3]`, `make top-report` on the extraction) ([+2.2 ps after ECO round E13, S14]) | S17, C10, R16, R14 |
+| Hold at FF | WNS >= 0 | tile +5.4 ps; top routed before any ECO round: -95.8 ps (R16); R14 routed before any ECO round: -30.2 ps (TNS -2067.7 ps) ([-2.8 ps on 46 color inputs, S14]) | S17, R16, R14 |
+| Slew, capacitance | Liberty's limits | tile met at every corner; top routed before any ECO round: 368 pins over the slew limit (up to 1.30 ns), 7 over capacitance (R16); R14 routed before any ECO round: 260 pins over the slew limit (up to 732 ps), capacitance met ([4 pins over, worst 356.5 ps, S14]) | S17, R16, R14 |
 | Clock pins, port skew | the sign-off command's clock checks | tile met (clock-pin slew 46.0 ps at TT, port registers within 19.9 ps of the mean); R14 routed before any ECO round: clock-pin slew 180.3 ps at TT on 38 pins (over 60), port skew 37.1 ps at FF (met) | S17, S16 |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles in the workload run, and exactly 10 cycles between Gaussians on the two streams of the bound that stalled the 8-key queue (TILE_ROWS = 3 and 4) | S17, `make bench-own` |
 | Bench | every run passes | 12 of 12 sign-off runs (the overlapping-reset points inside `test=reset_both`); own runs at TILE_ROWS = 3 (14) and 4 (13) pass | S17, `make ci` on `c1b838f` |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% of lines and 99.7% of branches | S17, `make ci` on `c1b838f` |
 | Mutants | 26 of 30, 14 of 20 control | tile 29 and 20; top 29 and 20 | S17, `make ci` on `c1b838f` |
-| Cells, all levels | about 400,000 | 458,049 routed before the top's ECO round (12 x 32,738 + 65,193, without fill and tap cells) | T4, R14 |
-| Top cells | specification figure 36,000 | 48,418 placed, 62,910 after the clock tree (P10, C10); R14: 65,193 routed (hold buffers and repair) | P10, C10, R14 |
-| SLVT share | at most 35% per level | tile 0.7%, top 0.7% routed | T4, R14 |
+| Cells, all levels | about 400,000 | 457,742 routed before the top's ECO round (12 x 32,738 + 64,886, without fill and tap cells) | T4, R16 |
+| Top cells | specification figure 36,000 | 48,418 placed, 62,910 after the clock tree, 64,886 routed (hold buffers and repair) | P10, C10, R16 |
+| SLVT share | at most 35% per level | tile 0.7%, top 1.0% routed | T4, R16 |
 | Skew, insertion (flat) | 100 ps, 595 ps | not run on R14 ([skew 87.7 ps, insertion 607.1 ps at SS, over; 405.1 ps at FF, E13]) | `make clock-levels` |
 | Flat timing | met at every corner | not run on R14 ([func SS setup -35.9 ps into `g_tile[3]`'s broadcast inputs, hold -8.0 ps at FF on `g_tile[0]`'s reset input, E13]) | `make flat-timing` |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; R14 routed before the ECO round's denser M8 and M9 straps: 2.77% (VDD), 2.80% (VSS) ([1.51% with them, S14]) | S17, S16 |
@@ -139,16 +141,17 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top of the present RTL is placed (P10), has its clock tree (C10:
-  -6.3 ps of setup at SS, +0.6 ps of hold at FF) and is routed globally
-  (R16, no overflow, 1,258 hold delay buffers). With `scan_en` held at 0
-  and placement parasitics its functional paths read -37.7 ps at SS on the
-  crossbar's key registers. The stage before detailed routing routes
-  globally again and read -608.9 ps before its setup repair, which stopped
-  on a router error (GRT-0228); the repair now runs without buffer removal
-  and the stage is being run again. No detailed route, ECO round,
-  sign-off run, flat timing or clock-level check exists yet for this RTL's
-  top (record "Overlapping resets").
+- The top of the present RTL is routed (R16, 0 router violations after 8
+  iterations). Before any ECO round its extraction reads -103.1 ps of setup
+  at SS (projection unit), -95.8 ps of hold at FF, 368 pins over the slew
+  limit (up to 1.30 ns on projection-unit register inputs) and 7 outputs
+  over their capacitance limit. The ECO round found 242 detoured nets,
+  most in the west strip, and 840 of the top's registers over 590 ps of
+  clock insertion at SS (latest 685.5 ps, 670.2 ps after its trim) against
+  the clock-level limit of 595 ps. Its round E16 repaired setup to -2.7 ps
+  and hold to -9.7 ps on its own estimates; its detailed route, the final
+  stages, sign-off, flat timing and the clock-level check on it are still
+  to run (record "Overlapping resets").
 - The top of the RTL before the last change (R14, commit `088f7eb`) ended
   its detailed route with 81 violations: in a spot within 14 um of the west
   edge beside the register port's pins, where the rows are 98% full, most
