@@ -170,3 +170,22 @@ latest at 685.5 ps, and after three rounds (52 clock cells to SLVT) still
 557, the latest at 670.2 ps, against the clock-level limit of 595 ps. It
 changed 2,294 cells and unrouted 7,516 nets, then 242 repeaters on the
 detoured nets.
+
+Own checks on R16
+=================
+
+The own checks ran on R16 before its ECO round, from a copy of its
+results::
+
+  flat_timing func  slow  setup WNS -103.1  hold WNS  -40.3
+                          tile pins setup -81.1 (g_tile[11] bc_data)  FAIL
+  flat_timing func  fast  setup WNS  148.6  hold WNS  -95.6  FAIL
+  clock_levels func slow  clk insertion 686.2  skew 181.4  FAIL
+  clock_levels func fast  clk insertion 455.1  skew 138.7  FAIL
+
+The latest registers are the projection unit's ``u_phase20`` stage (686.2
+and 619 ps) and two per-tile reset registers (634 ps); 676 of the top's
+registers arrive after the tiles' latest (598.9 ps). Only the functional
+mode at SS and FF was run. The scan shift run passed on R16's netlist (17
+chains, 4,343 shift cycles, no flop off a chain), and the four-state run
+found every control output known after the resets.

@@ -78,12 +78,12 @@ and S14, commit `da6c4ca`) is given in brackets.
 | Cells, all levels | about 400,000 | 457,742 routed before the top's ECO round (12 x 32,738 + 64,886, without fill and tap cells) | T4, R16 |
 | Top cells | specification figure 36,000 | 48,418 placed, 62,910 after the clock tree, 64,886 routed (hold buffers and repair) | P10, C10, R16 |
 | SLVT share | at most 35% per level | tile 0.7%, top 1.0% routed | T4, R16 |
-| Skew, insertion (flat) | 100 ps, 595 ps | not run on R14 ([skew 87.7 ps, insertion 607.1 ps at SS, over; 405.1 ps at FF, E13]) | `make clock-levels` |
-| Flat timing | met at every corner | not run on R14 ([func SS setup -35.9 ps into `g_tile[3]`'s broadcast inputs, hold -8.0 ps at FF on `g_tile[0]`'s reset input, E13]) | `make flat-timing` |
+| Skew, insertion (flat) | 100 ps, 595 ps | top routed before its ECO round: insertion 686.2 ps at SS (`u_project.u_phase20`), skew 181.4 ps at SS and 138.7 ps at FF, over ([insertion 607.1 ps, skew 87.7 ps at SS after ECO round E13]) | `make clock-levels` on R16 |
+| Flat timing | met at every corner | top routed before its ECO round: SS setup -103.1 ps (projection unit), -81.1 ps through `g_tile[11]`'s broadcast inputs, FF hold -95.6 ps ([SS setup -35.9 ps, FF hold -8.0 ps after ECO round E13]) | `make flat-timing` on R16 (func) |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; R14 routed before the ECO round's denser M8 and M9 straps: 2.77% (VDD), 2.80% (VSS) ([1.51% with them, S14]) | S17, S16 |
 | DRC, LVS | clean | tile clean; R14 routed before any ECO round: 65 DRC markers (M4.AUX.3, M4.S.1, V3.S.1) and 2 shorts at the router's 81 violations on the west and east edges ([clean, S14]) | S17, S16 |
-| Scan shift | every chain shifts, every flop on a chain | tile chain of 3,515 flops and the top's 17 chains (8,578 top flops, 4,023 flops through a tile) shift on the routed netlists, with no flop off a chain (on E13's netlist the run failed on the one flop then left off) | `make scan-shift-sim` on R14 |
-| Four-state reset | control outputs known after reset | known at both levels on the routed netlists | `make four-state-sim` on R14 |
+| Scan shift | every chain shifts, every flop on a chain | tile chain of 3,515 flops and the top's 17 chains (8,580 top flops) shift on the routed netlists, with no flop off a chain | `make scan-shift-sim` on R16 (top) and T4 (tile) |
+| Four-state reset | control outputs known after reset | known at both levels on the routed netlists | `make four-state-sim` on R16 (top) and T4 (tile) |
 | Floorplan, scan targets | the specification's | tile met; top on P10: 15 logic cells in the channels or bands (stall OR-tree gates, three per-tile reset registers, a mask FIFO flop, seven tie cells of tile position pins); every other target met, 17 chains, 8,580 scan flops | `make tile-check`, `make top-check` on P10 |
 | Shift constraints | every register clocked | both levels and flat, both modes, on the synthesized netlists | `make clocked-registers` in `make ci` on `c1b838f` |
 
