@@ -128,7 +128,8 @@ export HOLD_SLACK_MARGIN      = 10
 # Detailed routing
 # ----------------------------------------------------------------------------
 # Signal pins move clear of the M6 supply straps at the die edge, global
-# routing runs again, and setup is repaired on it (drt_pre.tcl)
+# routing of their nets runs again incrementally on the previous stage's
+# routing (drt_pre.tcl)
 export PRE_DETAIL_ROUTE_TCL = $(PCU_ROOT)/flow/pcu_top/drt_pre.tcl
 # R8 reached 19 violations at iteration 5 and stayed there; the iterations
 # are bounded so that a stalled run ends with its database

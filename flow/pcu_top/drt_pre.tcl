@@ -1,6 +1,6 @@
 # ============================================================================
 # drt_pre.tcl : before detailed routing, top-level pins clear of the power
-# straps and a setup repair on the new global routing
+# straps, with their nets routed again globally
 # ============================================================================
 # The pin placer does not see the supply straps. The M6 straps (pdn.tcl) run
 # to the die's west and east edges, and some signal pins on M6 sit within the
@@ -11,9 +11,9 @@
 # Each signal pin with less than clearance_um (0.12 um) between its shape and
 # a supply shape of its layer moves to the nearest track of that layer on the
 # same edge that clears the supply shapes and keeps two tracks from other
-# pins, and global routing runs again so that the guides reach the new
-# places. The step fails if a moved pin meets no guide of its net, or if
-# no free track lies within search_um.
+# pins, and the nets of the moved pins are routed again globally, so that
+# their guides reach the new places. The step fails if a moved pin meets no
+# guide of its net, or if no free track lies within search_um.
 
 namespace eval pcu_pins {
   variable clearance_um 0.12
@@ -179,68 +179,54 @@ proc pcu_pins::check_guides { moved } {
   puts "PCU-PIN: [llength $moved] pins moved clear of the supply straps"
 }
 
-# Pin access and global routing of the whole design with the stage's own
-# arguments. An incremental routing in a new session neither routed the moved pins' nets
-# again (their guides stayed where they were) nor would it take the repair's
-# new nets, so the router starts from scratch here.
-proc pcu_pins::route { } {
-  # Pin access as at the global-routing stage, for the new pins
-  set access {}
-  foreach {variable flag} {dbProcessNode -db_process_node
-                           VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-                           VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-    if { [info exists ::env($variable)] && $::env($variable) ne "" } {
-      lappend access $flag $::env($variable)
-    }
+# The global routing of the previous stage, loaded from the database with
+# its guides, stays, and only the nets of the moved pins are routed again,
+# in the router's incremental mode: a pin's net is disconnected and
+# connected again, which marks it for the incremental update. R16 and R18
+# routed the whole design again from scratch here, and that routing was far
+# worse than the one it replaced, which the previous stage had made before
+# its repairs and extended incrementally. On R18's database (a probe at
+# global routing, scan_en held at 0):
+#
+#   guides of the previous stage    setup -109.2 ps, hold +9.5 ps at FF,
+#                                   latest top register clock 589.7 ps
+#   whole design routed again       setup -608.9 ps, hold -105.8 ps,
+#                                   latest top register clock 706.6 ps
+#                                   (u_project.u_phase20), 1,409 top
+#                                   registers over 590 ps
+#
+# The projection unit's gated clock nets in the middle of the west strip
+# took the detours, and detailed routing followed them: R16 routed read
+# 686.2 ps of clock insertion at SS there.
+proc pcu_pins::route_moved { } {
+  global_route -start_incremental
+  set moved [clear_straps]
+  foreach m $moved {
+    set bt [lindex $m 0]
+    set net [$bt getNet]
+    $bt disconnect
+    $bt connect $net
   }
-  pin_access {*}$access
-  set args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
-  if { [info exists ::env(GLOBAL_ROUTE_ARGS)] && $::env(GLOBAL_ROUTE_ARGS) ne "" } {
-    set args $::env(GLOBAL_ROUTE_ARGS)
-  }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_drt_pre.rpt {*}$args
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_drt_pre.rpt
+  return $moved
 }
 
 # ----------------------------------------------------------------------------
-# Setup repair
+# No setup repair here
 # ----------------------------------------------------------------------------
-# The global-routing stage balances the clock again after its setup repair
-# (grt.tcl), and left setup at -46.3 ps on the router's estimate (R9). A
-# setup repair here, on the routing just made and with the clock as it
-# stands, costs no more routing; the hold repair stays with the round on the
-# routed database (eco.tcl). Cells move only by the detailed placement of
-# the new and resized ones, and the router takes their nets incrementally.
-proc pcu_pins::repair_setup { } {
-  set ::clock_tree_built 1
-  read_sdc $::env(PCU_SDC)
-  set_propagated_clock [all_clocks]
-  set_dont_use $::env(DONT_USE_CELLS)
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  estimate_parasitics -global_routing
-  puts "PCU-DRT: before repair"
-  report_worst_slack -max
-  report_worst_slack -min
-  global_route -start_incremental
-  # No buffer removal: on R16 the router's incremental update stopped the
-  # repair with GRT-0228 (edge usage 65535, an underflow) after removals had
-  # been undone
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  puts "PCU-DRT: after repair"
-  report_worst_slack -max
-  report_worst_slack -min
-}
+# With the previous stage's routing kept, a setup repair here would see the
+# parasitics that the global-routing stage repaired on, so it is not run.
+# It also cannot be run correctly: after the incremental update in a session
+# whose routing came from the database, the router's parasitics left the
+# clock nets short (a probe on R18: mean register clock 474.7 ps at SS
+# against 563.0 ps before the update, hold -105.2 ps on scan paths into the
+# projection unit), and a repair on them swapped 399 cells to a faster Vt.
+# The repairs on the routed database are the ECO round's (eco.tcl).
 
 # The H-tree stays on the upper layers in this global routing too
 # (htree_layers.tcl)
 source $::env(PCU_ROOT)/flow/pcu_top/htree_layers.tcl
-set moved [pcu_pins::clear_straps]
 pcu_htree_layers_begin
-pcu_pins::route
+set moved [pcu_pins::route_moved]
 pcu_pins::check_guides $moved
-pcu_pins::repair_setup
 pcu_htree_layers_end
