@@ -38,15 +38,15 @@ proc pcu_window_trade {setup_margin hold_margin} {
     foreach path $paths {
         set pin [get_property $path endpoint]
         set buffers {}
+        # A point's pin can give more than one cell (round E18 stopped on
+        # STA-2204 with a list of two), so each is taken in turn
         foreach point [get_property $path points] {
-            set inst [get_cells -quiet -of_objects [get_property $point pin]]
-            if {$inst eq ""} {
-                continue
-            }
-            set name [get_full_name $inst]
-            if {([string match hold* $name] || [string match pcu_hold_* $name])
-                && $name ni $buffers && [pcu_faster_vt [get_property $inst ref_name]] ne ""} {
-                lappend buffers $name
+            foreach inst [get_cells -quiet -of_objects [get_property $point pin]] {
+                set name [get_full_name $inst]
+                if {([string match hold* $name] || [string match pcu_hold_* $name])
+                    && $name ni $buffers && [pcu_faster_vt [get_property $inst ref_name]] ne ""} {
+                    lappend buffers $name
+                }
             }
         }
         if {[llength $buffers]} {
