@@ -189,3 +189,122 @@ registers arrive after the tiles' latest (598.9 ps). Only the functional
 mode at SS and FF was run. The scan shift run passed on R16's netlist (17
 chains, 4,343 shift cycles, no flop off a chain), and the four-state run
 found every control output known after the resets.
+
+Rebuilt from an empty build folder, T5 to R18
+=============================================
+
+The build folder was empty at the start of this round, so both levels were
+laid out again from commit ``4666d37`` with the same settings and thread
+counts where they are known (tile on 8 threads, top placement on 3, its
+clock tree and global routing on 4).
+
+The tile (T5, ``make tile-views FLOW_CORES=8``) routed in 7 detailed
+routing iterations, and its ECO round read T4's figures before and after
+(setup +11.7 ps at SS, hold +5.4 ps at FF, no cell changed). Its sign-off
+run S18 (``signoff run signoff/pcu_tile.toml -j 4 --record``) gave::
+
+  SIGNOFF PASS pcu_tile: 26 passed
+
+with S17's figures; ``runs/signoff.csv`` did not change.
+
+The top's placement, clock tree and global routing (P12, C12, R18) gave
+the figures of P10, C10 and R16 exactly: -66.1 ps and TNS -1,300.6 ps at
+placement, 62,910 cells and -6.3 ps / +0.6 ps after the clock tree, and
+1,258 hold delay buffers and -109.2 ps at global routing.
+
+Global routing before detailed routing
+======================================
+
+The stage before detailed routing (``drt_pre.tcl``) moved 24 edge pins
+clear of the M6 straps and then routed the whole design again from
+scratch. An OpenROAD session on R18's global-routing database (not a
+project script) compared that routing with the one it replaced, on
+global-routing parasitics with ``scan_en`` held at 0::
+
+                                   setup (SS)  hold (FF)  latest top clock
+  guides of the global-routing     -109.2 ps   +9.5 ps    589.7 ps,
+  stage                                                   0 registers > 590
+  whole design routed again        -608.9 ps   -105.8 ps  706.6 ps
+                                                          (u_project.u_phase20),
+                                                          1,409 registers > 590
+
+The global-routing stage routes before its repairs and hold buffers and
+extends that routing incrementally; routed again with all of them in
+place, the router spent 24 extra congestion iterations, and its overflow
+reports during them lie in the middle of the west strip (x 0 to 40 um, y
+140 to 180 um). Between y 150 and 180 um that strip holds 35 clock gates,
+most of them the projection unit's, 1,340 flops and 2,971 BUFx2 buffers. R16's
+detailed route followed such a routing, and its latest register there,
+``u_phase20``, arrived at 686.2 ps.
+
+The stage now keeps the global routing of the previous stage, loaded with
+its guides from the database, and routes only the nets of the moved pins
+again, incrementally (commit ``766843c``). A first run of that stage also
+kept the setup repair; after the incremental update in a session whose
+routing came from the database, the router's parasitics left the clock
+nets short (mean register clock 474.7 ps at SS against 563.0 ps before,
+hold -105.2 ps on scan paths into the projection unit), and the repair
+swapped 399 cells to a faster Vt on them. That run was stopped in its
+first detailed-routing iteration, and the repair was taken out: on the
+kept routing it would see the parasitics that the global-routing stage
+already repaired on.
+
+Detailed routing (14 threads) then took 1 h 28 min at up to 29.9 GB, with
+25,256, 5,922, 4,857, 302, 18, 1, 1 and 0 violations after its 8
+iterations. The project's report on the extraction
+(``make top-report REPORT_STAGE=6_final``)::
+
+  cells 64797  area 8514.9 um2  core 129858.8 um2  utilization 6.6%
+  threshold mix  LVT 29.1%  RVT 70.3%  SLVT 0.6%
+  slow  setup WNS    -52.8 ps  TNS     -490.0 ps   hold WNS    15.5 ps
+  fast  setup WNS     74.5 ps  TNS        0.0 ps   hold WNS    -6.8 ps
+
+R16 read -103.1 ps (TNS -3,098.2 ps) and -95.8 ps of hold at FF there.
+The worst setup path is a shift path (``scan_in`` chain into the
+crossbar's mask FIFO), which the flow times at the functional period
+because it leaves ``scan_en`` free; the worst functional paths are
+-35.3 ps into ``g_tile[3]`` and -35.0 ps into the projection unit's
+``u_phase70`` clock gate. 77 pins exceed the slew limit (R16: 368), the
+worst 836.0 ps on ``g_tile[11]``'s broadcast inputs and 704.3 ps on tile
+position pins; no output exceeds its capacitance limit.
+
+.. image:: pcu_top_r18.png
+
+Own checks on R18
+=================
+
+Before its ECO round, from a copy of its results (func mode, SS and FF)::
+
+  clock_levels func  slow  clk insertion 577.6  skew 89.6  PASS
+  clock_levels func  fast  clk insertion 381.4  skew 65.0  PASS
+  flat_timing  func  slow  setup WNS -81.1 (TNS -1,255.6)  hold WNS 0.9
+                           tile pins setup -81.1 (g_tile[3] bc_data),
+                           -35.5 (g_tile[8] key_data)  FAIL
+  flat_timing  func  fast  setup WNS 62.0  hold WNS -4.5 (TNS -5.5)  FAIL
+
+The latest register is ``u_project.u_phase20.q[70]`` at 577.6 ps, the only
+top register after the tiles' latest (576.3 ps); R16 read 686.2 ps and
+181.4 ps of skew. The flat setup miss is the broadcast into the tiles
+timed through their netlists, where the slow input slews of the broadcast
+nets count; the ECO round's repeater sizing (``drive.tcl``) works on those
+nets. The shift mode, the typical corner, the scan-shift and four-state
+runs were not run on R18.
+
+ECO round E18
+=============
+
+The ECO round on R18 (``make top-eco FLOW_CORES=14``) read, on the
+extraction and after its clock-net splits and clock moves::
+
+  clock moved  slow  setup WNS  -40.8 ps  TNS -287.7 ps  hold WNS  -8.4 ps
+  clock moved  fast  setup WNS   73.2 ps               hold WNS -15.4 ps
+
+Its repeater sizing ahead of the tile inputs moved 1,107 repeaters one or
+two sizes up (4 still over 120 ps of output slew at SS). The Vt trade of
+hold buffers on setup misses (``window.tcl``) then stopped::
+
+  [ERROR STA-2204] get_property ... is not an object.
+
+A point of a timing path had given two cells, which the script took as
+one. It now takes each in turn, and the round was started again from
+R18's final database. Its results are not in this record.

@@ -103,6 +103,13 @@ R17  pcu_top   global route of C11         5_1_grt    -264 (grt)   -         +6.
 S17  pcu_tile  T4, overlapping resets      signoff    +10.2        -         +5.4     -   0    SIGNOFF PASS
 R16  pcu_top   drt_pre without removal     5_2_route  -39.3 (grt)  -         -105.8   0   0    8 iterations, 1 h 41 min
 R16  pcu_top   same, final report          6_final    -103.1       -3,098.2  -95.8    0   0    64,886 cells, 368 slew pins
+T5   pcu_tile  T4 rebuilt, empty folder    6_final    +11.7        0         +5.4     0   0    T4's figures, ECO round
+S18  pcu_tile  T5, sign-off again          signoff    +10.2        -         +5.4     -   0    SIGNOFF PASS, S17's figures
+P12  pcu_top   P10 rebuilt, empty folder   3_place    -66.1        -1,300.6  -6.0     -   -    same as P10
+C12  pcu_top   clock tree on P12           4_cts      -6.3         -6.3      +0.6     -   -    62,910, same as C10
+R18  pcu_top   global route of C12         5_1_grt    -109 (grt)   -         +9.5     0   -    1,258 hold delay buffers
+R18  pcu_top   guides kept, pins rerouted  5_2_route  -            -         -        0   0    8 iterations, 1 h 28 min
+R18  pcu_top   same, final report          6_final    -52.8        -490.0    -6.8     0   0    64,797 cells, 77 slew pins
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by

@@ -13,7 +13,7 @@ the SS corner (0.63 V, 100 C).
 
 ![Culling tile routed (run T4): 84.24 um square, M5 straps](runs/pcu_tile_t4.png)
 
-![Top level routed (run R16, present RTL, before its ECO round): 4 x 3 tiles, west and east strips, M8 and M9 straps](runs/pcu_top_r16.png)
+![Top level routed (run R18, present RTL, before its ECO round): 4 x 3 tiles, west and east strips, M8 and M9 straps](runs/pcu_top_r18.png)
 
 The RTL changed after its freeze for six failing tests (specification,
 section 15): the reset-value transfer of the register port, a tile queue of
@@ -24,13 +24,19 @@ a second way out of the configuration crossing's START while the core is in
 reset, so that `gin_ready` follows overlapping resets within 2 `cfg_clk`
 cycles again. The last three changes touch only the top. The culling tile,
 84.24 um square, is routed and gives SIGNOFF PASS on its own on the present
-RTL (`signoff run signoff/pcu_tile.toml`, run S17). The top of the present
-RTL is placed (P10), its clock tree is built (C10) and it is routed to
-GDS (R16) with no router violation left after 8 iterations; before any ECO
-round its extraction reads -103.1 ps of setup at SS, -95.8 ps of hold at
-FF and 368 pins over the slew limit. Its ECO round E16 is not finished
-and no sign-off run exists on it (record "Overlapping resets"). The block is therefore **not
-signed off** and **not ready for hand-off**.
+RTL (`signoff run signoff/pcu_tile.toml`, runs S17 and, on the tile
+rebuilt from an empty build folder as T5, S18). The top of the present RTL
+is placed (P12), its clock tree is built (C12) and it is routed to GDS
+(R18) with no router violation left after 8 iterations, on the global
+routing of its global-routing stage (the stage before detailed routing
+no longer routes the whole design again). Before any ECO round its
+extraction reads -52.8 ps of setup at SS (-35.3 ps on functional paths),
+-6.8 ps of hold at FF and 77 pins over the slew limit; its clock
+insertion is 577.6 ps at SS with 89.6 ps of skew, within the clock-level
+limits, and the own flat timing misses setup at SS by 81.1 ps on the
+broadcast into `g_tile[3]`. Its ECO round E18 is not finished and no
+sign-off run exists on it (record "Overlapping resets"). The block is
+therefore **not signed off** and **not ready for hand-off**.
 
 The top of the RTL before the last change (commit `088f7eb`) was routed to
 GDS as R14, with 81 router violations left after 20 iterations, -110.6 ps
@@ -58,33 +64,36 @@ global placement.
 
 The table below gives each target against the figure measured, with the
 run that produced it (records in `runs/`). The tile's layout comes from the
-flow of commit `a322cac` and its sign-off S17 from commit `c1b838f` (the
-present RTL). The top's runs P10, C10 and R16 are of the present RTL
-(`c1b838f`). Its routed figures come from R14 and S16 (commit `088f7eb`,
+flow of commit `a322cac` (T4, rebuilt as T5 with the same figures) and
+its sign-off S17 from commit `c1b838f` (the present RTL; S18 on T5 from
+`4666d37`, the same figures). The top's runs P12, C12 and R18 are of the
+present RTL, with the flow of commit `766843c`; P12, C12 and R18's global
+routing equal P10, C10 and R16's. Its figures of the sign-off command's own
+checks, which have not run on R18, come from R14 and S16 (commit `088f7eb`,
 whose top differs only in the configuration crossing's START), marked
 "R14"; where even those are missing, the figure of the older RTL's top (E13
 and S14, commit `da6c4ca`) is given in brackets.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top routed before any ECO round: -103.1 ps (TNS -3,098.2 ps, R16, `make top-report` on the extraction); R14 (previous RTL) routed before any ECO round: -110.6 ps (TNS -724.8 ps, a broadcast bit into `g_tile[3]`, `make top-report` on the extraction) ([+2.2 ps after ECO round E13, S14]) | S17, C10, R16, R14 |
-| Hold at FF | WNS >= 0 | tile +5.4 ps; top routed before any ECO round: -95.8 ps (R16); R14 routed before any ECO round: -30.2 ps (TNS -2067.7 ps) ([-2.8 ps on 46 color inputs, S14]) | S17, R16, R14 |
-| Slew, capacitance | Liberty's limits | tile met at every corner; top routed before any ECO round: 368 pins over the slew limit (up to 1.30 ns), 7 over capacitance (R16); R14 routed before any ECO round: 260 pins over the slew limit (up to 732 ps), capacitance met ([4 pins over, worst 356.5 ps, S14]) | S17, R16, R14 |
-| Clock pins, port skew | the sign-off command's clock checks | tile met (clock-pin slew 46.0 ps at TT, port registers within 19.9 ps of the mean); R14 routed before any ECO round: clock-pin slew 180.3 ps at TT on 38 pins (over 60), port skew 37.1 ps at FF (met) | S17, S16 |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top routed before any ECO round: -52.8 ps (TNS -490.0 ps, a shift path that the flow times at the functional period; functional paths -35.3 ps into `g_tile[3]`), R18, `make top-report` on the extraction; R14 (previous RTL) routed before any ECO round: -110.6 ps (TNS -724.8 ps) ([+2.2 ps after ECO round E13, S14]) | S18, R18, R14 |
+| Hold at FF | WNS >= 0 | tile +5.4 ps; top routed before any ECO round: -6.8 ps (TNS -15.2 ps, R18); R14 routed before any ECO round: -30.2 ps (TNS -2067.7 ps) ([-2.8 ps on 46 color inputs, S14]) | S18, R18, R14 |
+| Slew, capacitance | Liberty's limits | tile met at every corner; top routed before any ECO round: 77 pins over the slew limit (up to 836.0 ps on `g_tile[11]`'s broadcast inputs), capacitance met (R18); R14 routed before any ECO round: 260 pins over the slew limit ([4 pins over, worst 356.5 ps, S14]) | S18, R18, R14 |
+| Clock pins, port skew | the sign-off command's clock checks | tile met (clock-pin slew 46.0 ps at TT, port registers within 19.9 ps of the mean); R14 routed before any ECO round: clock-pin slew 180.3 ps at TT on 38 pins (over 60), port skew 37.1 ps at FF (met); not measured by the sign-off command on R18 | S18, S16 |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles in the workload run, and exactly 10 cycles between Gaussians on the two streams of the bound that stalled the 8-key queue (TILE_ROWS = 3 and 4) | S17, `make bench-own` |
 | Bench | every run passes | 12 of 12 sign-off runs (the overlapping-reset points inside `test=reset_both`); own runs at TILE_ROWS = 3 (14) and 4 (13) pass | S17, `make ci` on `c1b838f` |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% of lines and 99.7% of branches | S17, `make ci` on `c1b838f` |
 | Mutants | 26 of 30, 14 of 20 control | tile 29 and 20; top 29 and 20 | S17, `make ci` on `c1b838f` |
-| Cells, all levels | about 400,000 | 457,742 routed before the top's ECO round (12 x 32,738 + 64,886, without fill and tap cells) | T4, R16 |
-| Top cells | specification figure 36,000 | 48,418 placed, 62,910 after the clock tree, 64,886 routed (hold buffers and repair) | P10, C10, R16 |
-| SLVT share | at most 35% per level | tile 0.7%, top 1.0% routed | T4, R16 |
-| Skew, insertion (flat) | 100 ps, 595 ps | top routed before its ECO round: insertion 686.2 ps at SS (`u_project.u_phase20`), skew 181.4 ps at SS and 138.7 ps at FF, over ([insertion 607.1 ps, skew 87.7 ps at SS after ECO round E13]) | `make clock-levels` on R16 |
-| Flat timing | met at every corner | top routed before its ECO round: SS setup -103.1 ps (projection unit), -81.1 ps through `g_tile[11]`'s broadcast inputs, FF hold -95.6 ps ([SS setup -35.9 ps, FF hold -8.0 ps after ECO round E13]) | `make flat-timing` on R16 (func) |
+| Cells, all levels | about 400,000 | 457,653 routed before the top's ECO round (12 x 32,738 + 64,797, without fill and tap cells) | T5, R18 |
+| Top cells | specification figure 36,000 | 48,418 placed, 62,910 after the clock tree, 64,797 routed (hold buffers and repair) | P12, C12, R18 |
+| SLVT share | at most 35% per level | tile 0.7%, top 0.6% routed | T5, R18 |
+| Skew, insertion (flat) | 100 ps, 595 ps | top routed before its ECO round: insertion 577.6 ps at SS (`u_project.u_phase20`) and 381.4 ps at FF, skew 89.6 ps at SS and 65.0 ps at FF, met (R16, routed on a second global routing: 686.2 ps and 181.4 ps at SS) | `make clock-levels` on R18 (func) |
+| Flat timing | met at every corner | top routed before its ECO round: SS setup -81.1 ps (TNS -1,255.6 ps) through `g_tile[3]`'s broadcast inputs, -35.5 ps through `g_tile[8]`'s key data, FF hold -4.5 ps ([SS setup -35.9 ps, FF hold -8.0 ps after ECO round E13]) | `make flat-timing` on R18 (func) |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; R14 routed before the ECO round's denser M8 and M9 straps: 2.77% (VDD), 2.80% (VSS) ([1.51% with them, S14]) | S17, S16 |
 | DRC, LVS | clean | tile clean; R14 routed before any ECO round: 65 DRC markers (M4.AUX.3, M4.S.1, V3.S.1) and 2 shorts at the router's 81 violations on the west and east edges ([clean, S14]) | S17, S16 |
-| Scan shift | every chain shifts, every flop on a chain | tile chain of 3,515 flops and the top's 17 chains (8,580 top flops) shift on the routed netlists, with no flop off a chain | `make scan-shift-sim` on R16 (top) and T4 (tile) |
-| Four-state reset | control outputs known after reset | known at both levels on the routed netlists | `make four-state-sim` on R16 (top) and T4 (tile) |
-| Floorplan, scan targets | the specification's | tile met; top on P10: 15 logic cells in the channels or bands (stall OR-tree gates, three per-tile reset registers, a mask FIFO flop, seven tie cells of tile position pins); every other target met, 17 chains, 8,580 scan flops | `make tile-check`, `make top-check` on P10 |
+| Scan shift | every chain shifts, every flop on a chain | tile chain of 3,515 flops and the top's 17 chains (8,580 top flops) shift on the routed netlists, with no flop off a chain; not run on R18 | `make scan-shift-sim` on R16 (top) and T4 (tile) |
+| Four-state reset | control outputs known after reset | known at both levels on the routed netlists; not run on R18 | `make four-state-sim` on R16 (top) and T4 (tile) |
+| Floorplan, scan targets | the specification's | tile met; top on P10 (P12 is the same placement): 15 logic cells in the channels or bands (stall OR-tree gates, three per-tile reset registers, a mask FIFO flop, seven tie cells of tile position pins); every other target met, 17 chains, 8,580 scan flops | `make tile-check`, `make top-check` on P10 |
 | Shift constraints | every register clocked | both levels and flat, both modes, on the synthesized netlists | `make clocked-registers` in `make ci` on `c1b838f` |
 
 ## Building and testing
@@ -141,17 +150,22 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top of the present RTL is routed (R16, 0 router violations after 8
-  iterations). Before any ECO round its extraction reads -103.1 ps of setup
-  at SS (projection unit), -95.8 ps of hold at FF, 368 pins over the slew
-  limit (up to 1.30 ns on projection-unit register inputs) and 7 outputs
-  over their capacitance limit. The ECO round found 242 detoured nets,
-  most in the west strip, and 840 of the top's registers over 590 ps of
-  clock insertion at SS (latest 685.5 ps, 670.2 ps after its trim) against
-  the clock-level limit of 595 ps. Its round E16 repaired setup to -2.7 ps
-  and hold to -9.7 ps on its own estimates; its detailed route, the final
-  stages, sign-off, flat timing and the clock-level check on it are still
-  to run (record "Overlapping resets").
+- The top of the present RTL is routed (R18, 0 router violations after 8
+  iterations). Before any ECO round its extraction reads -52.8 ps of setup
+  at SS (a shift path timed at the functional period; -35.3 ps on
+  functional paths into `g_tile[3]`), -6.8 ps of hold at FF and 77 pins
+  over the slew limit (up to 836.0 ps on broadcast inputs of the east
+  column's tiles); capacitance is met. The own flat timing misses setup at
+  SS by 81.1 ps through `g_tile[3]`'s broadcast inputs, worse than the
+  53.4 ps of the layout E11, and hold at FF by 4.5 ps. Its clock insertion
+  (577.6 ps at SS) and skew (89.6 ps) meet the clock-level limits. Its ECO
+  round E18 is running; sign-off, the own checks after the round and the
+  shift mode are still to run (record "Overlapping resets").
+- The earlier route of the same placement, R16, routed the whole design
+  again from scratch before detailed routing; that routing detoured the
+  projection unit's gated clocks in the middle of the west strip, and R16
+  read 686.2 ps of clock insertion, -103.1 ps of setup and -95.8 ps of hold
+  before its ECO round. Its round E16 did not finish.
 - The top of the RTL before the last change (R14, commit `088f7eb`) ended
   its detailed route with 81 violations: in a spot within 14 um of the west
   edge beside the register port's pins, where the rows are 98% full, most
