@@ -287,8 +287,10 @@ top register after the tiles' latest (576.3 ps); R16 read 686.2 ps and
 181.4 ps of skew. The flat setup miss is the broadcast into the tiles
 timed through their netlists, where the slow input slews of the broadcast
 nets count; the ECO round's repeater sizing (``drive.tcl``) works on those
-nets. The shift mode, the typical corner, the scan-shift and four-state
-runs were not run on R18.
+nets. On R18's netlist the scan shift run passed (17 chains, 8,580 top
+flops, no flop off a chain) and the four-state run found every control
+output known after the resets. The own checks in shift mode and at the
+typical corner were not run on R18.
 
 ECO round E18
 =============

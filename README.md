@@ -91,8 +91,8 @@ and S14, commit `da6c4ca`) is given in brackets.
 | Flat timing | met at every corner | top routed before its ECO round: SS setup -81.1 ps (TNS -1,255.6 ps) through `g_tile[3]`'s broadcast inputs, -35.5 ps through `g_tile[8]`'s key data, FF hold -4.5 ps ([SS setup -35.9 ps, FF hold -8.0 ps after ECO round E13]) | `make flat-timing` on R18 (func) |
 | Static IR drop | 0.75% tile, 2.25% top | tile 0.38%; R14 routed before the ECO round's denser M8 and M9 straps: 2.77% (VDD), 2.80% (VSS) ([1.51% with them, S14]) | S17, S16 |
 | DRC, LVS | clean | tile clean; R14 routed before any ECO round: 65 DRC markers (M4.AUX.3, M4.S.1, V3.S.1) and 2 shorts at the router's 81 violations on the west and east edges ([clean, S14]) | S17, S16 |
-| Scan shift | every chain shifts, every flop on a chain | tile chain of 3,515 flops and the top's 17 chains (8,580 top flops) shift on the routed netlists, with no flop off a chain; not run on R18 | `make scan-shift-sim` on R16 (top) and T4 (tile) |
-| Four-state reset | control outputs known after reset | known at both levels on the routed netlists; not run on R18 | `make four-state-sim` on R16 (top) and T4 (tile) |
+| Scan shift | every chain shifts, every flop on a chain | tile chain of 3,515 flops and the top's 17 chains (8,580 top flops) shift on the routed netlists, with no flop off a chain | `make scan-shift-sim` on R18 (top) and T4 (tile) |
+| Four-state reset | control outputs known after reset | known at both levels on the routed netlists | `make four-state-sim` on R18 (top) and T4 (tile) |
 | Floorplan, scan targets | the specification's | tile met; top on P10 (P12 is the same placement): 15 logic cells in the channels or bands (stall OR-tree gates, three per-tile reset registers, a mask FIFO flop, seven tie cells of tile position pins); every other target met, 17 chains, 8,580 scan flops | `make tile-check`, `make top-check` on P10 |
 | Shift constraints | every register clocked | both levels and flat, both modes, on the synthesized netlists | `make clocked-registers` in `make ci` on `c1b838f` |
 
