@@ -113,3 +113,32 @@ vt-share: $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST)
 	@$(PYTHON) -B scripts/vt_share.py --tile $(OWN_TILE_NETLIST) --top $(OWN_TOP_NETLIST) \
 	    --limit $(OWN_SLVT_LIMIT_PCT) > $(OWN_DIR)/vt_share.log 2>&1; status=$$?; \
 	    cat $(OWN_DIR)/vt_share.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage moves timed flat
+# ----------------------------------------------------------------------------
+# The top's cells on paths that miss setup timed flat (functional mode, SS)
+# by less than OWN_FLAT_VT_MARGIN ps, one Vt faster (scripts/flat_vt.tcl);
+# the Vt stage then applies the moves to the routed top, checks hold at
+# every corner, and the final report and GDS are built again.
+OWN_FLAT_VT_MARGIN ?= 5
+OWN_FLAT_VT_ROUNDS ?= 3
+OWN_FLAT_VT_LIST   := $(OWN_DIR)/flat_vt/moves.txt
+
+.PHONY: flat-vt top-flat-vt
+flat-vt: $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_PARASITICS)
+	@mkdir -p $(OWN_DIR)/flat_vt
+	PCU_MODE=func PCU_CORNER=slow PCU_TILE_NETLIST=$(OWN_TILE_NETLIST) PCU_TOP_NETLIST=$(OWN_TOP_NETLIST) \
+	    PCU_TILE_SPEF=$(OWN_TILE_SPEF) PCU_TOP_SPEF=$(OWN_TOP_SPEF) PCU_NO_SPEF=$(OWN_NO_SPEF) \
+	    PCU_TILE_COUNT=$(OWN_TILE_COUNT) PCU_UNANNOTATED_LIMIT=$(OWN_UNANNOTATED) \
+	    PCU_REPORT=$(OWN_DIR)/flat_vt/session.rpt FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) \
+	    PCU_VT_LIST=$(OWN_FLAT_VT_LIST) PCU_VT_MARGIN=$(OWN_FLAT_VT_MARGIN) PCU_VT_ROUNDS=$(OWN_FLAT_VT_ROUNDS) \
+	    $(OWN_STA) scripts/flat_vt.tcl > $(OWN_DIR)/flat_vt/flat_vt.log 2>&1 || \
+	    { tail -20 $(OWN_DIR)/flat_vt/flat_vt.log; exit 1; }
+	@grep "^flat_vt" $(OWN_DIR)/flat_vt/flat_vt.log
+
+top-flat-vt: flat-vt
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_flat_vt \
+	    PCU_VT_LIST=$(OWN_FLAT_VT_LIST)
+	$(TOP_FLOW) do-6_report do-gds
+	touch $(TOP_RESULTS)/eco.stamp

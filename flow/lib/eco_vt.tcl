@@ -102,9 +102,93 @@ proc pcu_vt_repair {setup_margin hold_margin} {
     utl::info FLW 906 "Vt repair: $ends endpoints below $setup_margin ps of setup slack, $met brought to it; $swaps cells moved to a faster Vt, $backs taken back at the hold margin of $hold_margin ps."
 }
 
+# Moves found by flat timing (scripts/flat_vt.tcl, make top-flat-vt): an
+# "instance master" line for each top cell, each master a faster flavour of
+# the cell's own. All are made at once and timed on the extraction read
+# again; a moved cell whose output then has less hold slack than the margin
+# at any corner, and less than before, goes back to its flavour.
+proc pcu_vt_apply {list_file hold_margin} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set file [open $list_file]
+    set moves {}
+    set number 0
+    foreach line [split [read $file] "\n"] {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+) (\S+)$} $line -> name new]} {
+            utl::error FLW 907 "$list_file line $number: not an instance and a master: $line"
+        }
+        set dbinst [$block findInst $name]
+        if {$dbinst eq "NULL"} {
+            set dbinst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$dbinst eq "NULL"} {
+            utl::error FLW 908 "$list_file line $number: no instance $name in the top."
+        }
+        set old [[$dbinst getMaster] getName]
+        regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_base
+        regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_base
+        set master [$db findMaster $new]
+        if {$old_base ne $new_base || $master eq "NULL"} {
+            utl::error FLW 909 "$list_file line $number: $new is not a flavour of $old ([$dbinst getName])."
+        }
+        lappend moves [list $dbinst $old $master]
+    }
+    close $file
+    if {![llength $moves]} {
+        utl::error FLW 910 "$list_file holds no move."
+    }
+    proc pcu_vt_output {dbinst} {
+        foreach iterm [$dbinst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return [sta::find_pin "[$dbinst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        return ""
+    }
+    sta::worst_slack_cmd min
+    set hold_before {}
+    foreach move $moves {
+        set out [pcu_vt_output [lindex $move 0]]
+        lappend hold_before [expr {$out eq "" || $out eq "NULL" ? "INF" : [get_property $out slack_min]}]
+    }
+    foreach move $moves {
+        lassign $move dbinst old master
+        $dbinst swapMaster $master
+    }
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
+    sta::worst_slack_cmd min
+    set backs 0
+    foreach move $moves before $hold_before {
+        lassign $move dbinst old master
+        set out [pcu_vt_output $dbinst]
+        if {$out eq "" || $out eq "NULL"} {
+            continue
+        }
+        set after [get_property $out slack_min]
+        if {$after < $hold_margin && ($before eq "INF" || $after < $before)} {
+            $dbinst swapMaster [$db findMaster $old]
+            incr backs
+        }
+    }
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
+    utl::info FLW 911 "Flat Vt moves: [llength $moves] cells from $list_file, $backs taken back at the hold margin of $hold_margin ps."
+}
+
 set setup_margin [expr {[info exists ::env(PCU_VT_SETUP_MARGIN)] ? $::env(PCU_VT_SETUP_MARGIN) : 3}]
 set hold_margin  [expr {[info exists ::env(PCU_VT_HOLD_MARGIN)] ? $::env(PCU_VT_HOLD_MARGIN) : 3}]
 pcu_vt_line "before"
+if {[info exists ::env(PCU_VT_LIST)] && $::env(PCU_VT_LIST) ne ""} {
+    pcu_vt_apply $::env(PCU_VT_LIST) $hold_margin
+    pcu_vt_line "flat moves"
+}
 pcu_vt_repair $setup_margin $hold_margin
 # replace_cell leaves the nets of the changed cells without their extracted
 # parasitics, and the session then timed them on its own estimate: on E11
