@@ -310,3 +310,49 @@ hold buffers on setup misses (``window.tcl``) then stopped::
 A point of a timing path had given two cells, which the script took as
 one. It now takes each in turn, and the round was started again from
 R18's final database. Its results are not in this record.
+
+Rebuilt again on a replaced machine, T6 to C13
+==============================================
+
+The build folder was empty again at the start of the next session, and the
+results of E18 were lost with it. Both levels were laid out again from
+commit ``ffccde3`` at the recorded thread counts, on a machine whose cores
+run at 2.0 GHz; each stage took about 1.5 times as long as before.
+
+The tile (T6, ``make tile-views FLOW_CORES=8``, 2 h 40 min to its views)
+read T5's figures in its ECO round (setup +11.7 ps at SS, hold +5.4 ps at
+FF, no cell changed). Its sign-off run S19 (``signoff run
+signoff/pcu_tile.toml -j 8 --record``) gave::
+
+  SIGNOFF PASS pcu_tile: 26 passed
+
+with S17's and S18's figures (setup +10.2 ps, hold +5.4 ps, 12.5 mW);
+``runs/signoff.csv`` did not change. The top's placement and clock tree
+(P13, C13) gave P12's and C12's figures exactly: 48,418 cells and -66.1 ps
+(TNS -1,300.6 ps) at placement, 62,910 cells, -6.3 ps of setup at SS and
++0.6 ps of hold at FF after the clock tree (``make top-report``).
+
+Flat-timed Vt stage
+===================
+
+The top's flow times each tile through its timing view, whose input setup
+constraints do not depend on the input slew, so no stage of it sees the
+gap between -35.3 ps through the views and -81.1 ps flat on R18. A stage
+timed flat was added for it (commit ``ffccde3``): ``scripts/flat_vt.tcl``,
+in the session of the own flat timing (functional mode, SS), moves the
+top's combinational cells on each path under 5 ps of flat setup slack one
+threshold voltage faster, in up to three rounds, and writes the moves;
+``eco_vt.tcl`` applies them to the routed top, times all corners on its
+extraction and takes back each move that leaves its output under the hold
+margin and worse than before; ``make top-flat-vt`` runs both and builds the
+final report and GDS again. The flavours of a cell share their layout but
+for the implant layers, so no wire changes.
+
+It was run only to test its mechanics: on the top's synthesized netlist
+without parasitics it moved cells in two rounds and wrote its list (names
+as the top's database gives them), and the applier stopped with FLW-0908
+on a list naming an instance that the database lacks and with FLW-0909 on
+a master that is no flavour of the cell's own. OpenSTA's ``replace_cell``
+was seen, on the tile's netlist and extraction, to keep the extracted
+parasitics (the same slack before and after reading them again). It has
+not run on a routed top.

@@ -25,8 +25,9 @@ reset, so that `gin_ready` follows overlapping resets within 2 `cfg_clk`
 cycles again. The last three changes touch only the top. The culling tile,
 84.24 um square, is routed and gives SIGNOFF PASS on its own on the present
 RTL (`signoff run signoff/pcu_tile.toml`, runs S17 and, on the tile
-rebuilt from an empty build folder as T5, S18). The top of the present RTL
-is placed (P12), its clock tree is built (C12) and it is routed to GDS
+rebuilt from an empty build folder as T5 and T6, S18 and S19, all with the
+same figures). The top of the present RTL
+was placed (P12), its clock tree built (C12) and it was routed to GDS
 (R18) with no router violation left after 8 iterations, on the global
 routing of its global-routing stage (the stage before detailed routing
 no longer routes the whole design again). Before any ECO round its
@@ -34,9 +35,15 @@ extraction reads -52.8 ps of setup at SS (-35.3 ps on functional paths),
 -6.8 ps of hold at FF and 77 pins over the slew limit; its clock
 insertion is 577.6 ps at SS with 89.6 ps of skew, within the clock-level
 limits, and the own flat timing misses setup at SS by 81.1 ps on the
-broadcast into `g_tile[3]`. Its ECO round E18 is not finished and no
-sign-off run exists on it (record "Overlapping resets"). The block is
-therefore **not signed off** and **not ready for hand-off**.
+broadcast into `g_tile[3]`. Its ECO round E18 did not finish: its
+results were lost with the build folder, and the top is being laid out
+again (P13 and C13 give P12's and C12's figures). No sign-off run exists
+on the present RTL's top, and the flat-timed Vt stage (`make top-flat-vt`)
+aimed at the broadcast miss has not run on a routed top (record
+"Overlapping resets"). The last top layout carried through its ECO round
+is E13 of commit `da6c4ca`; the last SIGNOFF PASS of the top is S11, on
+the RTL of commit `794975f`. The block is therefore **not signed off** and
+**not ready for hand-off**.
 
 The top of the RTL before the last change (commit `088f7eb`) was routed to
 GDS as R14, with 81 router violations left after 20 iterations, -110.6 ps
@@ -64,11 +71,12 @@ global placement.
 
 The table below gives each target against the figure measured, with the
 run that produced it (records in `runs/`). The tile's layout comes from the
-flow of commit `a322cac` (T4, rebuilt as T5 with the same figures) and
-its sign-off S17 from commit `c1b838f` (the present RTL; S18 on T5 from
-`4666d37`, the same figures). The top's runs P12, C12 and R18 are of the
+flow of commit `a322cac` (T4, rebuilt as T5 and T6 with the same
+figures) and its sign-off S17 from commit `c1b838f` (the present RTL; S18
+on T5 from `4666d37` and S19 on T6 from `ffccde3`, the same figures). The top's runs P12, C12 and R18 are of the
 present RTL, with the flow of commit `766843c`; P12, C12 and R18's global
-routing equal P10, C10 and R16's. Its figures of the sign-off command's own
+routing equal P10, C10 and R16's, and P13 and C13, laid out again on a
+replaced machine, equal P12 and C12. Its figures of the sign-off command's own
 checks, which have not run on R18, come from R14 and S16 (commit `088f7eb`,
 whose top differs only in the configuration crossing's START), marked
 "R14"; where even those are missing, the figure of the older RTL's top (E13
@@ -117,6 +125,7 @@ and the floorplan check.
 | `make tile-eco`, `make top-eco` | timing repair on the routed database, then final report and GDS |
 | `make tile-eco-route`, `make top-eco-route` | the ECO's detailed routing again from its global route (`6_eco_grt`) |
 | `make top-eco-vt` | the Vt stage on the routed top (setup by threshold voltage alone), then final report and GDS |
+| `make flat-vt`, `make top-flat-vt` | Vt moves of the top's cells on paths that miss setup timed flat through the tiles' netlists; the second applies them to the routed top with a hold check, then final report and GDS |
 | `make tile-views`, `make top-views` | LEF and Liberty of the final database, one corner a session |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and both modes' SDC under `build/handoff/` |
 | `make signoff-own` | flat timing, clock levels and SLVT share across the hierarchy |
@@ -159,8 +168,11 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   SS by 81.1 ps through `g_tile[3]`'s broadcast inputs, worse than the
   53.4 ps of the layout E11, and hold at FF by 4.5 ps. Its clock insertion
   (577.6 ps at SS) and skew (89.6 ps) meet the clock-level limits. Its ECO
-  round E18 is running; sign-off, the own checks after the round and the
-  shift mode are still to run (record "Overlapping resets").
+  round E18 did not finish and its results were lost with the build
+  folder; the top is being laid out again from its placement (P13, C13,
+  equal to P12 and C12). Sign-off, the own checks after an ECO round, the
+  shift mode and the typical corner are still to run (record "Overlapping
+  resets").
 - The earlier route of the same placement, R16, routed the whole design
   again from scratch before detailed routing; that routing detoured the
   projection unit's gated clocks in the middle of the west strip, and R16
