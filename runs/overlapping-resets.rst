@@ -311,7 +311,7 @@ A point of a timing path had given two cells, which the script took as
 one. It now takes each in turn, and the round was started again from
 R18's final database. Its results are not in this record.
 
-Rebuilt again on a replaced machine, T6 to C13
+Rebuilt again on a replaced machine, T6 to R19
 ==============================================
 
 The build folder was empty again at the start of the next session, and the
@@ -331,6 +331,12 @@ with S17's and S18's figures (setup +10.2 ps, hold +5.4 ps, 12.5 mW);
 (P13, C13) gave P12's and C12's figures exactly: 48,418 cells and -66.1 ps
 (TNS -1,300.6 ps) at placement, 62,910 cells, -6.3 ps of setup at SS and
 +0.6 ps of hold at FF after the clock tree (``make top-report``).
+Its global route R19 gave R18's global-routing figures (no overflow,
+-109.2 ps of setup at SS on the router's estimate, 1,258 hold delay
+buffers on 1,093 endpoints, latest top register clock 589.7 ps); it took
+68 min against 33 before. R19's detailed route (``make top-route
+FLOW_CORES=14``) was started at the end of the session, with no result in
+this record.
 
 Flat-timed Vt stage
 ===================

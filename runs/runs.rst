@@ -114,6 +114,7 @@ T6   pcu_tile  T5 rebuilt, new machine     6_final    +11.7        0         +5.
 S19  pcu_tile  T6, sign-off again          signoff    +10.2        -         +5.4     -   0    SIGNOFF PASS, S17's figures
 P13  pcu_top   P12 rebuilt, new machine    3_place    -66.1        -1,300.6  -6.0     -   -    same as P12
 C13  pcu_top   clock tree on P13           4_cts      -6.3         -6.3      +0.6     -   -    62,910, same as C12
+R19  pcu_top   global route of C13         5_1_grt    -109 (grt)   -         +9.5     0   -    1,258 hold delay buffers
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by
