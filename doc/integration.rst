@@ -122,10 +122,12 @@ can be balanced to it. The Liberty views are written from an SDC without a
 driving cell on the clock port, in a session with one corner each, because a
 driving cell would be counted into every arc (about 25 ps on ASAP7) and
 several corners in one session give every view the slow clock-to-output.
-Each input pin of a view carries a slew limit of 320 ps, that of the cells
-behind it. The view's setup and hold constraints at an input do not depend
-on the slew, so they hold only while the top keeps the slew at the pin
-within that limit.
+The view's setup and hold constraints at an input do not depend on the
+slew. They are taken with the BUFx4 driver of the tile's constraints, so
+each input pin of a view carries a slew limit of 100 ps. At SS an edge of
+100 ps costs the tile's input paths up to 19.5 ps of setup slack against
+that driver (53.3 ps at the cells' limit of 320 ps), and the worst of them
+still meets its budget.
 
 Timing at the top uses the tile's Liberty, so it leaves out the paths inside
 the tiles. A flat timing run of the top and every tile instance, with each

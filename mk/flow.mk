@@ -15,9 +15,16 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
        DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 TILE_FLOW    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pcu_tile/config.mk
-TOP_FLOW     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pcu_top/config.mk
 TILE_RESULTS = $(FLOW_WORK)/results/asap7/pcu_tile/base
 TOP_RESULTS  = $(FLOW_WORK)/results/asap7/pcu_top/base
+
+# The top reads the tile's LEF and Liberty from TILE_VIEWS. Set to
+# $(TILE_RELEASE), the top starts on the released views while the tile is
+# built again beside it; make tile-views-compare then checks that the build
+# gives the same views.
+TILE_RELEASE = $(CURDIR)/flow/pcu_tile/views
+TILE_VIEWS  ?= $(TILE_RESULTS)
+TOP_FLOW     = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pcu_top/config.mk PCU_TILE_VIEWS=$(TILE_VIEWS)
 
 # Stage that the tile's views come from. 6_final gives the routed clock
 # latency that the top's tree is balanced to. 4_cts lets the top start
@@ -37,7 +44,7 @@ TILE_VIEW_SOURCE ?= 6_final
 tile-%:
 	$(TILE_FLOW) $*
 
-top-%: $(TILE_RESULTS)/pcu_tile.lef
+top-%: $(TILE_VIEWS)/pcu_tile.lef
 	$(TOP_FLOW) $*
 
 flow-place: tile-place top-place
@@ -61,6 +68,24 @@ tile-views: $(TILE_VIEW_INPUT)
 	    CORNERS=fast PCU_VIEW_SOURCE=$(TILE_VIEW_SOURCE)
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typical \
 	    CORNERS=typical PCU_VIEW_SOURCE=$(TILE_VIEW_SOURCE)
+
+# Released views, with a generated-file header in place of the writer's date
+# lines. The compare fails on any other difference and on a missing file.
+TILE_VIEW_FILES = pcu_tile.lef pcu_tile_slow.lib pcu_tile_fast.lib pcu_tile_typical.lib
+
+.PHONY: tile-views-release tile-views-compare
+tile-views-release:
+	mkdir -p $(TILE_RELEASE)
+	for view in $(TILE_VIEW_FILES); do \
+	    $(PYTHON) scripts/release_view.py write $(TILE_RESULTS)/$$view $(TILE_RELEASE)/$$view || exit 1; \
+	done
+
+tile-views-compare:
+	status=0; \
+	for view in $(TILE_VIEW_FILES); do \
+	    $(PYTHON) scripts/release_view.py compare $(TILE_RESULTS)/$$view $(TILE_RELEASE)/$$view || status=1; \
+	done; \
+	exit $$status
 
 # The flow's stage target for the view source, for example final for 6_final
 $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb:

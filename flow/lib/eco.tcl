@@ -366,8 +366,8 @@ pcu_slack_line "timing repaired"
 # no estimate for the changed nets, repair_design found 76 such nets and
 # left 69 over the limit; this way, 24 (scratch sessions on E5). The slack
 # line after it times its new nets on that slow model. The tiles' timing
-# views hold their input pins to the same 320 ps (views.tcl), which on E5
-# put 603 of the tiles' 2,580 input pins over the limit.
+# views hold their input pins to 100 ps (views.tcl). At 320 ps, on E5, 603
+# of the tiles' 2,580 input pins were over that limit.
 set_wire_rc -signal -resistance 0.09 -capacitance 0.2
 # Its rebuffering also builds trees from the global routes, and on the
 # rebuilt tile it stopped on a net that the slew pass had taken off
@@ -446,8 +446,8 @@ pcu_detour_repeaters $detour_nets 1.5 $detour_length "" "Detours left"
 # dont_touch, since its wires stand and its estimate here would not be its
 # extraction), and routes the changes again.
 set second_pass [expr {[info exists ::env(PCU_ECO_SECOND_PASS)] ? $::env(PCU_ECO_SECOND_PASS) : 1}]
-# The report counts pins over the cells' and the tiles' slew limit, 320 ps
-# (the Liberty max_transition of the ASAP7 cells and of the tiles' inputs).
+# The report counts pins over the cells' slew limit, 320 ps (the Liberty
+# max_transition of the ASAP7 cells; the tiles' inputs have 100 ps).
 proc pcu_touched_report {label touched} {
     set limit 320.0
     set slew 0

@@ -31,23 +31,27 @@ set design $::env(DESIGN_NAME)
 set liberty $::env(RESULTS_DIR)/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $liberty
 
-# Input pins get the slew limit of the cells behind them (the kit's 320 ps
-# at every corner). write_timing_model gives them none, and setup and hold
-# constraints that do not depend on the slew. On E5 the top's repair left
-# the broadcast nets into the tiles with 327 ps of slew at their driver,
-# which flat timing read as -60.4 ps at SS through the tile's input hold
-# buffers (record "Top ECO").
+# Input pins get a slew limit of 100 ps. write_timing_model gives them none,
+# and setup and hold constraints that do not depend on the slew, taken with
+# the BUFx4 drive of the tile's constraints. At SS a slower input edge costs
+# the tile's input paths up to 15.4 ps of setup slack at 80 ps, 19.5 ps at
+# 100 ps, 23.6 ps at 120 ps and 53.3 ps at 320 ps (bc_data, placed tile
+# T7), and at 100 ps the worst of them still meets its budget (+1.8 ps, at
+# 120 ps -1.3 ps). With the kit's 320 ps here, the routed top R18 read
+# -35.3 ps of setup through these views and -81.1 ps timed flat, with 836 ps
+# of slew on the broadcast inputs of g_tile[11].
+set input_slew_limit 100
 set file [open $liberty]
 set text [read $file]
 close $file
-set count [regsub -all {(\n( *)direction : input;)} $text "\\1\n\\2max_transition : 320;" text]
+set count [regsub -all {(\n( *)direction : input;)} $text "\\1\n\\2max_transition : $input_slew_limit;" text]
 if {$count == 0} {
     utl::error FLW 921 "No input pin found in $liberty."
 }
 set file [open $liberty w]
 puts -nonewline $file $text
 close $file
-utl::info FLW 922 "$count input pins of $liberty limited to 320 ps of slew."
+utl::info FLW 922 "$count input pins of $liberty limited to $input_slew_limit ps of slew."
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 }

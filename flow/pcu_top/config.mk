@@ -37,18 +37,21 @@ export LAYER_PARASITICS_FILE = $(PCU_ROOT)/flow/pcu_top/setup.tcl
 # instances in the generate loop.
 export PCU_TILE_RESULTS ?= $(WORK_HOME)/results/$(PLATFORM)/pcu_tile/base
 
+# LEF and Liberty of the tile, from its build or from the released copy
+export PCU_TILE_VIEWS ?= $(PCU_TILE_RESULTS)
+
 export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
-export ADDITIONAL_LEFS = $(PCU_TILE_RESULTS)/pcu_tile.lef
+export ADDITIONAL_LEFS = $(PCU_TILE_VIEWS)/pcu_tile.lef
 # The tile's layout, merged into the top's GDS
 export ADDITIONAL_GDS  = $(PCU_TILE_RESULTS)/6_final.gds
-export LIB_FILES      += $(PCU_TILE_RESULTS)/pcu_tile_slow.lib
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PCU_TILE_RESULTS)/pcu_tile_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PCU_TILE_RESULTS)/pcu_tile_fast.lib
+export LIB_FILES      += $(PCU_TILE_VIEWS)/pcu_tile_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PCU_TILE_VIEWS)/pcu_tile_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PCU_TILE_VIEWS)/pcu_tile_fast.lib
 
 # The typical corner serves only the top's own views
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PCU_TILE_RESULTS)/pcu_tile_typical.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PCU_TILE_VIEWS)/pcu_tile_typical.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis
