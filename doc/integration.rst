@@ -125,8 +125,8 @@ several corners in one session give every view the slow clock-to-output.
 The view's setup and hold constraints at an input do not depend on the
 slew. They are taken with the BUFx4 driver of the tile's constraints, so
 each input pin of a view carries a slew limit of 100 ps. At SS an edge of
-100 ps costs the tile's input paths up to 19.5 ps of setup slack against
-that driver (53.3 ps at the cells' limit of 320 ps), and the worst of them
+100 ps costs the tile's input paths up to 19.8 ps of setup slack against
+that driver (53.6 ps at the cells' limit of 320 ps), and the worst of them
 still meets its budget.
 
 Timing at the top uses the tile's Liberty, so it leaves out the paths inside

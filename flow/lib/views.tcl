@@ -34,10 +34,10 @@ write_timing_model -library_name ${design}_$corner $liberty
 # Input pins get a slew limit of 100 ps. write_timing_model gives them none,
 # and setup and hold constraints that do not depend on the slew, taken with
 # the BUFx4 drive of the tile's constraints. At SS a slower input edge costs
-# the tile's input paths up to 15.4 ps of setup slack at 80 ps, 19.5 ps at
-# 100 ps, 23.6 ps at 120 ps and 53.3 ps at 320 ps (bc_data, placed tile
-# T7), and at 100 ps the worst of them still meets its budget (+1.8 ps, at
-# 120 ps -1.3 ps). With the kit's 320 ps here, the routed top R18 read
+# the tile's input paths up to 15.7 ps of setup slack at 80 ps, 19.8 ps at
+# 100 ps, 23.9 ps at 120 ps and 53.6 ps at 320 ps (bc_data, routed tile
+# T7), and at 100 ps the worst of them still meets its budget (+3.7 ps, at
+# 120 ps -0.4 ps). With the kit's 320 ps here, the routed top R18 read
 # -35.3 ps of setup through these views and -81.1 ps timed flat, with 836 ps
 # of slew on the broadcast inputs of g_tile[11].
 set input_slew_limit 100
