@@ -115,6 +115,11 @@ S19  pcu_tile  T6, sign-off again          signoff    +10.2        -         +5.
 P13  pcu_top   P12 rebuilt, new machine    3_place    -66.1        -1,300.6  -6.0     -   -    same as P12
 C13  pcu_top   clock tree on P13           4_cts      -6.3         -6.3      +0.6     -   -    62,910, same as C12
 R19  pcu_top   global route of C13         5_1_grt    -109 (grt)   -         +9.5     0   -    1,258 hold delay buffers
+T7   pcu_tile  T6 rebuilt, new machine     6_final    +11.7        0         +5.4     0   0    T6's figures, ECO round
+S20  pcu_tile  T7, views at 100 ps slew    signoff    +10.2        -         +5.4     -   0    SIGNOFF PASS, S17's figures
+P14  pcu_top   tile views at 100 ps slew   3_place    -105.6       -2,976.3  -9.0     -   -    50,920 / 6,986 um2
+C14  pcu_top   clock tree on P14           4_cts      -13.5        -52.5     +7.7     -   -    65,723 / 8,468 um2
+R20  pcu_top   global route of C14         5_1_grt    -74 (grt)    -399.2    +8.6     0   -    1,294 hold delay buffers
 ===  ========  ==========================  =========  ===========  ========  =======  ==  ===  ============================
 
 (a) All from ``scan_en``, which the flow leaves free and sign-off holds by
@@ -143,5 +148,6 @@ see the record "Overlapping resets".
 Records: ``tile-placement.rst``, ``top-placement.rst``, ``sizing.rst``,
 ``projection-timing.rst``, ``tile-route.rst``, ``tile-signoff.rst``,
 ``top-clock.rst``, ``top-route.rst``, ``top-signoff.rst``, ``top-eco.rst``,
-``mended-rtl.rst``, ``crossing-drains.rst``, ``overlapping-resets.rst``.
+``mended-rtl.rst``, ``crossing-drains.rst``, ``overlapping-resets.rst``,
+``tile-input-slew.rst``.
 

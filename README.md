@@ -24,23 +24,20 @@ a second way out of the configuration crossing's START while the core is in
 reset, so that `gin_ready` follows overlapping resets within 2 `cfg_clk`
 cycles again. The last three changes touch only the top. The culling tile,
 84.24 um square, is routed and gives SIGNOFF PASS on its own on the present
-RTL (`signoff run signoff/pcu_tile.toml`, runs S17 and, on the tile
-rebuilt from an empty build folder as T5 and T6, S18 and S19, all with the
-same figures). The top of the present RTL
-was placed (P12), its clock tree built (C12) and it was routed to GDS
-(R18) with no router violation left after 8 iterations, on the global
-routing of its global-routing stage (the stage before detailed routing
-no longer routes the whole design again). Before any ECO round its
-extraction reads -52.8 ps of setup at SS (-35.3 ps on functional paths),
--6.8 ps of hold at FF and 77 pins over the slew limit; its clock
-insertion is 577.6 ps at SS with 89.6 ps of skew, within the clock-level
-limits, and the own flat timing misses setup at SS by 81.1 ps on the
-broadcast into `g_tile[3]`. Its ECO round E18 did not finish: its
-results were lost with the build folder, and the top is being laid out
-again (P13 and C13 give P12's and C12's figures). No sign-off run exists
-on the present RTL's top, and the flat-timed Vt stage (`make top-flat-vt`)
-aimed at the broadcast miss has not run on a routed top (record
-"Overlapping resets"). The last top layout carried through its ECO round
+RTL (`signoff run signoff/pcu_tile.toml`, runs S17 to S20, the last on the
+tile laid out again as T7, all with the same figures). The tile's timing
+views now hold its input pins to 100 ps of slew instead of 320 ps, because
+their input constraints hold only for sharp edges (record "Tile input
+slew"). The top of the present RTL was routed once on the old views (R18,
+-52.8 ps of setup at SS before any ECO round, flat timing -81.1 ps at SS
+on the broadcast into `g_tile[3]`), and its ECO round was lost with the
+build folder. It is being laid out again on the new views: P14 and C14,
+and global route R20 with no overflow and -74.2 ps of setup at SS on the
+router's estimate (R19 on the old views: -109.2 ps). R20's detailed route
+had not finished when these figures were taken, so no top layout of the
+present RTL has been through its ECO round. No sign-off run exists on the
+present RTL's top, and the flat-timed Vt stage (`make top-flat-vt`) has
+not run on a routed top. The last top layout carried through its ECO round
 is E13 of commit `da6c4ca`; the last SIGNOFF PASS of the top is S11, on
 the RTL of commit `794975f`. The block is therefore **not signed off** and
 **not ready for hand-off**.
@@ -71,29 +68,31 @@ global placement.
 
 The table below gives each target against the figure measured, with the
 run that produced it (records in `runs/`). The tile's layout comes from the
-flow of commit `a322cac` (T4, rebuilt as T5 and T6 with the same
+flow of commit `a322cac` (T4, rebuilt as T5, T6 and T7 with the same
 figures) and its sign-off S17 from commit `c1b838f` (the present RTL; S18
-on T5 from `4666d37` and S19 on T6 from `ffccde3`, the same figures). The top's runs P12, C12 and R18 are of the
-present RTL, with the flow of commit `766843c`; P12, C12 and R18's global
-routing equal P10, C10 and R16's, and P13 and C13, laid out again on a
-replaced machine, equal P12 and C12. Its figures of the sign-off command's own
-checks, which have not run on R18, come from R14 and S16 (commit `088f7eb`,
+to S20 on the rebuilt tiles, the same figures, S20 on T7 with the 100 ps
+views of commit `80c32a7`). The top's runs P12, C12 and R18 are of the
+present RTL on the tile views of 320 ps, with the flow of commit `766843c`;
+P14, C14 and R20's global route are of the same RTL and flow on the views
+of 100 ps (commit `80c32a7`), and no top layout on those views is routed
+yet. Its figures of the sign-off command's own
+checks, which have not run on R18 or R20, come from R14 and S16 (commit `088f7eb`,
 whose top differs only in the configuration crossing's START), marked
 "R14"; where even those are missing, the figure of the older RTL's top (E13
 and S14, commit `da6c4ca`) is given in brackets.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top routed before any ECO round: -52.8 ps (TNS -490.0 ps, a shift path that the flow times at the functional period; functional paths -35.3 ps into `g_tile[3]`), R18, `make top-report` on the extraction; R14 (previous RTL) routed before any ECO round: -110.6 ps (TNS -724.8 ps) ([+2.2 ps after ECO round E13, S14]) | S18, R18, R14 |
+| Core clock, SS, setup | 1.0 GHz, WNS >= 0 | tile +10.2 ps signed-off timing (routed); top routed before any ECO round: -52.8 ps (TNS -490.0 ps, a shift path that the flow times at the functional period; functional paths -35.3 ps into `g_tile[3]`), R18, `make top-report` on the extraction; on the 100 ps views, global route R20: -74.2 ps on the router's estimate (broadcast into `g_tile[3]`); R14 (previous RTL) routed before any ECO round: -110.6 ps (TNS -724.8 ps) ([+2.2 ps after ECO round E13, S14]) | S20, R18, R20, R14 |
 | Hold at FF | WNS >= 0 | tile +5.4 ps; top routed before any ECO round: -6.8 ps (TNS -15.2 ps, R18); R14 routed before any ECO round: -30.2 ps (TNS -2067.7 ps) ([-2.8 ps on 46 color inputs, S14]) | S18, R18, R14 |
-| Slew, capacitance | Liberty's limits | tile met at every corner; top routed before any ECO round: 77 pins over the slew limit (up to 836.0 ps on `g_tile[11]`'s broadcast inputs), capacitance met (R18); R14 routed before any ECO round: 260 pins over the slew limit ([4 pins over, worst 356.5 ps, S14]) | S18, R18, R14 |
+| Slew, capacitance | Liberty's limits | tile met at every corner; the tile's views limit its inputs to 100 ps (320 ps before R20), with 98 tile input pins over it at R20's global route; top routed before any ECO round (R18, 320 ps views): 77 pins over the slew limit (up to 836.0 ps on `g_tile[11]`'s broadcast inputs), capacitance met (R18); R14 routed before any ECO round: 260 pins over the slew limit ([4 pins over, worst 356.5 ps, S14]) | S20, R18, R20, R14 |
 | Clock pins, port skew | the sign-off command's clock checks | tile met (clock-pin slew 46.0 ps at TT, port registers within 19.9 ps of the mean); R14 routed before any ECO round: clock-pin slew 180.3 ps at TT on 38 pins (over 60), port skew 37.1 ps at FF (met); not measured by the sign-off command on R18 | S18, S16 |
 | Sustained rate | one Gaussian per 10 cycles | 10.000 cycles in the workload run, and exactly 10 cycles between Gaussians on the two streams of the bound that stalled the 8-key queue (TILE_ROWS = 3 and 4) | S17, `make bench-own` |
 | Bench | every run passes | 12 of 12 sign-off runs (the overlapping-reset points inside `test=reset_both`); own runs at TILE_ROWS = 3 (14) and 4 (13) pass | S17, `make ci` on `c1b838f` |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 99.9% of lines and 99.7% of branches | S17, `make ci` on `c1b838f` |
 | Mutants | 26 of 30, 14 of 20 control | tile 29 and 20; top 29 and 20 | S17, `make ci` on `c1b838f` |
 | Cells, all levels | about 400,000 | 457,653 routed before the top's ECO round (12 x 32,738 + 64,797, without fill and tap cells) | T5, R18 |
-| Top cells | specification figure 36,000 | 48,418 placed, 62,910 after the clock tree, 64,797 routed (hold buffers and repair) | P12, C12, R18 |
+| Top cells | specification figure 36,000 | 48,418 placed, 62,910 after the clock tree, 64,797 routed (hold buffers and repair); on the 100 ps views 50,920 placed and 65,723 after the clock tree | P12, C12, R18, P14, C14 |
 | SLVT share | at most 35% per level | tile 0.7%, top 0.6% routed | T5, R18 |
 | Skew, insertion (flat) | 100 ps, 595 ps | top routed before its ECO round: insertion 577.6 ps at SS (`u_project.u_phase20`) and 381.4 ps at FF, skew 89.6 ps at SS and 65.0 ps at FF, met (R16, routed on a second global routing: 686.2 ps and 181.4 ps at SS) | `make clock-levels` on R18 (func) |
 | Flat timing | met at every corner | top routed before its ECO round: SS setup -81.1 ps (TNS -1,255.6 ps) through `g_tile[3]`'s broadcast inputs, -35.5 ps through `g_tile[8]`'s key data, FF hold -4.5 ps ([SS setup -35.9 ps, FF hold -8.0 ps after ECO round E13]) | `make flat-timing` on R18 (func) |
@@ -127,6 +126,7 @@ and the floorplan check.
 | `make top-eco-vt` | the Vt stage on the routed top (setup by threshold voltage alone), then final report and GDS |
 | `make flat-vt`, `make top-flat-vt` | Vt moves of the top's cells on paths that miss setup timed flat through the tiles' netlists; the second applies them to the routed top with a hold check, then final report and GDS |
 | `make tile-views`, `make top-views` | LEF and Liberty of the final database, one corner a session |
+| `make tile-views-release`, `make tile-views-compare` | copy the tile's built views to `flow/pcu_tile/views`, or check that the build gives the released ones; `TILE_VIEWS=$PWD/flow/pcu_tile/views` lets the top's stages start on the released views while the tile is built again |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and both modes' SDC under `build/handoff/` |
 | `make signoff-own` | flat timing, clock levels and SLVT share across the hierarchy |
 | `make scan-shift-sim`, `make four-state-sim` | chain shift and four-state reset simulation of the final netlists |
@@ -150,7 +150,7 @@ NumPy. All are read in place; no kit file is copied into the repository.
 | `model/` | bit-exact reference model, cycle model, vector and table generators |
 | `tests/cases/` | test vectors written by `model/gen_cases.py` and `model/gen_streams.py` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Tcl flow library: setup, floorplan, power grid, placement, clock and view files per level |
+| `flow/` | Tcl flow library: setup, floorplan, power grid, placement, clock and view files per level; the tile's released LEF and Liberty (`flow/pcu_tile/views`, generated) |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
@@ -159,20 +159,30 @@ NumPy. All are read in place; no kit file is copied into the repository.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The top of the present RTL is routed (R18, 0 router violations after 8
-  iterations). Before any ECO round its extraction reads -52.8 ps of setup
+- The top of the present RTL has no layout through its ECO round. On the
+  tile views of 320 ps it was routed as R18 (0 router violations after 8
+  iterations): before any ECO round its extraction read -52.8 ps of setup
   at SS (a shift path timed at the functional period; -35.3 ps on
   functional paths into `g_tile[3]`), -6.8 ps of hold at FF and 77 pins
   over the slew limit (up to 836.0 ps on broadcast inputs of the east
-  column's tiles); capacitance is met. The own flat timing misses setup at
-  SS by 81.1 ps through `g_tile[3]`'s broadcast inputs, worse than the
-  53.4 ps of the layout E11, and hold at FF by 4.5 ps. Its clock insertion
-  (577.6 ps at SS) and skew (89.6 ps) meet the clock-level limits. Its ECO
-  round E18 did not finish and its results were lost with the build
-  folder; the top is being laid out again from its placement (P13, C13,
-  equal to P12 and C12). Sign-off, the own checks after an ECO round, the
-  shift mode and the typical corner are still to run (record "Overlapping
-  resets").
+  column's tiles). The own flat timing missed setup at SS by 81.1 ps
+  through `g_tile[3]`'s broadcast inputs, worse than the 53.4 ps of the
+  layout E11, and hold at FF by 4.5 ps; its clock insertion (577.6 ps at
+  SS) and skew (89.6 ps) met the clock-level limits. Its ECO round E18 was
+  lost with the build folder. The top is now laid out on the views of
+  100 ps (P14, C14, R20); R20's global route reads -74.2 ps at SS on the
+  router's estimate, on the broadcast into `g_tile[3]` over long repeater
+  stages, and its detailed route had not finished when this status was
+  written. Sign-off, the own checks after an ECO round, the shift mode and
+  the typical corner are still to run (records "Overlapping resets" and
+  "Tile input slew").
+- The build folder has been lost with the machine at the start of the last
+  three sessions, and the tile's views (2 h 40 min) and the top's route
+  (about 2 h) with its ECO round do not fit one session one after the
+  other. With the released views (`TILE_VIEWS=$PWD/flow/pcu_tile/views`)
+  the top can be laid out while the tile is built again, and `make
+  tile-views-compare` then checks that the tile's build gives the same
+  views.
 - The earlier route of the same placement, R16, routed the whole design
   again from scratch before detailed routing; that routing detoured the
   projection unit's gated clocks in the middle of the west strip, and R16
