@@ -113,3 +113,9 @@ input pins, 98 are over 100 ps of slew on the estimate and 15 over 320 ps
 (the worst 602.8 ps on ``g_tile[2]``'s ``bc_data[29]``), against 9 after
 the clock tree. R20's detailed route (``make top-route FLOW_CORES=14``) was
 started next; its result is not in this record.
+
+The long stages of that path are wires between the west strip and the east
+column. The global router has a resistance-aware mode
+(``ENABLE_RESISTANCE_AWARE``, ``-resistance_aware``) that moves
+timing-critical nets to the less resistive upper layers; it has not been
+tried on the top.
